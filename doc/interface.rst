@@ -1,0 +1,307 @@
+Atitlanis-DENC interface
+========================
+
+The DENC is seen by chip integration as the hard macro ``denc_top``. Its tile ``denc_tile``
+is a hard macro inside it. This document gives what is seen at the ports and registers of
+both. Behaviour behind the ports is in the design plan.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - description
+   * - ``dac_clk``
+     - in
+     - 1
+     -
+     - north, middle
+     - sample clock, 1.0 GHz
+   * - ``dac_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - dac domain reset, active low, asserted asynchronously
+   * - ``smp_data``
+     - in
+     - 512
+     - ``dac_clk``
+     - north, above each channel's tiles
+     - channel c lane k at ``[128c+16k +: 16]``, two's complement, lane 0 earliest
+   * - ``smp_valid``
+     - in
+     - 4
+     - ``dac_clk``
+     - north
+     - bit c qualifies channel c's word; low gives a word of zeros
+   * - ``code_out``
+     - out
+     - 2464
+     - ``dac_clk``
+     - south, in tile order
+     - tile t phase p at ``[308t+77p +: 77]``, ``{corr, unary, binary}``
+   * - ``apb_clk``
+     - in
+     - 1
+     -
+     - west
+     - register clock, 100 MHz, asynchronous to ``dac_clk``
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - APB domain reset, active low, asserted asynchronously
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``apb_clk``
+     - west
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``apb_clk``
+     - west
+     - byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``apb_clk``
+     - west
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``apb_clk``
+     - west
+     - read data, valid in the access phase of a read
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``apb_clk``
+     - west
+     - low only while the internal APB reset is asserted
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``apb_clk``
+     - west
+     - error response, valid in the access phase
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - west
+     - scan shift enable and clock-gate test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 41 each
+     - both
+     - west
+     - chains 0 to 31 through the tiles, 32 to 39 the top's ``dac_clk`` flops, 40 its
+       ``apb_clk`` flops
+
+Tile ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - description
+   * - ``dac_clk``
+     - in
+     - 1
+     - north
+     - clock
+   * - ``dac_rst_n``
+     - in
+     - 1
+     - north
+     - synchronous reset, active low, from a register of the channel slice
+   * - ``feed_window``
+     - in
+     - 160
+     - north
+     - window, position i in ``[16i +: 16]``
+   * - ``cfg_coef``
+     - in
+     - 120
+     - north
+     - set m (0 NRZ, 1 mix, 2 doubled), coefficient k (0..3) in ``[10(4m+k) +: 10]``
+   * - ``cfg_weight_rise``, ``cfg_weight_fall``
+     - in
+     - 8 each
+     - north
+     - glitch weights, unsigned
+   * - ``cfg_odd``
+     - in
+     - 1
+     - north
+     - strap, 1 on the odd tile of a channel
+   * - ``ctl_mute``
+     - in
+     - 1
+     - north
+     - the channel's ``mute_q``
+   * - ``ctl_mode``
+     - in
+     - 2
+     - north
+     - the channel's mode, 0 NRZ, 1 mix, 2 doubled
+   * - ``ctl_hold``
+     - in
+     - 1
+     - north
+     - high when the word in ``feed_window`` is held, and at once for every word in the tile
+   * - ``scan_en``
+     - in
+     - 1
+     - north
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - north
+     - scan chains
+   * - ``code_out``
+     - out
+     - 308
+     - south
+     - phase p in ``[77p +: 77]``
+   * - ``xe_code_out``, ``xw_code_out``
+     - out
+     - 63 each
+     - east, west
+     - unary part of the phase-3 encoder register
+   * - ``xe_code_in``, ``xw_code_in``
+     - in
+     - 63 each
+     - east, west
+     - the partner's phase-3 unary code
+
+The tile's ports follow ``TAPS``: ``feed_window`` is 16·(4+2·HALO) bits and ``cfg_coef``
+30·(HALO+1) bits. The widths above are for TAPS = 7.
+
+Registers
+---------
+
+APB addresses are byte addresses of 32-bit registers. Bits not listed read as 0 and are
+ignored on write. Staged registers are loaded into the dac domain by COMMIT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - MUTE
+     - read/write, not staged
+     - 0x0000000F
+     - [3:0] mute of channel 0..3
+   * - 0x004
+     - COMMIT
+     - read/write
+     - 0
+     - [0] write 1 to request a commit, reads 1 while a commit is pending
+   * - 0x008
+     - STATUS
+     - read only
+     - 0x00000002
+     - [0] PENDING, [1] STALE, [2] LOADED
+   * - 0x010 + 4c
+     - CHAN0..CHAN3
+     - read/write, staged
+     - 0
+     - [1:0] mode, [14:8] delay D
+   * - 0x020 + 16m + 4k
+     - COEF(m, k)
+     - read/write, staged
+     - 256 for k = 0, else 0
+     - [9:0] signed coefficient k of set m, m = 0..2, k = 0..3
+   * - 0x060
+     - WEIGHT
+     - read/write, staged
+     - 0
+     - [7:0] w_rise, [15:8] w_fall
+
+STATUS fields:
+
+- PENDING is ``commit_req | ack_sync``: a COMMIT has been accepted and its handshake has not
+  ended.
+- STALE is set by an APB reset and cleared when a commit completes, that is at the APB edge at
+  which ``commit_req`` falls. While set, the staged registers may differ from the configuration
+  in use.
+- LOADED is ``cfg_valid`` through a synchronizer: the dac domain holds a committed
+  configuration. It is 0 after a dac reset until the next commit loads.
+
+COEF registers read back sign-extended to 32 bits. A write takes bits [9:0].
+
+Transfers
+---------
+
+A transfer completes at the APB edge at which ``apb_psel``, ``apb_penable`` and ``apb_pready``
+are high. A write takes effect at that edge. ``apb_prdata`` and ``apb_pslverr`` are
+combinational from the address and the registers and are valid in the access phase.
+
+.. list-table:: Error responses; PSLVERR is high and nothing changes
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - address not in the table, or ``apb_paddr[1:0]`` not 0
+     - error on read and write
+   * - write to STATUS
+     - error
+   * - write to a staged register (CHAN, COEF, WEIGHT) or to COMMIT while PENDING
+     - error
+   * - write of mode 3 to a CHAN register
+     - error
+   * - write to COMMIT with bit 0 clear
+     - no error, no effect
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - COMMIT while a commit is pending
+     - error response, the pending commit goes on unchanged
+   * - COMMIT with nothing changed
+     - loads, restarts no channel
+   * - COMMIT against a dac reset
+     - a request accepted before or during the reset loads after the reset ends
+   * - APB reset just after an accepted COMMIT
+     - the commit loads; the register file returns to defaults, all channels are muted and
+       STALE is set
+   * - MUTE write while a commit is pending
+     - accepted; mute is not staged and acts on its own
+   * - MUTE and a changing commit in the same few cycles
+     - each acts by its own timing; a channel that is unmuted when the load arrives restarts,
+       a muted one restarts when it is unmuted
+   * - reads while a commit is pending
+     - accepted, no error
+   * - first APB transfer after ``apb_rst_n`` rises between APB edges j-1 and j
+     - waits with PREADY low and completes at edge j+4 at the earliest
+   * - first sample word after ``dac_rst_n`` rises between dac edges b-1 and b
+     - words captured up to edge b+3 are zero; every channel stays muted until a commit
+       completes
+   * - order of APB writes to several staged registers
+     - free; only their values at COMMIT count

@@ -1,0 +1,666 @@
+Atitlanis-DENC design plan
+==========================
+
+The DENC is the digital encoder of a four-channel RF-sampling DAC. Each channel takes eight
+16-bit two's-complement samples per ``dac_clk`` cycle (8 GS/s at 1.0 GHz), delays them in an
+alignment buffer, equalizes the DAC's sinc droop with a symmetric polyphase FIR, and encodes
+every sample into a 77-bit segmented code (63 unary, 8 binary, 6 glitch correction bits) for
+the analog DAC cores. Output is 32 code words per cycle, 2,464 bits.
+
+The block is hardened in ASAP7 as two levels. ``denc_tile`` is placed eight times, two tiles
+per channel. ``denc_top`` holds the feeders, the alignment buffers (eight two-port SRAMs),
+channel control, the APB register file and the tile row. This document is the specification.
+Port and register tables are in the interface description, integration notes in the
+integration document.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``TAPS``
+     - 7
+     - equalizer taps, odd, 5 to 9
+   * - ``HALO``
+     - (TAPS-1)/2 = 3
+     - samples of context on either side of a tile's four lanes
+   * - window
+     - 4 + 2·HALO = 10 samples
+     - ``feed_window`` is 160 bits
+   * - coefficient sets
+     - 3 (NRZ, mix, doubled)
+     - HALO+1 = 4 coefficients each, 10 bits signed, 8 fraction bits
+
+``TAPS`` is a parameter of ``denc_tile`` and ``denc_top`` with the same default. The top never
+overrides it, so the hardened tile and the RTL agree. Cell counts for each value tried are
+recorded in the sizing section below.
+
+Sample formats and data flow
+----------------------------
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+In one cycle, lane k of channel c is ``smp_data[128c+16k +: 16]``, lane 0 being the earliest
+sample. ``smp_valid[c]`` qualifies the channel's whole word. A word whose valid is low is
+taken as eight zero samples and still counts as a word of the stream.
+
+Each channel writes its 128-bit word into two ``fakeregfile_128x64`` SRAMs every cycle, lanes
+0-3 into the west SRAM and lanes 4-7 into the east one, at a free-running write address. The
+read address is the write address minus the channel's delay D (0 to 127). D = 0 is served by a
+bypass register because the SRAM cannot read an entry in the cycle it is written.
+
+The feeder keeps the previous, current and next aligned words and gives each tile its window.
+For the current word n with samples s[0..7], s[-1] is lane 7 of word n-1 and s[8] is lane 0
+of word n+1.
+
+.. list-table:: Window contents, position i of ``feed_window`` is bits [16i +: 16]
+   :header-rows: 1
+
+   * - mode
+     - even tile (2c)
+     - odd tile (2c+1)
+   * - NRZ
+     - positions 0..9 = s[-3 .. 6]
+     - positions 0..9 = s[1 .. 10]
+   * - mix, doubled
+     - positions 0..7 = h[-3 .. 4], positions 8, 9 = 0
+     - positions 0..7 = h[-1 .. 6], positions 8, 9 = 0
+
+In the half-rate modes only lanes 0-3 of a word carry samples. h is the stream of those
+samples, h[4n+k] = lane k of word n, and h[0..3] are lanes 0-3 of the current word. Lanes 4-7
+of the input are ignored. The table is written for HALO = 3; in general the even tile gets
+s[-HALO .. 3+HALO] or h[-HALO .. 1+HALO] and the odd tile s[4-HALO .. 7+HALO] or
+h[2-HALO .. 3+HALO].
+
+Equalizer
+~~~~~~~~~
+
+Each tile has four lanes. Lane j uses window positions j .. j+2·HALO, with x[0] at position
+j+HALO:
+
+    acc = c0·x[0] + sum over k = 1..HALO of ck·(x[-k] + x[k])
+
+    y = sat14(floor((acc + 512) / 1024))
+
+Coefficients are signed 10-bit integers with 8 fraction bits (256 is 1.0). The pre-add is 17
+bits, each product 27 bits and acc 29 bits, so acc is exact. y is rounded half up and
+saturated to [-8192, 8191]. The coefficient set is the one of the channel's mode. In the
+half-rate modes lanes 2 and 3 are idle.
+
+Mode stage
+~~~~~~~~~~
+
+The mode stage maps lane results y0..y3 to the tile's four phases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode (``ctl_mode``)
+     - phase 0
+     - phase 1
+     - phase 2
+     - phase 3
+   * - NRZ (0)
+     - y0
+     - y1
+     - y2
+     - y3
+   * - mix (1)
+     - y0
+     - neg(y0)
+     - y1
+     - neg(y1)
+   * - doubled (2)
+     - y0
+     - y0
+     - y1
+     - y1
+
+neg(y) saturates, so neg(-8192) = 8191. Mode value 3 is never loaded, because the register
+file refuses it.
+
+Encoder
+~~~~~~~
+
+u = y + 8192 is the offset-binary sample. The unary level is u[13:8] (0 to 63). Unary bit k,
+k = 0..62, is 1 when the level is above k. The binary bits are u[7:0].
+
+Glitch compensation
+~~~~~~~~~~~~~~~~~~~
+
+Against the unary code p of the preceding output sample of the same channel:
+
+    rise = popcount(u & ~p), fall = popcount(p & ~u) over the 63 unary bits
+
+    corr = sat6(floor((w_rise·rise - w_fall·fall + 8) / 16))
+
+w_rise and w_fall are unsigned 8-bit. corr is two's complement in [-32, 31]. The preceding
+sample of phase p (1..7 over the channel's two tiles) is phase p-1 of the same word, and the
+preceding sample of phase 0 is phase 7 of the previous word. A sample that was driven as
+mid-scale, because it was held or muted, counts as the mid-scale code for the sample after
+it.
+
+Code word and mid-scale
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The code word is ``{corr[5:0], unary[62:0], binary[7:0]}``, 77 bits, with unary bit k at bit
+8+k. Tile t drives ``code_out[308t +: 308]`` at the top, its phase p in bits ``[77p +: 77]``.
+Channel c uses tile 2c for phases 0-3 and tile 2c+1 for phases 4-7.
+
+Mid-scale is ``{6'd0, 31'd0, 32 ones, 8'd0}``, the code of y = 0 with no correction.
+
+Pipeline and latency
+--------------------
+
+Stages at D = 0, counted in ``dac_clk`` edges from the capture of a word (edge 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - register
+     - where
+   * - 1
+     - input register
+     - feeder
+   * - 2
+     - SRAM write and bypass register
+     - feeder
+   * - 3
+     - read register
+     - feeder
+   * - 4
+     - window lookahead (current word and tail of the previous one)
+     - feeder
+   * - 5
+     - window output register, ``ctl_hold``
+     - feeder, channel control
+   * - 6
+     - tile input register
+     - tile
+   * - 7
+     - pre-add
+     - tile
+   * - 8, 9
+     - products
+     - tile
+   * - 10
+     - sum and round
+     - tile
+   * - 11
+     - saturate and mode stage
+     - tile
+   * - 12
+     - encoder register (drives ``xe_code_out`` and ``xw_code_out``)
+     - tile
+   * - 13
+     - partial counts across the exchange
+     - tile
+   * - 14
+     - counts complete
+     - tile
+   * - 15
+     - weighting
+     - tile
+   * - 16
+     - code output register
+     - tile
+
+A word captured at edge n reaches the read register at edge n+2+D, the window register at
+edge n+4+D and the code output register at edge n+15+D. The latency is 16 cycles against the
+bound of 22, which leaves six stages for timing. The testbench measures it (``FIGURE
+latency_cycles``) as the number of edges from the capture of a word to the load of its code,
+both counted.
+
+With D >= 1 the word captured at edge n is written at edge n+1, read at edge n+1+D from
+address (write address - D) and loaded into the read register at edge n+2+D, so the read
+register holds the same word at the same edge whether D is 0 or not.
+
+Partner exchange
+~~~~~~~~~~~~~~~~
+
+The preceding sample of the odd tile's phase 0 is the even tile's phase 3 of the same word.
+The preceding sample of the even tile's phase 0 is the odd tile's phase 3 of the previous
+word. Every tile drives the unary part of its phase-3 encoder register on both
+``xe_code_out`` and ``xw_code_out``. The strap ``cfg_odd`` (tied at the top, 0 on tile 2c,
+1 on tile 2c+1) selects the source of phase 0's p.
+
+- Odd tile: ``xw_code_in`` is used in the same cycle. Stage 13 holds only the AND terms and
+  the first carry-save levels of both counts, stage 14 completes them and stage 15 weights
+  them. This is the one register-to-register path across the tile boundary.
+- Even tile: ``xe_code_in`` is captured in a register beside lane 0 and used one cycle later,
+  for the next word. The path crosses both tiles, so it carries no logic.
+
+At the top, tile 2c+1's ``xw_code_in`` is tile 2c's ``xe_code_out`` and tile 2c's
+``xe_code_in`` is tile 2c+1's ``xw_code_out``. The inputs facing another channel are tied to
+zero.
+
+Control
+-------
+
+All control of one channel is in its channel slice, in the ``dac_clk`` domain. Coefficients
+and weights are common to all channels. Mode and delay are per channel.
+
+Register equations
+~~~~~~~~~~~~~~~~~~
+
+Each line gives a register's next value from the values before the edge. The equations are
+the reference for the model and the RTL, and any timing of the ports follows from them.
+
+dac domain, common:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - next value
+   * - ``dac_rst_sync_n``
+     - two-flop reset synchronizer of ``dac_rst_n``, cleared asynchronously
+   * - ``dac_reset_d``
+     - ``!dac_rst_sync_n``
+   * - ``dac_reset``
+     - ``dac_reset_d``
+   * - ``req_sync``
+     - two-flop synchronizer of ``commit_req``, no reset
+   * - ``req_seen``
+     - ``dac_reset ? 0 : req_sync``
+   * - ``commit_load``
+     - ``!dac_reset & req_sync & !req_seen``
+   * - ``commit_ack``
+     - ``dac_reset ? 0 : req_seen``
+   * - ``load`` (one copy per slice)
+     - ``dac_reset ? 0 : commit_load``
+   * - shadow configuration
+     - defaults when ``dac_reset``, else the staged registers when ``load``, else hold
+   * - ``cfg_valid``
+     - ``dac_reset ? 0 : (load | cfg_valid)``
+
+dac domain, per channel c:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - next value
+   * - ``mute_sync``
+     - two-flop synchronizer of ``MUTE[c]``, no reset
+   * - ``mute_q``
+     - ``mute_next = dac_reset | mute_sync | !cfg_valid``
+   * - ``restart_q``
+     - ``!mute_next & (mute_q | (load & change))``
+   * - ``ctl_hold``
+     - ``dac_reset | mute_q | restart_q | !live`` of the word entering the window register
+
+``change`` is true when the staged set differs from the shadow set in this channel's mode or
+delay, in any coefficient or in either weight. ``ctl_mute`` is ``mute_q`` and ``ctl_mode`` is
+the shadow mode. Copies of these registers for each tile are allowed, since they load the
+same values.
+
+Only these reset synchronizers are asynchronous. Every synchronous reset and every clock-gate
+enable in a domain is driven from that domain's registered reset (``dac_reset``,
+``apb_reset``), never from the synchronizer's output. If ``dac_rst_n`` falls between edges a-1
+and a and rises between edges b-1 and b, registers see ``dac_reset`` at edges a+2 to b+3.
+The tiles receive ``dac_rst_n`` from one more register in the slice (``!dac_reset``), so they
+see it one edge later.
+
+Restart and hold
+~~~~~~~~~~~~~~~~
+
+A restart of a channel is the edge at which ``restart_q`` is sampled high (edge r). It
+happens one edge after the channel is unmuted, and one edge after a load that changes its
+configuration while it runs. At edge r the channel's input, bypass, read, lookahead and
+window registers load zeros and the buffer fill count starts again.
+
+Every word captured at or before edge r is dead: it reads as eight zero samples and is not
+live. The first new word, W0, is the one captured at edge r+1. A read of a buffer entry that
+has not been written since the restart returns zero, so the window of W0 sees zeros for
+s[-1], s[-2] and so on, as a stream starting from silence.
+
+The code of a dead word is never driven. Its code register loads mid-scale, and so does its
+encoder register, so the first live word's phase 0 is corrected against the mid-scale code,
+whatever D is. W0's code loads at edge r+16+D. After a restart the output is therefore
+mid-scale up to edge r+15+D and computed from edge r+16+D, and the output stream is the
+same for every D but for its delay.
+
+The tile carries a hold flag with each word from its input register to stage 15:
+
+- ``hold6`` loads ``ctl_hold``, and ``hold(k)`` loads ``hold(k-1) | ctl_hold`` for k = 7..15,
+  so a new hold acts at once on every word in the tile and its end follows the words.
+- The encoder register loads mid-scale when ``hold11 | ctl_hold``.
+- The code register loads mid-scale when ``ctl_mute | ctl_hold | hold15``, or in reset.
+- The hold flags are set while ``ctl_mute`` is high or the tile is in reset.
+
+Timing of the events
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect at the code outputs
+   * - ``mute_q`` rises at edge m
+     - mid-scale from edge m+1
+   * - ``mute_q`` falls at edge m (unmute)
+     - restart at r = m+1; mid-scale until edge m+16+D, W0's code at edge m+17+D
+   * - ``load`` sampled at edge L with a change, channel running
+     - codes of edges up to L+1 computed as before, mid-scale from L+2, restart at r = L+1,
+       W0's code at edge L+17+D
+   * - first commit after a dac reset (``cfg_valid`` rises at L)
+     - ``mute_q`` falls at L+1 if the channel's MUTE bit is 0, then as an unmute
+   * - ``dac_reset`` sampled high at edge a+2
+     - mid-scale from edge a+3, every channel muted until a commit completes
+
+The clock of a muted channel's feeder and tile datapath is stopped. The code registers have a
+gate of their own, open while unmuted, on the first muted edge, while in reset and when the
+hold changes, so they load mid-scale and stop.
+
+Commit
+~~~~~~
+
+COMMIT raises the level ``commit_req`` in the APB domain. Its synchronizer's rising edge
+becomes ``commit_load``, then ``load`` in every slice in the same cycle, so all channels
+load at one edge L. ``commit_ack`` returns through a synchronizer in the APB domain
+(``ack_sync``). ``commit_req`` falls when ``ack_sync`` is seen, and the commit is pending while
+``commit_req | ack_sync``. Staged registers and COMMIT cannot be written while pending, so the
+staged data is stable whenever ``load`` samples it (a qualified crossing).
+
+If the APB clock edge at which a COMMIT write completes lies between dac edges k-1 and k, then
+``req_sync`` is high after edge k+1, ``commit_load`` after k+2, ``load`` after k+3, and the
+shadow registers load at L = k+4.
+
+An accepted COMMIT always loads while the dac domain runs. One that meets a dac reset loads
+after it: ``req_seen`` is cleared in reset, so the pending request is seen as a new rising
+edge once the reset ends. An APB reset can't abandon an accepted commit, because the internal
+APB reset asserts at least two APB cycles after ``apb_rst_n`` falls, and the dac domain loads
+within five dac cycles.
+
+Mute
+~~~~
+
+Mute bits are not staged. Each has its own synchronizer, then ``mute_q``. If the APB edge
+that writes a MUTE bit lies between dac edges k-1 and k, ``mute_q`` changes at edge k+2.
+
+Resets
+~~~~~~
+
+Each reset is asserted asynchronously at its synchronizer, then registered twice, so every
+register of a domain sees its assertion and its release at the same edge.
+
+- A dac reset alone returns the shadow configuration to its defaults (NRZ, D = 0, c0 = 256 and
+  other taps 0 in all three sets, weights 0), clears ``cfg_valid`` and so mutes every channel
+  until the next commit completes. Samples are ignored while the internal dac reset is
+  asserted: the input registers load zeros.
+- An APB reset alone returns the register file to its defaults. The MUTE bits reset to 1,
+  which mutes every channel within a few dac cycles. The dac domain keeps its loaded
+  configuration, and STATUS.STALE shows that the staged set may differ from it until the next
+  commit completes.
+- PREADY is low while the internal APB reset is asserted, so a transfer started in the first
+  cycle after ``apb_rst_n`` rises waits instead of being lost. If ``apb_rst_n`` rises between
+  APB edges j-1 and j, the first transfer can complete at edge j+4.
+
+Clocks, gating and test
+-----------------------
+
+``dac_clk`` (1.0 GHz) feeds the feeders, channel slices, SRAMs and tiles. ``apb_clk``
+(100 MHz, asynchronous) feeds only the register file. In scan shift both run at 100 MHz.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - registers
+   * - feeder, per channel
+     - ``!mute_q | dac_reset``
+     - input, bypass, read, lookahead, window registers, buffer pointers, SRAM clocks
+   * - tile datapath
+     - ``!ctl_mute | reset``
+     - window input register to encoder and count stages
+   * - tile lanes 2 and 3
+     - as above, and NRZ
+     - lane 2 and 3 pre-add to sum registers
+   * - tile code register
+     - unmuted, first muted edge, reset, hold change
+     - 308 code flops
+   * - staged and shadow configuration
+     - write or load enable
+     - APB staged registers, shadow registers
+
+Operand isolation holds the multiplier inputs of idle lanes at zero: lanes 2 and 3 in the
+half-rate modes. Every gate's enable is forced open while its domain is in reset, so
+synchronous resets act. The clock gate's test enable is ``scan_en``. The target is 90% of
+flops behind clock gates.
+
+Clock gates, synchronizers and SRAMs sit behind wrappers (``cg_cell``, ``sync_2ff``,
+``rst_sync``, ``sram_2p_128x64``). Control registers use synchronous resets, because no ASAP7
+scan flop has an asynchronous one. The datapath has no reset: a restart clears what is needed
+and the hold covers the rest.
+
+Scan chains are per clock domain, none ends on a synchronizer's first stage, and the reset
+synchronizers stay off them. The tile has four chains (``scan_in[3:0]``). The top has 41: 32
+through the tiles (top chain 4t+j is tile t's chain j), eight for its own ``dac_clk`` flops
+and one for ``apb_clk``. In the RTL the scan outputs are tied low; the chains are stitched
+after placement.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - scheme
+   * - ``MUTE[3:0]`` (APB)
+     - ``mute_sync``
+     - two-flop synchronizer
+   * - ``commit_req`` (APB)
+     - ``req_sync``
+     - two-flop synchronizer
+   * - staged configuration (APB)
+     - shadow registers
+     - qualified by ``load``, stable while pending
+   * - ``commit_ack`` (dac)
+     - ``ack_sync``
+     - two-flop synchronizer
+   * - ``cfg_valid`` (dac)
+     - ``loaded_sync`` (STATUS.LOADED)
+     - two-flop synchronizer
+
+Each is bounded by set_max_delay below one ``dac_clk`` period, with set_false_path -hold.
+
+Floorplan
+---------
+
+Sizes here are the plan's and are replaced by the figures of the first synthesis in the
+sizing section.
+
+Tile
+~~~~
+
+About 26,000 cells at 0.15 um2 on average is 3,900 um2 of cells, so about 6,800 um2 of core at
+57%, or about 98 x 70 um at 1.4:1. Data flows north to south: window registers, four lane
+columns west to east in phase order, encoders, glitch stages and code registers along the
+south edge.
+
+.. list-table:: Tile pins
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+   * - north
+     - ``feed_window``, ``cfg_*``, ``ctl_*``, ``dac_clk``, ``dac_rst_n``, ``scan_*``
+     - 160 + 137 + 4 + 2 + 9 = 312
+   * - south
+     - ``code_out[307:0]`` in phase order
+     - 308
+   * - west
+     - ``xw_code_out``, ``xw_code_in``
+     - 126
+   * - east
+     - ``xe_code_out``, ``xe_code_in``
+     - 126
+
+312 pins on a 98 um edge is a pitch of 0.31 um, well above the 0.144 um of M5 and M3 tracks
+used at three to one. Signal routing is M2 to M6. A third of the M6 tracks, in horizontal
+bands spread over the tile's height, is blocked in the tile and left to the top. Power straps
+are on M5 and M6, pins on M6.
+
+Top
+~~~
+
+The eight tiles sit in one row along the south edge, R0, in tile order west to east, with
+10 um plain channels. A strip of rows under the row holds the ``code_out`` port buffers. The
+north strip holds, above each channel's tile pair, its sample pins, feeder slice and SRAM pair.
+The two SRAMs of a pair face each other with the feeder between them (west one MY, east one
+R0), since their pins are on one edge. APB, its register file and the scan ports are on the
+west edge, the clock pin in the middle of the north edge. Signal routing is M2 to M7, the power
+mesh M8 and M9, joined to the tiles' M6 pins, with a macro grid over each SRAM pair's M4
+supply pins.
+
+With eight tiles of about 6,900 um2, SRAMs of 281 um2 and 12,000 top cells, 52% gives about
+115,000 um2, roughly 890 x 130 um.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the registers. The top's are the
+specification's. The tile's are split from them so that each path across the boundary fits
+one period with the setup uncertainty of 30 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - budget
+     - derivation
+   * - top ``smp_*``
+     - input 500 ps
+     - specification; 470 ps left to the input register
+   * - top ``code_out``
+     - output 350 ps
+     - specification
+   * - top ``apb_p*``
+     - input and output 4,500 ps at 10 ns
+     - specification
+   * - tile ``feed_window``, ``ctl_*``, ``cfg_*``, ``dac_rst_n``
+     - input 400 ps
+     - top register (about 60 ps) and up to 150 um of buffered wire; 570 ps left in the tile
+   * - tile ``code_out``
+     - output 600 ps
+     - the top keeps 1,000 - 350 - 30 - 400 = 220 ps for port buffers and wire
+   * - tile ``xe_code_out``, ``xw_code_out``
+     - output 700 ps
+     - launch to pin at most 270 ps
+   * - tile ``xe_code_in``, ``xw_code_in``
+     - input 400 ps
+     - 130 ps of channel between tiles; 570 ps for the AND terms and first carry-save levels
+
+Sizing
+------
+
+The sizing parameter ``TAPS`` is set so that the tile comes nearest 26,000 cells. The counts
+of the first synthesis of each value tried are recorded here and in the run records.
+
+Test plan
+---------
+
+The self-checking testbench drives the top from files that the reference model writes and
+compares every code word in every cycle. Each case is a pair of files in ``tests/cases``,
+written by the case generator with the model.
+
+Time base: ``dac_clk`` has period P (``+period_ns``, 1.0 by default) and rises at
+(k + 0.5)·P for edge k = 0, 1, 2 and so on. ``apb_clk`` has period 10·P and rises at
+(10j + 5)·P for APB edge j, so APB edge j lies between dac edges 10j+4 and 10j+5.
+
+``NAME.dac`` has one line per dac edge k, five hexadecimal fields separated by a space:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - digits
+     - meaning
+   * - R
+     - 1
+     - bit 0 ``dac_rst_n``, bit 1 ``apb_rst_n``; driven at time k·P
+   * - V
+     - 1
+     - ``smp_valid``, driven at time k·P
+   * - DATA
+     - 128
+     - ``smp_data[511:0]``, driven at time k·P
+   * - F
+     - 1
+     - bit 0: check ``code_out`` after edge k; bit 1: the workload's sustained window; bit 2:
+       the latency marker word is captured at edge k
+   * - CODE
+     - 616
+     - expected ``code_out[2463:0]``, compared at time (k+1)·P when F bit 0 is set
+
+``NAME.apb`` has one line per APB edge j, nine hexadecimal fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - digits
+     - meaning
+   * - S E W
+     - 1 each
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, driven at time 10j·P
+   * - ADDR
+     - 3
+     - ``apb_paddr``
+   * - WDATA
+     - 8
+     - ``apb_pwdata``
+   * - C
+     - 1
+     - checks at time (10j+4)·P: bit 0 ``apb_pready``, bit 1 ``apb_pslverr``, bit 2
+       ``apb_prdata``
+   * - RDY ERR
+     - 1 each
+     - expected ``apb_pready``, ``apb_pslverr``
+   * - RDATA
+     - 8
+     - expected ``apb_prdata``
+
+The APB lines already hold the wait states that the model predicts. Both files cover the same
+time, the APB file having one line for every ten dac lines.
+
+.. list-table:: Runs, each ends with BENCH PASS
+   :header-rows: 1
+
+   * - run
+     - contents
+   * - ``test=workload``
+     - four channels in NRZ, sustained random samples; ``FIGURE codes_per_cycle`` and
+       ``FIGURE latency_cycles`` at D = 0
+   * - ``test=partial``
+     - channels 0 and 1 active, 2 and 3 muted
+   * - ``test=idle``
+     - all channels muted
+   * - ``test=modes``
+     - the three modes and mode changes by commit in traffic
+   * - ``test=delays``
+     - D = 0, 1, 2, 5, 126, 127 past the 128-entry wrap, in all three modes
+   * - ``test=mute``
+     - mute and unmute in traffic, restarts at D = 0, 1, 2, 127, the stream of the review's
+       finding on restarts at D = 0 and 1
+   * - ``test=dac_reset``
+     - a dac reset alone in traffic, a sample word in the first cycle after it, a commit
+       pending across it
+   * - ``test=apb_reset``
+     - an APB reset alone in traffic, an APB access in the first cycle after it, an APB reset
+       just after a COMMIT
+   * - ``test=apb_errors``
+     - unmapped and misaligned addresses, writes while a commit is pending, mode 3
+   * - ``test=saturation``
+     - full-scale inputs and coefficients, saturation of y, of neg(y) and of corr

@@ -1,0 +1,16 @@
+// Integrated clock gate with test enable.
+module cg_cell (
+  input  wire clk,
+  input  wire en,
+  input  wire test_en,
+  output wire gclk
+);
+
+  ICGx2_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (en),
+    .SE   (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule
