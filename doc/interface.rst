@@ -256,7 +256,9 @@ Transfers
 
 A transfer completes at the APB edge at which ``apb_psel``, ``apb_penable`` and ``apb_pready``
 are high. A write takes effect at that edge. ``apb_prdata`` and ``apb_pslverr`` are
-combinational from the address and the registers and are valid in the access phase.
+combinational from the address and the registers, whatever ``apb_pready`` is, and are valid
+in the access phase. A read that ends with an error returns 0. The acknowledge and LOADED
+synchronizers have no reset, and an APB reset takes priority over the clearing of STALE.
 
 .. list-table:: Error responses; PSLVERR is high and nothing changes
    :header-rows: 1
@@ -271,7 +273,7 @@ combinational from the address and the registers and are valid in the access pha
      - error
    * - write of mode 3 to a CHAN register
      - error
-   * - write to COMMIT with bit 0 clear
+   * - write to COMMIT with bit 0 clear while no commit is pending
      - no error, no effect
 
 Where requests meet

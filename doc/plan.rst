@@ -632,7 +632,8 @@ Time base: ``dac_clk`` has period P (``+period_ns``, 1.0 by default) and rises a
      - 8
      - expected ``apb_prdata``
 
-The APB lines already hold the wait states that the model predicts. Both files cover the same
+The resets change at k·P, so ``apb_rst_n`` never changes on a line with k = 5 (mod 10), where
+that time is an APB edge. The APB lines already hold the wait states that the model predicts. Both files cover the same
 time, the APB file having one line for every ten dac lines.
 
 .. list-table:: Runs, each ends with BENCH PASS

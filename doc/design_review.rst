@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it, working concrete
+cases through it by hand. A second reading of the plan and the requirements added R10 and
+R11. Each finding below has its failing case, the fix taken into the design plan, and the test
+or run that covers it. The state column says what has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 18 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - R1
+     - The kit's simulation model of ``fakeregfile_128x64`` has one address and ORs each
+       write into the old word. At D = 5, word 3 (lane 0 = 256) and word 131 (lane 0 = 512)
+       land in one entry, the read gives 768 and the binary field 192 instead of 128. Every
+       D >= 1 fails from cycle 129.
+     - high
+     - Own two-port model with the Liberty's pins: an overwriting write port with
+       ``wmask_in``, a synchronous read port, X on a read of the entry being written. The
+       kit's model is never used.
+     - ``test=delays`` (D = 0, 1, 2, 5, 126, 127 past the wrap, three modes) on RTL and
+       netlists; the model's own check of the D = 5 case
+     - open
+   * - R2
+     - With the code registers behind the mute gate, a mute at edge k closes the gate from
+       k+1 and the last live code stays on the outputs. After reset no gated flop sees its
+       synchronous reset, so an all-ones start keeps ``code_out`` at all ones.
+     - high
+     - The code registers have their own gate, open while unmuted, on the first muted edge,
+       in reset and when the hold changes. Every gate enable is forced open in reset.
+       Configuration registers are gated by their write and load enables.
+     - ``test=mute`` (mid-scale from the next edge); gate-level runs from random and all-ones
+       starts; the four-state reset simulation; the gated-flop share
+     - open
+   * - R3
+     - A write in the first APB cycle after ``apb_rst_n`` rises completed with PREADY = 1 while
+       the internal reset was still asserted, and was lost.
+     - high
+     - PREADY is low while the internal APB reset is asserted. The same rule holds for
+       ``smp_valid`` after the dac reset.
+     - ``test=apb_reset`` and ``test=dac_reset``: an access and a sample word in the first
+       cycle after each reset ends
+     - open
+   * - R4
+     - After unmute, the word left in the gated input register was written as the first word
+       of the new stream and driven after the hold. At D = 1 it corrupted the taps of the
+       first new word.
+     - high
+     - At the restart edge the input, bypass, read, lookahead and window registers load zeros
+       and the fill count starts again. Every word captured at or before the restart is dead.
+     - ``test=mute`` and ``test=modes``: restarts at D = 0, 1, 2 and 127, bit-exact against the
+       model
+     - open
+   * - R5
+     - The odd tile's lane-0 count across the tile boundary took 860 to 1,130 ps against about
+       910 ps available at SS.
+     - high
+     - The crossing stage holds the AND terms and the first carry-save levels; the counts
+       complete in the next stage and the weighting in the one after.
+     - placed and routed timing of the ``xw_code_in`` paths at SS; flat timing across a tile
+       pair
+     - open
+   * - R6
+     - On a macro clock tree near the root, the SRAM's earliest read data (196 ps) reached read
+       registers clocked 250 to 300 ps later, failing hold on 512 read bits at SS.
+     - high
+     - The SRAM clock pins hang on the feeder's register branch at leaf latency. The SRAM is
+       derated by 10% and its hold is timed at SS and FF.
+     - top timing of the SRAM write and read paths at SS and FF
+     - open
+   * - R7
+     - An APB reset 2 ns after an accepted COMMIT could not stop the load, while the register
+       file then read back defaults.
+     - medium
+     - An accepted COMMIT always loads while the dac domain runs. An APB reset leaves the
+       loaded set in place, mutes every channel and sets STATUS.STALE until the next commit.
+     - ``test=apb_reset``: an APB reset right after a COMMIT in traffic
+     - open
+   * - R8
+     - NRZ, D = 0, c0 = 1.0, w_rise = 255, w_fall = 0, constant input 30000 (level 61): the
+       first live phase 0 was compared with the held word's level 61 and got corr = 0, while
+       D = 1 gave 31.
+     - medium
+     - A sample driven as mid-scale counts as the mid-scale code for the next one. The
+       encoder registers of a held word load mid-scale.
+     - ``test=mute``: that stream at D = 0 and D = 1, expecting corr = 31
+     - open
+   * - R9
+     - The SRAM Liberty's clock energy (about 5.4 mW at 1 GHz) plus the 3 mW that sign-off
+       adds gave about 68 mW of SRAM load for static IR.
+     - medium
+     - A run-time copy of the SRAM view without power groups, made by a committed script, so
+       3 mW per SRAM is its whole load. A macro grid joins each SRAM pair to the top mesh.
+     - the top's ``ir`` check, with the SRAM named in its report
+     - open
+   * - R10
+     - Resets are asserted asynchronously into registers with synchronous resets and into
+       clock-gate enables. A COMMIT completing as ``apb_rst_n`` falls could leave the request
+       set while some staged registers already hold defaults, and the dac domain would load
+       that mixture. A dac reset in traffic could send part of a code word to mid-scale one
+       cycle early, and an enable forced open near the clock edge could cut a runt pulse.
+     - high
+     - Each reset synchronizer's output passes through two more plain flops. Every synchronous
+       reset and every clock-gate enable is driven from that registered reset, so assertion
+       and release reach every register at the same edge.
+     - ``test=dac_reset`` and ``test=apb_reset`` (reset in traffic, bit-exact); the
+       ``crossings`` check of the reset scheme
+     - open
+   * - R11
+     - ``ctl_hold`` as a plain level could not tell the tile which word needs the mid-scale
+       predecessor. Used at the count stage it gave W1 and W2 wrong corrections; not used, W0
+       was compared with the held word; delayed, it lost three live words.
+     - medium
+     - ``ctl_hold`` is aligned with ``feed_window`` and marks the held words. The tile carries
+       a hold flag with each word, set at once on a new hold and released word by word. The
+       encoder register of a held word loads mid-scale, so W0's phase 0 sees the mid-scale
+       code.
+     - ``test=mute`` and ``test=modes``: the first live words after each restart, bit-exact
+       against the model
+     - open

@@ -1,0 +1,319 @@
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import cases
+from cases import Bench, chan_value, constant, noise, weight_value
+from denc_model import (CHANNEL_BITS, CODE_BITS, DOUBLED, HALO, LANES, MIDSCALE, MIX, MUTE_ADDR, NRZ,
+                        WEIGHT_ADDR, chan_addr, code_fields, code_word, equalize, negate,
+                        phase_values, replay, unary_code)
+
+MID_UNARY = MIDSCALE >> 8
+ALL_MIDSCALE = sum(MIDSCALE << (CODE_BITS * p) for p in range(32))
+
+
+def phase_codes(line, channel):
+    """The eight 77-bit codes of a channel in one line of a .dac file."""
+    code = int(line.split()[4], 16) >> (CHANNEL_BITS * channel)
+    return [(code >> (CODE_BITS * p)) & ((1 << CODE_BITS) - 1) for p in range(8)]
+
+
+def midscale(line, channel):
+    return all(code == MIDSCALE for code in phase_codes(line, channel))
+
+
+class Recorder:
+    """Keeps the dac-domain registers after every edge of a bench."""
+
+    def __init__(self, bench):
+        self.states = []
+        model = bench.model
+        clock = model.dac_clock
+
+        def recorded(*args):
+            code = clock(*args)
+            self.states.append({
+                "reset": model.sync.reset,
+                "load": model.load,
+                "cfg_valid": model.cfg_valid,
+                "mute_q": [ch.mute_q for ch in model.channels],
+                "restart_q": [ch.restart_q for ch in model.channels],
+                "code": [ch.code if isinstance(ch.code, str) or ch.code is None else "LIVE"
+                         for ch in model.channels],
+            })
+            return code
+        model.dac_clock = recorded
+
+    def rises(self, key, channel=None, start=0):
+        values = [s[key] if channel is None else s[key][channel] for s in self.states]
+        return [k for k in range(max(start, 1), len(values)) if values[k] == 1 and values[k - 1] == 0]
+
+    def falls(self, key, channel=None, start=0):
+        values = [s[key] if channel is None else s[key][channel] for s in self.states]
+        return [k for k in range(max(start, 1), len(values)) if values[k] == 0 and values[k - 1] == 1]
+
+    def code(self, edge, channel):
+        return self.states[edge]["code"][channel]
+
+
+def running_bench(delay=0, weights=(0, 0), source=None):
+    bench = Bench("check", 7)
+    bench.sources = [source or noise(bench.random) for _ in range(4)]
+    recorder = Recorder(bench)
+    bench.start([(chan_addr(0), chan_value(NRZ, delay)), (WEIGHT_ADDR, weight_value(*weights))])
+    bench.step(5)
+    return bench, recorder
+
+
+class Encoder(unittest.TestCase):
+    def test_midscale(self):
+        self.assertEqual(MIDSCALE, 0xFFFFFFFF << 8)
+        self.assertEqual(code_word(0, MID_UNARY, 255, 255), MIDSCALE)
+        self.assertEqual(code_fields(MIDSCALE), (0, 32, 0))
+
+    def test_levels_and_binary(self):
+        self.assertEqual(code_fields(code_word(8191, unary_code(8191), 0, 0)), (0, 63, 255))
+        self.assertEqual(code_fields(code_word(-8192, unary_code(-8192), 0, 0)), (0, 0, 0))
+        self.assertEqual(code_fields(code_word(-1, unary_code(-1), 0, 0)), (0, 31, 255))
+        self.assertEqual(code_fields(code_word(255, unary_code(255), 0, 0)), (0, 32, 255))
+        self.assertEqual(code_fields(code_word(256, unary_code(256), 0, 0)), (0, 33, 0))
+        self.assertEqual(unary_code(8191), (1 << 63) - 1)
+        self.assertEqual(unary_code(-8192), 0)
+
+    def test_code_layout(self):
+        code = code_word(7500, MID_UNARY, 255, 0)
+        self.assertEqual(code >> 71, 31)
+        self.assertEqual((code >> 8) & ((1 << 63) - 1), (1 << 61) - 1)
+        self.assertEqual(code & 0xFF, (7500 + 8192) & 0xFF)
+
+
+class Equalizer(unittest.TestCase):
+    def lane(self, x0, coefs=(1, 0, 0, 0)):
+        stream = [0] * HALO + [x0] + [0] * HALO
+        return equalize(stream, HALO, coefs)
+
+    def test_round_half_up(self):
+        self.assertEqual(self.lane(511), 0)
+        self.assertEqual(self.lane(512), 1)
+        self.assertEqual(self.lane(1535), 1)
+        self.assertEqual(self.lane(1536), 2)
+        self.assertEqual(self.lane(-512), 0)
+        self.assertEqual(self.lane(-513), -1)
+        self.assertEqual(self.lane(-1536), -1)
+        self.assertEqual(self.lane(-1537), -2)
+
+    def test_saturation(self):
+        self.assertEqual(self.lane(32767, (511, 0, 0, 0)), 8191)
+        self.assertEqual(self.lane(-32768, (511, 0, 0, 0)), -8192)
+        self.assertEqual(self.lane(-32768, (256, 0, 0, 0)), -8192)
+        self.assertEqual(self.lane(-32764, (256, 0, 0, 0)), -8191)
+
+    def test_taps(self):
+        stream = [1024, -2048, 4096, 100, 8192, 512, -1024]
+        acc = 300 * 100 + (-30) * (4096 + 8192) + 10 * (-2048 + 512) + (-3) * (1024 - 1024)
+        self.assertEqual(equalize(stream, 3, (300, -30, 10, -3)), (acc + 512) >> 10)
+
+    def test_negate(self):
+        self.assertEqual(negate(-8192), 8191)
+        self.assertEqual(negate(8191), -8191)
+        self.assertEqual(negate(0), 0)
+
+
+class Window(unittest.TestCase):
+    def tile(self, mode, odd, coefs, previous, current, following):
+        """One tile built from the window table and the mode stage table."""
+        if mode == NRZ:
+            stream = dict(enumerate(current))
+            stream.update({i - LANES: v for i, v in enumerate(previous)})
+            stream.update({i + LANES: v for i, v in enumerate(following)})
+            window = [stream[4 * odd - HALO + i] for i in range(4 + 2 * HALO)]
+        else:
+            stream = {i: current[i] for i in range(4)}
+            stream.update({i - 4: previous[i] for i in range(4)})
+            stream.update({i + 4: following[i] for i in range(4)})
+            window = [stream[2 * odd - HALO + i] for i in range(4 + 2 * HALO - 2)] + [0, 0]
+        y = [equalize(window, j + HALO, coefs) for j in range(4)]
+        if mode == NRZ:
+            return y
+        if mode == MIX:
+            return [y[0], negate(y[0]), y[1], negate(y[1])]
+        return [y[0], y[0], y[1], y[1]]
+
+    def test_against_tables(self):
+        generator = cases.random.Random(5)
+        coefs = (300, -34, 10, -3)
+        for mode in (NRZ, MIX, DOUBLED):
+            for _ in range(50):
+                words = [[generator.randint(-32768, 32767) for _ in range(LANES)] for _ in range(3)]
+                expected = self.tile(mode, 0, coefs, *words) + self.tile(mode, 1, coefs, *words)
+                self.assertEqual(phase_values(mode, coefs, *words), expected)
+
+
+class Glitch(unittest.TestCase):
+    def corr(self, level, previous_level, rise, fall):
+        y = level * 256 - 8192
+        previous = (1 << previous_level) - 1
+        return code_fields(code_word(y, previous, rise, fall))[0]
+
+    def test_rounding(self):
+        self.assertEqual(self.corr(33, 32, 8, 0), 1)
+        self.assertEqual(self.corr(33, 32, 7, 0), 0)
+        self.assertEqual(self.corr(31, 32, 0, 8), 0)
+        self.assertEqual(self.corr(31, 32, 0, 9), -1)
+        self.assertEqual(self.corr(34, 32, 12, 0), 2)
+
+    def test_saturation(self):
+        self.assertEqual(self.corr(63, 0, 255, 255), 31)
+        self.assertEqual(self.corr(0, 63, 255, 255), -32)
+        self.assertEqual(self.corr(61, 32, 255, 0), 31)
+        self.assertEqual(self.corr(32, 61, 255, 0), 0)
+
+
+class Restart(unittest.TestCase):
+    def stream(self, delay):
+        bench, recorder = running_bench(delay, (255, 0), constant(30000))
+        bench.step(60)
+        restart = bench.model.channels[0].last_restart
+        lines = bench.dac_lines
+        first = next(k for k in range(restart, len(lines)) if not midscale(lines[k], 0))
+        return restart, first, [phase_codes(lines[k], 0) for k in range(first, first + 4)]
+
+    def test_corr_31_after_restart(self):
+        for delay in (0, 1):
+            restart, first, codes = self.stream(delay)
+            self.assertEqual(first, restart + 16 + delay)
+            self.assertEqual(code_fields(codes[0][0]), (31, 61, (7500 + 8192) & 0xFF))
+            for p in range(1, 8):
+                self.assertEqual(code_fields(codes[0][p])[0], 0)
+            self.assertEqual(code_fields(codes[1][0])[0], 0)
+
+    def test_same_stream_for_every_delay(self):
+        self.assertEqual(self.stream(0)[2], self.stream(1)[2])
+
+
+class Buffer(unittest.TestCase):
+    def test_overwritten_entry(self):
+        bench = Bench("check", 7)
+
+        def source(line):
+            restart = bench.model.channels[0].last_restart
+            samples = [0] * LANES
+            if isinstance(restart, int) and bench.model.channels[0].mute_q == 0:
+                samples[0] = {3: 256, 131: 512}.get(line - restart - 1, 0)
+            return 1, samples
+        bench.sources = [source] * 4
+        bench.start([(chan_addr(0), chan_value(NRZ, 5))])
+        bench.step(5)
+        restart = bench.model.channels[0].last_restart
+        first_word = restart + 1
+        bench.until(first_word + 131 + 15 + 5 + 2)
+        for word, binary in ((3, 64), (131, 128)):
+            edge = first_word + word + 15 + 5
+            self.assertEqual(code_fields(phase_codes(bench.dac_lines[edge], 0)[0]), (0, 32, binary))
+
+
+class Timing(unittest.TestCase):
+    def test_mute(self):
+        bench, recorder = running_bench(3)
+        bench.step(40)
+        transfer = bench.write(MUTE_ADDR, 0x1)
+        bench.settle()
+        k = 10 * transfer.edge + 5
+        bench.step(40)
+        m = recorder.rises("mute_q", 0, start=k - 5)[0]
+        self.assertEqual(m, k + 2)
+        self.assertEqual(recorder.code(m, 0), "LIVE")
+        self.assertEqual(recorder.code(m + 1, 0), "MID")
+
+        transfer = bench.write(MUTE_ADDR, 0x0)
+        bench.settle()
+        k = 10 * transfer.edge + 5
+        bench.step(40)
+        m = recorder.falls("mute_q", 0, start=k - 5)[0]
+        self.assertEqual(m, k + 2)
+        self.assertEqual(bench.model.channels[0].last_restart, m + 1)
+        self.assertEqual(recorder.code(m + 16 + 3, 0), "MID")
+        self.assertEqual(recorder.code(m + 17 + 3, 0), "LIVE")
+
+    def test_load_with_change(self):
+        bench, recorder = running_bench(3)
+        bench.step(40)
+        transfer = bench.commit([(chan_addr(0), chan_value(NRZ, 2))])
+        k = 10 * transfer.edge + 5
+        bench.step(40)
+        load = bench.model.loads[-1]
+        self.assertEqual(load, k + 4)
+        self.assertEqual(recorder.code(load + 1, 0), "LIVE")
+        self.assertEqual(recorder.code(load + 2, 0), "MID")
+        self.assertEqual(recorder.code(load + 16 + 2, 0), "MID")
+        self.assertEqual(recorder.code(load + 17 + 2, 0), "LIVE")
+        self.assertEqual(bench.model.channels[0].last_restart, load + 1)
+        self.assertEqual(recorder.code(load + 2, 1), "LIVE")
+
+    def test_first_commit_after_reset(self):
+        bench = Bench("check", 7)
+        recorder = Recorder(bench)
+        bench.start([(MUTE_ADDR, 0x0)])
+        bench.step(5)
+        load = bench.model.loads[0]
+        self.assertEqual(recorder.rises("cfg_valid")[-1], load)
+        self.assertEqual(recorder.falls("mute_q", 0)[0], load + 1)
+        self.assertEqual(bench.model.channels[0].last_restart, load + 2)
+
+    def test_dac_reset(self):
+        bench, recorder = running_bench(0)
+        bench.step(30)
+        a = bench.line + 2
+        b = a + 6
+        bench.at(a, dac=0)
+        bench.at(b, dac=1)
+        bench.step(30)
+        self.assertEqual(recorder.rises("reset", start=a - 1)[0], a + 1)
+        self.assertEqual(recorder.falls("reset", start=a + 1)[0], b + 3)
+        self.assertEqual(recorder.code(a + 2, 0), "LIVE")
+        self.assertEqual(recorder.code(a + 3, 0), "MID")
+        self.assertEqual(bench.model.channels[0].mute_q, 1)
+        self.assertEqual(bench.model.cfg_valid, 0)
+
+    def test_pready_after_apb_reset(self):
+        bench, recorder = running_bench(0)
+        bench.step(20)
+        low = bench.line - bench.line % 10 + 17
+        release = low + 20
+        bench.at(low, apb=0)
+        bench.at(release, apb=1)
+        bench.until(release)
+        j = (release + 5) // 10
+        transfer = bench.write(MUTE_ADDR, 0x0)
+        bench.settle()
+        self.assertEqual(transfer.edge, j + 4)
+        ready = [int(line.split()[6]) for line in bench.apb_lines]
+        self.assertEqual(ready[j + 1:j + 5], [0, 0, 0, 1])
+
+
+class Cases(unittest.TestCase):
+    def test_latency_marker(self):
+        bench = cases.workload()
+        lines = bench.dac_lines
+        marker = next(k for k, line in enumerate(lines) if int(line.split()[3], 16) & 4)
+        first = next(k for k, line in enumerate(lines)
+                     if int(line.split()[3], 16) & 1 and int(line.split()[4], 16) != ALL_MIDSCALE)
+        self.assertEqual(first - marker + 1, 16)
+        sustained = [k for k, line in enumerate(lines) if int(line.split()[3], 16) & 2]
+        self.assertEqual(len(sustained), 600)
+
+    def test_files_replay(self):
+        for run in cases.RUNS:
+            name = run.__name__
+            with open(os.path.join(cases.CASE_DIR, name + ".dac")) as handle:
+                dac_lines = handle.readlines()
+            with open(os.path.join(cases.CASE_DIR, name + ".apb")) as handle:
+                apb_lines = handle.readlines()
+            self.assertEqual(len(dac_lines), 10 * len(apb_lines))
+            self.assertEqual(list(replay(dac_lines, apb_lines)), [], name)
+
+
+if __name__ == "__main__":
+    unittest.main()
