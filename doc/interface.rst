@@ -132,14 +132,14 @@ Tile ports
      - synchronous reset, active low, from a register of the channel slice
    * - ``feed_window``
      - in
-     - 160
+     - 192
      - north
      - window, position i in ``[16i +: 16]``
    * - ``cfg_coef``
      - in
-     - 120
+     - 150
      - north
-     - set m (0 NRZ, 1 mix, 2 doubled), coefficient k (0..3) in ``[10(4m+k) +: 10]``
+     - set m (0 NRZ, 1 mix, 2 doubled), coefficient k (0..4) in ``[10(5m+k) +: 10]``
    * - ``cfg_weight_rise``, ``cfg_weight_fall``
      - in
      - 8 each
@@ -192,7 +192,7 @@ Tile ports
      - the partner's phase-3 unary code
 
 The tile's ports follow ``TAPS``: ``feed_window`` is 16·(4+2·HALO) bits and ``cfg_coef``
-30·(HALO+1) bits. The widths above are for TAPS = 7.
+30·(HALO+1) bits. The widths above are for TAPS = 9.
 
 Registers
 ---------
@@ -228,12 +228,12 @@ ignored on write. Staged registers are loaded into the dac domain by COMMIT.
      - read/write, staged
      - 0
      - [1:0] mode, [14:8] delay D
-   * - 0x020 + 16m + 4k
+   * - 0x020 + 32m + 4k
      - COEF(m, k)
      - read/write, staged
      - 256 for k = 0, else 0
-     - [9:0] signed coefficient k of set m, m = 0..2, k = 0..3
-   * - 0x060
+     - [9:0] signed coefficient k of set m, m = 0..2, k = 0..HALO (0..4)
+   * - 0x080
      - WEIGHT
      - read/write, staged
      - 0

@@ -23,17 +23,17 @@ Parameters
      - value
      - meaning
    * - ``TAPS``
-     - 7
+     - 9
      - equalizer taps, odd, 5 to 9
    * - ``HALO``
-     - (TAPS-1)/2 = 3
+     - (TAPS-1)/2 = 4
      - samples of context on either side of a tile's four lanes
    * - window
-     - 4 + 2·HALO = 10 samples
-     - ``feed_window`` is 160 bits
+     - 4 + 2·HALO = 12 samples
+     - ``feed_window`` is 192 bits
    * - coefficient sets
      - 3 (NRZ, mix, doubled)
-     - HALO+1 = 4 coefficients each, 10 bits signed, 8 fraction bits
+     - HALO+1 = 5 coefficients each, 10 bits signed, 8 fraction bits
 
 ``TAPS`` is a parameter of ``denc_tile`` and ``denc_top`` with the same default. The top never
 overrides it, so the hardened tile and the RTL agree. Cell counts for each value tried are
@@ -65,15 +65,15 @@ of word n+1.
      - even tile (2c)
      - odd tile (2c+1)
    * - NRZ
-     - positions 0..9 = s[-3 .. 6]
-     - positions 0..9 = s[1 .. 10]
+     - positions 0..11 = s[-4 .. 7]
+     - positions 0..11 = s[0 .. 11]
    * - mix, doubled
-     - positions 0..7 = h[-3 .. 4], positions 8, 9 = 0
-     - positions 0..7 = h[-1 .. 6], positions 8, 9 = 0
+     - positions 0..9 = h[-4 .. 5], positions 10, 11 = 0
+     - positions 0..9 = h[-2 .. 7], positions 10, 11 = 0
 
 In the half-rate modes only lanes 0-3 of a word carry samples. h is the stream of those
 samples, h[4n+k] = lane k of word n, and h[0..3] are lanes 0-3 of the current word. Lanes 4-7
-of the input are ignored. The table is written for HALO = 3; in general the even tile gets
+of the input are ignored. The table is written for HALO = 4; in general the even tile gets
 s[-HALO .. 3+HALO] or h[-HALO .. 1+HALO] and the odd tile s[4-HALO .. 7+HALO] or
 h[2-HALO .. 3+HALO].
 
@@ -496,7 +496,7 @@ south edge.
      - count
    * - north
      - ``feed_window``, ``cfg_*``, ``ctl_*``, ``dac_clk``, ``dac_rst_n``, ``scan_*``
-     - 160 + 137 + 4 + 2 + 9 = 312
+     - 192 + 167 + 4 + 2 + 9 = 374
    * - south
      - ``code_out[307:0]`` in phase order
      - 308
@@ -507,7 +507,7 @@ south edge.
      - ``xe_code_out``, ``xe_code_in``
      - 126
 
-312 pins on a 98 um edge is a pitch of 0.31 um, well above the 0.144 um of M5 and M3 tracks
+374 pins on a 98 um edge is a pitch of 0.26 um, well above the 0.144 um of M5 and M3 tracks
 used at three to one. Signal routing is M2 to M6. A third of the M6 tracks, in horizontal
 bands spread over the tile's height, is blocked in the tile and left to the top. Power straps
 are on M5 and M6, pins on M6.
@@ -565,8 +565,33 @@ one period with the setup uncertainty of 30 ps.
 Sizing
 ------
 
-The sizing parameter ``TAPS`` is set so that the tile comes nearest 26,000 cells. The counts
-of the first synthesis of each value tried are recorded here and in the run records.
+The sizing parameter ``TAPS`` is set so that the tile comes nearest 26,000 cells. The first
+synthesis of the tile at the slow corner, before scan, clock tree and repair, gave these
+counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - cells
+     - registers
+     - area (um2)
+   * - 5
+     - 11,503
+     - 2,493
+     - 1,659
+   * - 7
+     - 14,118
+     - 2,887
+     - 2,007
+   * - 9
+     - 16,774
+     - 3,281
+     - 2,354
+
+Every value falls short of the estimate, so we take the largest, TAPS = 9. The register map
+holds up to eight coefficients a set, so it needs no change for it. The top's own logic came
+to 12,910 cells at TAPS = 7, against the estimate of 12,000. Nothing is added to reach a size.
 
 Test plan
 ---------

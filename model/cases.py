@@ -14,7 +14,7 @@ CASE_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__
 
 CHECK_CODE, SUSTAINED, MARKER = 1, 2, 4
 
-NRZ_SET = (290, -24, 7, -2)
+NRZ_SET = (290, -24, 7, -2, 1)
 MIX_SET = (300, -34, 10, -3)
 DOUBLED_SET = (276, -14, 4, -1)
 
@@ -250,7 +250,7 @@ def workload():
     first_live = max(bench.model.channels[c].last_restart for c in range(CHANNELS)) + 1
     bench.until(first_live + 24)
     marker = bench.line
-    marker_word = [0, 0, 0, 4000, -9000, 12000, 300, -20000]
+    marker_word = [0, 0, 0, 0, -9000, 12000, 300, -20000]
     bench.sources = [lambda line: (1, marker_word)] * CHANNELS
     bench.mark(marker, MARKER)
     bench.step()
@@ -290,8 +290,8 @@ def modes():
     bench = Bench("modes", 104)
     bench.sources = [noise(bench.random) for _ in range(CHANNELS)]
     bench.start(nrz_writes()
-                + [(coef_addr(MIX, 1), -30), (coef_addr(MIX, 3), 5),
-                   (coef_addr(DOUBLED, 0), 200), (coef_addr(DOUBLED, 2), 12),
+                + [(coef_addr(MIX, 1), -30), (coef_addr(MIX, 3), 5), (coef_addr(MIX, 4), -3),
+                   (coef_addr(DOUBLED, 0), 200), (coef_addr(DOUBLED, 2), 12), (coef_addr(DOUBLED, 4), 4),
                    (chan_addr(1), chan_value(MIX, 0)), (chan_addr(2), chan_value(DOUBLED, 1)),
                    (chan_addr(3), chan_value(NRZ, 2)), (WEIGHT_ADDR, weight_value(24, 16))])
     bench.step(60)

@@ -2,7 +2,7 @@ from typing import NamedTuple
 
 # PARAMETERS
 
-HALO = 3
+HALO = 4
 CHANNELS = 4
 LANES = 8
 PHASES = 8
@@ -20,7 +20,7 @@ COMMIT_ADDR = 0x004
 STATUS_ADDR = 0x008
 CHAN_BASE = 0x010
 COEF_BASE = 0x020
-WEIGHT_ADDR = 0x060
+WEIGHT_ADDR = 0x080
 
 
 def chan_addr(channel):
@@ -28,7 +28,7 @@ def chan_addr(channel):
 
 
 def coef_addr(mode, tap):
-    return COEF_BASE + 16 * mode + 4 * tap
+    return COEF_BASE + 32 * mode + 4 * tap
 
 
 class Config(NamedTuple):
@@ -159,10 +159,10 @@ def decode(address):
         return ("STATUS",)
     if CHAN_BASE <= address < CHAN_BASE + 4 * CHANNELS:
         return ("CHAN", (address - CHAN_BASE) // 4)
-    if COEF_BASE <= address < COEF_BASE + 16 * 3:
-        tap = (address - COEF_BASE) % 16 // 4
+    if COEF_BASE <= address < COEF_BASE + 32 * 3:
+        tap = (address - COEF_BASE) % 32 // 4
         if tap <= HALO:
-            return ("COEF", (address - COEF_BASE) // 16, tap)
+            return ("COEF", (address - COEF_BASE) // 32, tap)
         return None
     if address == WEIGHT_ADDR:
         return ("WEIGHT",)

@@ -90,7 +90,8 @@ class Encoder(unittest.TestCase):
 
 
 class Equalizer(unittest.TestCase):
-    def lane(self, x0, coefs=(1, 0, 0, 0)):
+    def lane(self, x0, coefs=(1,)):
+        coefs = tuple(coefs) + (0,) * (HALO + 1 - len(coefs))
         stream = [0] * HALO + [x0] + [0] * HALO
         return equalize(stream, HALO, coefs)
 
@@ -111,9 +112,9 @@ class Equalizer(unittest.TestCase):
         self.assertEqual(self.lane(-32764, (256, 0, 0, 0)), -8191)
 
     def test_taps(self):
-        stream = [1024, -2048, 4096, 100, 8192, 512, -1024]
-        acc = 300 * 100 + (-30) * (4096 + 8192) + 10 * (-2048 + 512) + (-3) * (1024 - 1024)
-        self.assertEqual(equalize(stream, 3, (300, -30, 10, -3)), (acc + 512) >> 10)
+        stream = [7, 1024, -2048, 4096, 100, 8192, 512, -1024, 9]
+        acc = 300 * 100 + (-30) * (4096 + 8192) + 10 * (-2048 + 512) + (-3) * (1024 - 1024) + 2 * (7 + 9)
+        self.assertEqual(equalize(stream, 4, (300, -30, 10, -3, 2)), (acc + 512) >> 10)
 
     def test_negate(self):
         self.assertEqual(negate(-8192), 8191)
@@ -143,7 +144,7 @@ class Window(unittest.TestCase):
 
     def test_against_tables(self):
         generator = cases.random.Random(5)
-        coefs = (300, -34, 10, -3)
+        coefs = (300, -34, 10, -3, 2)
         for mode in (NRZ, MIX, DOUBLED):
             for _ in range(50):
                 words = [[generator.randint(-32768, 32767) for _ in range(LANES)] for _ in range(3)]
