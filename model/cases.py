@@ -581,10 +581,11 @@ RUNS = (workload, partial, idle, modes, delays, mute, dac_reset, apb_reset, apb_
 
 
 def main():
-    os.makedirs(CASE_DIR, exist_ok=True)
+    directory = sys.argv[1] if len(sys.argv) > 1 else CASE_DIR
+    os.makedirs(directory, exist_ok=True)
     for run in RUNS:
         bench = run()
-        bench.save(CASE_DIR)
+        bench.save(directory)
         print(f"{bench.name}: {len(bench.dac_lines)} dac lines")
 
 

@@ -8,3 +8,19 @@ sdc = ["sdc/denc_tile.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["sdc/denc_tile_shift.sdc"]
+
+# Port budgets split from the top's, as shares of the period so that shift keeps them
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "xe_code_out*"
+output_pct = [0, 70]
+
+[[timing.port]]
+name = "xw_code_out*"
+output_pct = [0, 70]

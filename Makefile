@@ -1,0 +1,207 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# KIT
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+VT_TAGS := LVT RVT SLVT
+lib_files = $(foreach vt,$(VT_TAGS), \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+LIB_FILES_SS := $(call lib_files,SS)
+LIB_FILES_TT := $(call lib_files,TT)
+LIB_FILES_FF := $(call lib_files,FF)
+
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEF := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Small cells are barred as in the platform, to ease routing. DFFHQx4, the set-reset flop,
+# negative-edge flops and latches have no scan twin with the same pins, and scan flops and clock
+# gates come only from the scan swap and the RTL's own gates.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+THREADS := 4
+BUILD := build
+
+export FLOW_HOME PLATFORM_DIR TECH_LEF DONT_USE
+
+# BLOCKS
+# Each block names its sources and views, and may name its own BLOCK_DONT_USE. Synthesis and the
+# equivalence check take them by the block's name, as $(call synthesis_rules,BLOCK) below shows.
+
+# TAPS=N on the command line tries another tap count; by default the RTL's own value holds.
+TAPS ?=
+
+denc_tile_RTL := rtl/denc_tile.v $(sort $(wildcard rtl/tile_*.v)) rtl/cg_cell.v
+denc_tile_PARAMETERS := $(if $(TAPS),TAPS=$(TAPS))
+denc_tile_BLACKBOXES :=
+denc_tile_EXTRA_LIBERTY :=
+denc_tile_EXTRA_LEF :=
+denc_tile_SDC := sdc/denc_tile.sdc
+denc_tile_CLOCKS := dac_clk
+denc_tile_CONSTANTS := scan_en: 0
+
+include tools/tools.mk
+
+# CONTENT STAMPS
+# A stage depends on a stamp that holds the sums of its inputs and settings. The stamp is
+# rewritten only when a sum changes, so a new date alone restarts nothing.
+# $(call stamp,FILES,SETTINGS)
+
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+# $(BUILD)/BLOCK/synth/BLOCK.v, with the stages that guide the equivalence check.
+
+synthesis_inputs = $($(1)_RTL) $($(1)_SDC) $($(1)_EXTRA_LIBERTY) $($(1)_EXTRA_LEF) tools/synthesis.tcl
+synthesis_dont_use = $(or $($(1)_DONT_USE),$(DONT_USE))
+synthesis_settings = $($(1)_PARAMETERS) | $($(1)_BLACKBOXES) | $(LIB_FILES_SS) | $(call synthesis_dont_use,$(1))
+
+define synthesis_rules
+$(BUILD)/$(1)/synth/inputs.sum: $(call synthesis_inputs,$(1)) FORCE
+	$$(call stamp,$(call synthesis_inputs,$(1)),$(call synthesis_settings,$(1)))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sum
+	SYNTH_BLOCK='$(1)' \
+	SYNTH_RTL='$($(1)_RTL)' \
+	SYNTH_PARAMETERS='$($(1)_PARAMETERS)' \
+	SYNTH_BLACKBOXES='$($(1)_BLACKBOXES)' \
+	SYNTH_LIBERTY='$(LIB_FILES_SS)' \
+	SYNTH_EXTRA_LIBERTY='$($(1)_EXTRA_LIBERTY)' \
+	SYNTH_LEF='$(TECH_LEF) $(SC_LEF)' \
+	SYNTH_EXTRA_LEF='$($(1)_EXTRA_LEF)' \
+	SYNTH_DONT_USE='$(call synthesis_dont_use,$(1))' \
+	SYNTH_SDC='$($(1)_SDC)' \
+	SYNTH_RESULTS='$(BUILD)/$(1)/synth' \
+	SYNTH_THREADS='$(THREADS)' \
+	$$(SYNTHESIZE) 2>&1 | tee $(BUILD)/$(1)/synth/synth.log
+endef
+
+# EQUIVALENCE
+# $(call equivalence_rules,BLOCK,FOLDER,NETLIST) proves NETLIST equal to the block's RTL. The check
+# runs in the real path of $(BUILD)/BLOCK/FOLDER, with its inputs one folder below.
+
+define equivalence_rules
+$(BUILD)/$(1)/$(2)/folder:
+	mkdir -p $$(@D)
+	touch $$@
+
+$(BUILD)/$(1)/$(2)/job.yaml: $(BUILD)/$(1)/synth/inputs.sum | $(BUILD)/$(1)/$(2)/folder
+	$$(file >$$@,$$(call equivalence_job,$(1),$($(1)_CLOCKS),$($(1)_CONSTANTS)))
+
+$(BUILD)/$(1)/$(2)/pass: $(3) $(BUILD)/$(1)/$(2)/job.yaml
+	rm -rf $(BUILD)/$(1)/$(2)/in $$@
+	mkdir -p $(BUILD)/$(1)/$(2)/in
+	cp $(3) $(BUILD)/$(1)/$(2)/in/$(1).v
+	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/$(2)/in/stages
+	$$(call write_reference,$(1),$(BUILD)/$(1)/$(2)/in/reference.v)
+	cd $$$$(realpath $(BUILD)/$(1)/$(2)) && $$(EQUIVALENCE) job.yaml
+	touch $$@
+endef
+
+$(eval $(call synthesis_rules,denc_tile))
+$(eval $(call equivalence_rules,denc_tile,equivalence,$(BUILD)/denc_tile/synth/denc_tile.v))
+
+# TILE LAYOUT
+# Each stage reads the database of the one before and writes its own, with a DEF beside it.
+
+TILE := $(BUILD)/denc_tile
+TILE_SETUP := flow/denc_tile/setup.tcl flow/denc_tile/open.tcl flow/common/checks.tcl $(denc_tile_SDC)
+
+export TILE_RESULTS := $(TILE)
+export TILE_NETLIST := $(TILE)/synth/denc_tile.v
+export TILE_SDC := $(denc_tile_SDC)
+export LIB_FILES := $(LIB_FILES_SS)
+export SC_LEF
+
+# $(call layout_stage,NAME,PREVIOUS DATABASE,SCRIPTS)
+define layout_stage
+$(TILE)/$(1).sum: $(2) FORCE
+	$$(call stamp,$(2) $(TILE_SETUP) $(3),$(THREADS))
+
+$(TILE)/$(1).odb: $(TILE)/$(1).sum
+	STAGE=$(1) PREVIOUS='$(2)' $$(LAYOUT) -log $(TILE)/$(1).log $(firstword $(3))
+endef
+
+$(eval $(call layout_stage,2_1_floorplan,$(TILE_NETLIST),flow/denc_tile/floorplan.tcl))
+$(eval $(call layout_stage,2_2_pdn,$(TILE)/2_1_floorplan.odb,flow/denc_tile/pdn.tcl))
+$(eval $(call layout_stage,2_3_scan,$(TILE)/2_2_pdn.odb,flow/denc_tile/scan.tcl flow/common/scan_swap.tcl))
+$(eval $(call layout_stage,3_1_global_place,$(TILE)/2_3_scan.odb,flow/denc_tile/global_place.tcl))
+$(TILE)/3_1_global_place.v: $(TILE)/3_1_global_place.odb ;
+$(eval $(call equivalence_rules,denc_tile,equivalence_placed,$(TILE)/3_1_global_place.v))
+$(eval $(call layout_stage,3_2_detail_place,$(TILE)/3_1_global_place.odb,flow/denc_tile/detail_place.tcl flow/denc_tile/report.tcl))
+
+# TARGETS
+
+.PHONY: tile-synth tile-eqcheck tile-eqcheck-placed tile-floorplan tile-gpl tile-place tile-check tile-early tile-image versions ci
+
+tile-synth: $(TILE)/synth/denc_tile.v
+tile-eqcheck: $(TILE)/equivalence/pass
+tile-eqcheck-placed: $(TILE)/equivalence_placed/pass
+tile-floorplan: $(TILE)/2_3_scan.odb
+tile-gpl: $(TILE)/3_1_global_place.odb
+tile-place: $(TILE)/3_2_detail_place.odb
+
+tile-check: $(TILE)/3_2_detail_place.odb
+	CHECK_DB=$< $(LAYOUT) -log $(TILE)/check_floorplan.log flow/check_floorplan.tcl
+
+tile-early: $(TILE)/3_1_global_place.odb
+	signoff run signoff/denc_tile.toml --early $(TILE)/3_1_global_place.def
+
+# The picture is drawn by the open OpenROAD, which reads the layout tool's DEF.
+tile-image: $(TILE)/3_2_detail_place.odb
+	QT_QPA_PLATFORM=offscreen IMAGE=doc/images/denc_tile_place.png DEF=$(TILE)/3_2_detail_place.def \
+	  openroad -no_splash -exit -threads $(THREADS) flow/common/image.tcl
+
+versions:
+	@$(SYNTHESIS_VERSION); $(LAYOUT_VERSION); $(EQUIVALENCE_VERSION)
+
+# VERIFICATION
+# The model's own checks, the committed cases against their generator, and the sign-off
+# command's function checks of both levels. Each sign-off run gets its own folder.
+
+SIGNOFF_OUT := $(BUILD)/signoff-ci
+SIGNOFF_CORES := 8
+
+.PHONY: model-check cases-check bench mutants
+
+model-check:
+	cd model && PYTHONDONTWRITEBYTECODE=1 python3 -m unittest -q test_model
+
+cases-check:
+	rm -rf $(BUILD)/cases
+	PYTHONDONTWRITEBYTECODE=1 python3 model/cases.py $(BUILD)/cases > /dev/null
+	diff -rq $(BUILD)/cases tests/cases
+
+bench:
+	signoff run signoff/denc_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/denc_top-bench
+	signoff run signoff/denc_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/denc_tile-bench
+
+mutants: bench
+	signoff run signoff/denc_top.toml --only mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/denc_top-mutants
+	signoff run signoff/denc_tile.toml --only mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/denc_tile-mutants
+
+# OTHER LEVELS
+# Each level's make include adds its own targets, and those that CI runs to CI_TARGETS.
+
+CI_TARGETS := model-check cases-check bench mutants tile-gpl tile-early tile-eqcheck tile-eqcheck-placed tile-check
+
+include $(wildcard flow/*.mk)
+
+ci: $(CI_TARGETS)

@@ -1,0 +1,100 @@
+source [file join [file dirname [info script]] open.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech_db [ord::get_db]
+
+# CORE SIZE
+# The core is sized for the netlist after the scan swap, so each plain flop counts at the area
+# of its scan twin.
+
+set synthesized_area 0.0
+set scan_growth 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set synthesized_area [expr {$synthesized_area + $area}]
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    set twin [$tech_db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set twin_area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
+    set scan_growth [expr {$scan_growth + $twin_area - $area}]
+  }
+}
+
+set site_width 0.054
+set row_height 0.27
+set core_area [expr {($synthesized_area + $scan_growth) / $utilization}]
+set sites [expr {round(sqrt($core_area * $aspect_ratio) / $site_width)}]
+set rows [expr {round($core_area / ($sites * $site_width) / $row_height)}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set die_width [expr {$core_width + 2 * $core_space}]
+set die_height [expr {$core_height + 2 * $core_space}]
+
+puts [format "Floorplan: cells %.1f um2 as synthesized, %.1f um2 after the scan swap" \
+  $synthesized_area [expr {$synthesized_area + $scan_growth}]]
+puts [format "Floorplan: core %.3f x %.3f um (%d rows of %d sites), %.1f um2 at %.0f%%, aspect %.2f" \
+  $core_width $core_height $rows $sites [expr {$core_width * $core_height}] [expr {100 * $utilization}] \
+  [expr {$core_width / $core_height}]]
+puts [format "Floorplan: die %.3f x %.3f um" $die_width $die_height]
+
+# ROWS AND TRACKS
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_space $core_space [expr {$core_space + $core_width}] [expr {$core_space + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# TAPS
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# PINS
+# The window enters west to east by sample position and the codes leave west to east in phase
+# order, each spread over its edge to follow the lane columns. The clock sits in the middle of
+# the north edge, between the two middle window pins.
+
+proc port_names {patterns} {
+  lmap port [get_ports $patterns] { get_full_name $port }
+}
+
+proc spread_pins {bus layer y} {
+  global die_width
+  set count [llength [get_ports "$bus\[*\]"]]
+  set span [expr {$die_width - 4.0}]
+  for {set bit 0} {$bit < $count} {incr bit} {
+    set x [expr {2.0 + ($bit + 0.5) * $span / $count}]
+    place_pin -pin_name "$bus\[$bit\]" -layer $layer -location [list $x $y] -force_to_die_boundary
+  }
+}
+
+place_pin -pin_name dac_clk -layer $north_south_pin_layer \
+  -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
+spread_pins feed_window $north_south_pin_layer $die_height
+spread_pins code_out $north_south_pin_layer 0
+
+set free_north_pins [lsearch -all -inline -not -regexp [port_names $north_pins] {^(feed_window|dac_clk)}]
+set_io_pin_constraint -region top:* -pin_names $free_north_pins
+set_io_pin_constraint -region left:* -pin_names [port_names $west_pins]
+set_io_pin_constraint -region right:* -pin_names [port_names $east_pins]
+
+place_pins -hor_layers $east_west_pin_layer -ver_layers $north_south_pin_layer \
+  -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# M6 BANDS FOR THE TOP
+# Each band is the middle third of its share of the die height, which leaves room below and
+# above it for the VDD and VSS straps of the grid.
+
+set band_layer [[$tech_db getTech] findLayer $top_band_layer]
+set band_pitch [expr {$die_height / $top_band_count}]
+for {set band 0} {$band < $top_band_count} {incr band} {
+  set bottom [expr {($band + 0.5 - $top_band_share / 2) * $band_pitch}]
+  set top [expr {$bottom + $top_band_share * $band_pitch}]
+  odb::dbObstruction_create $block $band_layer 0 [expr {round($bottom * $dbu)}] \
+    [expr {round($die_width * $dbu)}] [expr {round($top * $dbu)}]
+  puts [format "Floorplan: %s band %d from %.3f to %.3f um" $top_band_layer $band $bottom $top]
+}
+
+write_db $results/$stage.odb
+write_def $results/$stage.def

@@ -1,0 +1,20 @@
+source [file join [file dirname [info script]] open.tcl]
+
+# GLOBAL PLACEMENT
+
+global_placement -timing_driven -density $place_density
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+
+# CHECKS
+
+check_constrained
+check_macros
+check_supplies {VDD VSS} global
+
+write_db $results/$stage.odb
+write_def $results/$stage.def
+write_verilog -remove_cells [list $tap_cell] $results/$stage.v
