@@ -128,6 +128,7 @@ export TILE_RESULTS := $(TILE)
 export TILE_NETLIST := $(TILE)/synth/denc_tile.v
 export TILE_SDC := $(denc_tile_SDC)
 export LIB_FILES := $(LIB_FILES_SS)
+export LIB_FILES_SS LIB_FILES_FF
 export SC_LEF
 
 # $(call layout_stage,NAME,PREVIOUS DATABASE,SCRIPTS)
@@ -146,10 +147,52 @@ $(eval $(call layout_stage,3_1_global_place,$(TILE)/2_3_scan.odb,flow/denc_tile/
 $(TILE)/3_1_global_place.v: $(TILE)/3_1_global_place.odb ;
 $(eval $(call equivalence_rules,denc_tile,equivalence_placed,$(TILE)/3_1_global_place.v))
 $(eval $(call layout_stage,3_2_detail_place,$(TILE)/3_1_global_place.odb,flow/denc_tile/detail_place.tcl flow/denc_tile/report.tcl))
+$(eval $(call layout_stage,3_3_scan_stitch,$(TILE)/3_2_detail_place.odb,flow/denc_tile/scan_stitch.tcl flow/denc_tile/settings.tcl flow/common/scan_stitch.tcl))
+
+# From the clock tree on, stages open the design at SS and FF together.
+TILE_CORNERS := flow/denc_tile/open_corners.tcl flow/denc_tile/settings.tcl flow/denc_tile/timing.tcl
+
+$(eval $(call layout_stage,4_1_cts,$(TILE)/3_3_scan_stitch.odb,flow/denc_tile/cts.tcl $(TILE_CORNERS)))
+$(eval $(call layout_stage,5_1_global_route,$(TILE)/4_1_cts.odb,flow/denc_tile/global_route.tcl $(TILE_CORNERS)))
+$(eval $(call layout_stage,5_2_detail_route,$(TILE)/5_1_global_route.odb,flow/denc_tile/detail_route.tcl $(TILE_CORNERS)))
+$(eval $(call layout_stage,5_3_fill,$(TILE)/5_2_detail_route.odb,flow/denc_tile/fill.tcl $(TILE_CORNERS)))
+
+# The last stage's database, DEF and GDS are the tile's final layout.
+TILE_FINAL := $(TILE)/5_3_fill
+TILE_GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TILE)/denc_tile.gds: $(TILE_FINAL).odb flow/common/gds_merge.py
+	klayout -zz -r flow/common/gds_merge.py -rd def=$(TILE_FINAL).def -rd out=$@ \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs='$(TECH_LEF) $(SC_LEF)' \
+	  -rd cells='$(TILE_GDS_CELLS)' 2>&1 | tee $(TILE)/gds.log
+
+# VIEWS FOR THE TOP
+# The LEF from the final database, and Liberty at each corner in a session of its own, from the
+# tile's constraints without their input drivers, which the model would otherwise count into
+# every arc.
+
+TILE_VIEWS := $(TILE)/views
+
+$(TILE_VIEWS)/denc_tile_model.sdc: $(denc_tile_SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(TILE_VIEWS)/denc_tile.lef: $(TILE_FINAL).odb flow/denc_tile/abstract.tcl
+	@mkdir -p $(@D)
+	STAGE=abstract PREVIOUS=$(TILE_FINAL).odb TILE_LEF=$@ \
+	  $(LAYOUT) -log $(TILE_VIEWS)/abstract.log flow/denc_tile/abstract.tcl
+
+.PRECIOUS: $(TILE_VIEWS)/denc_tile_%.lib
+$(TILE_VIEWS)/denc_tile_%.lib: $(TILE_FINAL).odb flow/denc_tile/views.tcl $(TILE_VIEWS)/denc_tile_model.sdc
+	STAGE=views PREVIOUS=$(TILE_FINAL).odb CORNER=$* LIB_FILES='$(LIB_FILES_$*)' \
+	  TILE_SDC=$(TILE_VIEWS)/denc_tile_model.sdc TILE_VIEW=$@ \
+	  $(LAYOUT) -log $(TILE_VIEWS)/model_$*.log flow/denc_tile/views.tcl
 
 # TARGETS
 
 .PHONY: tile-synth tile-eqcheck tile-eqcheck-placed tile-floorplan tile-gpl tile-place tile-check tile-early tile-image versions ci
+.PHONY: tile-stitch tile-cts tile-grt tile-route tile-final tile-gds tile-views tile-scan-check tile-signoff
+.PHONY: tile-signoff-timing tile-route-image
 
 tile-synth: $(TILE)/synth/denc_tile.v
 tile-eqcheck: $(TILE)/equivalence/pass
@@ -157,6 +200,13 @@ tile-eqcheck-placed: $(TILE)/equivalence_placed/pass
 tile-floorplan: $(TILE)/2_3_scan.odb
 tile-gpl: $(TILE)/3_1_global_place.odb
 tile-place: $(TILE)/3_2_detail_place.odb
+tile-stitch: $(TILE)/3_3_scan_stitch.odb
+tile-cts: $(TILE)/4_1_cts.odb
+tile-grt: $(TILE)/5_1_global_route.odb
+tile-route: $(TILE)/5_2_detail_route.odb
+tile-final: $(TILE_FINAL).odb
+tile-gds: $(TILE)/denc_tile.gds
+tile-views: $(TILE_VIEWS)/denc_tile.lef $(foreach corner,SS TT FF,$(TILE_VIEWS)/denc_tile_$(corner).lib)
 
 tile-check: $(TILE)/3_2_detail_place.odb
 	CHECK_DB=$< $(LAYOUT) -log $(TILE)/check_floorplan.log flow/check_floorplan.tcl
@@ -168,6 +218,24 @@ tile-early: $(TILE)/3_1_global_place.odb
 tile-image: $(TILE)/3_2_detail_place.odb
 	QT_QPA_PLATFORM=offscreen IMAGE=doc/images/denc_tile_place.png DEF=$(TILE)/3_2_detail_place.def \
 	  openroad -no_splash -exit -threads $(THREADS) flow/common/image.tcl
+
+# The whole sign-off of the final layout, and its timing alone between layouts.
+tile-signoff: $(TILE)/denc_tile.gds
+	signoff run signoff/denc_tile.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/denc_tile
+
+# Chains traced port to port in the final database, since sign-off does not trace them.
+tile-scan-check: $(TILE_FINAL).odb
+	STAGE=scan_check PREVIOUS=$(TILE_FINAL).odb \
+	  $(LAYOUT) -log $(TILE)/scan_check.log flow/denc_tile/scan_check.tcl
+
+tile-signoff-timing: $(TILE_FINAL).odb
+	signoff run signoff/denc_tile.toml --only slack,electrical --out $(BUILD)/signoff-scratch/tile-se
+
+tile-route-image: $(TILE_FINAL).odb
+	QT_QPA_PLATFORM=offscreen IMAGE=$(TILE)/denc_tile_route.png DEF=$(TILE_FINAL).def \
+	  openroad -no_splash -exit -threads $(THREADS) flow/common/image.tcl
+	@mkdir -p doc/images
+	convert $(TILE)/denc_tile_route.png -colors 64 PNG8:doc/images/denc_tile_route.png
 
 versions:
 	@$(SYNTHESIS_VERSION); $(LAYOUT_VERSION); $(EQUIVALENCE_VERSION)
@@ -190,8 +258,8 @@ cases-check:
 	diff -rq $(BUILD)/cases tests/cases
 
 bench:
-	signoff run signoff/denc_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/denc_top-bench
-	signoff run signoff/denc_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/denc_tile-bench
+	signoff run signoff/denc_top.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/denc_top-bench
+	signoff run signoff/denc_tile.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/denc_tile-bench
 
 mutants: bench
 	signoff run signoff/denc_top.toml --only mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/denc_top-mutants
@@ -202,6 +270,6 @@ mutants: bench
 
 CI_TARGETS := model-check cases-check bench mutants tile-gpl tile-early tile-eqcheck tile-eqcheck-placed tile-check
 
-include $(wildcard flow/*.mk)
+include $(wildcard flow/*.mk checks/*.mk)
 
 ci: $(CI_TARGETS)
