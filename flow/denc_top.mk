@@ -1,0 +1,133 @@
+# TOP LEVEL
+
+TOP := $(BUILD)/denc_top
+
+# SRAM VIEW
+# A run-time copy without power groups, so that the macro power of sign-off is its whole load.
+
+TOP_SRAM_LIB := $(TOP)/fakeregfile_128x64.lib
+
+$(TOP_SRAM_LIB): flow/sram_view.py $(LIB_DIR)/fakeregfile_128x64.lib
+	python3 flow/sram_view.py $(LIB_DIR)/fakeregfile_128x64.lib $@
+
+# SYNTHESIS
+# The tile is a black box and the SRAM view is read after the kit's Liberty.
+
+denc_top_RTL := rtl/denc_top.v $(sort $(wildcard rtl/top_*.v)) rtl/sync_2ff.v rtl/rst_sync.v \
+	rtl/sram_2p_128x64.v $(denc_tile_RTL)
+denc_top_PARAMETERS := $(if $(TAPS),TAPS=$(TAPS))
+denc_top_BLACKBOXES := denc_tile
+denc_top_EXTRA_LIBERTY := $(TOP_SRAM_LIB)
+denc_top_EXTRA_LEF :=
+denc_top_SDC := sdc/denc_top.sdc
+denc_top_CLOCKS := dac_clk apb_clk
+denc_top_CONSTANTS := scan_en: 0
+
+# The reset synchronizers need the kit's asynchronous flop, which the tile bars.
+denc_top_DONT_USE := $(filter-out DFFASRHQN*,$(DONT_USE))
+$(eval $(call synthesis_rules,denc_top))
+
+# TILE ABSTRACT AND VIEWS
+# The tile's own views are copied once all four exist. Before that the abstract and the views
+# are written here from the tile's latest database, and before there is one, an outline of the
+# planned size is made from the tile's ports. The tile's files are never prerequisites here, so
+# that no top target rebuilds a tile stage: a stamp of their sums stands for them.
+
+TOP_TILE_LEF := $(TOP)/tile/denc_tile.lef
+TOP_TILE_VIEWS := $(foreach corner,SS TT FF,$(TOP)/tile/denc_tile_$(corner).lib)
+TOP_TILE_DB := $(lastword $(sort $(wildcard $(TILE)/[0-9]_[0-9]_*.odb)))
+TILE_OWN_VIEWS := $(wildcard $(TILE)/views/denc_tile.lef $(TOP_TILE_VIEWS:$(TOP)/tile/%=$(TILE)/views/%))
+TILE_VIEWS_READY := $(filter 4,$(words $(TILE_OWN_VIEWS)))
+
+$(TOP)/tile/source.sum: FORCE
+	$(call stamp,$(or $(if $(TILE_VIEWS_READY),$(TILE_OWN_VIEWS)),$(TOP_TILE_DB),rtl/denc_tile.v),$(TOP_TILE_DB))
+
+$(TOP)/tile/ports.v: rtl/denc_tile.v
+	@mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -p 'read_verilog -lib $<; setattr -mod -unset blackbox *; write_verilog -noattr -blackboxes $@'
+
+$(TOP_TILE_LEF): flow/denc_top/tile_abstract.tcl $(TOP)/tile/source.sum $(if $(TOP_TILE_DB),,$(TOP)/tile/ports.v)
+ifneq ($(TILE_VIEWS_READY),)
+	cp $(TILE)/views/denc_tile.lef $@
+else
+	$(if $(TOP_TILE_DB),TILE_DB=$(TOP_TILE_DB),TILE_PORTS=$(TOP)/tile/ports.v) TILE_LEF=$@ \
+	  $(LAYOUT) -log $(TOP)/tile/abstract.log flow/denc_top/tile_abstract.tcl
+endif
+
+# One corner a session, from the tile's constraints without their input drivers, which the
+# model would otherwise count into every arc.
+
+$(TOP)/tile/denc_tile_model.sdc: $(denc_tile_SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+.PRECIOUS: $(TOP)/tile/denc_tile_%.lib
+$(TOP)/tile/denc_tile_%.lib: flow/denc_top/tile_model.tcl $(TOP)/tile/denc_tile_model.sdc $(TOP)/tile/source.sum
+ifneq ($(TILE_VIEWS_READY),)
+	cp $(TILE)/views/denc_tile_$*.lib $@
+else
+	CORNER=$* TILE_DB=$(TOP_TILE_DB) TILE_MODEL_SDC=$(TOP)/tile/denc_tile_model.sdc \
+	  TILE_LIBERTY='$(LIB_FILES_$*)' TILE_VIEW=$@ \
+	  $(LAYOUT) -log $(TOP)/tile/model_$*.log flow/denc_top/tile_model.tcl
+endif
+
+# LAYOUT
+# Each stage reads the database of the one before and writes its own, with a DEF beside it.
+
+TOP_SETUP := flow/denc_top/setup.tcl $(denc_top_SDC) $(TOP_TILE_LEF) $(TOP_SRAM_LIB) $(TOP_TILE_VIEWS)
+TOP_NETLIST := $(TOP)/synth/denc_top.v
+top_liberty = $(LIB_FILES_$(1)) $(TOP_SRAM_LIB) $(TOP)/tile/denc_tile_$(1).lib
+top_environment = TOP_RESULTS=$(TOP) TOP_SDC=$(denc_top_SDC) TOP_TILE_LEF=$(TOP_TILE_LEF) \
+	TOP_LIBERTY='$(call top_liberty,$(1))' TOP_DONT_USE='$(denc_top_DONT_USE)'
+
+# $(call top_stage,NAME,PREVIOUS DATABASE,SCRIPTS)
+define top_stage
+$(TOP)/$(1).sum: $(2) $(TOP_SETUP) FORCE
+	$$(call stamp,$(2) $(TOP_SETUP) $(3),$(THREADS) $(call top_liberty,SS))
+
+$(TOP)/$(1).odb: $(TOP)/$(1).sum
+	STAGE=$(1) PREVIOUS='$(2)' $(call top_environment,SS) $$(TOP_FAST) \
+	  $$(LAYOUT) -log $(TOP)/$(1).log $(firstword $(3))
+endef
+
+$(eval $(call top_stage,2_1_floorplan,$(TOP_NETLIST),flow/denc_top/floorplan.tcl))
+$(eval $(call top_stage,2_2_pdn,$(TOP)/2_1_floorplan.odb,flow/denc_top/pdn.tcl))
+$(eval $(call top_stage,3_1_global_place,$(TOP)/2_2_pdn.odb,flow/denc_top/global_place.tcl))
+$(eval $(call top_stage,3_2_detail_place,$(TOP)/3_1_global_place.odb,flow/denc_top/detail_place.tcl flow/denc_top/report.tcl))
+$(eval $(call top_stage,4_1_cts,$(TOP)/3_2_detail_place.odb,flow/denc_top/clock.tcl))
+
+# Hold repair after the clock tree sees the fast corner as well.
+$(TOP)/4_1_cts.odb: TOP_FAST := TOP_LIBERTY_FAST='$(call top_liberty,FF)'
+
+# Timing at one corner a session.
+$(TOP)/%_FF.rpt: $(TOP)/%.odb flow/denc_top/report.tcl
+	STAGE=$* PREVIOUS=$< CORNER=FF $(call top_environment,FF) \
+	  $(LAYOUT) -log $(TOP)/$*_FF.log flow/denc_top/report.tcl
+
+$(TOP)/4_1_cts_SS.rpt: $(TOP)/4_1_cts.odb flow/denc_top/report.tcl
+	STAGE=4_1_cts PREVIOUS=$< CORNER=SS $(call top_environment,SS) \
+	  $(LAYOUT) -log $(TOP)/4_1_cts_SS.log flow/denc_top/report.tcl
+
+# TARGETS
+
+.PHONY: top-synth top-tile-views top-floorplan top-gpl top-place top-hold top-cts top-image
+
+top-synth: $(TOP)/synth/denc_top.v
+top-tile-views: $(TOP_TILE_LEF) $(TOP_TILE_VIEWS)
+top-floorplan: $(TOP)/2_2_pdn.odb
+top-gpl: $(TOP)/3_1_global_place.odb
+top-place: $(TOP)/3_2_detail_place.odb
+top-hold: $(TOP)/3_2_detail_place_FF.rpt
+top-cts: $(TOP)/4_1_cts_SS.rpt $(TOP)/4_1_cts_FF.rpt
+
+# The picture is drawn by the open OpenROAD from the layout tool's DEF, then cut to a palette
+# of 32 colors to keep it small.
+top-image: $(TOP)/3_2_detail_place.odb flow/denc_top/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE=$(TOP)/3_2_detail_place.png DEF=$(TOP)/3_2_detail_place.def \
+	  TOP_TILE_LEF=$(TOP_TILE_LEF) openroad -no_splash -exit -threads $(THREADS) flow/denc_top/image.tcl
+	@mkdir -p doc/images
+	convert $(TOP)/3_2_detail_place.png -colors 32 PNG8:doc/images/denc_top_place.png
+
+# The top's layout waits for a tile database, which a clean tree has only after the tile's own
+# stages, so CI runs the top's synthesis alone for now.
+CI_TARGETS += top-synth

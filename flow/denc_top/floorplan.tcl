@@ -1,0 +1,149 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tile_master [$db findMaster denc_tile]
+set sram_master [$db findMaster fakeregfile_128x64]
+proc um {dbu} { ord::dbu_to_microns $dbu }
+
+# TILES IN CODE ORDER
+
+# Tile t drives code_out[308t +: 308], so its place in the row follows from the port that its
+# code_out[0] pin reaches.
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $tile_master} continue
+    set port [lindex [[[$inst findITerm {code_out[0]}] getNet] getBTerms] 0]
+    if {$port eq "" || ![regexp {^code_out\[(\d+)\]$} [$port getName] -> bit] || $bit % 308} {
+        error "tile [$inst getName] does not drive a code_out word directly"
+    }
+    dict set tiles [expr {$bit / 308}] $inst
+}
+if {[lsort -integer [dict keys $tiles]] ne {0 1 2 3 4 5 6 7}} {
+    error "expected tiles 0 to 7, found [lsort -integer [dict keys $tiles]]"
+}
+
+# SRAM PAIRS
+
+set srams {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $sram_master} continue
+    if {![regexp {chan\\?\[(\d)\\?\].*sram_(west|east)} [$inst getName] -> channel side]} {
+        error "SRAM [$inst getName] belongs to no channel"
+    }
+    dict set srams $channel $side $inst
+}
+if {[dict size $srams] != 4} {
+    error "expected four SRAM pairs, found [dict size $srams]"
+}
+
+# SIZES
+
+set site_width 0.054
+set row_height 0.270
+set tile_width [um [$tile_master getWidth]]
+set tile_height [um [$tile_master getHeight]]
+set sram_width [um [$sram_master getWidth]]
+set sram_height [um [$sram_master getHeight]]
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+set channel 10.0                                         ;# between tiles and at both ends
+set halo_x [expr {$channel / 2}]
+set halo_y [expr {4 * $row_height}]
+set strip_height [expr {20 * $row_height}]              ;# code_out buffers under the row
+set feeder_gap 30.0                                      ;# between the SRAMs of a pair
+set input_room 10.0                                      ;# input registers above the SRAMs
+set utilization 0.52
+
+set tile_area [expr {8 * $tile_width * $tile_height}]
+set sram_area [expr {8 * $sram_width * $sram_height}]
+set core_area [expr {($tile_area + $sram_area + $cell_area) / $utilization}]
+set width [expr {8 * $tile_width + 9 * $channel}]
+set width [expr {ceil($width / $site_width - 1e-6) * $site_width}]
+set height [expr {ceil($core_area / $width / $row_height - 1e-6) * $row_height}]
+
+# The north strip must hold an SRAM with its halos and the input registers.
+set row_top [expr {$strip_height + $halo_y + $tile_height}]
+set least_height [expr {$row_top + 3 * $halo_y + $sram_height + $input_room}]
+if {$height < $least_height} {
+    set height [expr {ceil($least_height / $row_height - 1e-6) * $row_height}]
+}
+
+puts [format "tiles       8 x %.3f x %.3f um = %.0f um2" $tile_width $tile_height $tile_area]
+puts [format "SRAMs       8 x %.3f x %.3f um = %.0f um2" $sram_width $sram_height $sram_area]
+puts [format "top cells   %.0f um2" $cell_area]
+puts [format "core        %.0f um2 at %.0f%%, row of 8 tiles and 9 channels %.3f um wide" \
+    $core_area [expr {100 * $utilization}] $width]
+puts [format "die         %.3f x %.3f um = %.0f um2, utilization %.1f%%" $width $height \
+    [expr {$width * $height}] [expr {100 * ($tile_area + $sram_area + $cell_area) / ($width * $height)}]]
+
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
+    -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# TILE ROW
+
+set tile_y [expr {$strip_height + $halo_y}]
+dict for {tile inst} $tiles {
+    set x [expr {$channel + $tile * ($tile_width + $channel)}]
+    place_macro -macro_name [$inst getName] -location [list $x $tile_y] -orientation R0
+}
+
+# SRAM PAIRS
+
+# The west SRAM is mirrored so that both pin edges face the feeder between them.
+set north_bottom [expr {$row_top + $halo_y}]
+set sram_y [expr {$north_bottom + floor(($height - $north_bottom - $sram_height) / 2 / $row_height) * $row_height}]
+set pair_centers {}
+dict for {channel_index pair} $srams {
+    set west_tile [dict get $tiles [expr {2 * $channel_index}]]
+    set center [expr {[um [[$west_tile getBBox] xMax]] + $channel / 2}]
+    dict set pair_centers $channel_index $center
+    place_macro -macro_name [[dict get $pair west] getName] \
+        -location [list [expr {$center - $feeder_gap / 2 - $sram_width}] $sram_y] -orientation MY
+    place_macro -macro_name [[dict get $pair east] getName] \
+        -location [list [expr {$center + $feeder_gap / 2}] $sram_y] -orientation R0
+}
+
+# ROWS AND TAPS
+
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $halo_x -halo_width_y $halo_y
+
+# CODE PINS
+
+# Each code_out port sits on the south edge straight under the tile pin that drives it.
+dict for {tile inst} $tiles {
+    for {set bit 0} {$bit < 308} {incr bit} {
+        set box [[$inst findITerm "code_out\[$bit\]"] getBBox]
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        place_pin -pin_name "code_out\[[expr {308 * $tile + $bit}]\]" -layer M5 \
+            -location [list $x 0] -force_to_die_boundary
+    }
+}
+
+# OTHER PINS
+
+place_pin -pin_name dac_clk -layer M5 -location [list [expr {$width / 2}] $height] -force_to_die_boundary
+set_io_pin_constraint -pin_names [get_ports dac_rst_n] \
+    -region top:[expr {$width / 2 - 20}]-[expr {$width / 2 + 20}]
+
+dict for {channel_index center} $pair_centers {
+    set names [list "smp_valid\[$channel_index\]"]
+    for {set bit 0} {$bit < 128} {incr bit} {
+        lappend names "smp_data\[[expr {128 * $channel_index + $bit}]\]"
+    }
+    set_io_pin_constraint -pin_names [get_ports $names] -group -order \
+        -region top:[expr {$center - 60}]-[expr {$center + 60}]
+}
+
+set_io_pin_constraint -pin_names [get_ports {apb_* scan_*}] -region left:*
+place_pins -hor_layers M4 -ver_layers M5
+
+save_stage

@@ -1,0 +1,87 @@
+if {![info exists results]} {
+    source [file join [file dirname [info script]] setup.tcl]
+}
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set report $results/$::env(STAGE)_$corner.rpt
+estimate_parasitics -placement
+
+set tiles [get_cells -filter "ref_name == denc_tile" *]
+set srams [get_cells -filter "ref_name == fakeregfile_128x64" *]
+proc pins_of {cells pattern} {
+    set found {}
+    foreach pin [get_pins -of_objects $cells] {
+        if {[string match $pattern [get_property $pin lib_pin_name]]} {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+set paths {-format full_clock_expanded -fields {slew cap fanout} -digits 1 -group_path_count 3}
+proc heading {title} {
+    set file [open $::report a]
+    puts $file "\n==== $title"
+    close $file
+}
+
+# SUMMARY
+
+puts "placed timing at $corner"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_design_area >> $report
+
+# FEEDER TO TILES
+
+heading "feed_window, setup"
+report_checks -path_delay max {*}$paths -to [pins_of $tiles feed_window*] >> $report
+heading "feed_window, hold"
+report_checks -path_delay min {*}$paths -to [pins_of $tiles feed_window*] >> $report
+heading "ctl, setup"
+report_checks -path_delay max {*}$paths -to [pins_of $tiles ctl_*] >> $report
+heading "cfg, setup"
+report_checks -path_delay max {*}$paths -to [pins_of $tiles cfg_*] >> $report
+
+# SRAM WRITE AND READ
+
+heading "SRAM write, setup"
+report_checks -path_delay max {*}$paths -to [pins_of $srams w*_in*] >> $report
+heading "SRAM write, hold"
+report_checks -path_delay min {*}$paths -to [pins_of $srams w*_in*] >> $report
+heading "SRAM read address, setup"
+report_checks -path_delay max {*}$paths -to [pins_of $srams r*_in*] >> $report
+heading "SRAM read address, hold"
+report_checks -path_delay min {*}$paths -to [pins_of $srams r*_in*] >> $report
+heading "SRAM read data, setup"
+report_checks -path_delay max {*}$paths -from [pins_of $srams rclk] >> $report
+heading "SRAM read data, hold"
+report_checks -path_delay min {*}$paths -from [pins_of $srams rclk] >> $report
+
+# APB
+
+heading "APB inputs, setup"
+report_checks -path_delay max {*}$paths -from [get_ports apb_p*] >> $report
+heading "APB outputs, setup"
+report_checks -path_delay max {*}$paths -to [get_ports apb_p*] >> $report
+heading "apb_clk, setup"
+report_checks -path_delay max {*}$paths -from [get_clocks apb_clk] -to [get_clocks apb_clk] >> $report
+heading "apb_clk, hold"
+report_checks -path_delay min {*}$paths -from [get_clocks apb_clk] -to [get_clocks apb_clk] >> $report
+
+# PARTNER EXCHANGE
+
+heading "exchange, setup"
+report_checks -path_delay max {*}$paths -through [pins_of $tiles xe_code_out*] \
+    -through [pins_of $tiles xw_code_in*] >> $report
+heading "exchange, hold"
+report_checks -path_delay min {*}$paths -through [pins_of $tiles xe_code_out*] \
+    -through [pins_of $tiles xw_code_in*] >> $report
+
+# CODE OUTPUTS
+
+heading "code_out, setup"
+report_checks -path_delay max {*}$paths -to [get_ports code_out*] >> $report

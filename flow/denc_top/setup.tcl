@@ -1,0 +1,51 @@
+# LIBRARIES
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SC_LEF) {
+    read_lef $lef
+}
+read_lef $::env(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+read_lef $::env(TOP_TILE_LEF)
+
+# Repair after the clock tree sees the fast corner too, for hold.
+if {[info exists ::env(TOP_LIBERTY_FAST)]} {
+    define_corners slow fast
+    foreach liberty $::env(TOP_LIBERTY) {
+        read_liberty -corner slow $liberty
+    }
+    foreach liberty $::env(TOP_LIBERTY_FAST) {
+        read_liberty -corner fast $liberty
+    }
+} else {
+    foreach liberty $::env(TOP_LIBERTY) {
+        read_liberty $liberty
+    }
+}
+
+# DESIGN
+
+if {[file extension $::env(PREVIOUS)] eq ".odb"} {
+    read_db $::env(PREVIOUS)
+    set_routing_layers -signal M2-M7 -clock M4-M7
+} else {
+    read_verilog $::env(PREVIOUS)
+    link_design denc_top
+}
+
+# From the clock tree on, clocks are propagated and port budgets count from the tree.
+if {[regexp {^[4-9]_} [file tail $::env(PREVIOUS)]]} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(TOP_SDC)
+if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+}
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(TOP_DONT_USE)
+
+set results $::env(TOP_RESULTS)
+proc save_stage {} {
+    write_db $::results/$::env(STAGE).odb
+    write_def $::results/$::env(STAGE).def
+}
