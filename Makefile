@@ -272,4 +272,13 @@ CI_TARGETS := model-check cases-check bench mutants tile-gpl tile-early tile-eqc
 
 include $(wildcard flow/*.mk checks/*.mk)
 
+# EARLY SIGN-OFF OF THE TOP
+# On the synthesized netlist, with the tile's views from its placed database.
+
+.PHONY: top-early
+top-early: $(TOP)/synth/denc_top.v $(TOP_TILE_LEF) $(TOP_TILE_VIEWS)
+	signoff run signoff/denc_top.toml --early $(TOP)/synth/denc_top.v --out $(SIGNOFF_OUT)/denc_top-early
+
+CI_TARGETS += top-early
+
 ci: $(CI_TARGETS)

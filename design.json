@@ -68,7 +68,8 @@
   "spec": "doc/plan.rst",
   "model": "model/denc_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "denc_tile"
   ],
   "platform": "asap7",
   "flow": {
