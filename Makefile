@@ -275,8 +275,14 @@ include $(wildcard flow/*.mk checks/*.mk)
 # EARLY SIGN-OFF OF THE TOP
 # On the synthesized netlist, with the tile's views from its placed database.
 
-.PHONY: top-early
-top-early: $(TOP)/synth/denc_top.v $(TOP_TILE_LEF) $(TOP_TILE_VIEWS)
+# The tile's views follow its latest database, which make finds when it reads the flow, so
+# the run is a second make call once the tile is placed.
+
+.PHONY: top-early top-early-run
+top-early: tile-place
+	$(MAKE) top-early-run
+
+top-early-run: $(TOP)/synth/denc_top.v $(TOP_TILE_LEF) $(TOP_TILE_VIEWS)
 	signoff run signoff/denc_top.toml --early $(TOP)/synth/denc_top.v --out $(SIGNOFF_OUT)/denc_top-early
 
 CI_TARGETS += top-early
