@@ -47,3 +47,12 @@ log_file: eqcheck.log
 endef
 
 EQUIVALENCE_WALL_S ?= 1200
+
+# SIMULATION
+# $(call simulation,TOP,FILE LIST,OPTIONS) runs in four states on one thread and exits 1 on
+# $error or a failed assertion. A netlist run adds SIMULATION_NETLIST, which turns off the
+# timing of the kit's cell models, and SIMULATION_DUMP FILE writes every signal's changes.
+
+simulation = poppy sim --threads 1 --top $(1) -f $(2) $(3)
+SIMULATION_NETLIST = -nospecify
+SIMULATION_DUMP = -vcd
