@@ -28,3 +28,13 @@ top-cts,131442f,denc_top,cts,0.023,0.000,0.037,,,3567,"first clock tree; slow an
 top-cts-ff,131442f,denc_top,cts,0.250,0.000,0.008,,,3567,"first clock tree at FF; SRAM write hold +0.012"
 top-cts,131442f,denc_top,cts,0.114,0.000,0.038,,,3865,"second run of the same stage; 202 clock buffers, 2,553 hold buffers; worst path smp_data input register"
 top-cts-ff,131442f,denc_top,cts,0.276,0.000,0.008,,,3865,"second run at FF; SRAM write hold +0.013"
+check-scan-tile,ba1975b,denc_tile,fill,,,,,,,"project checks from the work tree; 4 chains of 823 to 824 flops shift 2L+2 random bits with the netlist's polarity"
+check-scan-top,ba1975b,denc_top,detail_route,,,,,,,"41 chains and 31217 flops, the tiles' chains read from their 5_3_fill netlist; every bit"
+check-floorplan-top,ba1975b,denc_top,fill,,,,,,,"utilization 55.1%, channels 9.996 um, tiles in code order at R0, SRAM pairs MY and R0"
+tile-stitch,ba1975b,denc_tile,scan_stitch,-0.008,-0.041,,,,2943.0,"flow from the work tree; 4 chains of 823 to 824 flops, ideal clocks"
+tile-cts,ba1975b,denc_tile,cts,0.026,0.000,0.009,,,3032.0,"SS and FF; 83 clock buffers, 894 hold buffers at a 10 ps margin"
+tile-grt,ba1975b,denc_tile,global_route,0.028,0.000,0.010,0,,3042.0,"74 more hold buffers; tightest gcells 91%"
+tile-route,ba1975b,denc_tile,detail_route,0.034,0.000,0.008,,0,3042.0,"extracted; SS setup, FF hold"
+tile-signoff-hold5,ba1975b,denc_tile,fill,0.040,0.000,0.006,,0,3006.5,"whole sign-off FAIL: ir 1.2% on VDD, record not yet written; hold margin 5 ps"
+tile-signoff,ba1975b,denc_tile,fill,0.038,0.000,0.007,,0,3019.2,"whole sign-off OPEN: ir 1.23% on VDD at the south edge; 19465 placed cells, 62.1%, 10.03 mW"
+tile-trial-pdn,ba1975b,denc_tile,fill,0.031,0.000,0.005,,0,,"trial with one more VDD strap on M6 in the south margin; power, ir, slack, electrical and clocks only: VDD 0.69%, VSS 0.75%"

@@ -24,3 +24,15 @@ output_pct = [0, 70]
 [[timing.port]]
 name = "xw_code_out*"
 output_pct = [0, 70]
+
+[files]
+synth = "build/denc_tile/synth/denc_tile.v"
+def = "build/denc_tile/5_3_fill.def"
+gds = "build/denc_tile/denc_tile.gds"
+
+# The RTL declares the chain ports and ties scan_out low; layout stitches the four chains.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement, so only the layout has them"

@@ -1,0 +1,132 @@
+proc flop_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc order_chain {flops column_count} {
+  set entries [lmap flop $flops { list $flop {*}[flop_center $flop] }]
+  set entries [lsort -integer -index 1 $entries]
+  set count [llength $entries]
+  set order {}
+  for {set column 0} {$column < $column_count} {incr column} {
+    set first [expr {$column * $count / $column_count}]
+    set last [expr {($column + 1) * $count / $column_count - 1}]
+    set cells [lsort -integer -index 2 [lrange $entries $first $last]]
+    if {$column % 2 == 0} {
+      set cells [lreverse $cells]
+    }
+    lappend order {*}[lmap entry $cells { lindex $entry 0 }]
+  }
+  return $order
+}
+
+# Each chain takes one horizontal band of flops, chain 0 the top one, walked in columns of equal
+# count, down one column and up the next. The scan flops have only QN, so each flop inverts the
+# shifted bit: a chain of odd length gets an inverter as its output port cell, so that every
+# chain shifts its input out unchanged.
+proc stitch_scan_chains {flop_pattern input_bus output_bus chain_count column_count buffer_cell inverter_cell} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set inverter [$db findMaster $inverter_cell]
+
+  # FLOPS BY BAND
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match $flop_pattern [[$inst getMaster] getName]]} {
+      lappend flops [list $inst {*}[flop_center $inst]]
+    }
+  }
+  set flops [lsort -integer -decreasing -index 2 $flops]
+  set total [llength $flops]
+  if {$total < $chain_count} {
+    error "scan stitch: $total scan flops for $chain_count chains"
+  }
+
+  set lengths {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    set order [order_chain [lmap entry [lrange $flops $first $last] { lindex $entry 0 }] $column_count]
+
+    # CHAIN INPUT
+    set input_term [$block findBTerm "$input_bus\[$chain\]"]
+    set input_net [$input_term getNet]
+    if {[llength [$input_net getITerms]]} {
+      error "scan stitch: $input_bus\[$chain\] already drives cells"
+    }
+    set previous $input_net
+
+    # FLOPS
+    foreach flop $order {
+      set scan_in [$flop findITerm SI]
+      $scan_in disconnect
+      $scan_in connect $previous
+      set previous [[$flop findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$flop getName]_scan_out"]
+        [$flop findITerm QN] connect $previous
+      }
+    }
+
+    # CHAIN OUTPUT
+    # The RTL ties the output low through a port buffer, which now takes the last QN.
+    set output_net [[$block findBTerm "$output_bus\[$chain\]"] getNet]
+    set driver [$output_net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "scan stitch: $output_bus\[$chain\] has no port buffer"
+    }
+    set port_buffer [$driver getInst]
+    set tie_net [[$port_buffer findITerm A] getNet]
+    [$port_buffer findITerm A] disconnect
+    [$port_buffer findITerm A] connect $previous
+    if {[llength $order] % 2} {
+      $port_buffer swapMaster $inverter
+    }
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+      set tie [[lindex [$tie_net getITerms] 0] getInst]
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+    }
+
+    # The chain's input gets its port buffer near the pin.
+    set pin_box [[lindex [$input_term getBPins] 0] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {double([[$block getCoreArea] yMax]) / [$block getDbUnitsPerMicron] - 0.3}]
+    insert_buffer -buffer_cell $buffer_cell -net "$input_bus\[$chain\]" -location [list $x $y] \
+      -buffer_name "scan_in_buffer_$chain" -net_name "scan_in_buffered_$chain"
+
+    lappend lengths [llength $order]
+    puts [format "Scan chain %d: %d flops, %s output port cell, %s to %s" $chain [llength $order] \
+      [expr {[llength $order] % 2 ? "inverting" : "plain"}] [[lindex $order 0] getName] [[lindex $order end] getName]]
+  }
+  puts "Scan chains: [tcl::mathop::+ {*}$lengths] flops in $chain_count chains of $lengths"
+  return $lengths
+}
+
+# Walks the buffer tree of the scan enable down to the SE pins.
+proc report_scan_enable_tree {enable_port} {
+  set block [ord::get_db_block]
+  set buffers 0
+  set widest 0
+  set sinks 0
+  set nets [list [[$block findBTerm $enable_port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      incr loads
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[[$iterm getMTerm] getName] in {SE}} {
+        incr sinks
+      } elseif {[string match {BUF*} [$master getName]] || [string match {INV*} [$master getName]]} {
+        incr buffers
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  puts "Scan enable: $sinks SE pins under $buffers buffers and inverters, largest fanout $widest"
+}

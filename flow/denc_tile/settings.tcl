@@ -1,0 +1,31 @@
+# SCAN SETTINGS
+
+set scan_chains 4
+set scan_columns 28               ;# columns a band, about 30 flops each
+set scan_port_buffer BUFx2_ASAP7_75t_L
+set scan_port_inverter INVx2_ASAP7_75t_L
+
+# CLOCK TREE SETTINGS
+
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30             ;# ps, well inside the 50 ps that port registers may stray
+set clock_max_slew 45             ;# ps at SS, so that TT stays under 60
+
+# REPAIR SETTINGS
+
+set setup_margin 10               ;# ps
+set hold_margin 10                ;# ps, for the 4 to 6 ps that flat timing at the top reads worse
+
+# ROUTING SETTINGS
+
+set global_route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
+
+# FILL SETTINGS
+
+# One width pair for each threshold, so that a gap takes the implant of its neighbours.
+set filler_cells {}
+foreach vt {L R SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
