@@ -31,6 +31,12 @@ add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}
 
+# The pairs leave the south margin without VDD, where the code registers draw the most current.
+# One more VDD strap there mirrors the VSS strap in the north margin.
+set south_offset [expr {$die_height - 2 * $core_bottom - $m6_offset - ($top_band_count - 1) * $band_pitch}]
+add_pdn_stripe -grid tile -layer M6 -width $m6_strap_width -nets VDD -number_of_straps 1 \
+  -pitch $band_pitch -offset $south_offset
+
 pdngen
 
 write_db $results/$stage.odb
