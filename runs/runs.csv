@@ -38,3 +38,4 @@ tile-route,ba1975b,denc_tile,detail_route,0.034,0.000,0.008,,0,3042.0,"extracted
 tile-signoff-hold5,ba1975b,denc_tile,fill,0.040,0.000,0.006,,0,3006.5,"whole sign-off FAIL: ir 1.2% on VDD, record not yet written; hold margin 5 ps"
 tile-signoff,ba1975b,denc_tile,fill,0.038,0.000,0.007,,0,3019.2,"whole sign-off OPEN: ir 1.23% on VDD at the south edge; 19465 placed cells, 62.1%, 10.03 mW"
 tile-trial-pdn,ba1975b,denc_tile,fill,0.031,0.000,0.005,,0,,"trial with one more VDD strap on M6 in the south margin; power, ir, slack, electrical and clocks only: VDD 0.69%, VSS 0.75%"
+check-power-ratios,ba1975b,denc_top,detail_route,,,,,,,"routed netlists and extracted SPEF of both levels: standard cells 98.7, 47.1 and 6.5 mW; partial 47.7%, idle 6.6%"

@@ -1,0 +1,212 @@
+# PROJECT CHECKS
+
+CHECKS := $(BUILD)/checks
+CHECKS_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
+
+CHECK_LEF := $(TECH_LEF) $(SC_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+.PHONY: checks check-reset4 check-gated check-vt check-floorplan-top check-latency check-scan \
+	check-ir-sum check-power-ratios
+
+checks: check-reset4 check-gated check-vt check-floorplan-top check-latency check-scan check-ir-sum \
+	check-power-ratios
+
+# CELL MODELS
+# The kit's RVT models of its logic cells, the project's own models of its flops, latches and
+# clock gates (checks/cells.v), and copies of both renamed for LVT and SLVT.
+
+KIT_CELL_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/, \
+	asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+CELL_MODELS := $(KIT_CELL_MODELS) checks/cells.v $(CHECKS)/cells/lvt_slvt_cells.v
+
+$(CHECKS)/cells/lvt_slvt_cells.v: checks/cell_models.py checks/netlist.py checks/cells.v
+	@mkdir -p $(@D)
+	$(CHECKS_PYTHON) checks/cell_models.py $@ $(KIT_CELL_MODELS) checks/cells.v
+
+# RESET
+# RTL by default. For a netlist, name its files in RESET4_DESIGN, for example
+#   make check-reset4 RESET4_DESIGN='build/denc_top/synth/denc_top.v build/denc_tile/synth/denc_tile.v'
+
+RESET4_DESIGN ?= $(sort $(wildcard rtl/*.v))
+RESET4_SEEDS ?= 1 2
+RESET4_DIR ?= $(CHECKS)/reset4
+RESET4_FILES := $(RESET4_DESIGN) $(CELL_MODELS) sim/fakeregfile_128x64.v checks/reset4_tb.sv
+
+check-reset4: $(CHECKS)/cells/lvt_slvt_cells.v
+	$(call write_netlists,$(RESET4_FILES))
+	@mkdir -p $(RESET4_DIR)
+	@printf '%s\n' $(abspath $(RESET4_FILES)) > $(RESET4_DIR)/files.f
+	@failed=0; \
+	for run in unknown:0 $(addprefix random:,$(RESET4_SEEDS)); do \
+	  log=$(RESET4_DIR)/$${run/:/_}.log; \
+	  inputs=$${run%%:*}; seed=$${run#*:}; \
+	  $(call simulation,reset4_tb,$(RESET4_DIR)/files.f,$(SIMULATION_NETLIST) +inputs=$$inputs +seed=$$seed) \
+	    > $$log 2>&1 && status=0 || status=$$?; \
+	  grep -E '^(inputs|dac cycles|APB samples|RESET4)' $$log || true; \
+	  if [ $$status -ne 0 ] || ! grep -q '^RESET4 PASS' $$log; then \
+	    echo "run $$run failed (exit $$status), see $$log"; tail -5 $$log; failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo FAIL; exit 1; fi; echo PASS
+
+# INPUTS OF EACH LEVEL
+# By default the database of the latest layout stage, else the synthesized netlist. Layout
+# products are never prerequisites here, so that no check starts a stage of the flow: a check
+# reads what is there and fails on what is missing. A stage's netlist is written from its
+# database into the checks' own folder.
+
+latest_db = $(lastword $(sort $(wildcard $(BUILD)/$(1)/[0-9]_*.odb)))
+latest_def = $(lastword $(sort $(wildcard $(BUILD)/$(1)/[0-9]_*.def)))
+netlist_of_db = $(CHECKS)/netlists/$(notdir $(patsubst %/,%,$(dir $(1))))/$(notdir $(basename $(1))).v
+
+TILE_CHECK_DB := $(call latest_db,denc_tile)
+TOP_CHECK_DB := $(call latest_db,denc_top)
+TILE_CHECK_NETLIST := $(if $(TILE_CHECK_DB),$(call netlist_of_db,$(TILE_CHECK_DB)),$(BUILD)/denc_tile/synth/denc_tile.v)
+TOP_CHECK_NETLIST := $(if $(TOP_CHECK_DB),$(call netlist_of_db,$(TOP_CHECK_DB)),$(BUILD)/denc_top/synth/denc_top.v)
+
+# $(call write_netlists,NETLISTS) writes each netlist that stands for a database and is older
+# than it; any other file must exist.
+define write_netlists
+	@for netlist in $(1); do \
+	  database=$$(echo $$netlist | sed -n 's|^$(CHECKS)/netlists/\(.*\)\.v$$|$(BUILD)/\1.odb|p'); \
+	  if [ -n "$$database" ]; then \
+	    [ -f "$$database" ] || { echo "error: $$database is missing"; echo FAIL; exit 2; }; \
+	    [ "$$netlist" -nt "$$database" ] && continue; \
+	    mkdir -p $$(dirname $$netlist); \
+	    CHECK_DB=$$database CHECK_NETLIST=$$netlist $(LAYOUT) -log $${netlist%.v}.log checks/write_netlist.tcl \
+	      > /dev/null || { echo "error: no netlist from $$database"; echo FAIL; exit 2; }; \
+	  elif [ ! -f "$$netlist" ]; then \
+	    echo "error: $$netlist is missing"; echo FAIL; exit 2; \
+	  fi; \
+	done
+endef
+
+CHECK_TILE_LEF ?= $(BUILD)/denc_top/tile/denc_tile.lef
+
+# CLOCK GATING
+
+GATED_MIN_PCT := 90
+GATED_TILE_NETLIST ?= $(TILE_CHECK_NETLIST)
+GATED_TOP_NETLIST ?= $(TOP_CHECK_NETLIST)
+
+check-gated:
+	$(call write_netlists,$(GATED_TILE_NETLIST) $(GATED_TOP_NETLIST))
+	$(CHECKS_PYTHON) checks/gated.py --top denc_tile --min-pct $(GATED_MIN_PCT) \
+	  --lef $(CHECK_LEF) -- $(GATED_TILE_NETLIST)
+	$(CHECKS_PYTHON) checks/gated.py --top denc_top --min-pct $(GATED_MIN_PCT) \
+	  --lef $(CHECK_LEF) $(CHECK_TILE_LEF) -- $(GATED_TOP_NETLIST)
+
+# THRESHOLD VOLTAGES
+# A DEF or a netlist of each level.
+
+VT_MAX_SLVT_PCT := 35
+VT_TILE_DESIGN ?= $(or $(call latest_def,denc_tile),$(BUILD)/denc_tile/synth/denc_tile.v)
+VT_TOP_DESIGN ?= $(or $(call latest_def,denc_top),$(BUILD)/denc_top/synth/denc_top.v)
+
+check-vt:
+	$(CHECKS_PYTHON) checks/vt.py --top denc_tile --max-pct $(VT_MAX_SLVT_PCT) -- $(VT_TILE_DESIGN)
+	$(CHECKS_PYTHON) checks/vt.py --top denc_top --max-pct $(VT_MAX_SLVT_PCT) -- $(VT_TOP_DESIGN)
+
+# TOP FLOORPLAN
+
+FLOORPLAN_TOP_DEF ?= $(or $(call latest_def,denc_top),$(BUILD)/denc_top/3_2_detail_place.def)
+FLOORPLAN_TOP_UTILIZATION_PCT := 52
+FLOORPLAN_TOP_CHANNEL_UM := 10
+
+check-floorplan-top:
+	$(CHECKS_PYTHON) checks/floorplan_top.py --lef $(CHECK_LEF) $(CHECK_TILE_LEF) \
+	  --utilization-pct $(FLOORPLAN_TOP_UTILIZATION_PCT) --channel-max-um $(FLOORPLAN_TOP_CHANNEL_UM) \
+	  -- $(FLOORPLAN_TOP_DEF)
+
+# FIGURES OF SIGN-OFF REPORTS
+# Latency from a bench run of the top, IR drop from the whole runs of both levels.
+
+LATENCY_REPORT ?= $(SIGNOFF_OUT)/denc_top-bench/report.json
+LATENCY_MAX_CYCLES := 22
+IR_TILE_REPORT ?= $(BUILD)/signoff/denc_tile/report.json
+IR_TOP_REPORT ?= $(BUILD)/signoff/denc_top/report.json
+IR_MAX_PCT := 3
+
+check-latency:
+	$(CHECKS_PYTHON) checks/figure_limit.py --figure bench_latency_cycles --max $(LATENCY_MAX_CYCLES) \
+	  -- $(LATENCY_REPORT)
+
+check-ir-sum:
+	$(CHECKS_PYTHON) checks/figure_limit.py --whole --figure ir_drop_pct --max $(IR_MAX_PCT) \
+	  -- $(IR_TILE_REPORT) $(IR_TOP_REPORT)
+
+# SCAN SHIFT
+# The tile by default. For the top, name both netlists and both clocks, for example
+#   make check-scan SCAN_MODULE=denc_top SCAN_CLOCKS='dac_clk apb_clk' \
+#     SCAN_NETLIST='build/denc_top/6_final.v build/denc_tile/6_final.v'
+
+SCAN_MODULE ?= denc_tile
+SCAN_CLOCKS ?= dac_clk
+SCAN_NETLIST ?= $(TILE_CHECK_NETLIST)
+SCAN_DIR ?= $(CHECKS)/scan
+
+check-scan: $(CHECKS)/cells/lvt_slvt_cells.v
+	$(call write_netlists,$(SCAN_NETLIST))
+	@mkdir -p $(SCAN_DIR)
+	$(CHECKS_PYTHON) checks/scan.py trace --top $(SCAN_MODULE) --clocks $(SCAN_CLOCKS) \
+	  --lef $(CHECK_LEF) $(CHECK_TILE_LEF) --bench $(SCAN_DIR)/scan_tb.v --chains $(SCAN_DIR)/chains.json \
+	  -- $(SCAN_NETLIST)
+	@printf '%s\n' $(abspath $(SCAN_NETLIST) $(CELL_MODELS) sim/fakeregfile_128x64.v $(SCAN_DIR)/scan_tb.v) \
+	  > $(SCAN_DIR)/files.f
+	$(call simulation,scan_tb,$(SCAN_DIR)/files.f,$(SIMULATION_NETLIST)) > $(SCAN_DIR)/scan.log 2>&1 \
+	  || { tail -5 $(SCAN_DIR)/scan.log; echo FAIL; exit 1; }
+	$(CHECKS_PYTHON) checks/scan.py judge --chains $(SCAN_DIR)/chains.json $(SCAN_DIR)/scan.log
+
+# POWER RATIOS
+# The bench's full, partial and idle runs on the routed netlists, their activity read with the
+# parasitics, and the standard-cell power of each against the full run. POWER_TRIAL=tile
+# tries the mechanics before routing: the RTL top with the tile's netlist, and the power of one
+# tile from its DEF with parasitics estimated from the placement.
+
+POWER_RUNS := workload partial idle
+POWER_IDLE_MAX_PCT := 15
+POWER_PARTIAL_MAX_PCT := 60
+POWER_DIR ?= $(CHECKS)/power
+POWER_LEF := $(CHECK_LEF)
+POWER_LIBERTY := $(LIB_FILES_TT) $(LIB_DIR)/fakeregfile_128x64.lib
+POWER_TILES := 0 1 2 3 4 5 6 7
+
+ifeq ($(POWER_TRIAL),tile)
+POWER_DESIGN_FILES ?= $(filter-out rtl/denc_tile.v rtl/tile_%,$(sort $(wildcard rtl/*.v))) $(TILE_CHECK_NETLIST)
+POWER_DEF ?= $(call latest_def,denc_tile)
+POWER_MODULE ?= denc_tile
+POWER_SCOPE ?= denc_tb/dut/tiles[0]/u_tile
+POWER_SDC ?= sdc/denc_tile.sdc
+POWER_SPEF ?=
+else
+POWER_TOP_SPEF ?= $(BUILD)/denc_top/denc_top.spef
+POWER_TILE_SPEF ?= $(BUILD)/denc_tile/denc_tile.spef
+POWER_DESIGN_FILES ?= $(TOP_CHECK_NETLIST) $(TILE_CHECK_NETLIST)
+POWER_DEF ?=
+POWER_MODULE ?= denc_top
+POWER_SCOPE ?= denc_tb/dut
+POWER_SDC ?= sdc/denc_top.sdc
+POWER_SPEF ?= . $(POWER_TOP_SPEF) $(foreach tile,$(POWER_TILES),tiles[$(tile)].u_tile $(POWER_TILE_SPEF))
+endif
+
+check-power-ratios: $(CHECKS)/cells/lvt_slvt_cells.v
+	$(call write_netlists,$(POWER_DESIGN_FILES) $(POWER_DEF) $(filter %.spef %.spef.gz,$(POWER_SPEF)))
+	@mkdir -p $(POWER_DIR)
+	@printf '%s\n' $(abspath $(POWER_DESIGN_FILES) $(CELL_MODELS) sim/fakeregfile_128x64.v tb/denc_tb.sv) \
+	  > $(POWER_DIR)/files.f
+	@for run in $(POWER_RUNS); do \
+	  echo "run $$run"; \
+	  $(call simulation,denc_tb,$(POWER_DIR)/files.f,$(SIMULATION_NETLIST) +test=$$run \
+	    $(SIMULATION_DUMP) $(POWER_DIR)/$$run.vcd) > $(POWER_DIR)/$$run.log 2>&1 \
+	    && tail -1 $(POWER_DIR)/$$run.log | grep -q '^BENCH PASS' \
+	    || { tail -5 $(POWER_DIR)/$$run.log; echo "error: the $$run run failed on the netlist"; echo FAIL; exit 2; }; \
+	  POWER_LEF='$(POWER_LEF)' POWER_LIBERTY='$(POWER_LIBERTY)' POWER_DEF='$(POWER_DEF)' \
+	    POWER_VERILOG='$(POWER_DESIGN_FILES)' POWER_TOP='$(POWER_MODULE)' POWER_SDC='$(POWER_SDC)' \
+	    POWER_SPEF='$(POWER_SPEF)' POWER_SCOPE='$(POWER_SCOPE)' POWER_VCD=$(POWER_DIR)/$$run.vcd \
+	    openroad -no_splash -exit -threads $(THREADS) checks/power.tcl > $(POWER_DIR)/$$run.power.log 2>&1 \
+	    || { tail -5 $(POWER_DIR)/$$run.power.log; echo "error: power of the $$run run not read"; echo FAIL; exit 2; }; \
+	  rm -f $(POWER_DIR)/$$run.vcd; \
+	done
+	$(CHECKS_PYTHON) checks/power_ratios.py --idle-max-pct $(POWER_IDLE_MAX_PCT) \
+	  --partial-max-pct $(POWER_PARTIAL_MAX_PCT) \
+	  $(foreach run,$(POWER_RUNS),$(run)=$(POWER_DIR)/$(run).power.log)
