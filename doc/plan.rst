@@ -524,8 +524,37 @@ west edge, the clock pin in the middle of the north edge. Signal routing is M2 t
 mesh M8 and M9, joined to the tiles' M6 pins, with a macro grid over each SRAM pair's M4
 supply pins.
 
-With eight tiles of about 6,900 um2, SRAMs of 281 um2 and 12,000 top cells, 52% gives about
-115,000 um2, roughly 890 x 130 um.
+The outline follows from the tile row and the area at 52%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - tile outline, from its floorplan at 57%
+     - 85.00 x 61.29 um, eight of them 41,675 um2
+   * - SRAMs
+     - 8 x 8.36 x 33.60 um = 2,247 um2
+   * - top cells as synthesized
+     - 2,209 um2
+   * - area at 52%
+     - (41,675 + 2,247 + 2,209) / 0.52 = 88,712 um2
+   * - width, eight tiles and nine 10 um channels
+     - 8 x 85.00 + 9 x 10 = 770 um (769.99 on the site grid)
+   * - height
+     - 88,712 / 769.99 = 115.2 um, 115.29 on the row grid
+   * - die outline
+     - 769.99 x 115.29 um = 88,772 um2
+
+The north strip must also hold an SRAM with its row halos and about 10 um for the input
+registers, which needs at least 114.6 um of height, so the area sets the outline.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit bcdae81, which set TAPS = 9. All ten testbench runs, coverage and
+mutants pass at both levels on it, and the tile's whole sign-off found no functional fault.
+From here an RTL change needs a reason from a report, a review finding or a failing test.
 
 Port budgets
 ------------
