@@ -39,3 +39,4 @@ tile-signoff-hold5,ba1975b,denc_tile,fill,0.040,0.000,0.006,,0,3006.5,"whole sig
 tile-signoff,ba1975b,denc_tile,fill,0.038,0.000,0.007,,0,3019.2,"whole sign-off OPEN: ir 1.23% on VDD at the south edge; 19465 placed cells, 62.1%, 10.03 mW"
 tile-trial-pdn,ba1975b,denc_tile,fill,0.031,0.000,0.005,,0,,"trial with one more VDD strap on M6 in the south margin; power, ir, slack, electrical and clocks only: VDD 0.69%, VSS 0.75%"
 check-power-ratios,ba1975b,denc_top,detail_route,,,,,,,"routed netlists and extracted SPEF of both levels: standard cells 98.7, 47.1 and 6.5 mW; partial 47.7%, idle 6.6%"
+tile-signoff-strap,8bb9d65,denc_tile,fill,0.031,0.000,0.005,,0,3019.3,"whole sign-off, all checks pass once the old ir row is removed; VDD 0.75%; 19501 placed cells, 62.1%, 10.03 mW"

@@ -1,15 +1,15 @@
 name,figure,value
 denc_tile,bench_codes_per_cycle,32
 denc_tile,bench_latency_cycles,16
-denc_tile,cell_area_um2,3019.24
+denc_tile,cell_area_um2,3019.28
 denc_tile,core_area_um2,4898.09
 denc_tile,die_area_um2,5209.4
 denc_tile,excepted_endpoints,0
 denc_tile,exceptions,2
-denc_tile,hold_slack_ns,0.006777
+denc_tile,hold_slack_ns,0.004935
 denc_tile,period_ns,1
-denc_tile,power_mw,10.0273
-denc_tile,setup_slack_ns,0.038362
+denc_tile,power_mw,10.0293
+denc_tile,setup_slack_ns,0.031076
 denc_tile,synth_cells,16956
 denc_tile,timed_endpoints,14054
-denc_tile,wire_length_um,93665.2
+denc_tile,wire_length_um,93782
