@@ -190,13 +190,13 @@ $(TILE_VIEWS)/denc_tile_%.lib: $(TILE_FINAL).odb flow/denc_tile/views.tcl $(TILE
 
 # TARGETS
 
-.PHONY: tile-synth tile-eqcheck tile-eqcheck-placed tile-floorplan tile-gpl tile-place tile-check tile-early tile-image versions ci
+.PHONY: tile-synth tile-equivalence tile-equivalence-placed tile-floorplan tile-gpl tile-place tile-check tile-early tile-image versions ci
 .PHONY: tile-stitch tile-cts tile-grt tile-route tile-final tile-gds tile-views tile-scan-check tile-signoff
 .PHONY: tile-signoff-timing tile-route-image
 
 tile-synth: $(TILE)/synth/denc_tile.v
-tile-eqcheck: $(TILE)/equivalence/pass
-tile-eqcheck-placed: $(TILE)/equivalence_placed/pass
+tile-equivalence: $(TILE)/equivalence/pass
+tile-equivalence-placed: $(TILE)/equivalence_placed/pass
 tile-floorplan: $(TILE)/2_3_scan.odb
 tile-gpl: $(TILE)/3_1_global_place.odb
 tile-place: $(TILE)/3_2_detail_place.odb
@@ -268,7 +268,7 @@ mutants: bench
 # OTHER LEVELS
 # Each level's make include adds its own targets, and those that CI runs to CI_TARGETS.
 
-CI_TARGETS := model-check cases-check bench check-latency check-reset4 mutants tile-gpl tile-early tile-eqcheck tile-eqcheck-placed tile-check
+CI_TARGETS := model-check cases-check bench check-latency check-reset4 mutants tile-gpl tile-early tile-equivalence tile-equivalence-placed tile-check
 
 include $(wildcard flow/*.mk checks/*.mk)
 

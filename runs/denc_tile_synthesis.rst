@@ -57,9 +57,9 @@ the plan now takes it. SLVT stays well under the limit of 35% at every count.
 Equivalence
 -----------
 
-``make tile-eqcheck`` proved the TAPS = 9 netlist equal to the RTL, with ``scan_en`` held at 0
+``make tile-equivalence`` proved the TAPS = 9 netlist equal to the RTL, with ``scan_en`` held at 0
 and ``dac_clk`` as the clock, in 17 s. The scan outputs are tied low in both, so nothing was
-removed from either side. ``make tile-eqcheck-placed`` proved the netlist after global placement
+removed from either side. ``make tile-equivalence-placed`` proved the netlist after global placement
 (scan flops, timing repair) equal to the same RTL in 16 s.
 
 Not checked
