@@ -74,7 +74,8 @@ endif
 # LAYOUT
 # Each stage reads the database of the one before and writes its own, with a DEF beside it.
 
-TOP_SETUP := flow/denc_top/setup.tcl $(denc_top_SDC) $(TOP_TILE_LEF) $(TOP_SRAM_LIB) $(TOP_TILE_VIEWS)
+TOP_SETUP := flow/denc_top/setup.tcl flow/denc_top/settings.tcl $(denc_top_SDC) $(TOP_TILE_LEF) \
+	$(TOP_SRAM_LIB) $(TOP_TILE_VIEWS)
 TOP_NETLIST := $(TOP)/synth/denc_top.v
 top_liberty = $(LIB_FILES_$(1)) $(TOP_SRAM_LIB) $(TOP)/tile/denc_tile_$(1).lib
 top_environment = TOP_RESULTS=$(TOP) TOP_SDC=$(denc_top_SDC) TOP_TILE_LEF=$(TOP_TILE_LEF) \
@@ -92,33 +93,132 @@ endef
 
 $(eval $(call top_stage,2_1_floorplan,$(TOP_NETLIST),flow/denc_top/floorplan.tcl))
 $(eval $(call top_stage,2_2_pdn,$(TOP)/2_1_floorplan.odb,flow/denc_top/pdn.tcl))
-$(eval $(call top_stage,3_1_global_place,$(TOP)/2_2_pdn.odb,flow/denc_top/global_place.tcl))
+$(eval $(call top_stage,2_3_scan,$(TOP)/2_2_pdn.odb,flow/denc_top/scan.tcl flow/common/scan_swap.tcl))
+$(eval $(call top_stage,3_1_global_place,$(TOP)/2_3_scan.odb,flow/denc_top/global_place.tcl))
 $(eval $(call top_stage,3_2_detail_place,$(TOP)/3_1_global_place.odb,flow/denc_top/detail_place.tcl flow/denc_top/report.tcl))
-$(eval $(call top_stage,4_1_cts,$(TOP)/3_2_detail_place.odb,flow/denc_top/clock.tcl))
+$(eval $(call top_stage,3_3_scan_stitch,$(TOP)/3_2_detail_place.odb,flow/denc_top/scan_stitch.tcl flow/common/scan_stitch.tcl flow/common/scan_check.tcl))
 
-# Hold repair after the clock tree sees the fast corner as well.
-$(TOP)/4_1_cts.odb: TOP_FAST := TOP_LIBERTY_FAST='$(call top_liberty,FF)'
+# From the clock tree on, stages repair and report at SS and FF together.
+TOP_CORNERS := flow/denc_top/timing.tcl
 
-# Timing at one corner a session.
+$(eval $(call top_stage,4_1_cts,$(TOP)/3_3_scan_stitch.odb,flow/denc_top/clock.tcl $(TOP_CORNERS)))
+$(eval $(call top_stage,5_1_global_route,$(TOP)/4_1_cts.odb,flow/denc_top/global_route.tcl $(TOP_CORNERS)))
+$(eval $(call top_stage,5_2_detail_route,$(TOP)/5_1_global_route.odb,flow/denc_top/detail_route.tcl $(TOP_CORNERS)))
+$(eval $(call top_stage,5_3_fill,$(TOP)/5_2_detail_route.odb,flow/denc_top/fill.tcl))
+
+# A scripted ECO on the filled database.
+$(eval $(call top_stage,6_1_eco,$(TOP)/5_3_fill.odb,flow/denc_top/eco.tcl $(TOP_CORNERS)))
+
+$(foreach stage,4_1_cts 5_1_global_route 5_2_detail_route 5_3_fill 6_1_eco,\
+	$(eval $(TOP)/$(stage).odb: private TOP_FAST := TOP_LIBERTY_FAST='$(call top_liberty,FF)'))
+
+# Timing at one corner a session, with the wires that the stage has: estimated from the
+# placement or the global routes, or extracted once routed.
+$(TOP)/%_SS.rpt: $(TOP)/%.odb flow/denc_top/report.tcl
+	STAGE=$* PREVIOUS=$< CORNER=SS $(call top_environment,SS) \
+	  $(LAYOUT) -log $(TOP)/$*_SS.log flow/denc_top/report.tcl
+
 $(TOP)/%_FF.rpt: $(TOP)/%.odb flow/denc_top/report.tcl
 	STAGE=$* PREVIOUS=$< CORNER=FF $(call top_environment,FF) \
 	  $(LAYOUT) -log $(TOP)/$*_FF.log flow/denc_top/report.tcl
 
-$(TOP)/4_1_cts_SS.rpt: $(TOP)/4_1_cts.odb flow/denc_top/report.tcl
-	STAGE=4_1_cts PREVIOUS=$< CORNER=SS $(call top_environment,SS) \
-	  $(LAYOUT) -log $(TOP)/4_1_cts_SS.log flow/denc_top/report.tcl
+# GDS
+# The kit's cells and the tile's own GDS are merged with the final DEF. The SRAM has no layout
+# and stays a black box.
+
+# The ECO stage mends what sign-off found on the filled layout, and its database is the final one.
+TOP_FINAL := $(TOP)/6_1_eco
+TOP_GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TILE_GDS := $(TILE)/denc_tile.gds
+
+# The tile's GDS is never a prerequisite, so that no top target rebuilds a tile stage: a stamp
+# of its sum stands for it.
+$(TOP)/tile/gds.sum: FORCE
+	@test -f $(TILE_GDS) || { echo "no tile GDS at $(TILE_GDS)"; exit 1; }
+	$(call stamp,$(TILE_GDS),)
+
+$(TOP)/denc_top.gds: $(TOP_FINAL).odb flow/common/gds_merge.py $(TOP)/tile/gds.sum
+	klayout -zz -r flow/common/gds_merge.py -rd def=$(TOP_FINAL).def -rd out=$@ \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs='$(TECH_LEF) $(SC_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TOP_TILE_LEF)' \
+	  -rd cells='$(TOP_GDS_CELLS) $(TILE_GDS)' -rd allow_empty='^fakeregfile_128x64$$' \
+	  2>&1 | tee $(TOP)/gds.log
+
+# VIEWS FOR HAND-OFF
+# The abstract, the netlist with its SPEF and SDC, and Liberty at each corner in a session of
+# its own, from the constraints without their input drivers.
+
+TOP_VIEWS := $(TOP)/views
+
+$(TOP_VIEWS)/denc_top_model.sdc: $(denc_top_SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(TOP_VIEWS)/denc_top.lef: $(TOP_FINAL).odb flow/denc_top/views.tcl
+	@mkdir -p $(@D)
+	STAGE=views VIEW=abstract TOP_VIEW=$@ PREVIOUS=$< $(call top_environment,SS) \
+	  $(LAYOUT) -log $(TOP_VIEWS)/abstract.log flow/denc_top/views.tcl
+
+$(TOP_VIEWS)/denc_top.v: $(TOP_FINAL).odb flow/denc_top/views.tcl
+	@mkdir -p $(@D)
+	STAGE=views VIEW=netlist TOP_VIEW=$@ PREVIOUS=$< $(call top_environment,SS) \
+	  $(LAYOUT) -log $(TOP_VIEWS)/netlist.log flow/denc_top/views.tcl
+
+.PRECIOUS: $(TOP_VIEWS)/denc_top_%.lib
+$(TOP_VIEWS)/denc_top_%.lib: $(TOP_FINAL).odb flow/denc_top/views.tcl $(TOP_VIEWS)/denc_top_model.sdc
+	STAGE=views VIEW=$* TOP_VIEW=$@ PREVIOUS=$< $(call top_environment,$*) \
+	  TOP_SDC=$(TOP_VIEWS)/denc_top_model.sdc \
+	  $(LAYOUT) -log $(TOP_VIEWS)/model_$*.log flow/denc_top/views.tcl
+
+# FLAT TIMING
+# The top's netlist and SPEF with each tile's routed netlist and SPEF, as the tile's sign-off
+# run wrote them. One mode and corner a session; any negative slack fails the target.
+
+TILE_SIGNOFF := $(BUILD)/signoff/denc_tile
+TOP_FLAT := $(TOP)/flat
+
+$(TOP_FLAT)/%.rpt: $(TOP_VIEWS)/denc_top.v flow/denc_top/flat_timing.tcl FORCE
+	@mkdir -p $(@D)
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FLAT_LIBERTY='$(LIB_FILES_$(word 2,$(subst _, ,$*))) $(TOP_SRAM_LIB)' \
+	  FLAT_NETLISTS='$(TILE_SIGNOFF)/layout/final.v $(TOP_VIEWS)/denc_top.v' \
+	  FLAT_TOP_SPEF=$(TOP_VIEWS)/denc_top.spef \
+	  FLAT_TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$(word 2,$(subst _, ,$*)).spef \
+	  FLAT_SDC=$(denc_top_SDC) FLAT_REPORT=$@.new \
+	  $(LAYOUT) -log $(TOP_FLAT)/$*.log flow/denc_top/flat_timing.tcl
+	mv $@.new $@
 
 # TARGETS
 
-.PHONY: top-synth top-tile-views top-floorplan top-gpl top-place top-hold top-cts top-image
+.PHONY: top-synth top-tile-views top-floorplan top-gpl top-place top-hold top-stitch top-cts top-image
+.PHONY: top-grt top-route top-fill top-final top-gds top-views top-flat top-signoff top-route-image
 
 top-synth: $(TOP)/synth/denc_top.v
 top-tile-views: $(TOP_TILE_LEF) $(TOP_TILE_VIEWS)
-top-floorplan: $(TOP)/2_2_pdn.odb
+top-floorplan: $(TOP)/2_3_scan.odb
 top-gpl: $(TOP)/3_1_global_place.odb
 top-place: $(TOP)/3_2_detail_place.odb
 top-hold: $(TOP)/3_2_detail_place_FF.rpt
+top-stitch: $(TOP)/3_3_scan_stitch.odb
 top-cts: $(TOP)/4_1_cts_SS.rpt $(TOP)/4_1_cts_FF.rpt
+top-grt: $(TOP)/5_1_global_route_SS.rpt $(TOP)/5_1_global_route_FF.rpt
+top-route: $(TOP)/5_2_detail_route.odb
+top-final: $(TOP)/6_1_eco_SS.rpt $(TOP)/6_1_eco_FF.rpt
+top-fill: $(TOP)/5_3_fill_SS.rpt $(TOP)/5_3_fill_FF.rpt
+top-gds: $(TOP)/denc_top.gds
+top-views: $(TOP_VIEWS)/denc_top.lef $(TOP_VIEWS)/denc_top.v \
+	$(foreach corner,SS TT FF,$(TOP_VIEWS)/denc_top_$(corner).lib)
+top-flat: $(foreach mode,func shift,$(foreach corner,SS FF,$(TOP_FLAT)/$(mode)_$(corner).rpt))
+
+# The whole sign-off of the final layout, one run at a time on this machine.
+top-signoff: $(TOP)/denc_top.gds
+	signoff run signoff/denc_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/denc_top
+
+top-route-image: $(TOP_FINAL).odb flow/denc_top/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE=$(TOP)/denc_top_route.png DEF=$(TOP_FINAL).def \
+	  TOP_TILE_LEF=$(TOP_TILE_LEF) openroad -no_splash -exit -threads $(THREADS) flow/denc_top/image.tcl
+	@mkdir -p doc/images
+	convert $(TOP)/denc_top_route.png -colors 32 PNG8:doc/images/denc_top_route.png
 
 # The picture is drawn by the open OpenROAD from the layout tool's DEF, then cut to a palette
 # of 32 colors to keep it small.

@@ -40,3 +40,12 @@ tile-signoff,ba1975b,denc_tile,fill,0.038,0.000,0.007,,0,3019.2,"whole sign-off 
 tile-trial-pdn,ba1975b,denc_tile,fill,0.031,0.000,0.005,,0,,"trial with one more VDD strap on M6 in the south margin; power, ir, slack, electrical and clocks only: VDD 0.69%, VSS 0.75%"
 check-power-ratios,ba1975b,denc_top,detail_route,,,,,,,"routed netlists and extracted SPEF of both levels: standard cells 98.7, 47.1 and 6.5 mW; partial 47.7%, idle 6.6%"
 tile-signoff-strap,8bb9d65,denc_tile,fill,0.031,0.000,0.005,,0,3019.3,"whole sign-off, all checks pass once the old ir row is removed; VDD 0.75%; 19501 placed cells, 62.1%, 10.03 mW"
+top-stitch,a47d932,denc_top,scan_stitch,0.152,0.000,,,,47218,"flow from the work tree; 4,873 scan flops, chains 32-39 on dac_clk and 40 on apb_clk; SS, ideal clocks"
+top-cts-final,a47d932,denc_top,cts,0.117,0.000,0.002,,,47391,"SS setup, FF hold; SRAM clocks on leaf buffers of their feeder branch; 1,243 hold cells, delay cells let in for hold"
+top-grt-final,a47d932,denc_top,global_route,0.106,0.000,-0.003,,,47417,"hold left to after routing; 2 tracks over on 2 gcell edges over tile 2 with the dense M7 grid"
+top-route-first,a47d932,denc_top,detail_route,0.121,0.000,0.007,,1883,49041,"first route: 1,702 markers at the mirrored SRAMs' pins; 7,353 hold buffers"
+top-route-final,a47d932,denc_top,detail_route,0.120,0.000,0.010,,0,47446,"extracted; west SRAMs moved 16 nm, M5 strip behind SRAM pins; 1,810 hold cells in all"
+top-eco,a47d932,denc_top,eco,0.120,0.000,0.010,,0,47446,"port buffers back on 41 inputs that setup repair had left bare; no router marker"
+top-flat,a47d932,denc_top,flat,0.038,0.000,0.006,,,,"flat func and shift at SS and FF; worst setup inside tile 5, worst hold smp_data[382] at FF; exchange setup 0.323"
+top-signoff-1,a47d932,denc_top,signoff,0.111,,0.010,,0,3428,"FAIL: structure (apb_pwdata[31:16] unread), ir 3.15% VDD and 3.62% VSS, record; levels open; drc, lvs, routing pass"
+top-signoff-2,a47d932,denc_top,signoff,0.121,,0.009,,0,3358,"FAIL: electrical (apb_pwdata[7] and [13] without port buffer); ir 1.77% with the dense M7 and M8 grid; levels open"

@@ -111,6 +111,45 @@ dict for {channel_index pair} $srams {
         -location [list [expr {$center + $feeder_gap / 2}] $sram_y] -orientation R0
 }
 
+# The router reaches an SRAM's pins from the first M5 track outside their edge. place_macro
+# leaves the east SRAM's pin edge 8 nm beyond such a track, but the mirrored west one's on a
+# track, where vias land on the pins and break spacing to the SRAM's supply bars. The west
+# SRAM is moved so that the nearest track lies 8 nm outside its pin edge.
+set dbu [$block getDbUnitsPerMicron]
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+dict for {channel_index pair} $srams {
+    set east_x [[[dict get $pair east] getBBox] xMin]
+    set gap [expr {($east_x - $m5_origin) % $m5_step}]
+    set west [dict get $pair west]
+    set edge [[$west getBBox] xMax]
+    set track [expr {$m5_origin + (($edge - $m5_origin) / $m5_step) * $m5_step}]
+    set shift [expr {$track - $gap - $edge}]
+    lassign [$west getLocation] x y
+    set status [$west getPlacementStatus]
+    $west setPlacementStatus PLACED
+    $west setLocation [expr {$x + $shift}] $y
+    $west setPlacementStatus $status
+    puts [format "SRAM %s moved by %.3f um, pin edge %.3f um inside an M5 track" \
+        [$west getName] [expr {double($shift) / $dbu}] [expr {double($gap) / $dbu}]]
+}
+
+# The router may still drop a via to M5 just behind a pin, inside the SRAM, where its M4 patch
+# meets the SRAM's supply bars. A strip of M5 behind the pins is kept free of wires.
+set m5 [[ord::get_db_tech] findLayer M5]
+set pin_depth [expr {round(0.024 * $dbu)}]
+set strip_depth [expr {round(0.3 * $dbu)}]
+foreach inst [dict values [join [dict values $srams]]] {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        set inner [expr {[$box xMax] - $pin_depth}]
+        odb::dbObstruction_create $block $m5 [expr {$inner - $strip_depth}] [$box yMin] $inner [$box yMax]
+    } else {
+        set inner [expr {[$box xMin] + $pin_depth}]
+        odb::dbObstruction_create $block $m5 $inner [$box yMin] [expr {$inner + $strip_depth}] [$box yMax]
+    }
+}
+
 # ROWS AND TAPS
 
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
@@ -139,11 +178,20 @@ dict for {channel_index center} $pair_centers {
     for {set bit 0} {$bit < 128} {incr bit} {
         lappend names "smp_data\[[expr {128 * $channel_index + $bit}]\]"
     }
-    set_io_pin_constraint -pin_names [get_ports $names] -group -order \
+    set_io_pin_constraint -pin_names [get_ports $names] \
         -region top:[expr {$center - 60}]-[expr {$center + 60}]
 }
 
 set_io_pin_constraint -pin_names [get_ports {apb_* scan_*}] -region left:*
-place_pins -hor_layers M4 -ver_layers M5
+
+# Pins on the north edge keep clear of the M5 strap pairs of the power grid, which reach the
+# die's edge and would crowd the wire into a pin beside them.
+set strap_offset 2.0                                     ;# as in the power grid
+set strap_pitch 10.8
+set excluded {}
+for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
+    lappend excluded -exclude [format "top:%.3f-%.3f" [expr {$x - 0.3}] [expr {$x + 0.6}]]
+}
+place_pins -hor_layers M4 -ver_layers M5 {*}$excluded
 
 save_stage

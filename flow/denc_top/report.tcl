@@ -3,7 +3,13 @@ if {![info exists results]} {
 }
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set report $results/$::env(STAGE)_$corner.rpt
-estimate_parasitics -placement
+
+# Wires are extracted once routed, and estimated from the global routes or the placement before.
+switch -glob -- $::env(STAGE) {
+    5_1_* { estimate_parasitics -global_routing }
+    5_* - 6_* { extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules }
+    default { estimate_parasitics -placement }
+}
 
 set tiles [get_cells -filter "ref_name == denc_tile" *]
 set srams [get_cells -filter "ref_name == fakeregfile_128x64" *]
@@ -25,7 +31,7 @@ proc heading {title} {
 
 # SUMMARY
 
-puts "placed timing at $corner"
+puts "timing of $::env(STAGE) at $corner"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -85,3 +91,38 @@ report_checks -path_delay min {*}$paths -through [pins_of $tiles xe_code_out*] \
 
 heading "code_out, setup"
 report_checks -path_delay max {*}$paths -to [get_ports code_out*] >> $report
+
+# PORT REGISTERS
+# Registers behind input ports and ahead of output ports, against the mean clock arrival of
+# their clock's registers.
+
+if {[info exists ::clock_tree_built]} {
+    heading "port registers against the mean arrival"
+    set file [open $report a]
+    foreach clock {dac_clk apb_clk} {
+        # The SDC's own helper gives each register's latency, midway between early and late.
+        set latency {}
+        dict for {pin time} [lindex [::clock_arrival::sinks $clock] 1] {
+            dict set latency [get_full_name $pin] $time
+        }
+        set mean [expr {[tcl::mathop::+ {*}[dict values $latency]] / [dict size $latency]}]
+        set at_ports {}
+        set inputs [get_ports -filter "direction == input" {smp_* apb_p* *_rst_n}]
+        foreach cell [concat \
+            [get_fanout -from $inputs -endpoints_only -only_cells] \
+            [get_fanin -to [get_ports {apb_p* code_out*}] -startpoints_only -only_cells]] {
+            set clock_pin "[get_full_name $cell]/CLK"
+            if {[dict exists $latency $clock_pin]} {
+                dict set at_ports $clock_pin [expr {[dict get $latency $clock_pin] - $mean}]
+            }
+        }
+        set offsets [lsort -real -index 1 [lmap {pin offset} $at_ports { list $pin $offset }]]
+        puts $file [format "%s: mean %.1f ps over %d registers, %d port registers from %+.1f to %+.1f ps" \
+            $clock $mean [dict size $latency] [llength $offsets] \
+            [lindex $offsets 0 1] [lindex $offsets end 1]]
+        foreach entry [concat [lrange $offsets 0 4] [lrange $offsets end-4 end]] {
+            puts $file [format "  %+7.1f  %s" [lindex $entry 1] [lindex $entry 0]]
+        }
+    }
+    close $file
+}

@@ -44,6 +44,13 @@ if {[info exists ::clock_tree_built]} {
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(TOP_DONT_USE)
 
+# The layout tool's repairs also buffer nets over the tiles against crosstalk, which no limit
+# asks for. At global route that took 9,117 buffers, so it is turned off.
+set_signoff_parts -noise_cures 0
+
+# Clock wires are priced on M5, which has a third of the resistance of the kit's clock estimate.
+set_wire_rc -clock -layer M5
+
 set results $::env(TOP_RESULTS)
 proc save_stage {} {
     write_db $::results/$::env(STAGE).odb

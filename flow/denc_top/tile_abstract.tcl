@@ -38,3 +38,49 @@ set outline [$block getDieArea]
 puts [format "tile outline %.3f x %.3f um" \
     [ord::dbu_to_microns [$outline dx]] [ord::dbu_to_microns [$outline dy]]]
 write_abstract_lef -bloat_occupied_layers $::env(TILE_LEF)
+
+# M6 BANDS
+# The tile keeps horizontal bands of M6 free for the top's buses, as obstructions of its own.
+# The abstract blocks all of M6, so its M6 obstruction is cut into the strips between them.
+
+set bands {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M6"} {
+        lappend bands [list [$box yMin] [$box yMax]]
+    }
+}
+set bands [lsort -integer -index 0 $bands]
+if {[llength $bands]} {
+    foreach swire [concat {*}[lmap net [$block getNets] { $net getSWires }]] {
+        foreach box [$swire getWires] {
+            if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M6"} continue
+            foreach band $bands {
+                if {[$box yMin] < [lindex $band 1] && [$box yMax] > [lindex $band 0]} {
+                    error "tile abstract: a supply strap of the tile lies in an M6 band"
+                }
+            }
+        }
+    }
+    set width [ord::dbu_to_microns [$outline dx]]
+    set strips {}
+    set bottom 0
+    foreach band $bands {
+        lappend strips [format "     RECT  0 %.3f %.3f %.3f ;" [ord::dbu_to_microns $bottom] $width \
+            [ord::dbu_to_microns [lindex $band 0]]]
+        set bottom [lindex $band 1]
+    }
+    lappend strips [format "     RECT  0 %.3f %.3f %.3f ;" [ord::dbu_to_microns $bottom] $width \
+        [ord::dbu_to_microns [$outline dy]]]
+    set file [open $::env(TILE_LEF)]
+    set text [read $file]
+    close $file
+    set pattern {(    LAYER M6 ;\n)     RECT [^\n]*\n}
+    if {![regsub $pattern $text "\\1[join $strips \n]\n" text]} {
+        error "tile abstract: no M6 obstruction to cut"
+    }
+    set file [open $::env(TILE_LEF) w]
+    puts -nonewline $file $text
+    close $file
+    puts "tile abstract: M6 open in [llength $bands] bands"
+}

@@ -1,0 +1,97 @@
+# LIBRARIES
+# The tiles are read as their routed netlists, so the tile's timing view is not loaded.
+
+foreach liberty $::env(FLAT_LIBERTY) {
+    read_liberty $liberty
+}
+
+# DESIGN
+
+foreach netlist $::env(FLAT_NETLISTS) {
+    read_verilog $netlist
+}
+link_design denc_top
+
+set ::SIGNOFF_MODE $::env(FLAT_MODE)
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# The top's own, then the tile's at each copy. Every net must be annotated.
+
+read_spef $::env(FLAT_TOP_SPEF)
+set tiles [get_cells -filter "ref_name == denc_tile" *]
+if {[llength $tiles] != 8} {
+    error "flat timing: [llength $tiles] tiles linked, not 8"
+}
+foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
+}
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+puts $annotation
+
+# A driver whose net has no load has no wire either, so only nets with loads count.
+set bare {}
+set listed 0
+foreach line [split $annotation "\n"] {
+    if {[regexp {unannotated drivers} $line]} {
+        set listed 1
+        continue
+    }
+    if {[regexp {partially unannotated} $line]} {
+        set listed 0
+    }
+    set name [string trim $line]
+    if {!$listed || $name eq ""} continue
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        lappend bare $name
+    }
+}
+if {[llength $bare]} {
+    error "flat timing: [llength $bare] loaded nets without parasitics, such as [lrange $bare 0 4]"
+}
+if {![regexp {Found 0 partially unannotated} $annotation]} {
+    error "flat timing: nets only partly annotated"
+}
+
+# PATHS ACROSS THE BOUNDARY
+
+set report $::env(FLAT_REPORT)
+set file [open $report w]
+close $file
+proc section {title args} {
+    set file [open $::report a]
+    puts $file "\n==== $title"
+    close $file
+    report_checks {*}$args -format full_clock_expanded -digits 1 -group_path_count 2 >> $::report
+}
+proc tile_pins {pattern} {
+    get_pins -hierarchical "tiles*u_tile/$pattern"
+}
+
+section "exchange, setup" -path_delay max -through [tile_pins xe_code_out*] -through [tile_pins xw_code_in*]
+section "exchange, hold" -path_delay min -through [tile_pins xe_code_out*] -through [tile_pins xw_code_in*]
+section "exchange back, setup" -path_delay max -through [tile_pins xw_code_out*] -through [tile_pins xe_code_in*]
+section "mute and mode into the tiles, setup" -path_delay max -through [tile_pins ctl_*]
+section "mute and mode into the tiles, hold" -path_delay min -through [tile_pins ctl_*]
+section "feed window, hold" -path_delay min -through [tile_pins feed_window*]
+section "SRAM write, setup" -path_delay max -to [get_pins -hierarchical */w*_in*]
+section "SRAM write, hold" -path_delay min -to [get_pins -hierarchical */w*_in*]
+section "SRAM read, setup" -path_delay max -through [get_pins -hierarchical */rdata_out*]
+section "SRAM read, hold" -path_delay min -through [get_pins -hierarchical */rdata_out*]
+section "whole design, setup" -path_delay max
+section "whole design, hold" -path_delay min
+
+# VERDICT
+
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set file [open $report a]
+puts $file [format "\nflat %s at %s: setup %.1f ps, hold %.1f ps" $::env(FLAT_MODE) $::env(FLAT_CORNER) $setup $hold]
+close $file
+puts [format "flat %s at %s: setup %.1f ps, hold %.1f ps" $::env(FLAT_MODE) $::env(FLAT_CORNER) $setup $hold]
+if {$setup < 0 || $hold < 0} {
+    error "flat timing: negative slack in $::env(FLAT_MODE) at $::env(FLAT_CORNER)"
+}

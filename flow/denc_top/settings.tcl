@@ -1,0 +1,37 @@
+# SCAN SETTINGS
+
+set dac_scan_chains {32 33 34 35 36 37 38 39}
+set apb_scan_chain 40
+set scan_column_flops 10          ;# flops in each column of a chain's walk
+set scan_port_buffer BUFx2_ASAP7_75t_L
+set scan_port_inverter INVx2_ASAP7_75t_L
+
+# CLOCK TREE SETTINGS
+
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30             ;# ps
+set clock_max_slew 45             ;# ps at SS, so that TT stays under 60
+
+# REPAIR SETTINGS
+
+set setup_margin 30               ;# ps
+set hold_margin 5                 ;# ps
+
+# The smp_data inputs have a least delay of 0 at the mean clock arrival, so each needs 30 to
+# 40 ps more for hold at FF. The kit's delay cells give that in one cell where plain buffers
+# take five. The list of small cells bars them, and they are let in for hold repair alone,
+# since setup repair would take them for small buffers.
+set hold_cells {*/HB*xp67_ASAP7_75t_*}
+
+# ROUTING SETTINGS
+
+set global_route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+
+# FILL SETTINGS
+
+set filler_cells {}
+foreach vt {L R SL} {
+    lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

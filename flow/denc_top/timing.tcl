@@ -1,0 +1,40 @@
+# TIMING BY CORNER
+
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+if {[info exists ::env(TOP_LIBERTY_FAST)]} {
+    foreach corner {slow fast} {
+        puts "\nCORNER $corner"
+        report_checks -path_delay max -scenes $corner -format slack_only -digits 1
+        report_checks -path_delay min -scenes $corner -format slack_only -digits 1
+    }
+}
+report_clock_skew -digits 1
+report_clock_skew -hold -digits 1
+report_check_types -max_transition -max_capacitance -max_fanout -violators
+
+# WORST PATHS
+
+report_checks -path_delay max -digits 1 -fields {fanout cap slew}
+report_checks -path_delay min -digits 1 -fields {fanout cap slew}
+
+# CLOCK PINS
+# Latency at the registers against that at the SRAMs and at the tiles' clock pins.
+
+set register_latency {}
+set slowest 0.0
+foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} continue
+    lappend register_latency [get_property $pin arrival_max_rise]
+    set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+}
+set register_latency [lsort -real $register_latency]
+puts [format "Clock pins: registers %.1f to %.1f ps, slowest slew %.1f ps" \
+    [lindex $register_latency 0] [lindex $register_latency end] $slowest]
+foreach pattern {*/rclk */dac_clk} {
+    set latency [lsort -real [lmap pin [get_pins -hierarchical $pattern] { get_property $pin arrival_max_rise }]]
+    puts [format "Clock pins: %s %.1f to %.1f ps" $pattern [lindex $latency 0] [lindex $latency end]]
+}
