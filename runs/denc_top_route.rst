@@ -1,11 +1,11 @@
 Top layout to GDS
 =================
 
-We took ``denc_top`` from synthesis through scan, clock trees, routing, fill, GDS, hand-off
+We took ``denc_top`` from its floorplan through scan, clock trees, routing, fill, GDS, hand-off
 views, flat timing and a whole sign-off run, with ``make top-final top-gds top-views top-flat``.
 The tile is read as its final views (LEF and Liberty per corner) and merged from its own GDS.
-Both SRAMs of each pair stay black boxes. All figures below are from the final run of the flow,
-unless a table names an earlier one.
+The SRAMs stay black boxes. All figures below are from the final run of the flow, unless a
+table names an earlier one.
 
 Scan
 ----
@@ -126,7 +126,7 @@ detailed routing:
      - 47,868
      - 71.8
      - 11.0
-   * - delay cells for hold (final)
+   * - delay cells for hold, 30 ps setup margin (final)
      - 1,810
      - 65
      - 47,446
@@ -258,7 +258,7 @@ Timing is with the sign-off SDC in func, SS and FF each in a session of its own.
      - 208.3
      - 93.6
    * - APB ports
-     - 245.8
+     - 228.8
      -
      -
    * - ``apb_clk`` registers
@@ -368,11 +368,19 @@ SRAM's Liberty, so that the 3 mW per SRAM of [power] is its whole load (review f
        input port whose net meets anything but one buffer (41 ports).
    * - 3
      - after the ECO
-     - SIGNOFF_RUN3
-     - SIGNOFF_RUN3_CAUSE
+     - none
+     - 28 checks pass; the verdict is OPEN for ``levels`` alone
 
 In every run ``levels`` stays open, because the tile's own run says OPEN (its IR drop is on the
-tile's list of open items). Figures of run 2, with the grid of the final layout:
+tile's list of open items). The top has no failing item, so it adds no row to the list of open
+items. The last lines of run 3::
+
+    PASS  drc          3 of 3 items passed, 2145 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail denc_tile: build/signoff/denc_tile/report.json says OPEN [open: listed at the block's level]
+    SIGNOFF OPEN denc_top (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures of run 3:
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +408,7 @@ tile's list of open items). Figures of run 2, with the grid of the final layout:
    * - LVS
      - pass
    * - placed cells / cell area (um2) / utilization
-     - 25,537 / 3,358 / 53.4%
+     - 25,578 / 3,361 / 53.5%
    * - wire length (m)
      - 0.518
 
@@ -414,3 +422,6 @@ Not done or not checked
 - Hold in the flat timing is 5.6 ps at FF on an input port, with port budgets that follow the
   flat mean clock arrival. The tile's own margin of 5 ps for flat timing was not needed inside
   the tiles.
+- The ECO stage puts back port buffers that setup repair removed. The stages before it do not
+  yet tell repair to keep them, since that change would restart every stage.
+- SRAM paths are timed with the SRAM's typical view, derated by 10%.

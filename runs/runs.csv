@@ -49,3 +49,4 @@ top-eco,a47d932,denc_top,eco,0.120,0.000,0.010,,0,47446,"port buffers back on 41
 top-flat,a47d932,denc_top,flat,0.038,0.000,0.006,,,,"flat func and shift at SS and FF; worst setup inside tile 5, worst hold smp_data[382] at FF; exchange setup 0.323"
 top-signoff-1,a47d932,denc_top,signoff,0.111,,0.010,,0,3428,"FAIL: structure (apb_pwdata[31:16] unread), ir 3.15% VDD and 3.62% VSS, record; levels open; drc, lvs, routing pass"
 top-signoff-2,a47d932,denc_top,signoff,0.121,,0.009,,0,3358,"FAIL: electrical (apb_pwdata[7] and [13] without port buffer); ir 1.77% with the dense M7 and M8 grid; levels open"
+top-signoff-3,a47d932,denc_top,signoff,0.121,,0.009,,0,3361,"OPEN: 28 checks pass, levels open on the tile's own OPEN run; ir 1.77%, power 117.8 mW, 25,578 cells, 53.5% of the core"
