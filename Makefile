@@ -287,4 +287,18 @@ top-early-run: $(TOP)/synth/denc_top.v $(TOP_TILE_LEF) $(TOP_TILE_VIEWS)
 
 CI_TARGETS += top-early
 
+# WHOLE SIGN-OFF
+# Every level from a clean checkout to GDS and its whole sign-off, tile first, then the
+# project's own checks. Each level is a make call of its own, so that the top reads the views
+# of the tile just built.
+
+.PHONY: signoff
+signoff:
+	$(MAKE) tile-gds tile-views tile-scan-check
+	$(MAKE) tile-signoff
+	$(MAKE) top-gds top-views
+	$(MAKE) top-signoff
+	$(MAKE) top-flat
+	$(MAKE) checks
+
 ci: $(CI_TARGETS)

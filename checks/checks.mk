@@ -179,8 +179,9 @@ POWER_SCOPE ?= denc_tb/dut/tiles[0]/u_tile
 POWER_SDC ?= sdc/denc_tile.sdc
 POWER_SPEF ?=
 else
-POWER_TOP_SPEF ?= $(BUILD)/denc_top/denc_top.spef
-POWER_TILE_SPEF ?= $(BUILD)/denc_tile/denc_tile.spef
+# Parasitics as sign-off extracts them at the typical corner, where power is judged.
+POWER_TOP_SPEF ?= $(BUILD)/signoff/denc_top/parasitics/TT.spef
+POWER_TILE_SPEF ?= $(BUILD)/signoff/denc_tile/parasitics/TT.spef
 POWER_DESIGN_FILES ?= $(TOP_CHECK_NETLIST) $(TILE_CHECK_NETLIST)
 POWER_DEF ?=
 POWER_MODULE ?= denc_top

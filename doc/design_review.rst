@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had no part in it, working concrete
 cases through it by hand. A second reading of the plan and the requirements added R10 and
 R11. Each finding below has its failing case, the fix taken into the design plan, and the test
-or run that covers it. The state column says what has been run.
+or run that covers it. The state column says what has been run, on the RTL frozen at commit bcdae81 and the
+layouts of commit 555397c.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +28,7 @@ or run that covers it. The state column says what has been run.
        kit's model is never used.
      - ``test=delays`` (D = 0, 1, 2, 5, 126, 127 past the wrap, three modes) on RTL and
        netlists; the model's own check of the D = 5 case
-     - passes on RTL at cc9542f; netlists not run yet
+     - passes on RTL and, through the sign-off gate simulation, on the synthesized and final netlists of both levels
    * - R2
      - With the code registers behind the mute gate, a mute at edge k closes the gate from
        k+1 and the last live code stays on the outputs. After reset no gated flop sees its
@@ -38,7 +39,7 @@ or run that covers it. The state column says what has been run.
        Configuration registers are gated by their write and load enables.
      - ``test=mute`` (mid-scale from the next edge); gate-level runs from random and all-ones
        starts; the four-state reset simulation; the gated-flop share
-     - mute run passes on RTL at cc9542f; netlist runs, four-state run and gated share on final netlists not run yet
+     - passes: mute run on RTL and netlists from random and all-ones starts, four-state reset run on RTL and routed netlists, 99.7% (tile) and 98.8% (top) of flops gated
    * - R3
      - A write in the first APB cycle after ``apb_rst_n`` rises completed with PREADY = 1 while
        the internal reset was still asserted, and was lost.
@@ -47,7 +48,7 @@ or run that covers it. The state column says what has been run.
        ``smp_valid`` after the dac reset.
      - ``test=apb_reset`` and ``test=dac_reset``: an access and a sample word in the first
        cycle after each reset ends
-     - passes on RTL at cc9542f
+     - passes on RTL and netlists
    * - R4
      - After unmute, the word left in the gated input register was written as the first word
        of the new stream and driven after the hold. At D = 1 it corrupted the taps of the
@@ -57,7 +58,7 @@ or run that covers it. The state column says what has been run.
        and the fill count starts again. Every word captured at or before the restart is dead.
      - ``test=mute`` and ``test=modes``: restarts at D = 0, 1, 2 and 127, bit-exact against the
        model
-     - passes on RTL at cc9542f
+     - passes on RTL and netlists
    * - R5
      - The odd tile's lane-0 count across the tile boundary took 860 to 1,130 ps against about
        910 ps available at SS.
@@ -66,7 +67,7 @@ or run that covers it. The state column says what has been run.
        complete in the next stage and the weighting in the one after.
      - placed and routed timing of the ``xw_code_in`` paths at SS; flat timing across a tile
        pair
-     - placed, ideal clocks: tile ``xw_code_in`` +142 ps, top exchange wiring +365 ps; routed and flat timing not run yet
+     - passes: flat timing with eight routed tiles, exchange setup +323 ps at SS, hold +92 ps at FF
    * - R6
      - On a macro clock tree near the root, the SRAM's earliest read data (196 ps) reached read
        registers clocked 250 to 300 ps later, failing hold on 512 read bits at SS.
@@ -74,7 +75,7 @@ or run that covers it. The state column says what has been run.
      - The SRAM clock pins hang on the feeder's register branch at leaf latency. The SRAM is
        derated by 10% and its hold is timed at SS and FF.
      - top timing of the SRAM write and read paths at SS and FF
-     - placed, ideal clocks: SS setup and hold met, FF hold -11.3 ps on ``waddr_in`` before the tree; open
+     - passes: routed top at FF, SRAM write hold +13.2 ps, read address +16.5 ps, read data +192.6 ps; setup at SS +204 ps or more
    * - R7
      - An APB reset 2 ns after an accepted COMMIT could not stop the load, while the register
        file then read back defaults.
@@ -82,7 +83,7 @@ or run that covers it. The state column says what has been run.
      - An accepted COMMIT always loads while the dac domain runs. An APB reset leaves the
        loaded set in place, mutes every channel and sets STATUS.STALE until the next commit.
      - ``test=apb_reset``: an APB reset right after a COMMIT in traffic
-     - passes on RTL at cc9542f
+     - passes on RTL and netlists
    * - R8
      - NRZ, D = 0, c0 = 1.0, w_rise = 255, w_fall = 0, constant input 30000 (level 61): the
        first live phase 0 was compared with the held word's level 61 and got corr = 0, while
@@ -91,7 +92,7 @@ or run that covers it. The state column says what has been run.
      - A sample driven as mid-scale counts as the mid-scale code for the next one. The
        encoder registers of a held word load mid-scale.
      - ``test=mute``: that stream at D = 0 and D = 1, expecting corr = 31
-     - passes on RTL at cc9542f
+     - passes on RTL and netlists
    * - R9
      - The SRAM Liberty's clock energy (about 5.4 mW at 1 GHz) plus the 3 mW that sign-off
        adds gave about 68 mW of SRAM load for static IR.
@@ -99,7 +100,7 @@ or run that covers it. The state column says what has been run.
      - A run-time copy of the SRAM view without power groups, made by a committed script, so
        3 mW per SRAM is its whole load. A macro grid joins each SRAM pair to the top mesh.
      - the top's ``ir`` check, with the SRAM named in its report
-     - run-time view script in place; ``ir`` not run yet
+     - passes: the top's ``ir`` check with the run-time SRAM view, 1.77% against 2%
    * - R10
      - Resets are asserted asynchronously into registers with synchronous resets and into
        clock-gate enables. A COMMIT completing as ``apb_rst_n`` falls could leave the request
@@ -112,7 +113,7 @@ or run that covers it. The state column says what has been run.
        and release reach every register at the same edge.
      - ``test=dac_reset`` and ``test=apb_reset`` (reset in traffic, bit-exact); the
        ``crossings`` check of the reset scheme
-     - passes on RTL at cc9542f; ``crossings`` not run yet
+     - passes: reset runs on RTL and netlists, ``crossings`` at both levels
    * - R11
      - ``ctl_hold`` as a plain level could not tell the tile which word needs the mid-scale
        predecessor. Used at the count stage it gave W1 and W2 wrong corrections; not used, W0
@@ -124,4 +125,4 @@ or run that covers it. The state column says what has been run.
        code.
      - ``test=mute`` and ``test=modes``: the first live words after each restart, bit-exact
        against the model
-     - passes on RTL at cc9542f
+     - passes on RTL and netlists

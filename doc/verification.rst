@@ -58,6 +58,16 @@ is set drives mid-scale once the synchronizer delay has passed.
 The workload run gives 32 code words per cycle and a latency of 16 cycles. All ten runs
 together take under a second of simulation.
 
+Netlists
+--------
+
+The sign-off command's gate simulation ran all ten runs on the synthesized and the final
+netlists of both levels, from three random starts and from all ones, and every run passed
+(whole sign-off runs on the layouts of commit 555397c). The project's four-state reset run
+(``make check-reset4``) found no unknown control output and only mid-scale code words after
+both resets, on the RTL and on the routed netlists. The scan shift run (``make check-scan``)
+flushed all 41 chains of the routed top, 31,217 flops, with no fault.
+
 Coverage and mutants
 --------------------
 
