@@ -50,3 +50,6 @@ top-flat,a47d932,denc_top,flat,0.038,0.000,0.006,,,,"flat func and shift at SS a
 top-signoff-1,a47d932,denc_top,signoff,0.111,,0.010,,0,3428,"FAIL: structure (apb_pwdata[31:16] unread), ir 3.15% VDD and 3.62% VSS, record; levels open; drc, lvs, routing pass"
 top-signoff-2,a47d932,denc_top,signoff,0.121,,0.009,,0,3358,"FAIL: electrical (apb_pwdata[7] and [13] without port buffer); ir 1.77% with the dense M7 and M8 grid; levels open"
 top-signoff-3,a47d932,denc_top,signoff,0.121,,0.009,,0,3361,"OPEN: 28 checks pass, levels open on the tile's own OPEN run; ir 1.77%, power 117.8 mW, 25,578 cells, 53.5% of the core"
+clean-tile-signoff,555397c,denc_tile,fill,0.031,0.000,0.005,,0,3019.3,"whole sign-off from a clean clone: SIGNOFF PASS"
+clean-top-signoff,555397c,denc_top,eco,0.049,0.000,0.010,,0,3512.7,"whole sign-off from a clean clone: 28 passed, ir failed on VSS 3.80% in the bottom row; levels passes"
+clean-top-flat,555397c,denc_top,eco,0.031,0.000,0.009,,,,"flat timing with eight routed tiles, func and shift at SS and FF"
