@@ -82,3 +82,13 @@ Flat timing of the top with the eight routed tiles and their parasitics (``make 
 Project checks on the same layouts: 99.7% (tile) and 98.8% (top) of flops behind clock gates,
 SLVT 13.8% and 2.3% of cells, top utilization 53.4% with cells and macros, channels of
 9.996 um, tiles in code order at R0 and SRAM pairs MY and R0.
+
+Power of the testbench's runs on the routed netlists, with the parasitics that sign-off
+extracted at TT (``make check-power-ratios``; 3,671 drivers left without parasitics in the
+hierarchical link, so the figures are estimates)::
+
+    workload: standard cells 93.683 mW (macros 34.327 mW, total 127.994 mW), activity on 100.0% of pins
+    partial: standard cells 44.013 mW (macros 16.395 mW, total 60.394 mW), activity on 100.0% of pins
+    idle: standard cells 5.586 mW (macros 3.224 mW, total 8.808 mW), activity on 100.0% of pins
+    partial / workload 47.0% (at most 60%) pass
+    idle / workload 6.0% (at most 15%) pass

@@ -53,3 +53,4 @@ top-signoff-3,a47d932,denc_top,signoff,0.121,,0.009,,0,3361,"OPEN: 28 checks pas
 clean-tile-signoff,555397c,denc_tile,fill,0.031,0.000,0.005,,0,3019.3,"whole sign-off from a clean clone: SIGNOFF PASS"
 clean-top-signoff,555397c,denc_top,eco,0.049,0.000,0.010,,0,3512.7,"whole sign-off from a clean clone: 28 passed, ir failed on VSS 3.80% in the bottom row; levels passes"
 clean-top-flat,555397c,denc_top,eco,0.031,0.000,0.009,,,,"flat timing with eight routed tiles, func and shift at SS and FF"
+clean-power-ratios,555397c,denc_top,eco,,,,,,,"standard cells 93.7, 44.0 and 5.6 mW on sign-off TT parasitics; partial 47.0%, idle 6.0% (estimate, 3671 drivers unannotated)"

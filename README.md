@@ -30,8 +30,8 @@ commit 555397c, with the locked limits beside it.
 | static IR drop, tile | 1% | 0.75% | sign-off `ir` |
 | static IR drop, top | 2% | VDD 1.56%, VSS 3.80% (bottom row) | sign-off `ir` |
 | IR drop of both levels added | at most 3% | 4.55% (fails with the top's VSS) | `make check-ir-sum` |
-| idle power against full load | at most 15% | 6.6% (estimate) | `make check-power-ratios`, commit ba1975b |
-| two of four channels against full load | at most 60% | 47.7% (estimate) | `make check-power-ratios`, commit ba1975b |
+| idle power against full load | at most 15% | 6.0% (5.6 of 93.7 mW, estimate) | `make check-power-ratios` |
+| two of four channels against full load | at most 60% | 47.0% (44.0 of 93.7 mW, estimate) | `make check-power-ratios` |
 | flops behind clock gates | at least 90% | tile 99.7%, top 98.8% | `make check-gated` |
 | SLVT share of cells | at most 35% | tile 13.8%, top 2.3% | `make check-vt` |
 | tile utilization | 57% | 57% at the floorplan, 62.1% routed | floorplan, sign-off `placement` |
@@ -43,8 +43,9 @@ commit 555397c, with the locked limits beside it.
 | RTL lines and branches covered | 90% | 100%, 100% | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | top 100%, 90%; tile 100%, 75% | sign-off `mutants` |
 
-The power ratios rest on the testbench's runs on the routed netlists with parasitics extracted
-by the check itself, of which some drivers were left without, so they are estimates. The
+The power ratios are standard-cell power of the testbench's workload, partial and idle runs on
+the routed netlists of both levels, with the parasitics that sign-off extracted at TT. About
+3,700 drivers were left without parasitics in the hierarchical link, so they are estimates. The
 SRAM's timing view is typical only, so its paths are timed with a 10% derate.
 
 ## Closed and open
