@@ -21,6 +21,10 @@ write_reference = gatesyn ref --top $(1) $(foreach library,$(LIB_FILES_SS),--lib
 
 LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
 
+# The layout tool's own commands, behind procedures that the layout scripts call.
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
+
 # EQUIVALENCE
 # The job runs in its own folder, which must be a real path with the inputs one folder below.
 

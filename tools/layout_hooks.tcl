@@ -1,0 +1,22 @@
+# Commands of laypnr that OpenROAD does not have, each behind a procedure that the layout scripts
+# in flow/ call by its purpose. Another layout tool replaces this file alone. Every stage of the
+# top sources it from flow/denc_top/setup.tcl, by the path in LAYOUT_HOOKS.
+
+# laypnr's repairs also buffer long nets against crosstalk, which no limit of this design asks
+# for; over the tile row that took 9,117 buffers at global route.
+proc flow_skip_noise_repair {} {
+    set_signoff_parts -noise_cures 0
+}
+
+# Setup and hold repair on extracted wires, in rounds that route the changed nets and extract
+# again. Margins in ps.
+proc flow_repair_on_routes {setup_margin hold_margin} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules" \
+        -route_args "-droute_end_iter 64"
+}
+
+# Later repairs keep a buffer that stands alone on an input port.
+proc flow_keep_port_buffers {} {
+    set_opt_config -keep_port_buffers 1
+}
