@@ -14,9 +14,7 @@ check_wiring
 # for the whole repair.
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells $hold_cells]
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules" \
-    -route_args "-droute_end_iter 64"
+flow_repair_on_routes $setup_margin $hold_margin
 set_dont_use [get_lib_cells $hold_cells]
 set_case_analysis 0 [get_ports scan_en]
 

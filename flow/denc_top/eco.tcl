@@ -13,7 +13,7 @@ global_route -start_incremental
 # Setup repair rebuilt the logic behind some data inputs and took their port buffers with it.
 # Each signal port whose net meets anything but one buffer gets a buffer beside its pin again.
 
-set_opt_config -keep_port_buffers 1
+flow_keep_port_buffers
 set changed {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue

@@ -60,6 +60,11 @@ set strip_height [expr {20 * $row_height}]              ;# code_out buffers unde
 set feeder_gap 30.0                                      ;# between the SRAMs of a pair
 set input_room 10.0                                      ;# input registers above the SRAMs
 set utilization 0.52
+# The code_out pins line the south edge on M5 and keep the grid's M5 straps off its lowest half
+# micron, so a rail on the die's edge would meet the grid only in the channels between tiles
+# (3.8% of drop there at sign-off). The core starts two rows up, where the first rail is VSS and
+# every strap reaches it.
+set south_margin [expr {2 * $row_height}]
 
 set tile_area [expr {8 * $tile_width * $tile_height}]
 set sram_area [expr {8 * $sram_width * $sram_height}]
@@ -69,27 +74,30 @@ set width [expr {ceil($width / $site_width - 1e-6) * $site_width}]
 set height [expr {ceil($core_area / $width / $row_height - 1e-6) * $row_height}]
 
 # The north strip must hold an SRAM with its halos and the input registers.
-set row_top [expr {$strip_height + $halo_y + $tile_height}]
-set least_height [expr {$row_top + 3 * $halo_y + $sram_height + $input_room}]
+set row_top [expr {$south_margin + $strip_height + $halo_y + $tile_height}]
+set least_height [expr {$row_top - $south_margin + 3 * $halo_y + $sram_height + $input_room}]
 if {$height < $least_height} {
     set height [expr {ceil($least_height / $row_height - 1e-6) * $row_height}]
 }
+set core_top [expr {$south_margin + $height}]
 
 puts [format "tiles       8 x %.3f x %.3f um = %.0f um2" $tile_width $tile_height $tile_area]
 puts [format "SRAMs       8 x %.3f x %.3f um = %.0f um2" $sram_width $sram_height $sram_area]
 puts [format "top cells   %.0f um2" $cell_area]
 puts [format "core        %.0f um2 at %.0f%%, row of 8 tiles and 9 channels %.3f um wide" \
     $core_area [expr {100 * $utilization}] $width]
-puts [format "die         %.3f x %.3f um = %.0f um2, utilization %.1f%%" $width $height \
+puts [format "core        %.3f x %.3f um = %.0f um2, utilization %.1f%%" $width $height \
     [expr {$width * $height}] [expr {100 * ($tile_area + $sram_area + $cell_area) / ($width * $height)}]]
+puts [format "die         %.3f x %.3f um = %.0f um2, with %.2f um below the core" $width $core_top \
+    [expr {$width * $core_top}] $south_margin]
 
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
-    -site asap7sc7p5t
+initialize_floorplan -die_area [list 0 0 $width $core_top] \
+    -core_area [list 0 $south_margin $width $core_top] -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # TILE ROW
 
-set tile_y [expr {$strip_height + $halo_y}]
+set tile_y [expr {$south_margin + $strip_height + $halo_y}]
 dict for {tile inst} $tiles {
     set x [expr {$channel + $tile * ($tile_width + $channel)}]
     place_macro -macro_name [$inst getName] -location [list $x $tile_y] -orientation R0
@@ -99,7 +107,7 @@ dict for {tile inst} $tiles {
 
 # The west SRAM is mirrored so that both pin edges face the feeder between them.
 set north_bottom [expr {$row_top + $halo_y}]
-set sram_y [expr {$north_bottom + floor(($height - $north_bottom - $sram_height) / 2 / $row_height) * $row_height}]
+set sram_y [expr {$north_bottom + floor(($core_top - $north_bottom - $sram_height) / 2 / $row_height) * $row_height}]
 set pair_centers {}
 dict for {channel_index pair} $srams {
     set west_tile [dict get $tiles [expr {2 * $channel_index}]]
@@ -169,7 +177,7 @@ dict for {tile inst} $tiles {
 
 # OTHER PINS
 
-place_pin -pin_name dac_clk -layer M5 -location [list [expr {$width / 2}] $height] -force_to_die_boundary
+place_pin -pin_name dac_clk -layer M5 -location [list [expr {$width / 2}] $core_top] -force_to_die_boundary
 set_io_pin_constraint -pin_names [get_ports dac_rst_n] \
     -region top:[expr {$width / 2 - 20}]-[expr {$width / 2 + 20}]
 

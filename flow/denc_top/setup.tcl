@@ -44,9 +44,13 @@ if {[info exists ::clock_tree_built]} {
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(TOP_DONT_USE)
 
+# Commands of the layout tool that OpenROAD lacks stand behind procedures in the file that
+# LAYOUT_HOOKS names.
+source $::env(LAYOUT_HOOKS)
+
 # The layout tool's repairs also buffer nets over the tiles against crosstalk, which no limit
 # asks for. At global route that took 9,117 buffers, so it is turned off.
-set_signoff_parts -noise_cures 0
+flow_skip_noise_repair
 
 # Clock wires are priced on M5, which has a third of the resistance of the kit's clock estimate.
 set_wire_rc -clock -layer M5
