@@ -6,10 +6,10 @@ CHECKS_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
 CHECK_LEF := $(TECH_LEF) $(SC_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 .PHONY: checks check-reset4 check-gated check-vt check-floorplan-top check-latency check-scan \
-	check-ir-sum check-power-ratios
+	check-scan-top check-ir-sum check-power-ratios
 
-checks: check-reset4 check-gated check-vt check-floorplan-top check-latency check-scan check-ir-sum \
-	check-power-ratios
+checks: check-reset4 check-gated check-vt check-floorplan-top check-latency check-scan check-scan-top \
+	check-ir-sum check-power-ratios
 
 # CELL MODELS
 # The kit's RVT models of its logic cells, the project's own models of its flops, latches and
@@ -119,9 +119,10 @@ check-floorplan-top:
 	  -- $(FLOORPLAN_TOP_DEF)
 
 # FIGURES OF SIGN-OFF REPORTS
-# Latency from a bench run of the top, IR drop from the whole runs of both levels.
+# Latency from the top's whole sign-off run, else its bench run, and IR drop from the whole
+# runs of both levels.
 
-LATENCY_REPORT ?= $(SIGNOFF_OUT)/denc_top-bench/report.json
+LATENCY_REPORT ?= $(or $(wildcard $(BUILD)/signoff/denc_top/report.json),$(SIGNOFF_OUT)/denc_top-bench/report.json)
 LATENCY_MAX_CYCLES := 22
 IR_TILE_REPORT ?= $(BUILD)/signoff/denc_tile/report.json
 IR_TOP_REPORT ?= $(BUILD)/signoff/denc_top/report.json
@@ -156,6 +157,11 @@ check-scan: $(CHECKS)/cells/lvt_slvt_cells.v
 	$(call simulation,scan_tb,$(SCAN_DIR)/files.f,$(SIMULATION_NETLIST)) > $(SCAN_DIR)/scan.log 2>&1 \
 	  || { tail -5 $(SCAN_DIR)/scan.log; echo FAIL; exit 1; }
 	$(CHECKS_PYTHON) checks/scan.py judge --chains $(SCAN_DIR)/chains.json $(SCAN_DIR)/scan.log
+
+# Every chain of the top, the tiles' included.
+check-scan-top:
+	$(MAKE) check-scan SCAN_MODULE=denc_top SCAN_CLOCKS='dac_clk apb_clk' SCAN_DIR=$(CHECKS)/scan-top \
+	  SCAN_NETLIST='$(TOP_CHECK_NETLIST) $(TILE_CHECK_NETLIST)'
 
 # POWER RATIOS
 # The bench's full, partial and idle runs on the routed netlists, their activity read with the
