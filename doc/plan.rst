@@ -541,13 +541,22 @@ The outline follows from the tile row and the area at 52%:
      - (41,675 + 2,247 + 2,209) / 0.52 = 88,712 um2
    * - width, eight tiles and nine 10 um channels
      - 8 x 85.00 + 9 x 10 = 770 um (769.99 on the site grid)
-   * - height
+   * - core height
      - 88,712 / 769.99 = 115.2 um, 115.29 on the row grid
-   * - die outline
+   * - core
      - 769.99 x 115.29 um = 88,772 um2
+   * - margin below the core
+     - two rows, 0.54 um
+   * - die outline
+     - 769.99 x 115.83 um = 89,188 um2
 
 The north strip must also hold an SRAM with its row halos and about 10 um for the input
-registers, which needs at least 114.6 um of height, so the area sets the outline.
+registers, which needs at least 114.6 um of core height, so the area sets the outline.
+
+The margin below the core keeps the lowest power rail off the die edge. The ``code_out`` pins
+line that edge on M5 and stop the grid's M5 straps half a micron short of it, so a rail on the
+edge would join the grid only in the channels between tiles. With the margin, the first rail
+is VSS at 0.54 um and every strap lands on it.
 
 RTL freeze
 ----------
