@@ -255,6 +255,7 @@ model-check:
 cases-check:
 	rm -rf $(BUILD)/cases
 	PYTHONDONTWRITEBYTECODE=1 python3 model/cases.py $(BUILD)/cases > /dev/null
+	PYTHONDONTWRITEBYTECODE=1 python3 model/tile_vectors.py $(BUILD)/cases > /dev/null
 	diff -rq $(BUILD)/cases tests/cases
 
 bench:

@@ -3,7 +3,8 @@ Verification notes
 
 The design is verified at the top, against the reference model, by one self-checking
 testbench. The tile is tested where it stands, through the top, so its eight copies are all
-exercised by every run. These notes say what was run and what it showed.
+exercised by every run, and alone by a testbench of its own that drives it in ways the top
+never does. These notes say what was run and what it showed.
 
 Testbench
 ---------
@@ -83,20 +84,81 @@ control logic. The two survivors change no output, and no test can catch them:
   clock running while unmuted, or stopped in a muted reset. The datapath has no reset, and
   every word in it is held after either case, so only power changes.
 
-The mutant run at the tile level, drawn from the tile's RTL and run through the same
-testbench, caught 30 of 30 mutants over all modules and 15 of 20 in control logic, one more
-being proved equivalent. The five survivors change no output of the top:
+The mutant run at the tile level draws from the tile's RTL and runs both benches: the top's,
+with the tile in place, and the tile's own (below). It caught 30 of 30 mutants over all modules
+and 18 of 20 in control logic, one more being proved equivalent. With the top's bench alone it
+was 15 of 20. The two survivors change no output of the tile:
 
-- The datapath gate and the lane 2 and 3 gate held open, or opened while muted. These gates
-  only save power, because the lanes' results are unused in the half-rate modes and every
-  word computed while muted is held.
-- The reset term of the code register's mid-scale select stuck at 0. The top mutes a channel
-  one edge before its tiles see the reset, so ``ctl_mute`` already selects mid-scale.
-- The ``hold15`` term of the same select stuck at 0. A word that reaches the code register
-  after ``ctl_hold`` has fallen is a dead word whose encoder register and predecessor were
-  both loaded as mid-scale, so its code is mid-scale with no correction anyway. The last
-  word whose predecessor was live reaches the code register while ``ctl_hold`` is still
-  high.
+- The lane 2 and 3 gate opened while muted, or held open. The lanes' results only feed the
+  stage 11 register, which sits behind the datapath gate, and the half-rate modes ignore them.
+  Every word that they move while muted carries a hold flag, so only power changes.
 
-These terms are kept because the tile's own behaviour must not depend on how the top drives
-it. A testbench of the tile alone could catch the last two, and is not written yet.
+The tile's own bench caught the three that the top cannot show:
+
+- The reset term of the code register's mid-scale select stuck at 0 (``test=reset``). The top
+  mutes a channel one edge before its tiles see the reset, so ``ctl_mute`` already selects
+  mid-scale there.
+- The ``hold15`` term of the same select stuck at 0 (``test=mute``).
+- The datapath gate held open (``test=mute``). The encoder register then keeps loading while
+  muted, which shows on ``xe_code_out`` and ``xw_code_out``. In the top the partner tile is
+  muted too, so no code changes.
+
+Tile testbenches
+----------------
+
+Two testbenches drive ``denc_tile`` alone, each against a reference of its own written from the
+register equations of the plan. The sign-off command runs both as extra benches of the tile,
+which count for coverage and mutants but not at a release.
+
+The directed bench (``tile_unit_tb``) replays vectors that the tile's reference
+(``model/tile_vectors.py``, written from the register equations of the plan) writes to
+``tests/cases/tile_unit_*.hex``. It compares ``code_out``, ``xe_code_out`` and ``xw_code_out``
+after every edge wherever the reference defines them, so from the first reset edge on.
+
+.. list-table:: Runs, all ending BENCH PASS
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``test=modes_even``, ``test=modes_odd``
+     - the three modes on an even and an odd tile
+   * - ``test=mute``
+     - mute and unmute with live words in the pipe
+   * - ``test=reset``
+     - reset in traffic with ``ctl_mute`` low
+   * - ``test=hold_even``, ``test=hold_odd``
+     - restarts as the top drives them, and ``ctl_hold`` pulses that the top never drives
+   * - ``test=saturation``
+     - full-scale samples and coefficients
+   * - ``test=exchange``
+     - arbitrary partner codes on ``xe_code_in`` and ``xw_code_in``
+
+The bench changes the configuration only while ``ctl_hold`` or ``ctl_mute`` is high, and the
+reference checks that every word reaching ``code_out`` saw one configuration. In the half-rate
+modes it drives random data on window positions 10 and 11, which the feeder holds at 0, and
+expects it to be ignored. ``scan_out`` is not checked, and mode 3 is never driven.
+
+The random bench (``denc_tile_tb``) carries its reference in SystemVerilog and draws its
+stimulus from a seeded generator of its own, so every simulator sees the same cycles. It
+changes the configuration only on an edge followed by one with ``ctl_hold``, ``ctl_mute`` or
+reset active, as the top does, and drives the partner inputs with thermometer codes only.
+
+.. list-table:: Runs, each on an even and an odd tile, all ending BENCH PASS
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``test=traffic``
+     - random samples, coefficients and weights in the three modes
+   * - ``test=holds``
+     - restarts and ``ctl_hold`` patterns
+   * - ``test=mutes``
+     - mute and unmute in traffic
+   * - ``test=resets``
+     - reset in traffic, with and without mute
+   * - ``test=saturation``
+     - full-scale samples and coefficients
+
+Both benches expect ``xe_code_out`` and ``xw_code_out`` to hold still while muted, because the
+plan's clock-gate table stops the tile's datapath then. Both end a run with a mismatch in
+BENCH FAIL, and the mutant runs below show each of them failing.

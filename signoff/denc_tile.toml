@@ -36,3 +36,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement, so only the layout has them"
+
+# The tile alone, against the tile's own vectors, which drive resets, holds and partner codes
+# that the top never produces
+[[extra_bench]]
+top = "tile_unit_tb"
+files = ["tb/tile_unit_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=modes_even", "+test=modes_odd", "+test=mute", "+test=reset", "+test=hold_even",
+            "+test=hold_odd", "+test=saturation", "+test=exchange"]
+
+# The tile alone against a reference of its own in the bench, with seeded random stimulus on
+# an even and an odd tile
+[[extra_bench]]
+top = "denc_tile_tb"
+files = ["tb/denc_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=traffic +odd=0", "+test=traffic +odd=1", "+test=holds +odd=0", "+test=holds +odd=1",
+            "+test=mutes +odd=0", "+test=mutes +odd=1", "+test=resets +odd=0", "+test=resets +odd=1",
+            "+test=saturation +odd=0", "+test=saturation +odd=1"]
