@@ -221,7 +221,7 @@ tile-image: $(TILE)/3_2_detail_place.odb
 
 # The whole sign-off of the final layout, and its timing alone between layouts.
 tile-signoff: $(TILE)/denc_tile.gds
-	signoff run signoff/denc_tile.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/denc_tile
+	signoff run signoff/denc_tile.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/denc_tile
 
 # Chains traced port to port in the final database, since sign-off does not trace them.
 tile-scan-check: $(TILE_FINAL).odb

@@ -212,7 +212,7 @@ top-flat: $(foreach mode,func shift,$(foreach corner,SS FF,$(TOP_FLAT)/$(mode)_$
 
 # The whole sign-off of the final layout, one run at a time on this machine.
 top-signoff: $(TOP)/denc_top.gds
-	signoff run signoff/denc_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/denc_top
+	signoff run signoff/denc_top.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/denc_top
 
 top-route-image: $(TOP_FINAL).odb flow/denc_top/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE=$(TOP)/denc_top_route.png DEF=$(TOP_FINAL).def \
