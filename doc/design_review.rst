@@ -100,7 +100,8 @@ layouts of commit 555397c.
      - A run-time copy of the SRAM view without power groups, made by a committed script, so
        3 mW per SRAM is its whole load. A macro grid joins each SRAM pair to the top mesh.
      - the top's ``ir`` check, with the SRAM named in its report
-     - passes: the top's ``ir`` check with the run-time SRAM view, 1.77% against 2%
+     - passes: the top's ``ir`` check with the run-time SRAM view, VDD 1.84% and VSS 1.39%
+       against 2%
    * - R10
      - Resets are asserted asynchronously into registers with synchronous resets and into
        clock-gate enables. A COMMIT completing as ``apb_rst_n`` falls could leave the request

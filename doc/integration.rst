@@ -31,6 +31,9 @@ the same edge, so their relative alignment is kept.
 Physical interface
 ------------------
 
+The macro is 769.99 um wide and 115.83 um tall (89,188 um2), with its rows from 0.54 um above
+the south edge.
+
 .. list-table::
    :header-rows: 1
 
