@@ -64,7 +64,7 @@ Netlists
 
 The sign-off command's gate simulation ran all ten runs on the synthesized and the final
 netlists of both levels, from three random starts and from all ones, and every run passed
-(whole sign-off runs on the layouts of commit 555397c). The project's four-state reset run
+(whole sign-off runs from a clean clone of commit 27a6b79). The project's four-state reset run
 (``make check-reset4``) found no unknown control output and only mid-scale code words after
 both resets, on the RTL and on the routed netlists. The scan shift run (``make check-scan``)
 flushed all 41 chains of the routed top, 31,217 flops, with no fault.
@@ -73,16 +73,19 @@ Coverage and mutants
 --------------------
 
 The sign-off command's coverage run reached 100% of lines (222 of 222) and of branches (90 of
-90). Its mutant run at the top caught 30 of 30 mutants over all modules and 18 of 20 in
-control logic. The two survivors change no output, and no test can catch them:
+90). Its mutant run at the top, in the whole sign-off from a clean clone of commit 27a6b79,
+caught 30 of 30 mutants over all modules and 19 of 20 in control logic. The survivor changes no
+output, and no test can catch it:
 
 - ``fetch_live`` of a feeder kept through the restart edge. The word that it marks live is
   always followed by a dead word, whose ``ctl_hold`` sets the hold flags of every word in the
   tile at the next edge, so the stale word is never driven and its samples reach no live
   window.
-- The tile's datapath gate enable with the reset term inverted. It only keeps the datapath
-  clock running while unmuted, or stopped in a muted reset. The datapath has no reset, and
-  every word in it is held after either case, so only power changes.
+
+The command set one more aside by its own rule and drew another in its place: the tile's
+datapath gate enable with the reset term inverted. It only keeps the datapath clock running
+while unmuted, or stopped in a muted reset. The datapath has no reset, and every word in it is
+held after either case, so only power changes.
 
 The mutant run at the tile level draws from the tile's RTL and runs both benches: the top's,
 with the tile in place, and the tile's own (below). It caught 30 of 30 mutants over all modules
