@@ -58,3 +58,6 @@ top-margin,800b50f,denc_top,eco,0.140,0.000,0.011,,0,3384.6,"core two rows above
 top-cts-repeat,800b50f,denc_top,cts,,,,,,,"clock tree stage run three times at 4 threads from the same database: identical DEF each time"
 top-signoff-margin,800b50f,denc_top,signoff,0.135,,0.010,,0,3384.6,"FAIL only on the pending row of the old VSS drop, which nothing fails under; ir VDD 1.84%, VSS 1.39%; 28 passed incl. drc and levels; 26,472 cells, 53.5%, 117.6 mW"
 top-flat-margin,800b50f,denc_top,flat,0.031,0.000,0.009,,,,"flat func and shift at SS and FF with eight routed tiles; worst setup inside a tile as before"
+make-signoff-tile,27a6b79,denc_tile,signoff,0.031,0.000,0.005,,0,3019.3,"make signoff in a clean clone: SIGNOFF PASS, 26 passed; tile mutants 30/30 and 18/20 with its two own benches"
+make-signoff-top,27a6b79,denc_top,signoff,0.135,0.000,0.010,,0,3384.6,"make signoff in a clean clone: SIGNOFF PASS, 29 passed incl. ir (VDD 1.84%, VSS 1.39%), drc and levels; 100 minutes for the whole target"
+make-signoff-checks,27a6b79,denc_top,checks,0.031,0.000,0.009,,,,"flat timing as before; all project checks pass; power ratios partial 46.9%, idle 5.8% (estimate)"
