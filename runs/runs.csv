@@ -54,7 +54,7 @@ clean-tile-signoff,555397c,denc_tile,fill,0.031,0.000,0.005,,0,3019.3,"whole sig
 clean-top-signoff,555397c,denc_top,eco,0.049,0.000,0.010,,0,3512.7,"whole sign-off from a clean clone: 28 passed, ir failed on VSS 3.80% in the bottom row; levels passes"
 clean-top-flat,555397c,denc_top,eco,0.031,0.000,0.009,,,,"flat timing with eight routed tiles, func and shift at SS and FF"
 clean-power-ratios,555397c,denc_top,eco,,,,,,,"standard cells 93.7, 44.0 and 5.6 mW on sign-off TT parasitics; partial 47.0%, idle 6.0% (estimate, 3671 drivers unannotated)"
-top-margin,800b50f,denc_top,eco,0.140,0.000,0.011,,0,3384.6,"core two rows above the die's south edge; all 72 VSS straps land on the first rail (10 before); laypnr's own timing, SS setup and FF hold"
+top-margin,800b50f,denc_top,eco,0.140,0.000,0.011,,0,3384.6,"core two rows above the die's south edge; all 72 VSS straps land on the first rail (10 before); the layout tool's own timing, SS setup and FF hold"
 top-cts-repeat,800b50f,denc_top,cts,,,,,,,"clock tree stage run three times at 4 threads from the same database: identical DEF each time"
 top-signoff-margin,800b50f,denc_top,signoff,0.135,,0.010,,0,3384.6,"FAIL only on the pending row of the old VSS drop, which nothing fails under; ir VDD 1.84%, VSS 1.39%; 28 passed incl. drc and levels; 26,472 cells, 53.5%, 117.6 mW"
 top-flat-margin,800b50f,denc_top,flat,0.031,0.000,0.009,,,,"flat func and shift at SS and FF with eight routed tiles; worst setup inside a tile as before"
