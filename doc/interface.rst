@@ -194,11 +194,6 @@ Tile ports
 The tile's ports follow ``TAPS``: ``feed_window`` is 16·(4+2·HALO) bits and ``cfg_coef``
 30·(HALO+1) bits. The widths above are for TAPS = 9.
 
-The top changes ``cfg_coef``, ``cfg_weight_rise``, ``cfg_weight_fall`` and ``ctl_mode`` only
-at an edge after which ``ctl_hold``, ``ctl_mute`` or the tile's reset is high for the next
-edge. The hold flags of every word in the tile are then set before a word computed with both
-settings can reach ``code_out``. The tile's own testbenches keep to the same rule.
-
 Registers
 ---------
 

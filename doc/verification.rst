@@ -144,7 +144,7 @@ expects it to be ignored. ``scan_out`` is not checked, and mode 3 is never drive
 The random bench (``denc_tile_tb``) carries its reference in SystemVerilog and draws its
 stimulus from a seeded generator of its own, so every simulator sees the same cycles. It
 changes the configuration only on an edge followed by one with ``ctl_hold``, ``ctl_mute`` or
-reset active, as the top does, and drives the partner inputs with thermometer codes only.
+reset active, and drives the partner inputs with thermometer codes only.
 
 .. list-table:: Runs, each on an even and an odd tile, all ending BENCH PASS
    :header-rows: 1
@@ -162,6 +162,8 @@ reset active, as the top does, and drives the partner inputs with thermometer co
    * - ``test=saturation``
      - full-scale samples and coefficients
 
-Both benches expect ``xe_code_out`` and ``xw_code_out`` to hold still while muted, because the
+The plan does not say how a word that meets a configuration change inside the tile is coded,
+so neither bench drives that case, and the top's testbench covers it only as the channel
+drives it. Both benches expect ``xe_code_out`` and ``xw_code_out`` to hold still while muted, because the
 plan's clock-gate table stops the tile's datapath then. Both end a run with a mismatch in
 BENCH FAIL, and the mutant runs below show each of them failing.
