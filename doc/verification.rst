@@ -162,8 +162,8 @@ reset active, and drives the partner inputs with thermometer codes only.
    * - ``test=saturation``
      - full-scale samples and coefficients
 
-The plan does not say how a word that meets a configuration change inside the tile is coded,
-so neither bench drives that case, and the top's testbench covers it only as the channel
-drives it. Both benches expect ``xe_code_out`` and ``xw_code_out`` to hold still while muted, because the
+Neither bench lets a configuration change reach a word that is then driven. At a load the
+channel does let two such codes through (edges L and L+1 in the plan's timing of events),
+and the top's testbench checks those against the model in ``test=modes``. Both benches expect ``xe_code_out`` and ``xw_code_out`` to hold still while muted, because the
 plan's clock-gate table stops the tile's datapath then. Both end a run with a mismatch in
 BENCH FAIL, and the mutant runs below show each of them failing.
