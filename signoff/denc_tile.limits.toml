@@ -24,3 +24,8 @@ ir_drop_pct = 1.0                   # of the 3% per rail; the top holds the othe
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at RTL freeze: 57% utilization at about 1.4:1, 85.00 x 61.29 um = 5,210 um2
+[[goal]]
+figure = "die_area_um2"
+max = 5215

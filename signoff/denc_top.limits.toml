@@ -76,3 +76,9 @@ max = 22
 [[goal]]
 figure = "bench_codes_per_cycle"
 min = 32
+
+# Outline at RTL freeze: core sized for 52% utilization, 769.99 x 115.29 um, with two rows
+# below it, 769.99 x 115.83 um = 89,188 um2
+[[goal]]
+figure = "die_area_um2"
+max = 89200
