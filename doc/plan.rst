@@ -477,16 +477,37 @@ Each is bounded by set_max_delay below one ``dac_clk`` period, with set_false_pa
 Floorplan
 ---------
 
-Sizes here are the plan's and are replaced by the figures of the first synthesis in the
-sizing section.
+Both outlines are derived from the cell area of their first synthesis, the tile's at TAPS = 9
+(see Sizing).
 
 Tile
 ~~~~
 
-About 26,000 cells at 0.15 um2 on average is 3,900 um2 of cells, so about 6,800 um2 of core at
-57%, or about 98 x 70 um at 1.4:1. Data flows north to south: window registers, four lane
-columns west to east in phase order, encoders, glitch stages and code registers along the
-south edge.
+Every plain flop of the tile becomes a scan flop after the floorplan, so the core is sized for
+the cells with each flop at the area of its scan twin, at 57% and about 1.4:1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - cells as synthesized, TAPS = 9
+     - 16,956 cells, 2,554.1 um2
+   * - with the scan twins of 3,293 flops
+     - 2,794.2 um2
+   * - core area at 57%
+     - 2,794.2 / 0.57 = 4,902 um2
+   * - core at 1.4:1, on the site and row grid
+     - 82.84 x 59.13 um (1,534 sites by 219 rows), 4,898 um2
+   * - space around the core
+     - four rows, 1.08 um on each side
+   * - die outline
+     - 85.00 x 61.29 um = 5,210 um2
+
+Before synthesis the tile was estimated at about 26,000 cells in about 98 x 70 um.
+
+Data flows north to south: window registers, four lane columns west to east in phase order,
+encoders, glitch stages and code registers along the south edge.
 
 .. list-table:: Tile pins
    :header-rows: 1
@@ -507,8 +528,8 @@ south edge.
      - ``xe_code_out``, ``xe_code_in``
      - 126
 
-374 pins on a 98 um edge is a pitch of 0.26 um, well above the 0.144 um of M5 and M3 tracks
-used at three to one. Signal routing is M2 to M6. A third of the M6 tracks, in horizontal
+374 pins on the 85 um north edge is a pitch of 0.23 um, well above the 0.144 um of M5 and M3
+tracks used at three to one. Signal routing is M2 to M6. A third of the M6 tracks, in horizontal
 bands spread over the tile's height, is blocked in the tile and left to the top. Power straps
 are on M5 and M6, pins on M6.
 
@@ -604,8 +625,8 @@ Sizing
 ------
 
 The sizing parameter ``TAPS`` is set so that the tile comes nearest 26,000 cells. The first
-synthesis of the tile at the slow corner, before scan, clock tree and repair, gave these
-counts.
+synthesis of the tile at the slow corner, with every register kept and before scan, clock tree
+and repair, gave these counts.
 
 .. list-table::
    :header-rows: 1
@@ -615,19 +636,20 @@ counts.
      - registers
      - area (um2)
    * - 5
-     - 11,503
-     - 2,493
-     - 1,659
+     - 12,206
+     - 2,505
+     - 1,822.9
    * - 7
-     - 14,118
-     - 2,887
-     - 2,007
+     - 14,568
+     - 2,899
+     - 2,181.1
    * - 9
-     - 16,774
-     - 3,281
-     - 2,354
+     - 16,956
+     - 3,293
+     - 2,554.1
 
-Every value falls short of the estimate, so we take the largest, TAPS = 9. The register map
+Every value falls short of the estimate, so we take the largest, TAPS = 9. Its cell area sets
+the tile's outline in the floorplan section. The register map
 holds up to eight coefficients a set, so it needs no change for it. The top's own logic came
 to 12,910 cells at TAPS = 7, against the estimate of 12,000. Nothing is added to reach a size.
 

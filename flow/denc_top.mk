@@ -188,10 +188,39 @@ $(TOP_FLAT)/%.rpt: $(TOP_VIEWS)/denc_top.v flow/denc_top/flat_timing.tcl FORCE
 	  $(LAYOUT) -log $(TOP_FLAT)/$*.log flow/denc_top/flat_timing.tcl
 	mv $@.new $@
 
+# TIMING ON SIGN-OFF PARASITICS
+# The final database with the SPEF of the top's sign-off run, in func and one corner a session.
+# Sign-off mends the clock gates' arcs in copies of the kit's SEQ views, and those copies are read
+# where they exist. No layout file is a prerequisite, so that these reports never start a stage.
+
+TOP_SIGNOFF := $(BUILD)/signoff/denc_top
+signoff_liberty = $(foreach library,$(LIB_FILES_$(1)),$(or $(wildcard $(TOP_SIGNOFF)/liberty$(library)),$(library))) \
+	$(TOP_SRAM_LIB) $(TOP)/tile/denc_tile_$(1).lib
+signoff_environment = CORNER=$(1) SIGNOFF_MODE=func PREVIOUS=$(TOP_FINAL).odb TOP_SDC=$(denc_top_SDC) \
+	TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_LIBERTY='$(call signoff_liberty,$(1))' \
+	SIGNOFF_SPEF=$(TOP_SIGNOFF)/parasitics/$(1).spef
+
+# Worst setup and hold of the paths that rest on the SRAM's view, by group.
+TOP_SRAM_TIMING := $(TOP)/sram_timing
+
+$(TOP_SRAM_TIMING)/func_%.txt: flow/denc_top/sram_timing.tcl flow/denc_top/open_signoff.tcl FORCE
+	@mkdir -p $(@D)
+	$(call signoff_environment,$*) SRAM_REPORT=$(@D)/func_$*.rpt SRAM_SUMMARY=$@ \
+	  $(LAYOUT) -log $(@D)/func_$*.log flow/denc_top/sram_timing.tcl
+
+# Hold cells by the paths they serve, hold at the ports and clock arrival at the input registers.
+TOP_HOLD_CELLS := $(TOP)/hold_cells
+
+$(TOP_HOLD_CELLS)/func_%.rpt: flow/denc_top/hold_cells.tcl flow/denc_top/open_signoff.tcl FORCE
+	@mkdir -p $(@D)
+	$(call signoff_environment,$*) HOLD_REPORT=$@ \
+	  $(LAYOUT) -log $(@D)/func_$*.log flow/denc_top/hold_cells.tcl
+
 # TARGETS
 
 .PHONY: top-synth top-tile-views top-floorplan top-gpl top-place top-hold top-stitch top-cts top-image
 .PHONY: top-grt top-route top-fill top-final top-gds top-views top-flat top-signoff top-route-image
+.PHONY: top-sram-timing top-hold-cells
 
 top-synth: $(TOP)/synth/denc_top.v
 top-tile-views: $(TOP_TILE_LEF) $(TOP_TILE_VIEWS)
@@ -209,6 +238,11 @@ top-gds: $(TOP)/denc_top.gds
 top-views: $(TOP_VIEWS)/denc_top.lef $(TOP_VIEWS)/denc_top.v \
 	$(foreach corner,SS TT FF,$(TOP_VIEWS)/denc_top_$(corner).lib)
 top-flat: $(foreach mode,func shift,$(foreach corner,SS FF,$(TOP_FLAT)/$(mode)_$(corner).rpt))
+top-hold-cells: $(foreach corner,SS FF,$(TOP_HOLD_CELLS)/func_$(corner).rpt)
+
+# The figures of both corners, marked as estimates since the SRAM has a typical view only.
+top-sram-timing: $(foreach corner,SS FF,$(TOP_SRAM_TIMING)/func_$(corner).txt)
+	@cat $^
 
 # The whole sign-off of the final layout, one run at a time on this machine.
 top-signoff: $(TOP)/denc_top.gds

@@ -61,3 +61,6 @@ top-flat-margin,800b50f,denc_top,flat,0.031,0.000,0.009,,,,"flat func and shift 
 make-signoff-tile,27a6b79,denc_tile,signoff,0.031,0.000,0.005,,0,3019.3,"make signoff in a clean clone: SIGNOFF PASS, 26 passed; tile mutants 30/30 and 18/20 with its two own benches"
 make-signoff-top,27a6b79,denc_top,signoff,0.135,0.000,0.010,,0,3384.6,"make signoff in a clean clone: SIGNOFF PASS, 29 passed incl. ir (VDD 1.84%, VSS 1.39%), drc and levels; 100 minutes for the whole target"
 make-signoff-checks,27a6b79,denc_top,checks,0.031,0.000,0.009,,,,"flat timing as before; all project checks pass; power ratios partial 46.9%, idle 5.8% (estimate)"
+top-sram-timing,ff7a2ee,denc_top,eco,0.209,0.000,0.097,,,,"estimate on the SRAM's typical view derated 10%; func SS on sign-off's SPEF; worst setup raddr_in[4] through the subtractor, sign-off's own list 0.212"
+top-sram-timing-ff,ff7a2ee,denc_top,eco,0.557,0.000,0.014,,,,"estimate on the SRAM's typical view derated 10%; func FF on sign-off's SPEF; worst hold waddr_in[3] and raddr_in[0], sign-off's own list 0.012"
+top-hold-cells,ff7a2ee,denc_top,eco,,,0.014,,,,"2,518 hold cells: 932 smp_* inputs, 921 code_out, 567 SRAM pins, 98 scan; 1,285 port buffers sized into delay cells; smp_* short by up to 30 ps at FF without them"
