@@ -290,16 +290,17 @@ CI_TARGETS += top-early
 
 # WHOLE SIGN-OFF
 # Every level from a clean checkout to GDS and its whole sign-off, tile first, then the
-# project's own checks. Each level is a make call of its own, so that the top reads the views
-# of the tile just built.
+# project's own checks and the hand-off set. Each level is a make call of its own, so that the
+# top reads the views of the tile just built.
 
 .PHONY: signoff
 signoff:
 	$(MAKE) tile-gds tile-views tile-scan-check
 	$(MAKE) tile-signoff
-	$(MAKE) top-gds top-views
+	$(MAKE) top-gds
 	$(MAKE) top-signoff
-	$(MAKE) top-flat
+	$(MAKE) top-views top-flat
 	$(MAKE) checks
+	$(MAKE) handoff
 
 ci: $(CI_TARGETS)

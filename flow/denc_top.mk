@@ -146,7 +146,8 @@ $(TOP)/denc_top.gds: $(TOP_FINAL).odb flow/common/gds_merge.py $(TOP)/tile/gds.s
 
 # VIEWS FOR HAND-OFF
 # The abstract, the netlist with its SPEF and SDC, and Liberty at each corner in a session of
-# its own, from the constraints without their input drivers.
+# its own, from the constraints without their input drivers and with the parasitics of the top's
+# sign-off run, which therefore comes first.
 
 TOP_VIEWS := $(TOP)/views
 
@@ -165,14 +166,15 @@ $(TOP_VIEWS)/denc_top.v: $(TOP_FINAL).odb flow/denc_top/views.tcl
 	  $(LAYOUT) -log $(TOP_VIEWS)/netlist.log flow/denc_top/views.tcl
 
 .PRECIOUS: $(TOP_VIEWS)/denc_top_%.lib
-$(TOP_VIEWS)/denc_top_%.lib: $(TOP_FINAL).odb flow/denc_top/views.tcl $(TOP_VIEWS)/denc_top_model.sdc
+$(TOP_VIEWS)/denc_top_%.lib: $(TOP_FINAL).odb flow/denc_top/views.tcl $(TOP_VIEWS)/denc_top_model.sdc \
+		$(BUILD)/signoff/denc_top/parasitics/%.spef
 	STAGE=views VIEW=$* TOP_VIEW=$@ PREVIOUS=$< $(call top_environment,$*) \
-	  TOP_SDC=$(TOP_VIEWS)/denc_top_model.sdc \
+	  TOP_SDC=$(TOP_VIEWS)/denc_top_model.sdc TOP_VIEW_SPEF=$(BUILD)/signoff/denc_top/parasitics/$*.spef \
 	  $(LAYOUT) -log $(TOP_VIEWS)/model_$*.log flow/denc_top/views.tcl
 
 # FLAT TIMING
-# The top's netlist and SPEF with each tile's routed netlist and SPEF, as the tile's sign-off
-# run wrote them. One mode and corner a session; any negative slack fails the target.
+# The top's netlist with each tile's routed netlist, and the SPEF of both levels as their
+# sign-off runs wrote them. One mode and corner a session; any negative slack fails the target.
 
 TILE_SIGNOFF := $(BUILD)/signoff/denc_tile
 TOP_FLAT := $(TOP)/flat
@@ -182,7 +184,7 @@ $(TOP_FLAT)/%.rpt: $(TOP_VIEWS)/denc_top.v flow/denc_top/flat_timing.tcl FORCE
 	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
 	  FLAT_LIBERTY='$(LIB_FILES_$(word 2,$(subst _, ,$*))) $(TOP_SRAM_LIB)' \
 	  FLAT_NETLISTS='$(TILE_SIGNOFF)/layout/final.v $(TOP_VIEWS)/denc_top.v' \
-	  FLAT_TOP_SPEF=$(TOP_VIEWS)/denc_top.spef \
+	  FLAT_TOP_SPEF=$(BUILD)/signoff/denc_top/parasitics/$(word 2,$(subst _, ,$*)).spef \
 	  FLAT_TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$(word 2,$(subst _, ,$*)).spef \
 	  FLAT_SDC=$(denc_top_SDC) FLAT_REPORT=$@.new \
 	  $(LAYOUT) -log $(TOP_FLAT)/$*.log flow/denc_top/flat_timing.tcl

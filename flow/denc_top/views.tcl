@@ -24,9 +24,10 @@ if {$view eq "abstract"} {
 
     # TIMING VIEW
     # One corner a session, from constraints without input drivers, which the model would
-    # otherwise count into every arc.
+    # otherwise count into every arc. The parasitics are sign-off's, which the macro's users get
+    # as its SPEF; the layout's own extraction gives about 9% more capacitance.
 
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    read_spef $::env(TOP_VIEW_SPEF)
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
     write_timing_model -library_name denc_top_$view -cell_name denc_top $::env(TOP_VIEW)

@@ -99,6 +99,12 @@ whole sign-off of each, tile first, then flat timing and the project's own check
 100 minutes. `make tile-signoff` and `make top-signoff` do one level, and `make checks`
 runs the project's own checks on the latest layouts.
 
+`make handoff`, the last step of `make signoff`, gathers each level's hand-off set in
+`build/handoff/denc_tile/` and `build/handoff/denc_top/` with a manifest of sums. Two of the
+project's checks judge it: `make check-handoff-lef` compares each abstract with its final DEF,
+and `make check-handoff-timing` compares the top's Liberty at SS and FF with flat timing at
+the ports.
+
 The project needs the installed sign-off command `signoff`, which judges every level, and
 the tools listed in [tools/README.rst](tools/README.rst), which also says which tool runs
 each step. `build/` holds every result and is never committed.
