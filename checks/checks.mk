@@ -9,7 +9,7 @@ CHECK_LEF := $(TECH_LEF) $(SC_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 	check-scan-top check-ir-sum check-power-ratios
 
 checks: check-reset4 check-gated check-vt check-floorplan-top check-latency check-scan check-scan-top \
-	check-ir-sum check-power-ratios
+	check-ir-sum check-power-ratios check-handoff-lef check-handoff-timing
 
 # CELL MODELS
 # The kit's RVT models of its logic cells, the project's own models of its flops, latches and
@@ -164,56 +164,48 @@ check-scan-top:
 	  SCAN_NETLIST='$(TOP_CHECK_NETLIST) $(TILE_CHECK_NETLIST)'
 
 # POWER RATIOS
-# The bench's full, partial and idle runs on the routed netlists, their activity read with the
-# parasitics, and the standard-cell power of each against the full run. POWER_TRIAL=tile
-# tries the mechanics before routing: the RTL top with the tile's netlist, and the power of one
-# tile from its DEF with parasitics estimated from the placement.
+# The bench's full, partial and idle runs on the routed netlists of both levels, read at TT,
+# where sign-off judges power, with the parasitics that sign-off extracted. The tiles' SPEF
+# joins the top's at the tile pins, so every net is annotated, and each instance's power counts
+# with its own level. POWER_REUSE_VCD=1 reads the activity of an earlier simulation again.
 
 POWER_RUNS := workload partial idle
+POWER_TILES := 0 1 2 3 4 5 6 7
 POWER_IDLE_MAX_PCT := 15
 POWER_PARTIAL_MAX_PCT := 60
 POWER_DIR ?= $(CHECKS)/power
-POWER_LEF := $(CHECK_LEF)
-POWER_LIBERTY := $(LIB_FILES_TT) $(LIB_DIR)/fakeregfile_128x64.lib
-POWER_TILES := 0 1 2 3 4 5 6 7
-
-ifeq ($(POWER_TRIAL),tile)
-POWER_DESIGN_FILES ?= $(filter-out rtl/denc_tile.v rtl/tile_%,$(sort $(wildcard rtl/*.v))) $(TILE_CHECK_NETLIST)
-POWER_DEF ?= $(call latest_def,denc_tile)
-POWER_MODULE ?= denc_tile
-POWER_SCOPE ?= denc_tb/dut/tiles[0]/u_tile
-POWER_SDC ?= sdc/denc_tile.sdc
-POWER_SPEF ?=
-else
-# Parasitics as sign-off extracts them at the typical corner, where power is judged.
+POWER_LIBERTY := $(LIB_FILES_TT) $(TOP_SRAM_LIB)
 POWER_TOP_SPEF ?= $(BUILD)/signoff/denc_top/parasitics/TT.spef
 POWER_TILE_SPEF ?= $(BUILD)/signoff/denc_tile/parasitics/TT.spef
-POWER_DESIGN_FILES ?= $(TOP_CHECK_NETLIST) $(TILE_CHECK_NETLIST)
-POWER_DEF ?=
-POWER_MODULE ?= denc_top
 POWER_SCOPE ?= denc_tb/dut
-POWER_SDC ?= sdc/denc_top.sdc
-POWER_SPEF ?= . $(POWER_TOP_SPEF) $(foreach tile,$(POWER_TILES),tiles[$(tile)].u_tile $(POWER_TILE_SPEF))
-endif
+POWER_REUSE_VCD ?=
+
+# The tile's netlist comes first, so that the top's instances of it link to its cells.
+POWER_DESIGN_FILES ?= $(TILE_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 
 check-power-ratios: $(CHECKS)/cells/lvt_slvt_cells.v
-	$(call write_netlists,$(POWER_DESIGN_FILES) $(POWER_DEF) $(filter %.spef %.spef.gz,$(POWER_SPEF)))
+	$(call write_netlists,$(POWER_DESIGN_FILES) $(TOP_SRAM_LIB))
 	@mkdir -p $(POWER_DIR)
 	@printf '%s\n' $(abspath $(POWER_DESIGN_FILES) $(CELL_MODELS) sim/fakeregfile_128x64.v tb/denc_tb.sv) \
 	  > $(POWER_DIR)/files.f
 	@for run in $(POWER_RUNS); do \
 	  echo "run $$run"; \
-	  $(call simulation,denc_tb,$(POWER_DIR)/files.f,$(SIMULATION_NETLIST) +test=$$run \
-	    $(SIMULATION_DUMP) $(POWER_DIR)/$$run.vcd) > $(POWER_DIR)/$$run.log 2>&1 \
-	    && tail -1 $(POWER_DIR)/$$run.log | grep -q '^BENCH PASS' \
-	    || { tail -5 $(POWER_DIR)/$$run.log; echo "error: the $$run run failed on the netlist"; echo FAIL; exit 2; }; \
-	  POWER_LEF='$(POWER_LEF)' POWER_LIBERTY='$(POWER_LIBERTY)' POWER_DEF='$(POWER_DEF)' \
-	    POWER_VERILOG='$(POWER_DESIGN_FILES)' POWER_TOP='$(POWER_MODULE)' POWER_SDC='$(POWER_SDC)' \
-	    POWER_SPEF='$(POWER_SPEF)' POWER_SCOPE='$(POWER_SCOPE)' POWER_VCD=$(POWER_DIR)/$$run.vcd \
-	    openroad -no_splash -exit -threads $(THREADS) checks/power.tcl > $(POWER_DIR)/$$run.power.log 2>&1 \
-	    || { tail -5 $(POWER_DIR)/$$run.power.log; echo "error: power of the $$run run not read"; echo FAIL; exit 2; }; \
-	  rm -f $(POWER_DIR)/$$run.vcd; \
+	  if [ -z "$(POWER_REUSE_VCD)" ] || [ ! -f $(POWER_DIR)/$$run.vcd ]; then \
+	    $(call simulation,denc_tb,$(POWER_DIR)/files.f,$(SIMULATION_NETLIST) +test=$$run \
+	      $(SIMULATION_DUMP) $(POWER_DIR)/$$run.vcd) > $(POWER_DIR)/$$run.log 2>&1 \
+	      && tail -1 $(POWER_DIR)/$$run.log | grep -q '^BENCH PASS' \
+	      || { tail -5 $(POWER_DIR)/$$run.log; echo "error: the $$run run failed on the netlist"; echo FAIL; exit 2; }; \
+	  fi; \
+	  POWER_LIBERTY='$(POWER_LIBERTY)' POWER_VERILOG='$(POWER_DESIGN_FILES)' POWER_TOP=denc_top \
+	    POWER_TILE=denc_tile POWER_TILE_COUNT=$(words $(POWER_TILES)) POWER_SDC=sdc/denc_top.sdc \
+	    POWER_TOP_SPEF='$(POWER_TOP_SPEF)' POWER_TILE_SPEF='$(POWER_TILE_SPEF)' \
+	    POWER_SCOPE='$(POWER_SCOPE)' POWER_VCD=$(POWER_DIR)/$$run.vcd \
+	    $(LAYOUT) checks/power.tcl > $(POWER_DIR)/$$run.power.log 2>&1 \
+	    || { grep -m3 -i 'error' $(POWER_DIR)/$$run.power.log; echo "error: power of the $$run run not read"; echo FAIL; exit 2; }; \
+	  [ -n "$(POWER_REUSE_VCD)" ] || rm -f $(POWER_DIR)/$$run.vcd; \
 	done
 	$(CHECKS_PYTHON) checks/power_ratios.py --idle-max-pct $(POWER_IDLE_MAX_PCT) \
-	  --partial-max-pct $(POWER_PARTIAL_MAX_PCT) \
+	  --partial-max-pct $(POWER_PARTIAL_MAX_PCT) --cases tests/cases --limits signoff/denc_top.limits.toml \
+	  --tiles $(words $(POWER_TILES)) --table $(POWER_DIR)/power_table.rst \
+	  --top-spef $(POWER_TOP_SPEF) --tile-spef $(POWER_TILE_SPEF) \
 	  $(foreach run,$(POWER_RUNS),$(run)=$(POWER_DIR)/$(run).power.log)

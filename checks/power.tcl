@@ -1,46 +1,132 @@
 # LIBRARIES
 
-foreach lef $::env(POWER_LEF) {
-    read_lef $lef
-}
 foreach liberty $::env(POWER_LIBERTY) {
     read_liberty $liberty
 }
 
-# DESIGN AND PARASITICS
-# A routed design comes as netlists with one SPEF for each level, given as pairs of an
-# instance path ("." for the top) and a file. A placed DEF alone gets parasitics estimated
-# from the placement, which serves only to try the script before routing.
+# DESIGN
+# The netlists are linked from Liberty alone, without LEF, so that each tile stays an instance
+# of its own. Each tile's SPEF is then read into its instance and joins the top's at the tile's
+# pins, and every net crossing a tile's edge gets both of its parts.
 
-if {$::env(POWER_DEF) ne ""} {
-    read_def $::env(POWER_DEF)
-} else {
-    foreach netlist $::env(POWER_VERILOG) {
-        read_verilog $netlist
-    }
-    # Linked with its hierarchy, so that each level's SPEF can be read into its instances.
-    link_design -hier $::env(POWER_TOP)
+foreach netlist $::env(POWER_VERILOG) {
+    read_verilog $netlist
 }
+link_design $::env(POWER_TOP)
+set ::clock_tree_built 1
 read_sdc $::env(POWER_SDC)
 
-if {$::env(POWER_SPEF) ne ""} {
-    foreach {path spef} $::env(POWER_SPEF) {
-        if {$path eq "."} {
-            read_spef $spef
-        } else {
-            read_spef -path $path $spef
-        }
+# PARASITICS
+
+foreach spef [concat $::env(POWER_TOP_SPEF) $::env(POWER_TILE_SPEF)] {
+    if {![file readable $spef]} {
+        error "power: SPEF $spef is missing"
     }
-} elseif {$::env(POWER_DEF) ne ""} {
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    estimate_parasitics -placement
-} else {
-    error "power: a netlist needs its SPEF"
 }
-report_parasitic_annotation
+read_spef $::env(POWER_TOP_SPEF)
+set tiles [get_cells -quiet -filter "ref_name == $::env(POWER_TILE)" *]
+if {[llength $tiles] != $::env(POWER_TILE_COUNT)} {
+    error "power: [llength $tiles] tiles linked, not $::env(POWER_TILE_COUNT)"
+}
+foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $::env(POWER_TILE_SPEF)
+}
+
+# The report below cannot see a net that lacks only its part inside a tile, so each tile pin
+# whose net reaches another pin is listed with that net, and both SPEF files are searched for
+# the two parts.
+foreach tile $tiles {
+    regexp {\[(\d+)\]} [get_full_name $tile] -> index
+    foreach pin [get_pins -quiet -of_objects $tile] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] < 2} continue
+        puts "BOUNDARY $index [lindex [split [get_full_name $pin] /] end] [get_full_name $net]"
+    }
+}
+
+# A driver whose net has no load has no wire either, so only nets with loads count.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set bare {}
+set listed 0
+foreach line [split $annotation "\n"] {
+    if {[regexp {^Found (\d+) unannotated drivers} $line]} {
+        set listed 1
+        continue
+    }
+    if {[regexp {^Found (\d+) partially unannotated drivers} $line -> partial]} {
+        set listed 0
+        continue
+    }
+    set name [string trim $line]
+    if {!$listed || $name eq ""} continue
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        lappend bare $name
+    }
+}
+if {![info exists partial]} {
+    error "power: no parasitic annotation report"
+}
+puts "PARASITICS loaded_unannotated [llength $bare] partial $partial"
+foreach name [lrange $bare 0 9] {
+    puts "UNANNOTATED $name"
+}
 
 # ACTIVITY
 
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
-report_activity_annotation
-report_power -digits 6
+
+# POWER BY LEVEL AND GROUP
+# Groups as the power report forms them: an instance that drives a clock net is clock tree,
+# then sequential cells, macros and the rest. Each instance counts with its own level, a tile
+# by its index, so the sums must equal the report's groups.
+
+set scene [sta::cmd_scene]
+set pins 0
+array set origins {}
+array set sums {}
+foreach inst [sta::network_leaf_instances] {
+    set cell [$inst liberty_cell]
+    if {$cell eq "NULL"} continue
+    set name [get_full_name $inst]
+    set level top
+    regexp {^tiles\\?\[(\d+)\\?\]} $name -> level
+    set group combinational
+    if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
+        set group macro
+    } elseif {[get_property $cell is_sequential]} {
+        set group sequential
+    }
+    foreach pin [get_pins -quiet -of_objects $inst] {
+        if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
+        incr pins
+        set origin [lindex [get_property $pin activity] 2]
+        if {![info exists origins($origin)]} {
+            set origins($origin) 0
+        }
+        incr origins($origin)
+        if {$group ne "macro" && [get_property $pin direction] eq "output" && [sta::is_clock $pin]} {
+            set group clock
+        }
+    }
+    set power [sta::instance_power $inst $scene]
+    foreach part {internal switching leakage total} value $power {
+        set key $level,$group,$part
+        if {![info exists sums($key)]} {
+            set sums($key) 0.0
+        }
+        set sums($key) [expr {$sums($key) + $value}]
+    }
+}
+foreach origin [lsort [array names origins]] {
+    puts "ACTIVITY $origin $origins($origin)"
+}
+puts "ACTIVITY pins $pins"
+
+foreach key [lsort [array names sums]] {
+    puts "POWER [join [split $key ,] { }] $sums($key)"
+}
+
+# The report's own groups, total, sequential, combinational, clock, macro and pad, each as
+# internal, switching, leakage and total.
+puts "REPORT [sta::design_power $scene]"
