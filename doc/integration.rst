@@ -1,71 +1,342 @@
 Integration notes
 =================
 
-``denc_top`` is delivered as a hard macro in ASAP7 with its GDS, LEF, Liberty for the slow,
-typical and fast corners, the gate-level netlist, SPEF and the SDC of each mode. All of them
-are rebuilt by ``make`` from this repository; none is committed.
+``denc_top`` is the digital encoder of a four-channel RF-sampling DAC, hardened in ASAP7 for a
+1.0 GHz ``dac_clk`` and delivered as a hard macro. Each channel takes eight 16-bit samples a
+cycle, delays them by 0 to 127 cycles in an SRAM alignment buffer, equalizes the DAC's sinc
+droop with a 9-tap FIR and encodes every sample into a 77-bit segmented code for the analog DAC
+cores. The macro drives 32 code words (2,464 bits) a cycle, 16 cycles after their samples at
+zero delay. It contains eight ``denc_tile`` hard macros in a row along its south edge, two per
+channel, and above them the feeders, eight SRAMs, channel control and the APB register file.
+Ports and registers are specified in the interface description, behaviour in the design plan.
+
+Sign-off figures below come from the whole sign-off runs of both levels in a clean clone of
+commit 27a6b79. Figures of this build name the make target that writes them.
+
+Outline and pins
+----------------
+
+The abstract is a block of 769.986 x 115.83 um (89,187 um2) with its origin at the lower left
+corner. The tiles are placed at y = 7.056 um, tile t at x = 10.032 + 94.992·t um. Every signal
+pin lies on the die edge, as a 0.024 x 0.084 um shape on M5 on the north and south edges and
+as a 0.084 x 0.024 um shape on M4 on the west edge. The east edge has no signal pin.
+
+.. table:: Signal pins (abstract of this build, ``make handoff``)
+
+   ===========  ========================================  ==================================
+   edge, layer  pins                                      position (um)
+   ===========  ========================================  ==================================
+   north, M5    ``smp_data[128c +: 128]``,                x 82.476 to 113.964 (c = 0),
+                ``smp_valid[c]``                          271.404 to 305.676 (1),
+                                                          462.732 to 495.180 (2),
+                                                          653.196 to 685.164 (3)
+   north, M5    ``dac_rst_n``                             x 365.388
+   north, M5    ``dac_clk``                               x 384.972
+   south, M5    ``code_out``                              x 12.156 to 757.836, by tile below
+   west, M4     ``scan_in[32]`` to ``scan_in[40]``        y 0.780 to 1.548
+   west, M4     ``scan_out[32]`` to ``scan_out[40]``      y 44.652 to 45.420
+   west, M4     ``scan_in``, ``scan_out`` of chains       y 65.292 to 71.340
+                0 to 31
+   west, M4     ``scan_en``, ``apb_clk``, ``apb_rst_n``,  y 74.316 to 80.748
+                APB control, ``apb_paddr``,
+                ``apb_pwdata[15:0]``, ``apb_prdata``,
+                ``apb_pready``, ``apb_pslverr``
+   west, M4     ``apb_pwdata[31:16]``, unused             y 1.644 to 1.740,
+                inside                                    113.772 to 115.020
+   ===========  ========================================  ==================================
+
+Within a group the pins sit at a pitch of 0.096 um in the order the placer chose, so the
+position of a single bit must be taken from the LEF. The ``code_out`` pins are the exception.
+Each lies straight under the tile pin that drives it, in bit order from west to east, at a
+pitch of 0.24 or 0.288 um. Tile t drives ``code_out[308t +: 308]``, phase p of its channel in
+``[308t+77p +: 77]``.
+
+.. table:: ``code_out`` along the south edge
+
+   ====  ============  =======  ======  ===================
+   tile  bits          channel  phases  x (um)
+   ====  ============  =======  ======  ===================
+   0     0 to 307      0        0 to 3  12.156 to 92.892
+   1     308 to 615    0        4 to 7  107.148 to 187.884
+   2     616 to 923    1        0 to 3  202.140 to 282.876
+   3     924 to 1231   1        4 to 7  297.132 to 377.868
+   4     1232 to 1539  2        0 to 3  392.124 to 472.860
+   5     1540 to 1847  2        4 to 7  487.116 to 567.852
+   6     1848 to 2155  3        0 to 3  582.108 to 662.844
+   7     2156 to 2463  3        4 to 7  677.100 to 757.836
+   ====  ============  =======  ======  ===================
+
+The abstract obstructs M1 to M9 and the threshold-voltage layers over the whole outline, so
+the chip cannot route across the macro on any metal. The obstruction reaches 23 nm and the M9
+supply pins 9 nm beyond the north edge (``make check-handoff-lef`` notes both), and spacing to
+a neighbour must allow for it.
+
+Supply
+------
+
+The chip connects to the M9 straps, 18 of VDD and 18 of VSS, which run the whole height of the
+macro. They are the top of a grid on M8 and M9 that continues down through M7, M6 and M5 to the
+rails, the tiles' M6 pins and the SRAMs' M4 bars.
+
+.. table:: Supply straps (final DEF of the top)
+
+   ===  =====  ==========  ==================================  =================  =====
+   net  layer  width (um)  run                                 centres (um)       count
+   ===  =====  ==========  ==================================  =================  =====
+   VSS  M9     1.6         north to south, y 0.531 to 115.839  x = 8.0 + 43.2·k   18
+   VDD  M9     1.6         north to south, y 0.531 to 115.839  x = 11.2 + 43.2·k  18
+   VSS  M8     2.0         west to east, full width            y = 4.54 + 10.8·k  11
+   VDD  M8     2.0         west to east, full width            y = 8.14 + 10.8·k  10
+   ===  =====  ==========  ==================================  =================  =====
+
+The index k counts from 0. The abstract also shows VDD and VSS at the east and west edges on M1
+and M2 (rail ends), M6 and M8 (strap ends). These are where the grid meets the die edge, and
+they must not be used as supply connections.
+
+Sign-off fed each supply over every M9 strap with an ideal source, so the drop figures below
+hold only when the chip does the same. The package's bump positions are not specified.
+Integration must place bumps, or a grid of its own, that feed every M9 strap of both nets, and
+rerun the drop with its own supply network.
+
+.. table:: Static IR drop at TT (0.70 V), estimates with each SRAM at 3 mW
+
+   =======================  ================  =====  ==========================================
+   where                    drop              limit  run
+   =======================  ================  =====  ==========================================
+   top, VDD                 1.84% (12.9 mV)   2%     top sign-off, ``ir``
+   top, VSS                 1.39%             2%     top sign-off, ``ir``
+   tile, worst rail (VSS)   0.75%             1%     tile sign-off, ``ir``
+   both levels added        2.59%             3%     ``make check-ir-sum`` on both reports
+   =======================  ================  =====  ==========================================
+
+The worst VDD point of the top lies in channel 0's feeder, between its two SRAMs, at
+(90.2, 86.1) um.
 
 Clocks and resets
 -----------------
 
-- ``dac_clk`` is the 1.0 GHz sample clock. Its pin is in the middle of the north edge. The
-  macro's internal tree is balanced so that the feeder and the tiles are clocked together.
+- ``dac_clk`` is the 1.0 GHz sample clock. It clocks the feeders, channel control, SRAMs and
+  tiles.
 - ``apb_clk`` is the 100 MHz register clock, asynchronous to ``dac_clk``.
-- ``dac_rst_n`` and ``apb_rst_n`` are active low and may be asserted at any time. Each is
-  released inside the macro through a synchronizer and two more register stages, so the block
-  leaves reset four edges of its own clock after the pin rises.
-- Scan shift runs both clocks at 100 MHz with ``scan_en`` high.
+- In scan shift both clocks run at 100 MHz with ``scan_en`` high.
+
+Each clock has one tree from its pin. The tree reaches the tiles' clock pins earlier than the
+top's registers by the tiles' own insertion delay (144.5 to 163.0 ps at SS in the tile's
+Liberty), so the tiles' flops and the top's registers are clocked together. Each SRAM has a
+clock buffer of its own beside a leaf of its feeder's branch. The pins load the chip's clock
+with 6.8 fF (``dac_clk``) and 2.3 fF (``apb_clk``) at SS.
+
+.. table:: Clock insertion delay (ps)
+
+   ===========  ======  ========  ======  ======  ===========================
+   clock        corner  earliest  latest  spread  mean at the top's registers
+   ===========  ======  ========  ======  ======  ===========================
+   ``dac_clk``  SS      309.8     361.0   51.2    351.7
+   ``dac_clk``  TT      237.2     279.3   42.0    270.5
+   ``dac_clk``  FF      195.9     235.0   39.1    224.4
+   ``apb_clk``  SS      257.6     277.0   19.4    275.0
+   ``apb_clk``  TT      201.9     216.9   15.0    214.9
+   ``apb_clk``  FF      170.2     183.5   13.3    180.5
+   ===========  ======  ========  ======  ======  ===========================
+
+The earliest and latest arrivals are the Liberty's clock tree tables (this build,
+``make handoff``) for the rising edge at zero input slew, without derate. They grow with the
+slew at the pin, by about 11 ps at 40 ps at SS, and the falling edge arrives later (up to
+402.7 ps at SS). ``make check-handoff-timing`` finds them within 1.2 ps of flat timing. The
+mean is sign-off's and is the reference of every port budget. The top's sign-off reads 31.3 ps
+of skew at SS, with every ``smp_data`` register within 12.3 ps of the mean.
+
+Resets:
+
+- ``dac_rst_n`` and ``apb_rst_n`` are active low and may be asserted at any time.
+- Each is asserted asynchronously at its synchronizer and then registered twice, so every
+  register of its domain sees the reset from the third edge after the pin falls and leaves it
+  at the fifth edge after the pin rises. If ``dac_rst_n`` rises between edges b-1 and b, sample
+  words captured up to edge b+3 are taken as zero.
+- A dac reset returns the loaded configuration to its defaults and mutes every channel until
+  the next commit completes.
+- An APB reset returns the register file to its defaults. The MUTE bits reset to 1, so every
+  channel is muted within a few ``dac_clk`` cycles, while the loaded configuration is kept and
+  STATUS.STALE is set. A transfer started just after ``apb_rst_n`` rises waits with
+  ``apb_pready`` low and completes at the fifth APB edge at the earliest.
 
 Bring-up sequence
 -----------------
 
+With both clocks running:
+
 1. Release both resets. All channels are muted and drive mid-scale.
 2. Write CHAN, COEF and WEIGHT, then COMMIT. Poll STATUS until PENDING is 0 and LOADED is 1.
 3. Clear the MUTE bits of the channels in use. Each channel's first code words are mid-scale
-   for 16 + D cycles, then the stream starts from silence.
+   for 16 + D cycles (D being the channel's delay), then the stream starts from silence.
 
 A later change of mode, delay, coefficients or weights is written to the staged registers and
 committed. Every affected channel restarts in the same cycle. All channels load a commit at
-the same edge, so their relative alignment is kept.
+the same edge, so their relative alignment is kept. Staged registers and COMMIT refuse writes
+while a commit is pending. The registers, their fields and error responses are given in the
+interface description (Registers, Transfers).
 
-Physical interface
-------------------
+Port timing
+-----------
 
-The macro is 769.99 um wide and 115.83 um tall (89,188 um2), with its rows from 0.54 um above
-the south edge.
+The Liberty models func mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+Each corner was written in a session of its own from ``denc_top.sdc`` without its
+set_driving_cell lines, with sign-off's parasitics. Setup and hold arcs include the SDC's 5%
+derate. Delay arcs (clock to output, APB inputs to outputs, clock insertion) carry none, so the
+chip's timing must apply the SDC's early 0.95 and late 1.05 derates to the macro, as the
+figures below do.
 
-.. list-table::
-   :header-rows: 1
+The budgets of the design plan (Port budgets) count from the mean clock arrival above. In the
+table a setup figure is how long before the capturing edge at the clock pin data must arrive
+(negative when it may come after it), and a hold figure how long after the edge it must stay.
+The margin is the worst figure against the budget, before clock uncertainty, at zero input
+slew and the SDC's loads (4 fF on ``code_out``, 5 fF on the APB outputs). The figures come from
+``make check-handoff-timing`` (this build), which compares the Liberty with flat timing of both
+levels' netlists and allows 5% of each figure or 0.5% of its clock's period, whichever is
+larger. The largest difference, 27.6 ps at SS, is on the clock to output of ``apb_prdata``.
 
-   * - edge
-     - pins
-   * - north
-     - ``smp_data``, ``smp_valid`` above each channel's tiles, ``dac_clk``, ``dac_rst_n``
-   * - south
-     - ``code_out`` in tile order, tile t under its own outline
-   * - west
-     - APB, ``apb_clk``, ``apb_rst_n``, scan
+.. table:: Port timing from the Liberty (ps)
 
-Signal routing inside the macro uses M1 to M7. The power mesh is on M8 and M9, with the supply
-pins on M9.
+   ============================  =============  ===============  =======  ===============  =======
+   ports, figure                 budget         SS               margin   FF               margin
+   ============================  =============  ===============  =======  ===============  =======
+   ``smp_*`` setup               input 500      -154.9 to -31.5  179.8    -124.2 to -58.8  334.4
+   ``smp_*`` hold                input 0, min   152.7 to 239.3   112.4    134.1 to 178.3   46.1
+   ``code_out`` clock to output  output 350     490.8 to 579.5   422.2    300.7 to 335.3   539.1
+   ``code_out`` clock to output  output 0, min  422.1 to 501.9   70.4     260.7 to 291.3   36.3
+   APB inputs setup              input 4,500    148.1 to 836.0   4,389.0  50.0 to 442.3    4,877.2
+   APB inputs hold               input 0, min   -242.3 to 5.5    269.5    -59.8 to 32.1    148.4
+   APB outputs clock to output   output 4,500   428.4 to 935.1   4,839.9  255.0 to 550.3   5,130.2
+   APB outputs clock to output   output 0, min  379.1 to 601.3   104.1    225.6 to 369.9   45.1
+   APB inputs to outputs         4,500 each     556.9 to 689.1   310.9    341.2 to 411.0   589.0
+   APB inputs to outputs         0 each, min    73.1 to 376.1    73.1     45.0 to 251.7    45.0
+   ============================  =============  ===============  =======  ===============  =======
 
-Timing at the boundary
-----------------------
+APB inputs are ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr`` and
+``apb_pwdata[15:0]``. The outputs ``apb_prdata`` and ``apb_pslverr`` are also combinational
+from the inputs, which the last two rows time.
 
-.. list-table::
-   :header-rows: 1
+A few pins have fewer arcs. ``apb_pwdata[31:16]`` and ``scan_en`` have none. ``scan_en`` is held
+by case analysis in both modes and is not timed, so the chip must change it only while both
+clocks are stopped. ``scan_in`` has hold arcs only, because no flop captures it in func, and
+``scan_out`` has clock to output arcs. The resets have a setup arc only (``dac_rst_n``
+-310.8 ps, ``apb_rst_n`` -255.8 ps at SS), because their release is synchronized inside. The
+SDC bounds the path from each reset pin to its synchronizer at 800 ps.
 
-   * - ports
-     - budget inside the macro
-   * - ``smp_data``, ``smp_valid``
-     - input delay 500 ps, from the mean clock arrival
-   * - ``code_out``
-     - output delay 350 ps for the DAC cores, 4 fF load
-   * - APB
-     - 4.5 ns in and out at 10 ns
+There is no Liberty of shift mode. Shift is constrained by ``denc_top_shift.sdc``, which runs
+``dac_clk`` at 10 ns, holds ``scan_en`` high and leaves 4 ns of the period outside the macro on
+``scan_in`` and ``scan_out``. The top's sign-off meets it with setup +246.5 ps at SS and hold
++10.5 ps at FF.
+
+Scan
+----
+
+The macro has 41 chains of 31,217 flops in all, none inverted, each from ``scan_in[n]`` to
+``scan_out[n]``. Shift runs at 100 MHz on both clocks with ``scan_en`` high, which also opens
+every clock gate. Chain 40 shifts on ``apb_clk`` and all others on ``dac_clk``. The four flops
+of the reset synchronizers are on no chain.
+
+.. table:: Scan chains (``make check-scan-top``, this build)
+
+   ========  ===========  =========================================  ============================
+   chains    clock        flops                                      length
+   ========  ===========  =========================================  ============================
+   0 to 31   ``dac_clk``  chain 4t+j is tile t's chain j             823 (j = 0 to 2), 824 (j = 3)
+   32 to 39  ``dac_clk``  the top's own, in bands north to south     581 to 584, 4,659 in all
+   40        ``apb_clk``  the top's own                              214
+   ========  ===========  =========================================  ============================
+
+``make check-scan-top`` shifts a pattern through every chain on the routed netlists of both
+levels in 1,650 cycles and finds all 41 intact. The tile's own four chains (823, 823, 823 and
+824 flops) are checked by ``make check-scan``.
+
+SRAM
+----
+
+The alignment buffers are eight ``fakeregfile_128x64`` two-port SRAMs of the PDK, two per
+channel between y = 75.6 and 109.2 um. The PDK has no layout of this array, so the macro's GDS
+holds it as a black box and sign-off took it by its LEF pins. Its timing view is typical only.
+The SDC derates its delays by 10% early and late at every corner, and its power is counted at
+3 mW each. Every figure that rests on this view is an estimate.
+
+.. table:: Worst slack of the SRAM paths in func (ps), estimates
+
+   ==============================================  ========  =======
+   group                                           setup SS  hold FF
+   ==============================================  ========  =======
+   read data, ``rdata_out`` to the read registers  567.1     180.0
+   read address, to ``raddr_in`` and ``ren_in``    209.3     14.5
+   write address, to ``waddr_in``                  605.7     14.4
+   write data, to ``wdata_in``                     611.9     16.9
+   ==============================================  ========  =======
+
+These come from the run record "SRAM timing of the top" (``make top-sram-timing``, this
+build). Sign-off's own timing of the same layout reads the read address hold at FF as
+12.1 ps, which binds. The view's 50 ps setup and hold are taken as they stand, and the read
+address slew at SS (310 ps) lies beyond the view's tables.
+
+At integration the real array's layout, timing views at every corner and power view must
+replace the PDK's. Its abstract must match the PDK's LEF of ``fakeregfile_128x64``, or the top
+must be laid out again. With the real array in place these must be run again:
+
+- timing of the SRAM paths, and hold at the SRAM pins in particular,
+- the top's sign-off, with timing on the real views, IR drop with the array's real currents,
+  and DRC and LVS with its real GDS,
+- power.
+
+Note that sign-off's DRC checked 185 of the die's 924 windows, and its LVS traced the metal to
+the cells' pins without extracting devices, because the PDK has no LVS deck.
 
 Power
 -----
 
-The static drop budget is 3% per rail, shared as 2% in the top and 1% in the tiles. The
-SRAMs are counted at 3 mW each.
+.. table:: Standard-cell power at TT (``make check-power-ratios``, this build)
+
+   =================  ===========================  ==========  ==================  =====
+   run                channels                     power (mW)  share of full load  limit
+   =================  ===========================  ==========  ==================  =====
+   ``test=workload``  four live, NRZ               92.85       100%
+   ``test=partial``   0 and 1 live, 2 and 3 muted  43.62       47.0%               60%
+   ``test=idle``      all four muted               5.43        5.8%                15%
+   =================  ===========================  ==========  ==================  =====
+
+The figures count the standard cells of both levels on sign-off's routed parasitics, with
+every net annotated and the activity of the testbench's gate-level runs on the final
+netlists. The SRAMs add 8 x 3 mW = 24 mW in each run, an estimate on their typical-only view.
+Details are in the Power report.
+
+Hand-off files
+--------------
+
+``make handoff``, the last step of ``make signoff``, writes the set to ``build/handoff/denc_top/``
+with a ``MANIFEST.txt`` that gives each file's source, make target and sha256.
+
+.. table:: Hand-off set of the top
+
+   ======================================  =====================================================
+   file                                    contents
+   ======================================  =====================================================
+   ``denc_top.gds``                        layout with the tiles merged in, SRAMs as black boxes
+   ``denc_top.lef``                        abstract with outline, pins and obstructions
+   ``denc_top_SS.lib``, ``_TT``, ``_FF``   timing model of func mode
+   ``denc_top.v``                          netlist without the physical-only cells
+   ``denc_top_physical.v``                 netlist with fill, tap, decap and their supply pins
+   ``denc_top_SS.spef``, ``_TT``, ``_FF``  sign-off's parasitics from one extraction, identical
+   ``denc_top.sdc``                        constraints of func
+   ``denc_top_shift.sdc``                  constraints of shift
+   ======================================  =====================================================
+
+``build/handoff/denc_tile/`` holds the same set for the tile, which the top's netlist and SPEF
+instantiate. It is needed for flat timing or simulation of the netlists. The SRAM's views are
+the PDK's and are not part of either set.
+
+``denc_top_shift.sdc`` selects shift and sources ``denc_top.sdc`` from its own folder, so the two
+files must stay together. Both take ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``, which
+comes with the sign-off command and which the chip's tools will not have. With propagated
+clocks, ``at_mean_arrival CLOCK`` returns ``-clock CLOCK -reference_pin PIN``. PIN is the clock
+pin of the rising-edge register whose arrival lies nearest the mean arrival of all the clock's
+registers, the largest distance over the corners being the one compared. Each arrival is taken
+midway between early and late, and macros and clock gates are left out. Before a clock tree
+exists it returns ``-clock CLOCK`` alone. To replace it, name such a register's clock pin as
+the reference, or keep ``-clock CLOCK`` and add the mean arrival of the clock table to every
+port delay of that corner.
