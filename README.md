@@ -28,8 +28,8 @@ below come from those runs unless a row names another. The RTL is frozen at comm
 | static IR drop, tile | 1% | 0.75% | sign-off `ir` |
 | static IR drop, top | 2% | VDD 1.84%, VSS 1.39% | sign-off `ir` |
 | IR drop of both levels added | at most 3% | 2.59% | `make check-ir-sum` |
-| idle power against full load | at most 15% | 5.8% (5.45 of 93.23 mW, estimate) | `make check-power-ratios` |
-| two of four channels against full load | at most 60% | 46.9% (43.74 of 93.23 mW, estimate) | `make check-power-ratios` |
+| idle power against full load | at most 15% | 5.8% (5.43 of 92.85 mW) | `make check-power-ratios` at 13f6d3a |
+| two of four channels against full load | at most 60% | 47.0% (43.62 of 92.85 mW) | `make check-power-ratios` at 13f6d3a |
 | flops behind clock gates | at least 90% | tile 99.7%, top 98.8% | `make check-gated` |
 | SLVT share of cells | at most 35% | tile 13.8%, top 6.6% | `make check-vt` |
 | tile utilization | 57% | 57% at the floorplan, 62.1% routed | floorplan, sign-off `placement` |
@@ -43,11 +43,12 @@ below come from those runs unless a row names another. The RTL is frozen at comm
 | mutants caught | 85% of 30, 70% of 20 in control | top 100%, 95%; tile 100%, 90% (75% by the top's bench alone) | sign-off `mutants` |
 | scan shift through every chain | all chains | tile 4 of 4, top 41 of 41 | `make check-scan`, `make check-scan-top` |
 
-The power ratios are standard-cell power of the testbench's workload, partial and idle runs on
-the routed netlists of both levels, with the parasitics that sign-off extracted at TT. The
-tiles' port nets (about 3,500 drivers) stay without parasitics in the hierarchical link, so
-the ratios are estimates. The SRAM's timing view is typical only, so its paths are timed with a
-10% derate and its power is the 3 mW that sign-off adds for each.
+The power ratios are standard-cell power of the testbench's workload (four channels live in
+NRZ), partial (channels 0 and 1) and idle (all muted) runs on the routed netlists of both
+levels, at TT with the parasitics that sign-off extracted, the tiles' joined to the top's at
+the tile pins so that every net is annotated (see the [power report](doc/power.rst)). The SRAM's
+timing view is typical only, so its paths are timed with a 10% derate and reported on their own
+as estimates (`make top-sram-timing`), and its power is the 3 mW that sign-off adds for each.
 
 The tile is tested through the top by the main testbench and alone by two testbenches of its
 own, which the tile's sign-off runs as extra benches. At a release only the main testbench
@@ -77,7 +78,8 @@ Open:
 
 - The package's bump positions are not specified, so sign-off feeds each supply over all of its
   M9 straps.
-- The power ratios are estimates (see above).
+- The top's 2,518 hold cells, 932 of them at the sample inputs, could be reduced (run record
+  "Hold cells of the top"); that recovery is later work.
 - Control mutants that change no output survive: two in the tile's lane 2 and 3 clock-gate
   enable (power only) and, at the top, a feeder's `fetch_live` kept through the restart edge
   (verification notes, Coverage and mutants).
