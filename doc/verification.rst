@@ -73,38 +73,137 @@ Coverage and mutants
 --------------------
 
 The sign-off command's coverage run reached 100% of lines (222 of 222) and of branches (90 of
-90). Its mutant run at the top, in the whole sign-off from a clean clone of commit 27a6b79,
-caught 30 of 30 mutants over all modules and 19 of 20 in control logic. The survivor changes no
-output, and no test can catch it:
+90), in the whole sign-off from a clean clone of commit 27a6b79.
 
-- ``fetch_live`` of a feeder kept through the restart edge. The word that it marks live is
-  always followed by a dead word, whose ``ctl_hold`` sets the hold flags of every word in the
-  tile at the next edge, so the stale word is never driven and its samples reach no live
-  window.
+Top
+~~~
 
-The command set one more aside by its own rule and drew another in its place: the tile's
-datapath gate enable with the reset term inverted. It only keeps the datapath clock running
-while unmuted, or stopped in a muted reset. The datapath has no reset, and every word in it is
-held after either case, so only power changes.
+The mutant run at the top, in the same whole sign-off, caught 30 of 30 mutants over all modules
+and 19 of 20 in control logic. The command set one more aside by its own rule and drew another
+in its place: the tile's datapath gate enable with the reset term inverted. It only keeps the
+datapath clock running while unmuted, or stopped in a muted reset. The datapath has no reset,
+and every word in it is held after either case, so only power changes.
 
-The mutant run at the tile level draws from the tile's RTL and runs both benches: the top's,
-with the tile in place, and the tile's own (below). It caught 30 of 30 mutants over all modules
-and 18 of 20 in control logic, one more being proved equivalent. With the top's bench alone it
-was 15 of 20. The two survivors change no output of the tile:
+The survivor is ``fetch_live`` of a feeder kept through the restart edge, that is the feeder's
+``clear`` stuck at 0 as the condition of its reset. By the trace below it changes no output of
+the top, so no test can catch it. Half of the proof is done and the other half is undecided,
+so it stays a survivor. The trace from a restart at edge r:
 
-- The lane 2 and 3 gate opened while muted, or held open. The lanes' results only feed the
-  stage 11 register, which sits behind the datapath gate, and the half-rate modes ignore them.
-  Every word that they move while muted carries a hold flag, so only power changes.
+- The mutant loads ``fetch_live`` from the fill count before the clear, so after a running
+  channel it is 1 instead of 0. At r+1 the read register takes one word from before the
+  restart (the cleared bypass register at D = 0, a buffer entry at D >= 1) and ``read_live``
+  marks it live. ``fetch_live`` then loads from the cleared count, so the next word is dead
+  in both designs.
+- The stale word reaches the window register at r+3 and the tile's input register at r+4,
+  where ``ctl_hold`` is low for that one edge. ``ctl_hold`` was high at r+3, so every hold flag
+  in the tile is already set and the encoder and code registers load mid-scale through
+  ``hold11`` and ``hold15``. It is high again at r+5, where ``hold7`` sets the stale word's
+  flag, so its encoder register loads mid-scale at stage 12.
+- Its samples reach only the window loaded at r+4, through the lookahead's tail, and that
+  window is dead in both designs. W0's window takes its tail from a dead word.
 
-The tile's own bench caught the three that the top cannot show:
+We split the proof in two parts, each run with Yosys and ABC by ``tests/mutant_proof.py``
+(``python3 tests/mutant_proof.py channel fetch_live_clear``, and likewise for the other rows
+below). In both, a register behind a clock gate takes the gate's enable instead, which gives the
+same edges because the gate latches its enable while the clock is low. ``scan_en`` is held at
+0, every register starts at zero and the resets are free inputs.
 
-- The reset term of the code register's mid-scale select stuck at 0 (``test=reset``). The top
-  mutes a channel one edge before its tiles see the reset, so ``ctl_mute`` already selects
-  mid-scale there.
-- The ``hold15`` term of the same select stuck at 0 (``test=mute``).
-- The datapath gate held open (``test=mute``). The encoder register then keeps loading while
-  muted, which shows on ``xe_code_out`` and ``xw_code_out``. In the top the partner tile is
-  muted too, so no code changes.
+.. list-table:: Proofs of the top's survivor, and the same checks on a bad input
+   :header-rows: 1
+
+   * - check
+     - what it shows
+     - result
+   * - ``channel fetch_live_clear``
+     - The channel slice against its mutant, with the SRAM read data a free input that both
+       share. Every output but the two windows and ``ctl_hold`` is equal at every edge. A
+       window differs only where both slices hold it, ``ctl_hold`` differs only where the
+       unmutated slice holds and both hold at the edges before and after, and a new mode is
+       followed by a hold in both.
+     - proved, 25 s
+   * - ``tile as_built``
+     - Two tiles whose inputs differ only as the first check allows, and change mode only as
+       it allows, with the same partner codes. ``code_out``, ``xe_code_out`` and
+       ``xw_code_out`` are equal at every edge.
+     - undecided
+   * - ``channel read_word_live``
+     - The first check on a feeder whose read register no longer zeroes dead words, which the
+       first live window then shows.
+     - fails at frame 10
+   * - ``tile hold_late``
+     - The second check on a tile whose ``ctl_hold`` no longer sets the flags of the words
+       already in it.
+     - fails at frame 2
+
+In the tile part each multiplier, adder and subtracter of the second copy whose result is a
+named signal takes its twin's result where their operands match and a free value elsewhere, and
+the twin's result is free as well. That admits every behaviour of the real arithmetic, so a
+proof there holds for the tile. It cut the check from 157,269 to 64,097 AND nodes over 6,396
+registers, but ABC's ``dprove`` ended undecided after 500 s, and a further run of ``&scorr``
+with ``pdr`` on the same model was stopped at frame 6 after 13 minutes. On the exact arithmetic
+the two had run 11 and 8 minutes with no verdict. The induction needs the hold flags tied to
+every register in which the copies differ, including the lane 2 and 3 registers kept outside
+NRZ, which no engine found. Until this part is proved, the top's survivor rests on the channel
+part and the trace above. No make target runs the script, because the tile part does not finish.
+
+Once both parts pass, they join as follows. No SRAM input depends on ``fetch_live``, so the cut
+covers every SRAM content. The tiles' outputs are registers, so the partner codes that the two
+tiles of a channel exchange agree at an edge when the outputs agreed before it, and by induction
+over the edges both tiles agree at every edge. Other channels take nothing from a feeder, and
+the register file reads only ``cfg_valid``, which the first check compares.
+
+The rule on modes is needed. Lanes 2 and 3 keep their results behind their gate outside NRZ,
+and the tile alone lets them reach a driven word (below). At the top a new mode reaches the
+tiles one edge before ``ctl_hold``, so old results reach only the mode stage register at that
+edge, and the encoder register loads mid-scale over them at the next.
+
+Tile
+~~~~
+
+The mutant run at the tile level draws from the tile's RTL and runs three benches: the top's,
+with the tile in place, and the tile's own two (below). With the mode changes of the random
+bench's ``test=mutes`` it caught 30 of 30 mutants over all modules and 20 of 20 in control
+logic, one more being proved equivalent by the command.
+
+.. list-table:: Tile control mutants that the top's testbench does not catch
+   :header-rows: 1
+
+   * - mutant
+     - caught by
+   * - lane 2 and 3 gate enable, ``ctl_mute`` stuck at 0 in ``~ctl_mute``
+     - ``denc_tile_tb``, ``test=mutes +odd=0``
+   * - lane 2 and 3 gate enable stuck at 1
+     - ``denc_tile_tb``, ``test=mutes +odd=0``
+   * - reset term of the code register's mid-scale select stuck at 0
+     - ``tile_unit_tb``, ``test=reset``
+   * - ``hold15`` term of the same select stuck at 0
+     - ``tile_unit_tb``, ``test=exchange``
+   * - datapath gate enable stuck at 1
+     - ``tile_unit_tb``, ``test=mute``
+
+The two lane mutants show only after a mode change with no hold. Lanes 2 and 3 keep their
+pre-add, product and sum registers behind their own gate while the tile is not in NRZ. When
+the mode returns to NRZ, the next three words at the mode stage take their lane 2 and 3 results
+from the words that were in those registers when the gate closed, and with no hold they are
+driven. With the enable stuck at 1 the lanes run on zero operands in the half-rate modes, so
+those results are 0. With ``ctl_mute`` stuck at 0 the lanes keep running while muted in NRZ, so
+a change to a half-rate mode under the mute leaves results of the last word before it.
+
+With the top's testbench alone, the only one that counts at a release, the tile reads 15 of 20
+in control logic, against the bar of 14. None of the five above can reach the top's ports:
+
+- The lane mutants. At the top a mode changes only at a load, which restarts a running channel,
+  and old lane results are masked as the rule on modes above says. What the lanes move while
+  muted belongs to words whose flags the mute has set.
+- The reset term. The top mutes a channel one edge before its tiles see the reset, so
+  ``ctl_mute`` already selects mid-scale there.
+- The ``hold15`` term. Without it a held word's code differs from mid-scale only in the
+  correction of the even tile's phase 0, and only where the word before it was live. At the
+  top ``ctl_hold`` and ``ctl_mute`` set the flags of every word in the tile at once, so only the
+  oldest held word follows a live one, and its code loads while one of them is still high.
+- The datapath gate held open. The encoder register then keeps loading while muted, which shows
+  on ``xe_code_out`` and ``xw_code_out``. At the top the partner tile is muted too, so no code
+  changes.
 
 Tile testbenches
 ----------------
@@ -144,7 +243,12 @@ expects it to be ignored. ``scan_out`` is not checked, and mode 3 is never drive
 The random bench (``denc_tile_tb``) carries its reference in SystemVerilog and draws its
 stimulus from a seeded generator of its own, so every simulator sees the same cycles. It
 changes the configuration only on an edge followed by one with ``ctl_hold``, ``ctl_mute`` or
-reset active, and drives the partner inputs with thermometer codes only.
+reset active, and drives the partner inputs with thermometer codes only. In ``test=mutes`` it
+also changes the mode alone with no hold, which the top never does. The reference therefore
+keeps lanes 2 and 3 on stages of their own that move only on the edges their gate passes,
+multiplies with the coefficients the tile registered at the edge before, and forms the phases
+at the mode stage with the mode of that edge. A ``test=mutes`` run fails if no mode change
+gave a word in the tile the lane 2 and 3 results of another word.
 
 .. list-table:: Runs, each on an even and an odd tile, all ending BENCH PASS
    :header-rows: 1
@@ -156,14 +260,15 @@ reset active, and drives the partner inputs with thermometer codes only.
    * - ``test=holds``
      - restarts and ``ctl_hold`` patterns
    * - ``test=mutes``
-     - mute and unmute in traffic
+     - mute and unmute in traffic, mode changes with no hold
    * - ``test=resets``
      - reset in traffic, with and without mute
    * - ``test=saturation``
      - full-scale samples and coefficients
 
-Neither bench lets a configuration change reach a word that is then driven. At a load the
-channel does let two such codes through (edges L and L+1 in the plan's timing of events),
-and the top's testbench checks those against the model in ``test=modes``. Both benches expect ``xe_code_out`` and ``xw_code_out`` to hold still while muted, because the
-plan's clock-gate table stops the tile's datapath then. Both end a run with a mismatch in
-BENCH FAIL, and the mutant runs below show each of them failing.
+Apart from the mode changes of ``test=mutes``, neither bench lets a configuration change reach
+a word that is then driven. At a load the channel does let two such codes through (edges L and
+L+1 in the plan's timing of events), and the top's testbench checks those against the model in
+``test=modes``. Both benches expect ``xe_code_out`` and ``xw_code_out`` to hold still while
+muted, because the plan's clock-gate table stops the tile's datapath then. Both end a run with a
+mismatch in BENCH FAIL, and the mutant runs above show each of them failing.

@@ -65,6 +65,7 @@ module denc_tile_tb;
   int    live_words = 0;                      // phase words compared that were not mid-scale
   int    held_edges = 0;                      // edges with a flagged word and ctl_hold low
   int    lone_resets = 0;                     // reset edges with ctl_mute and ctl_hold low
+  int    foreign_lanes = 0;                   // unflagged words with lane 2 and 3 results of others
 
   // PSEUDO-RANDOM SOURCE
   // A plain xorshift, so every simulator draws the same stimulus from the same seed.
@@ -95,6 +96,7 @@ module denc_tile_tb;
   int  restart_rate;
   int  restart_length;
   int  unmute_restart_share;
+  int  mode_rate;                             // mode changes with no hold
   bit  full_scale;
 
   task automatic set_profile(output bit known);
@@ -107,6 +109,7 @@ module denc_tile_tb;
     restart_rate = 4;
     restart_length = 16;
     unmute_restart_share = 500;
+    mode_rate = 0;
     full_scale = 1'b0;
     case (test_name)
       "traffic": ;
@@ -116,6 +119,7 @@ module denc_tile_tb;
       "mutes": begin
         mute_rate = 20;
         hold_rate = 5;
+        mode_rate = 20;
       end
       "resets": begin
         reset_rate = 15;
@@ -231,6 +235,10 @@ module denc_tile_tb;
       restart_due = !quiet_next || chance(300);
     end
 
+    // A mode change with no hold, which the top never drives. Lanes 2 and 3 then resume with
+    // the results that their gate kept since the tile last ran in NRZ.
+    if (mode_rate > 0 && chance(mode_rate)) ctl_mode = 2'(random_below(3));
+
     if (reset_left > 0) reset_left--;
     if (hold_left > 0) hold_left--;
     if (restart_left > 0) restart_left--;
@@ -241,8 +249,24 @@ module denc_tile_tb;
   endtask
 
   // REFERENCE MODEL
-  // One call per edge, with the inputs that the edge samples. A word is computed whole when it
-  // enters the tile, with the configuration of that edge, then carried through the stages.
+  // One call per edge, with the inputs that the edge samples. A word's lanes multiply with the
+  // coefficient register of the tile, loaded on the edge before, and its phases are formed at
+  // the mode stage with the mode of that edge. Lanes 2 and 3 move only on the edges that their
+  // own gate passes, so after a stop they resume with the results of older words.
+  typedef struct packed {
+    int                   tag;                // entry edge, -1 for operands held at zero
+    logic [16*WINDOW-1:0] window;
+    logic [2*14-1:0]      result;             // lanes 2 and 3
+  } upper_t;
+
+  typedef struct packed {
+    int                   tag;
+    logic [16*WINDOW-1:0] window;
+    logic [2*14-1:0]      result;             // lanes 0 and 1, from stage 8 on
+    logic [7:0]           weight_rise;
+    logic [7:0]           weight_fall;
+  } lanes_t;
+
   typedef struct packed {
     logic [4*14-1:0] value;                   // offset binary of phases 0 to 3
     logic [7:0]      weight_rise;
@@ -254,14 +278,19 @@ module denc_tile_tb;
     logic [4*6-1:0]  correction;
   } result_t;
 
-  word_t   stage [6:11];
+  lanes_t  stage [6:10];
+  upper_t  upper [7:10];
+  bit      upper_active = 1'b0;               // NRZ at the last datapath edge
+  logic [10*TERMS-1:0] coefficient_model = '0;
+  word_t   mode_stage;
   word_t   encoder;
   result_t counted [13:15];
   logic [62:0] partner_model = '0;
   logic [15:6] hold_model = '1;
   logic [4*WORD_BITS-1:0] code_model = {4{MID_SCALE}};
 
-  function automatic logic signed [13:0] equalize(input int lane, input logic [10*TERMS-1:0] set);
+  function automatic logic signed [13:0] equalize(input logic [16*WINDOW-1:0] window,
+                                                  input int lane, input logic [10*TERMS-1:0] set);
     longint accumulator;
     longint rounded;
     longint coefficient;
@@ -271,8 +300,8 @@ module denc_tile_tb;
     accumulator = 512;
     for (int k = 0; k <= HALO; k++) begin
       coefficient = longint'($signed(set[10*k +: 10]));
-      early = longint'($signed(feed_window[16*(lane+HALO-k) +: 16]));
-      late = longint'($signed(feed_window[16*(lane+HALO+k) +: 16]));
+      early = longint'($signed(window[16*(lane+HALO-k) +: 16]));
+      late = longint'($signed(window[16*(lane+HALO+k) +: 16]));
       accumulator += (k == 0) ? coefficient * early : coefficient * (early + late);
     end
     rounded = accumulator >>> 10;
@@ -285,14 +314,32 @@ module denc_tile_tb;
     return (y == -14'sd8192) ? 14'sd8191 : -y;
   endfunction
 
-  function automatic word_t sample_word();
+  function automatic lanes_t sample_word(input int k);
+    lanes_t word;
+
+    word.tag = k;
+    word.window = feed_window;
+    word.result = '0;
+    word.weight_rise = cfg_weight_rise;
+    word.weight_fall = cfg_weight_fall;
+    return word;
+  endfunction
+
+  function automatic logic [2*14-1:0] equalize_pair(input logic [16*WINDOW-1:0] window,
+                                                    input int first_lane);
+    return {equalize(window, first_lane + 1, coefficient_model),
+            equalize(window, first_lane, coefficient_model)};
+  endfunction
+
+  function automatic word_t map_phases(input lanes_t lower, input upper_t upper_result);
     word_t word;
-    logic [10*TERMS-1:0] set;
     logic signed [13:0] y [4];
     logic signed [13:0] phase [4];
 
-    set = cfg_coef[10*TERMS*ctl_mode +: 10*TERMS];
-    for (int j = 0; j < 4; j++) y[j] = equalize(j, set);
+    y[0] = lower.result[0 +: 14];
+    y[1] = lower.result[14 +: 14];
+    y[2] = upper_result.result[0 +: 14];
+    y[3] = upper_result.result[14 +: 14];
 
     // Element by element, because one simulator drops a function call inside a pattern.
     phase[0] = y[0];
@@ -314,8 +361,8 @@ module denc_tile_tb;
       end
     endcase
     for (int p = 0; p < 4; p++) word.value[14*p +: 14] = phase[p] + 14'sd8192;
-    word.weight_rise = cfg_weight_rise;
-    word.weight_fall = cfg_weight_fall;
+    word.weight_rise = lower.weight_rise;
+    word.weight_fall = lower.weight_fall;
     return word;
   endfunction
 
@@ -331,15 +378,18 @@ module denc_tile_tb;
     return 6'(scaled);
   endfunction
 
-  task automatic model_edge();
+  task automatic model_edge(input int k);
     bit          reset;
     bit          running;
+    bit          upper_running;
     result_t     result;
+    upper_t      upper_next [7:10];
     logic [62:0] previous;
     logic [13:0] value;
 
     reset = !dac_rst_n;
     running = !ctl_mute || reset;
+    upper_running = (!ctl_mute && ctl_mode == 2'd0) || reset;
 
     // Code register
     if (reset || ctl_mute || ctl_hold || hold_model[15]) begin
@@ -365,10 +415,33 @@ module denc_tile_tb;
       end
       counted[13] = result;
       partner_model = xe_code_in;
-      encoder = stage[11];
+      encoder = mode_stage;
       if (hold_model[11] || ctl_hold) encoder.value = {4{MID_VALUE}};
-      for (int s = 11; s > 6; s--) stage[s] = stage[s-1];
-      stage[6] = sample_word();
+      if (!hold_model[10] && !ctl_hold && ctl_mode == 2'd0 && upper[10].tag != stage[10].tag)
+        foreign_lanes++;
+      mode_stage = map_phases(stage[10], upper[10]);
+    end
+
+    // Lanes 2 and 3, with their operands held at zero unless the last datapath edge was NRZ
+    if (upper_running) begin
+      upper_next[10] = upper[9];
+      upper_next[9] = upper[8];
+      upper_next[8] = upper[7];
+      if (upper_active) upper_next[8].result = equalize_pair(upper[7].window, 2);
+      else upper_next[8] = '{tag: -1, window: '0, result: '0};
+      upper_next[7] = '{tag: stage[6].tag, window: stage[6].window, result: '0};
+      upper = upper_next;
+    end
+
+    if (running) begin
+      stage[10] = stage[9];
+      stage[9] = stage[8];
+      stage[8] = stage[7];
+      stage[8].result = equalize_pair(stage[7].window, 0);
+      stage[7] = stage[6];
+      stage[6] = sample_word(k);
+      upper_active = ctl_mode == 2'd0;
+      coefficient_model = cfg_coef[10*TERMS*ctl_mode +: 10*TERMS];
     end
 
     // Hold flags
@@ -458,16 +531,20 @@ module denc_tile_tb;
       dac_clk = 1'b0;
       drive_inputs(k);
       count_cases();
-      model_edge();
+      model_edge(k);
       wait_until((k + 0.5) * period);
       dac_clk = 1'b1;
     end
 
     $display("edges compared %0d, live words %0d, edges held by the flags alone %0d, lone reset edges %0d",
              edges_checked, live_words, held_edges, lone_resets);
+    $display("unflagged words with lane 2 and 3 results of another word %0d", foreign_lanes);
     $display("code word mismatches %0d, exchange mismatches %0d", code_errors, exchange_errors);
     if (live_words == 0) begin
       $display("no live code word was compared");
+      $display("BENCH FAIL");
+    end else if (mode_rate > 0 && foreign_lanes == 0) begin
+      $display("no mode change reached a word in the tile");
       $display("BENCH FAIL");
     end else if (code_errors + exchange_errors == 0) begin
       $display("BENCH PASS");
