@@ -10,8 +10,9 @@ zero delay. It contains eight ``denc_tile`` hard macros in a row along its south
 channel, and above them the feeders, eight SRAMs, channel control and the APB register file.
 Ports and registers are specified in the interface description, behaviour in the design plan.
 
-Sign-off figures below come from the whole sign-off runs of both levels in a clean clone of
-commit 27a6b79. Figures of this build name the make target that writes them.
+Figures below come from ``make signoff`` in a clean clone of release 1.0 (commit 2d0d50f): the
+whole sign-off runs of both levels, and the make targets that the other figures name, which
+``make signoff`` runs too. Its layouts equal those of the build from commit 27a6b79.
 
 Outline and pins
 ----------------

@@ -7,9 +7,9 @@ three workloads that the specification names, on the routed layouts of both leve
 ratios that it limits. The SRAMs are shown beside the standard cells at the 3 mW each that
 sign-off assumes, since the kit's SRAM has a typical timing view and no power of its own.
 
-All figures below come from ``make check-power-ratios`` at commit 13f6d3a, on the final layouts
-of the build from commit 27a6b79 (the top's
-``6_1_eco`` database and the tile's ``5_3_fill``), unless a row names another run. The same
+All figures below come from ``make check-power-ratios`` in ``make signoff`` from a clean clone
+of release 1.0 (commit 2d0d50f), on the final layouts (the top's ``6_1_eco`` database and the
+tile's ``5_3_fill``), unless a row names another run. The same
 target rebuilds every number in this report and writes the level and group table to
 ``build/checks/power/power_table.rst``.
 
@@ -175,7 +175,7 @@ Comparison with sign-off
 ------------------------
 
 The sign-off runs give their own power figures, which judge each level as a macro of the next
-(whole sign-off runs in a clean clone of commit 27a6b79).
+(whole sign-off runs in the same ``make signoff``).
 
 .. list-table:: Full load, mW
    :header-rows: 1

@@ -64,8 +64,8 @@ Netlists
 
 The sign-off command's gate simulation ran all ten runs on the synthesized and the final
 netlists of both levels, from three random starts and from all ones, and every run passed
-(whole sign-off runs from a clean clone of commit 27a6b79). The project's four-state reset run
-(``make check-reset4``) found no unknown control output and only mid-scale code words after
+(whole sign-off runs in ``make signoff`` from a clean clone of release 1.0, commit 2d0d50f).
+The project's four-state reset run (``make check-reset4``) found no unknown control output and only mid-scale code words after
 both resets, on the RTL and on the routed netlists. The scan shift run (``make check-scan``)
 flushed all 41 chains of the routed top, 31,217 flops, with no fault.
 
@@ -73,7 +73,8 @@ Coverage and mutants
 --------------------
 
 The sign-off command's coverage run reached 100% of lines (222 of 222) and of branches (90 of
-90), in the whole sign-off from a clean clone of commit 27a6b79.
+90), in the whole sign-off runs in ``make signoff`` from a clean clone of release 1.0 (commit
+2d0d50f).
 
 Top
 ~~~

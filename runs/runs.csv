@@ -65,3 +65,4 @@ top-sram-timing,ff7a2ee,denc_top,eco,0.209,0.000,0.097,,,,"estimate on the SRAM'
 top-sram-timing-ff,ff7a2ee,denc_top,eco,0.557,0.000,0.014,,,,"estimate on the SRAM's typical view derated 10%; func FF on sign-off's SPEF; worst hold waddr_in[3] and raddr_in[0], sign-off's own list 0.012"
 top-hold-cells,ff7a2ee,denc_top,eco,,,0.014,,,,"2,518 hold cells: 932 smp_* inputs, 921 code_out, 567 SRAM pins, 98 scan; 1,285 port buffers sized into delay cells; smp_* short by up to 30 ps at FF without them"
 power-annotated,13f6d3a,denc_top,power,,,,,,,"make check-power-ratios on the layouts of 27a6b79: every net annotated (0 of 6,968 tile pins without a part); standard cells 92.85 mW full, partial 47.0%, idle 5.8%; activity 99.92%"
+handoff-checks,2d0d50f,denc_top,views,,,,,,,"make check-handoff-lef and check-handoff-timing in make signoff of the clean clone: LEFs equal their DEFs; top Liberty within 5% or 0.5% of the period of flat timing at SS and FF (largest +27.6 ps on apb_prdata)"
