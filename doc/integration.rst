@@ -325,6 +325,8 @@ with a ``MANIFEST.txt`` that gives each file's source, make target and sha256.
    ``denc_top_SS.spef``, ``_TT``, ``_FF``  sign-off's parasitics from one extraction, identical
    ``denc_top.sdc``                        constraints of func
    ``denc_top_shift.sdc``                  constraints of shift
+   ``denc_top_func_resolved.sdc``          constraints of func, reference registers named
+   ``denc_top_shift_resolved.sdc``         constraints of shift, reference registers named
    ======================================  =====================================================
 
 ``build/handoff/denc_tile/`` holds the same set for the tile, which the top's netlist and SPEF
@@ -336,8 +338,12 @@ files must stay together. Both take ``at_mean_arrival`` from ``/opt/signoff/sdc.
 comes with the sign-off command and which the chip's tools will not have. With propagated
 clocks, ``at_mean_arrival CLOCK`` returns ``-clock CLOCK -reference_pin PIN``. PIN is the clock
 pin of the rising-edge register whose arrival lies nearest the mean arrival of all the clock's
-registers, the largest distance over the corners being the one compared. Each arrival is taken
-midway between early and late, and macros and clock gates are left out. Before a clock tree
-exists it returns ``-clock CLOCK`` alone. To replace it, name such a register's clock pin as
-the reference, or keep ``-clock CLOCK`` and add the mean arrival of the clock table to every
-port delay of that corner.
+registers. Each arrival is taken midway between early and late, and macros and clock gates are
+left out.
+
+The two ``_resolved`` files are what the chip's tools should read. Each holds the same text
+with its mode set and every ``at_mean_arrival`` call replaced by the register that it chose
+at SS on the final layout (``dac_clk`` from a feeder's ``bypass_word`` register, ``apb_clk``
+from ``u_ack_sync.first``), and needs no helper. Flat timing with them gives the same worst
+setup and hold at SS as with the source files, in func and shift. These two files were added
+after release 1.0.

@@ -39,6 +39,23 @@ $(1)_HANDOFF_FILES += $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v
 $(1)_HANDOFF_LIST += --file $(1).v handoff $(2) --file $(1)_physical.v handoff $(2)
 endef
 
+# $(call handoff_resolved_sdc,LEVEL,DATABASE,TARGET,MODE,SDC,LEF,LIBERTY) writes the constraints of
+# one mode with the mode set and each port budget's reference register named.
+define handoff_resolved_sdc
+$(HANDOFF_STAMPS)/$(1)/$(4)_resolved.sum: FORCE
+	@test -f $(2) || { echo "handoff: $(2) is missing, make $(3) writes it"; exit 1; }
+	$$(call stamp,$(2) $(5) flow/handoff/sdc.tcl,$(6) $(7))
+
+$(HANDOFF)/$(1)/$(1)_$(4)_resolved.sdc: $(HANDOFF_STAMPS)/$(1)/$(4)_resolved.sum
+	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_LOGS)
+	HANDOFF_DB=$(2) HANDOFF_MODE=$(4) HANDOFF_SDC=$(5) HANDOFF_RESOLVED_SDC=$$@ \
+	  HANDOFF_LEF='$(6)' HANDOFF_LIBERTY='$(7)' \
+	  $$(LAYOUT) -log $(HANDOFF_LOGS)/$(1)_$(4)_sdc.log flow/handoff/sdc.tcl
+
+$(1)_HANDOFF_FILES += $(HANDOFF)/$(1)/$(1)_$(4)_resolved.sdc
+$(1)_HANDOFF_LIST += --file $(1)_$(4)_resolved.sdc handoff $(2)
+endef
+
 # $(call handoff_manifest,LEVEL), once every file of the level has its rule.
 define handoff_manifest
 $(HANDOFF)/$(1)/MANIFEST.txt: $$($(1)_HANDOFF_FILES) flow/handoff/manifest.py FORCE
@@ -46,11 +63,12 @@ $(HANDOFF)/$(1)/MANIFEST.txt: $$($(1)_HANDOFF_FILES) flow/handoff/manifest.py FO
 	  --same $(HANDOFF_CORNERS:%=$(1)_%.spef) \
 	  --note "$(1).v leaves out the physical-only cells (fill, tap, decap), which $(1)_physical.v holds with their supply pins." \
 	  --note "The Liberty models the func mode, from $(1).sdc without its set_driving_cell lines, one corner a session." \
-	  --note "Both SDC files source /opt/signoff/sdc.tcl for at_mean_arrival."
+	  --note "$(1).sdc and $(1)_shift.sdc source the sign-off command's sdc.tcl for at_mean_arrival; $(1)_func_resolved.sdc and $(1)_shift_resolved.sdc hold the same constraints with each reference register named, and need no helper."
 	@cat $$@
 endef
 
-# $(call handoff_level,LEVEL,GDS,VIEWS FOLDER,DATABASE,GDS TARGET,VIEWS TARGET,DATABASE TARGET,SIGN-OFF TARGET)
+# $(call handoff_level,LEVEL,GDS,VIEWS FOLDER,DATABASE,GDS TARGET,VIEWS TARGET,DATABASE TARGET,SIGN-OFF TARGET,
+#   LEF,LIBERTY)
 define handoff_level
 $(eval $(call handoff_copy,$(1),$(1).gds,$(2),$(5)))
 $(eval $(call handoff_copy,$(1),$(1).lef,$(3)/$(1).lef,$(6)))
@@ -59,11 +77,14 @@ $(eval $(call handoff_netlists,$(1),$(4),$(7)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(1),$(1)_$(corner).spef,$(BUILD)/signoff/$(1)/parasitics/$(corner).spef,$(8))))
 $(eval $(call handoff_copy,$(1),$(1).sdc,sdc/$(1).sdc,handoff))
 $(eval $(call handoff_copy,$(1),$(1)_shift.sdc,sdc/$(1)_shift.sdc,handoff))
+$(foreach mode,func shift,$(eval $(call handoff_resolved_sdc,$(1),$(4),$(7),$(mode),sdc/$(1).sdc,$(9),$(10))))
 $(eval $(call handoff_manifest,$(1)))
 endef
 
-$(call handoff_level,denc_tile,$(TILE)/denc_tile.gds,$(TILE_VIEWS),$(TILE_FINAL).odb,tile-gds,tile-views,tile-final,tile-signoff)
-$(call handoff_level,denc_top,$(TOP)/denc_top.gds,$(TOP_VIEWS),$(TOP_FINAL).odb,top-gds,top-views,top-final,top-signoff)
+$(call handoff_level,denc_tile,$(TILE)/denc_tile.gds,$(TILE_VIEWS),$(TILE_FINAL).odb,tile-gds,tile-views,tile-final,tile-signoff,\
+	$(SC_LEF),$(LIB_FILES_SS))
+$(call handoff_level,denc_top,$(TOP)/denc_top.gds,$(TOP_VIEWS),$(TOP_FINAL).odb,top-gds,top-views,top-final,top-signoff,\
+	$(SC_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TOP_TILE_LEF),$(LIB_FILES_SS) $(TOP_SRAM_LIB) $(TOP)/tile/denc_tile_SS.lib)
 
 .PHONY: handoff
 handoff: $(HANDOFF)/denc_tile/MANIFEST.txt $(HANDOFF)/denc_top/MANIFEST.txt
