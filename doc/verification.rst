@@ -65,6 +65,14 @@ Netlists
 The sign-off command's gate simulation ran all ten runs on the synthesized and the final
 netlists of both levels, from three random starts and from all ones, and every run passed
 (whole sign-off runs in ``make signoff`` from a clean clone of release 1.0, commit 2d0d50f).
+Sign-off's comparison of the tile's final netlist with the RTL proves every output and 2,434
+of the 3,293 registers' next states. The other 859, the glitch-correction registers, rest on
+64 random runs of 20,000 cycles with no difference. The project's own equivalence check proves
+the tile's synthesized netlist and its netlist after global placement equal to the RTL in full
+(``make tile-equivalence``, ``make tile-equivalence-placed``, both in CI), and sign-off proves
+the final netlist equal to the synthesized one in full, so the chain from RTL to the routed
+tile is proved. At the top every output and register is proved.
+
 The project's four-state reset run (``make check-reset4``) found no unknown control output and only mid-scale code words after
 both resets, on the RTL and on the routed netlists. The scan shift run (``make check-scan``)
 flushed all 41 chains of the routed top, 31,217 flops, with no fault.
