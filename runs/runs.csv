@@ -66,3 +66,6 @@ top-sram-timing-ff,ff7a2ee,denc_top,eco,0.557,0.000,0.014,,,,"estimate on the SR
 top-hold-cells,ff7a2ee,denc_top,eco,,,0.014,,,,"2,518 hold cells: 932 smp_* inputs, 921 code_out, 567 SRAM pins, 98 scan; 1,285 port buffers sized into delay cells; smp_* short by up to 30 ps at FF without them"
 power-annotated,13f6d3a,denc_top,power,,,,,,,"make check-power-ratios on the layouts of 27a6b79: every net annotated (0 of 6,968 tile pins without a part); standard cells 92.85 mW full, partial 47.0%, idle 5.8%; activity 99.92%"
 handoff-checks,2d0d50f,denc_top,views,,,,,,,"make check-handoff-lef and check-handoff-timing in make signoff of the clean clone: LEFs equal their DEFs; top Liberty within 5% or 0.5% of the period of flat timing at SS and FF (largest +27.6 ps on apb_prdata)"
+release-1.0-signoff,2d0d50f,both,signoff,0.031,0.000,0.005,,0,,"make signoff in a clean clone, 79 minutes: tile and top SIGNOFF PASS (top setup +0.135, hold +0.010), every project check passes, layouts equal to 27a6b79's"
+release-1.0-tile,2d0d50f,denc_tile,release,0.031,0.000,0.005,,0,3019.3,"signoff run --release: SIGNOFF PASS, 28 passed; mutants by the main testbench 30/30 and 15/20"
+release-1.0-top,2d0d50f,denc_top,release,0.135,0.000,0.010,,0,3384.6,"signoff run --release: SIGNOFF PASS, 30 passed incl. levels and goals (die 89,187 um2); mutants 30/30 and 19/20"
