@@ -169,7 +169,8 @@ $(TILE)/denc_tile.gds: $(TILE_FINAL).odb flow/common/gds_merge.py
 # VIEWS FOR THE TOP
 # The LEF from the final database, and Liberty at each corner in a session of its own, from the
 # tile's constraints without their input drivers, which the model would otherwise count into
-# every arc.
+# every arc. The Liberty takes the parasitics of the tile's sign-off run, which therefore comes
+# first. The layout's own extraction gives the tile about 10% more net capacitance.
 
 TILE_VIEWS := $(TILE)/views
 
@@ -183,9 +184,11 @@ $(TILE_VIEWS)/denc_tile.lef: $(TILE_FINAL).odb flow/denc_tile/abstract.tcl
 	  $(LAYOUT) -log $(TILE_VIEWS)/abstract.log flow/denc_tile/abstract.tcl
 
 .PRECIOUS: $(TILE_VIEWS)/denc_tile_%.lib
-$(TILE_VIEWS)/denc_tile_%.lib: $(TILE_FINAL).odb flow/denc_tile/views.tcl $(TILE_VIEWS)/denc_tile_model.sdc
+$(TILE_VIEWS)/denc_tile_%.lib: $(TILE_FINAL).odb flow/denc_tile/views.tcl $(TILE_VIEWS)/denc_tile_model.sdc \
+		$(BUILD)/signoff/denc_tile/parasitics/%.spef
 	STAGE=views PREVIOUS=$(TILE_FINAL).odb CORNER=$* LIB_FILES='$(LIB_FILES_$*)' \
 	  TILE_SDC=$(TILE_VIEWS)/denc_tile_model.sdc TILE_VIEW=$@ \
+	  TILE_VIEW_SPEF=$(BUILD)/signoff/denc_tile/parasitics/$*.spef \
 	  $(LAYOUT) -log $(TILE_VIEWS)/model_$*.log flow/denc_tile/views.tcl
 
 # TARGETS
@@ -291,12 +294,14 @@ CI_TARGETS += top-early
 # WHOLE SIGN-OFF
 # Every level from a clean checkout to GDS and its whole sign-off, tile first, then the
 # project's own checks and the hand-off set. Each level is a make call of its own, so that the
-# top reads the views of the tile just built.
+# top reads the views of the tile just built. The tile's views take the parasitics of its
+# sign-off run, which therefore comes before them.
 
 .PHONY: signoff
 signoff:
-	$(MAKE) tile-gds tile-views tile-scan-check
+	$(MAKE) tile-gds tile-scan-check
 	$(MAKE) tile-signoff
+	$(MAKE) tile-views
 	$(MAKE) top-gds
 	$(MAKE) top-signoff
 	$(MAKE) top-views top-flat
