@@ -167,13 +167,16 @@ check-scan-top:
 # The bench's full, partial and idle runs on the routed netlists of both levels, read at TT,
 # where sign-off judges power, with the parasitics that sign-off extracted. The tiles' SPEF
 # joins the top's at the tile pins, so every net is annotated, and each instance's power counts
-# with its own level. POWER_REUSE_VCD=1 reads the activity of an earlier simulation again.
+# with its own level. Power is read over the whole run and over its steady window, which
+# checks/power_window.py finds by replaying the case, and the ratios are judged over the
+# windows. POWER_REUSE_VCD=1 reads the activity of an earlier simulation again.
 
 POWER_RUNS := workload partial idle
 POWER_TILES := 0 1 2 3 4 5 6 7
 POWER_IDLE_MAX_PCT := 15
 POWER_PARTIAL_MAX_PCT := 60
 POWER_DIR ?= $(CHECKS)/power
+POWER_CASES ?= tests/cases
 POWER_LIBERTY := $(LIB_FILES_TT) $(TOP_SRAM_LIB)
 POWER_TOP_SPEF ?= $(BUILD)/signoff/denc_top/parasitics/TT.spef
 POWER_TILE_SPEF ?= $(BUILD)/signoff/denc_tile/parasitics/TT.spef
@@ -191,21 +194,26 @@ check-power-ratios: $(CHECKS)/cells/lvt_slvt_cells.v
 	@for run in $(POWER_RUNS); do \
 	  echo "run $$run"; \
 	  if [ -z "$(POWER_REUSE_VCD)" ] || [ ! -f $(POWER_DIR)/$$run.vcd ]; then \
-	    $(call simulation,denc_tb,$(POWER_DIR)/files.f,$(SIMULATION_NETLIST) +test=$$run \
+	    $(call simulation,denc_tb,$(POWER_DIR)/files.f,$(SIMULATION_NETLIST) +test=$$run +cases=$(POWER_CASES) \
 	      $(SIMULATION_DUMP) $(POWER_DIR)/$$run.vcd) > $(POWER_DIR)/$$run.log 2>&1 \
 	      && tail -1 $(POWER_DIR)/$$run.log | grep -q '^BENCH PASS' \
 	      || { tail -5 $(POWER_DIR)/$$run.log; echo "error: the $$run run failed on the netlist"; echo FAIL; exit 2; }; \
 	  fi; \
+	  window=$$($(CHECKS_PYTHON) checks/power_window.py --cases $(POWER_CASES) --log $(POWER_DIR)/$$run.log \
+	    --vcd $(POWER_DIR)/$$run.vcd $$run) \
+	    || { printf '%s\n' "$$window" | grep -v '^FAIL$$'; echo "error: no steady window for the $$run run"; echo FAIL; exit 2; }; \
+	  read first last begin end <<< "$$window"; \
+	  echo "steady window from edge $$first to $$last, dump times $$begin to $$end"; \
 	  POWER_LIBERTY='$(POWER_LIBERTY)' POWER_VERILOG='$(POWER_DESIGN_FILES)' POWER_TOP=denc_top \
 	    POWER_TILE=denc_tile POWER_TILE_COUNT=$(words $(POWER_TILES)) POWER_SDC=sdc/denc_top.sdc \
 	    POWER_TOP_SPEF='$(POWER_TOP_SPEF)' POWER_TILE_SPEF='$(POWER_TILE_SPEF)' \
-	    POWER_SCOPE='$(POWER_SCOPE)' POWER_VCD=$(POWER_DIR)/$$run.vcd \
+	    POWER_SCOPE='$(POWER_SCOPE)' POWER_VCD=$(POWER_DIR)/$$run.vcd POWER_WINDOW="$$window" \
 	    $(LAYOUT) checks/power.tcl > $(POWER_DIR)/$$run.power.log 2>&1 \
 	    || { grep -m3 -i 'error' $(POWER_DIR)/$$run.power.log; echo "error: power of the $$run run not read"; echo FAIL; exit 2; }; \
 	  [ -n "$(POWER_REUSE_VCD)" ] || rm -f $(POWER_DIR)/$$run.vcd; \
 	done
 	$(CHECKS_PYTHON) checks/power_ratios.py --idle-max-pct $(POWER_IDLE_MAX_PCT) \
-	  --partial-max-pct $(POWER_PARTIAL_MAX_PCT) --cases tests/cases --limits signoff/denc_top.limits.toml \
+	  --partial-max-pct $(POWER_PARTIAL_MAX_PCT) --cases $(POWER_CASES) --limits signoff/denc_top.limits.toml \
 	  --tiles $(words $(POWER_TILES)) --table $(POWER_DIR)/power_table.rst \
 	  --top-spef $(POWER_TOP_SPEF) --tile-spef $(POWER_TILE_SPEF) \
 	  $(foreach run,$(POWER_RUNS),$(run)=$(POWER_DIR)/$(run).power.log)

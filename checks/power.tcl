@@ -72,61 +72,77 @@ foreach name [lrange $bare 0 9] {
     puts "UNANNOTATED $name"
 }
 
-# ACTIVITY
-
-read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
-
 # POWER BY LEVEL AND GROUP
 # Groups as the power report forms them: an instance that drives a clock net is clock tree,
 # then sequential cells, macros and the rest. Each instance counts with its own level, a tile
-# by its index, so the sums must equal the report's groups.
+# by its index, so the sums must equal the report's groups. Every line is tagged with the span
+# of the dump that gave the activity.
 
-set scene [sta::cmd_scene]
-set pins 0
-array set origins {}
-array set sums {}
-foreach inst [sta::network_leaf_instances] {
-    set cell [$inst liberty_cell]
-    if {$cell eq "NULL"} continue
-    set name [get_full_name $inst]
-    set level top
-    regexp {^tiles\\?\[(\d+)\\?\]} $name -> level
-    set group combinational
-    if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
-        set group macro
-    } elseif {[get_property $cell is_sequential]} {
-        set group sequential
-    }
-    foreach pin [get_pins -quiet -of_objects $inst] {
-        if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
-        incr pins
-        set origin [lindex [get_property $pin activity] 2]
-        if {![info exists origins($origin)]} {
-            set origins($origin) 0
+proc report_levels {span} {
+    set scene [sta::cmd_scene]
+    set pins 0
+    array set origins {}
+    array set sums {}
+    foreach inst [sta::network_leaf_instances] {
+        set cell [$inst liberty_cell]
+        if {$cell eq "NULL"} continue
+        set name [get_full_name $inst]
+        set level top
+        regexp {^tiles\\?\[(\d+)\\?\]} $name -> level
+        set group combinational
+        if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
+            set group macro
+        } elseif {[get_property $cell is_sequential]} {
+            set group sequential
         }
-        incr origins($origin)
-        if {$group ne "macro" && [get_property $pin direction] eq "output" && [sta::is_clock $pin]} {
-            set group clock
+        foreach pin [get_pins -quiet -of_objects $inst] {
+            if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
+            incr pins
+            set origin [lindex [get_property $pin activity] 2]
+            if {![info exists origins($origin)]} {
+                set origins($origin) 0
+            }
+            incr origins($origin)
+            if {$group ne "macro" && [get_property $pin direction] eq "output" && [sta::is_clock $pin]} {
+                set group clock
+            }
+        }
+        set power [sta::instance_power $inst $scene]
+        foreach part {internal switching leakage total} value $power {
+            set key $level,$group,$part
+            if {![info exists sums($key)]} {
+                set sums($key) 0.0
+            }
+            set sums($key) [expr {$sums($key) + $value}]
         }
     }
-    set power [sta::instance_power $inst $scene]
-    foreach part {internal switching leakage total} value $power {
-        set key $level,$group,$part
-        if {![info exists sums($key)]} {
-            set sums($key) 0.0
-        }
-        set sums($key) [expr {$sums($key) + $value}]
+    foreach origin [lsort [array names origins]] {
+        puts "ACTIVITY $span $origin $origins($origin)"
     }
-}
-foreach origin [lsort [array names origins]] {
-    puts "ACTIVITY $origin $origins($origin)"
-}
-puts "ACTIVITY pins $pins"
+    puts "ACTIVITY $span pins $pins"
 
-foreach key [lsort [array names sums]] {
-    puts "POWER [join [split $key ,] { }] $sums($key)"
+    foreach key [lsort [array names sums]] {
+        puts "POWER $span [join [split $key ,] { }] $sums($key)"
+    }
+
+    # The report's own groups, total, sequential, combinational, clock, macro and pad, each as
+    # internal, switching, leakage and total.
+    puts "REPORT $span [sta::design_power $scene]"
 }
 
-# The report's own groups, total, sequential, combinational, clock, macro and pad, each as
-# internal, switching, leakage and total.
-puts "REPORT [sta::design_power $scene]"
+# WHOLE RUN
+
+read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
+report_levels whole
+
+# STEADY WINDOW
+# The bounds are in the dump's own time steps. Changes stamped at the first bound count as
+# the window's, and the values just before it are the window's initial values.
+
+lassign $::env(POWER_WINDOW) first last begin end
+if {![string is integer -strict $begin] || ![string is integer -strict $end] || $begin >= $end} {
+    error "power: no window in '$::env(POWER_WINDOW)'"
+}
+puts "WINDOW $first $last $begin $end"
+read_vcd -scope $::env(POWER_SCOPE) -begin_time $begin -end_time $end $::env(POWER_VCD)
+report_levels window

@@ -1,19 +1,17 @@
 import argparse
-import os
 import re
 import sys
 import tomllib
 
 from netlist import fail
+from power_window import CHANNELS, window, window_faults
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
-from denc_model import CHANNELS, NRZ, DencModel  # noqa: E402
-
-SUSTAINED = 2
-MODE_NAMES = {0: "NRZ", 1: "mix", 2: "doubled"}
 STANDARD_CELL_GROUPS = ("sequential", "combinational", "clock")
 MIN_ANNOTATED_PCT = 95.0
 REPORT_TOLERANCE = 1e-4
+SPANS = {"window": "steady window", "whole": "whole run"}
+EXPECTED_LIVE = {"workload": set(range(CHANNELS)), "partial": {0, 1}, "idle": set()}
+SRAMS = 8
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--idle-max-pct", type=float, required=True)
@@ -27,52 +25,13 @@ parser.add_argument("--table", help="where to write the figures as reStructuredT
 parser.add_argument("runs", nargs="+", help="RUN=POWER_LOG for the runs workload, partial and idle")
 arguments = parser.parse_args()
 
-# WORKLOADS
-# Each run's case is replayed on the reference model, which gives each channel's registered
-# mute and its mode at every dac edge.
+
+def channel_list(channels):
+    return ", ".join(str(c) for c in sorted(channels)) or "none"
 
 
-def describe(case):
-    path = os.path.join(arguments.cases, case)
-    try:
-        with open(path + ".dac") as handle:
-            dac_lines = handle.readlines()
-        with open(path + ".apb") as handle:
-            apb_lines = [line.split() for line in handle]
-    except OSError as error:
-        fail(f"cannot read the case {case}: {error.strerror}")
-    model = DencModel()
-    live = [0] * CHANNELS
-    modes = [set() for _ in range(CHANNELS)]
-    valid = [0] * CHANNELS
-    sustained = 0
-    sustained_full = 0
-    inputs = None
-    for k, line in enumerate(dac_lines):
-        fields = line.split()
-        if k % 10 == 0:
-            s, e, w, addr, wdata = apb_lines[k // 10][:5]
-            inputs = (int(s, 16), int(e, 16), int(w, 16), int(addr, 16), int(wdata, 16))
-            model.apb_outputs(*inputs)
-        if k % 10 == 5:
-            model.apb_clock(*inputs)
-        resets = int(fields[0], 16)
-        model.dac_clock(resets & 1, resets >> 1 & 1, int(fields[1], 16), int(fields[2], 16))
-        shadow = model.shadow
-        full = True
-        for c, channel in enumerate(model.channels):
-            valid[c] += int(fields[1], 16) >> c & 1
-            if channel.mute_q == 0 and shadow is not None:
-                live[c] += 1
-                modes[c].add(shadow.modes[c])
-                full = full and shadow.modes[c] == NRZ
-            else:
-                full = False
-        if int(fields[3], 16) & SUSTAINED:
-            sustained += 1
-            sustained_full += full
-    return {"edges": len(dac_lines), "live": live, "modes": modes, "valid": valid,
-            "sustained": sustained, "sustained_full": sustained_full}
+def stated(channels):
+    return f"channels {channel_list(channels)} live in NRZ" if channels else "all channels muted"
 
 
 # PARASITICS AT THE TILE PINS
@@ -114,8 +73,38 @@ top_nets = spef_nets(arguments.top_spef)
 tile_nets = spef_nets(arguments.tile_spef)
 
 # POWER OF EACH RUN
-# From the lines that checks/power.tcl prints. Any net with loads but no parasitics, any
-# partly annotated driver, or activity on less than 95% of the pins fails the run.
+# From the lines that checks/power.tcl prints, once over the whole run and once over the steady
+# window. Any net with loads but no parasitics, any partly annotated driver, or activity on
+# less than 95% of the pins fails the run.
+
+
+def read_span(path, text, span):
+    activity = re.search(rf"^ACTIVITY {span} pins (\d+)$", text, re.M)
+    origins = dict((origin, int(count))
+                   for origin, count in re.findall(rf"^ACTIVITY {span} (\S+) (\d+)$", text, re.M))
+    report = re.search(rf"^REPORT {span} ((?:\S+ ?){{24}})$", text, re.M)
+    if not activity or not report:
+        fail(f"{path}: no power over the {SPANS[span]} (no ACTIVITY or REPORT line)")
+    pins = int(activity.group(1))
+    if pins == 0:
+        fail(f"{path}: no pins counted over the {SPANS[span]}")
+
+    sums = {}
+    for level, group, part, value in re.findall(rf"^POWER {span} (\S+) (\S+) (\S+) (\S+)$", text, re.M):
+        sums[(level, group, part)] = float(value)
+    levels = sorted({level for level, _, _ in sums}, key=lambda name: (name == "top", name))
+
+    # The sums by level must give the report's own groups.
+    reported = [float(value) for value in report.group(1).split()]
+    for index, group in enumerate(("total", "sequential", "combinational", "clock", "macro")):
+        want = reported[4 * index + 3]
+        have = sum(value for (_, name, part), value in sums.items()
+                   if part == "total" and (group == "total" or name == group))
+        if abs(have - want) > REPORT_TOLERANCE * max(abs(want), 1e-6):
+            fail(f"{path}: {SPANS[span]}, {group} sums to {have:.6e} W, the report gives {want:.6e} W")
+    return {"sums": sums, "tiles": [level for level in levels if level != "top"], "pins": pins,
+            "annotated": 100.0 * origins.get("vcd", 0) / pins}
+
 
 failures = 0
 runs = {}
@@ -128,38 +117,18 @@ for item in arguments.runs:
         fail(f"cannot read {path}: {error.strerror}")
 
     parasitics = re.search(r"^PARASITICS loaded_unannotated (\d+) partial (\d+)$", text, re.M)
-    activity = re.search(r"^ACTIVITY pins (\d+)$", text, re.M)
-    origins = dict((origin, int(count)) for origin, count in re.findall(r"^ACTIVITY (\S+) (\d+)$", text, re.M))
-    report = re.search(r"^REPORT ((?:\S+ ?){24})$", text, re.M)
-    if not parasitics or not activity or not report:
-        fail(f"{path}: the power run did not finish (no PARASITICS, ACTIVITY or REPORT line)")
+    bounds = re.search(r"^WINDOW (\d+) (\d+) (\d+) (\d+)$", text, re.M)
+    if not parasitics or not bounds:
+        fail(f"{path}: the power run did not finish (no PARASITICS or WINDOW line)")
     bare, partial = int(parasitics.group(1)), int(parasitics.group(2))
-    pins = int(activity.group(1))
-    user = origins.get("vcd", 0)
-    if pins == 0:
-        fail(f"{path}: no pins counted")
-    annotated = 100.0 * user / pins
-
-    sums = {}
-    for level, group, part, value in re.findall(r"^POWER (\S+) (\S+) (\S+) (\S+)$", text, re.M):
-        sums[(level, group, part)] = float(value)
-    levels = sorted({level for level, _, _ in sums}, key=lambda name: (name == "top", name))
-    tiles = [level for level in levels if level != "top"]
-
-    # The sums by level must give the report's own groups.
-    reported = [float(value) for value in report.group(1).split()]
-    for index, group in enumerate(("total", "sequential", "combinational", "clock", "macro")):
-        want = reported[4 * index + 3]
-        have = sum(value for (_, name, part), value in sums.items()
-                   if part == "total" and (group == "total" or name == group))
-        if abs(have - want) > REPORT_TOLERANCE * max(abs(want), 1e-6):
-            fail(f"{path}: {group} sums to {have:.6e} W, the report gives {want:.6e} W")
+    spans = {span: read_span(path, text, span) for span in SPANS}
 
     boundary, top_misses, tile_misses = boundary_misses(text)
+    coverage = ", ".join(f"{spans[span]['annotated']:.2f}% over the {SPANS[span]}" for span in SPANS)
     print(f"{run}: parasitics on every loaded net: {'yes' if bare == 0 else f'no, {bare} without'}; "
           f"partly annotated drivers {partial}; tile pins {boundary}, without the top's part "
           f"{len(top_misses)}, without the tile's part {len(tile_misses)}; "
-          f"activity on {annotated:.2f}% of {pins} pins; {len(tiles)} tiles")
+          f"activity of {spans['whole']['pins']} pins on {coverage}; {len(spans['whole']['tiles'])} tiles")
     for miss in top_misses[:5]:
         print(f"  no parasitics in the top's SPEF for {miss}")
     for miss in tile_misses[:5]:
@@ -167,19 +136,56 @@ for item in arguments.runs:
     if bare or partial or top_misses or tile_misses:
         print(f"{run}: FAIL, nets without parasitics")
         failures += 1
-    if annotated < MIN_ANNOTATED_PCT:
-        print(f"{run}: FAIL, activity on less than {MIN_ANNOTATED_PCT:g}% of pins")
+    for span, figures in spans.items():
+        if figures["annotated"] < MIN_ANNOTATED_PCT:
+            print(f"{run}: FAIL, activity on less than {MIN_ANNOTATED_PCT:g}% of pins over the {SPANS[span]}")
+            failures += 1
+        if len(figures["tiles"]) != arguments.tiles:
+            print(f"{run}: FAIL, power of {len(figures['tiles'])} tiles over the {SPANS[span]}, "
+                  f"not {arguments.tiles}")
+            failures += 1
+    runs[run] = {"spans": spans, "read": (int(bounds.group(1)), int(bounds.group(2)))}
+
+# WORKLOADS AND THEIR WINDOWS
+# Each case is replayed on the reference model. Every edge that the power was read over must
+# have exactly the stated channels live in NRZ, and the bounds must be those of the case's
+# steady window.
+
+for run in runs:
+    if run not in EXPECTED_LIVE:
+        fail(f"no stated channels for the run {run}")
+    expected = EXPECTED_LIVE[run]
+    facts = window(arguments.cases, run)
+    runs[run]["window"] = facts
+    edges = len(facts["edges"])
+    first, last, count = facts["first"], facts["last"], facts["count"]
+    whole_live = {c for live in facts["edges"] for c in live}
+    share = ", ".join(f"{100.0 * sum(c in live for live in facts['edges']) / edges:.0f}%"
+                      for c in range(CHANNELS))
+    print(f"{run}: {edges} dac edges, live share by channel {share} over the whole run; "
+          f"last write accepted before edge {facts['last_write']}; steady window edges {first} to {last}, "
+          f"{count} edges")
+    read_first, read_last = runs[run]["read"]
+    if (read_first, read_last) != (first, last):
+        print(f"{run}: FAIL, power read over edges {read_first} to {read_last}, "
+              f"the case's steady window is {first} to {last}")
         failures += 1
-    if len(tiles) != arguments.tiles:
-        print(f"{run}: FAIL, power of {len(tiles)} tiles, not {arguments.tiles}")
+    faults = window_faults(facts, expected, read_first, read_last)
+    if faults:
+        live = facts["edges"][faults[0]] if faults[0] < edges else {}
+        print(f"{run}: FAIL, {len(faults)} of the {read_last - read_first + 1} edges read do not have "
+              f"{stated(expected)} (edges {faults[0]} to {faults[-1]}, live at edge {faults[0]}: "
+              f"{channel_list(live)})")
         failures += 1
-    runs[run] = {"sums": sums, "tiles": tiles, "annotated": annotated, "pins": pins}
+    else:
+        print(f"{run}: {stated(expected)} on every edge read; live at some edge of the whole run: "
+              f"{channel_list(whole_live)}")
 
 # TABLES
 
 
-def power_mw(run, levels, groups, part="total"):
-    sums = runs[run]["sums"]
+def power_mw(run, span, levels, groups, part="total"):
+    sums = runs[run]["spans"][span]["sums"]
     return 1000.0 * sum(sums.get((level, group, part), 0.0) for level in levels for group in groups)
 
 
@@ -188,86 +194,94 @@ with open(arguments.limits, "rb") as handle:
 sram_mw = limits.get("power", {}).get("macro_mw", {}).get("fakeregfile_128x64")
 if sram_mw is None:
     fail(f"{arguments.limits}: no power.macro_mw for the SRAM")
-SRAMS = 8
 
 lines = []
 for run in runs:
-    tiles = runs[run]["tiles"]
-    lines.append(f"{run}:")
-    lines.append(f"  {'level':<16}{'sequential':>12}{'combinational':>15}{'clock':>9}{'total':>9}  mW")
-    for name, levels in [("tile, mean", None), ("tiles, all", tiles), ("top's own", ["top"]),
-                         ("standard cells", tiles + ["top"])]:
-        scale = 1.0
-        if levels is None:
-            levels, scale = tiles, 1.0 / len(tiles)
-        row = [scale * power_mw(run, levels, [group]) for group in STANDARD_CELL_GROUPS]
-        lines.append(f"  {name:<16}{row[0]:>12.3f}{row[1]:>15.3f}{row[2]:>9.3f}{sum(row):>9.3f}")
-    lines.append(f"  {'SRAMs':<16}{SRAMS * sram_mw:>45.3f}  ({SRAMS} at {sram_mw:g} mW each, "
-                 "the view has no power)")
-    spread = [power_mw(run, [tile], STANDARD_CELL_GROUPS) for tile in tiles]
-    lines.append(f"  tiles from {min(spread):.3f} to {max(spread):.3f} mW")
+    for span in SPANS:
+        tiles = runs[run]["spans"][span]["tiles"]
+        lines.append(f"{run}, {SPANS[span]}:")
+        lines.append(f"  {'level':<16}{'sequential':>12}{'combinational':>15}{'clock':>9}{'total':>9}  mW")
+        for name, levels in [("tile, mean", None), ("tiles, all", tiles), ("top's own", ["top"]),
+                             ("standard cells", tiles + ["top"])]:
+            scale = 1.0
+            if levels is None:
+                levels, scale = tiles, 1.0 / len(tiles)
+            row = [scale * power_mw(run, span, levels, [group]) for group in STANDARD_CELL_GROUPS]
+            lines.append(f"  {name:<16}{row[0]:>12.3f}{row[1]:>15.3f}{row[2]:>9.3f}{sum(row):>9.3f}")
+        spread = [power_mw(run, span, [tile], STANDARD_CELL_GROUPS) for tile in tiles]
+        lines.append(f"  tiles from {min(spread):.3f} to {max(spread):.3f} mW")
+lines.append(f"SRAMs {SRAMS * sram_mw:.3f} mW in every run ({SRAMS} at {sram_mw:g} mW each, the view has no power)")
 print("\n".join(lines))
 
-# WORKLOADS
-# The full load must run four channels in NRZ over its whole sustained window, partial two of
-# them, and idle none.
-
-expected_live = {"workload": CHANNELS, "partial": 2, "idle": 0}
-for run in runs:
-    if run not in expected_live:
-        continue
-    facts = describe(run)
-    live = [c for c in range(CHANNELS) if facts["live"][c]]
-    modes = sorted({MODE_NAMES[mode] for c in live for mode in facts["modes"][c]})
-    share = ", ".join(f"{100.0 * facts['live'][c] / facts['edges']:.0f}%" for c in range(CHANNELS))
-    print(f"{run}: {facts['edges']} dac edges; channels live {live or 'none'} in {modes or 'no mode'}; "
-          f"live share by channel {share}; sustained window {facts['sustained']} edges, "
-          f"all four live in NRZ on {facts['sustained_full']}")
-    if len(live) != expected_live[run] or (live and modes != ["NRZ"]):
-        print(f"{run}: FAIL, expected {expected_live[run]} channels live in NRZ")
-        failures += 1
-    if run == "workload" and (facts["sustained"] == 0 or facts["sustained_full"] != facts["sustained"]):
-        print("workload: FAIL, four channels are not live in NRZ over the sustained window")
-        failures += 1
-
 # RATIOS
+# Judged over the steady windows, where the full load runs as the specification states it. The
+# whole-run ratios are shown beside.
 
 if "workload" not in runs:
     fail("no workload run")
-full = power_mw("workload", runs["workload"]["tiles"] + ["top"], STANDARD_CELL_GROUPS)
-if full <= 0:
-    fail("no standard-cell power of the workload run")
 ratios = {}
+for span in SPANS:
+    full = power_mw("workload", span, runs["workload"]["spans"][span]["tiles"] + ["top"], STANDARD_CELL_GROUPS)
+    if full <= 0:
+        fail(f"no standard-cell power of the workload run over the {SPANS[span]}")
+    for run in ("partial", "idle"):
+        if run in runs:
+            power = power_mw(run, span, runs[run]["spans"][span]["tiles"] + ["top"], STANDARD_CELL_GROUPS)
+            ratios[run, span] = (power, 100.0 * power / full, full)
+
 for run, limit in {"partial": arguments.partial_max_pct, "idle": arguments.idle_max_pct}.items():
     if run not in runs:
         print(f"{run}: not given")
         failures += 1
         continue
-    power = power_mw(run, runs[run]["tiles"] + ["top"], STANDARD_CELL_GROUPS)
-    share = 100.0 * power / full
-    ratios[run] = (power, share, limit)
+    power, share, full = ratios[run, "window"]
+    whole_power, whole_share, whole_full = ratios[run, "whole"]
     ok = share <= limit
-    print(f"{run} / workload: {power:.2f} of {full:.2f} mW, {share:.1f}% (at most {limit:g}%) "
-          f"{'pass' if ok else 'FAIL'}")
+    print(f"{run} / workload, steady windows: {power:.2f} of {full:.2f} mW, {share:.1f}% (at most {limit:g}%) "
+          f"{'pass' if ok else 'FAIL'}; whole runs: {whole_power:.2f} of {whole_full:.2f} mW, "
+          f"{whole_share:.1f}%, not judged")
     failures += not ok
 
 # FIGURES FOR THE POWER REPORT
 
+
+def list_table(handle, header, rows):
+    handle.write(".. list-table::\n   :header-rows: 1\n\n")
+    for row in [header] + rows:
+        handle.write("   * - " + "\n     - ".join(row) + "\n")
+    handle.write("\n")
+
+
 if arguments.table:
-    rows = []
+    window_rows = []
     for run in runs:
-        tiles = runs[run]["tiles"]
-        for name, levels in [("tiles (8)", tiles), ("top's own", ["top"]), ("standard cells", tiles + ["top"])]:
-            values = [power_mw(run, levels, [group]) for group in STANDARD_CELL_GROUPS]
-            rows.append([run, name] + [f"{value:.2f}" for value in values] + [f"{sum(values):.2f}"])
-        rows.append([run, "SRAMs (8)", "", "", "", f"{SRAMS * sram_mw:.2f}"])
+        facts = runs[run]["window"]
+        window_rows.append([run, str(len(facts["edges"])), str(facts["last_write"]), str(facts["first"]),
+                            str(facts["last"]), str(facts["count"]), channel_list(EXPECTED_LIVE[run])])
+    power_rows = []
+    for run in runs:
+        for span in SPANS:
+            tiles = runs[run]["spans"][span]["tiles"]
+            for name, levels in [(f"tiles ({len(tiles)})", tiles), ("top's own", ["top"]),
+                                 ("standard cells", tiles + ["top"])]:
+                values = [power_mw(run, span, levels, [group]) for group in STANDARD_CELL_GROUPS]
+                power_rows.append([run, SPANS[span], name] + [f"{value:.2f}" for value in values]
+                                  + [f"{sum(values):.2f}"])
+    ratio_rows = []
+    for run, limit in {"partial": arguments.partial_max_pct, "idle": arguments.idle_max_pct}.items():
+        if (run, "window") in ratios:
+            power, share, _ = ratios[run, "window"]
+            whole_power, whole_share, _ = ratios[run, "whole"]
+            ratio_rows.append([run, f"{power:.2f}", f"{share:.1f}%", f"{whole_power:.2f}", f"{whole_share:.1f}%",
+                               f"at most {limit:g}%"])
     with open(arguments.table, "w") as handle:
-        handle.write(".. list-table::\n   :header-rows: 1\n\n")
-        for row in [["run", "level", "sequential", "combinational", "clock tree", "total"]] + rows:
-            handle.write("   * - " + "\n     - ".join(row) + "\n")
-        handle.write("\n")
-        for run, (power, share, limit) in ratios.items():
-            handle.write(f"- {run}: {power:.2f} mW, {share:.1f}% of full load (at most {limit:g}%)\n")
+        list_table(handle, ["run", "dac edges", "last write at line", "first edge", "last edge",
+                            "window edges", "channels live in NRZ"], window_rows)
+        list_table(handle, ["run", "span", "level", "sequential", "combinational", "clock tree", "total"],
+                   power_rows)
+        handle.write(f"SRAMs: {SRAMS * sram_mw:.2f} mW in every run, an estimate.\n\n")
+        list_table(handle, ["run", "window, mW", "window, share", "whole run, mW", "whole run, share",
+                            "limit, judged over the window"], ratio_rows)
 
 if failures:
     print("FAIL")

@@ -7,10 +7,10 @@ three workloads that the specification names, on the routed layouts of both leve
 ratios that it limits. The SRAMs are shown beside the standard cells at the 3 mW each that
 sign-off assumes, since the kit's SRAM has a typical timing view and no power of its own.
 
-All figures below come from ``make check-power-ratios`` in ``make signoff`` from a clean clone
-of release 1.0 (commit 2d0d50f), on the final layouts (the top's ``6_1_eco`` database and the
-tile's ``5_3_fill``), unless a row names another run. The same
-target rebuilds every number in this report and writes the level and group table to
+All figures below come from ``make check-power-ratios`` on the build of release 1.0 (commit
+2d0d50f), on the final layouts (the top's ``6_1_eco`` database and the tile's ``5_3_fill``) and
+sign-off's parasitics, unless a row names another run. The same target rebuilds every number
+in this report and writes the window, level and group tables to
 ``build/checks/power/power_table.rst``.
 
 Workloads
@@ -20,8 +20,23 @@ Each workload is a run of the testbench, driven by a case that the reference mod
 three release both resets, write the NRZ coefficient set and the glitch weights (rise 6, fall 5),
 leave every channel in NRZ at delay 0, commit, and then write the MUTE bits. The samples are
 uniform random 16-bit words on every lane of every channel, valid on every cycle, muted or not.
+The full load's samples are zero up to its latency marker word at edge 253 and again over its
+last 21 edges.
+
+The specification states each workload as a steady state, so we judge power over each run's
+steady window. The window begins at the first ``dac_clk`` edge at which the last configuration
+write and the last MUTE write are both in effect, that is, where every channel's registered
+mute equals its MUTE bit and the loaded configuration equals the one written. It ends at the
+last edge of the run. The MUTE write is accepted at the APB edge just before ``dac_clk`` edge
+225 and reaches the registered mute two edges later, so the full load and partial windows start
+at edge 227. The idle run writes MUTE = 0xF over the reset value, which changes nothing, so its
+window starts at edge 225.
+
 The check replays each case on the reference model and reads every channel's registered mute
-and its loaded mode at each ``dac_clk`` edge, so the table below is measured, not assumed.
+and its loaded mode at each edge. From that replay it takes the window's bounds, which the
+power run then uses, and it fails unless every edge of the window has exactly the channels of
+the table below live in NRZ. It also fails when the power was read over other bounds than the
+replay gives.
 
 .. list-table::
    :header-rows: 1
@@ -29,31 +44,38 @@ and its loaded mode at each ``dac_clk`` edge, so the table below is measured, no
    * - workload
      - run
      - MUTE
-     - channels live
+     - channels live in NRZ over the window
      - ``dac_clk`` edges
-     - edges with the channels live
+     - steady window, edges
+     - share of the run
    * - full load
      - ``test=workload``
      - 0x0
-     - 0, 1, 2 and 3, in NRZ
+     - 0, 1, 2 and 3
      - 890
-     - 74% each, and all four in NRZ on every one of the 600 edges of the sustained window
+     - 227 to 889, 663
+     - 74%
    * - partial
      - ``test=partial``
      - 0xC
-     - 0 and 1, in NRZ
+     - 0 and 1
      - 610
-     - 63% each; channels 2 and 3 never
+     - 227 to 609, 383
+     - 63%
    * - idle
      - ``test=idle``
      - 0xF
      - none
      - 530
-     - none
+     - 225 to 529, 305
+     - 58%
 
-Power is averaged over each whole run, reset and configuration included, as sign-off does for
-its own workload. The check fails if the full load is not four channels live in NRZ over its
-whole sustained window, or if partial and idle do not have two and no channels live.
+The edges before each window hold the resets and the configuration writes, with all channels
+muted, and draw between 9.4 and 11.1 mW in the three runs. The whole-run average counts them,
+which pulls the full load down and the idle run up, so the whole-run ratios describe none of
+the stated workloads. The whole-run figures are shown beside the window figures for comparison
+with sign-off, which averages its own workload over the whole run, but only the window figures
+are judged.
 
 Method
 ------
@@ -62,8 +84,14 @@ Method
   netlist once for all eight instances.
 - Activity: the simulator runs the testbench on those netlists, without cell delays, and dumps
   every signal. The dump gives the activity of 99.92% of the 674,433 connected cell pins in every
-  run (at least 95% is required). The other 510 pins take the clock's own activity. Glitches are
-  not counted.
+  run and over every window (at least 95% is required). The other 510 pins take the clock's own
+  activity. Glitches are not counted.
+- Window: the timer reads the dump a second time, from the window's first line to the end of
+  the run (the inputs of edge k are driven at k ns and the edge rises at k + 0.5 ns), so the window holds exactly its
+  edges' cycles. Changes stamped at the window's start count as the window's, and the values
+  just before it are its initial values. Read from 0 to the end, the same command gives the
+  whole-run figures exactly, and over the partial window it gave the same figures as a dump cut
+  to the window.
 - Corner: TT, 0.70 V and 25 C, the corner at which sign-off judges power.
 - Parasitics: the SPEF that the sign-off runs of both levels extracted. The netlists are linked
   with the tiles as instances, the top's SPEF is read at the top and the tile's into each of the
@@ -80,7 +108,77 @@ Results
 
 Standard-cell power in mW at TT. The SRAM row is the estimate that sign-off uses.
 
-.. list-table::
+.. list-table:: Steady windows, judged
+   :header-rows: 1
+
+   * - workload
+     - level
+     - sequential
+     - combinational
+     - clock tree
+     - total
+   * - full load
+     - eight tiles
+     - 52.53
+     - 37.97
+     - 13.04
+     - 103.54
+   * -
+     - top's own
+     - 8.23
+     - 6.14
+     - 2.93
+     - 17.30
+   * -
+     - standard cells
+     - 60.76
+     - 44.12
+     - 15.96
+     - **120.84**
+   * - partial
+     - eight tiles
+     - 26.80
+     - 20.04
+     - 6.77
+     - 53.61
+   * -
+     - top's own
+     - 4.35
+     - 3.51
+     - 1.84
+     - 9.70
+   * -
+     - standard cells
+     - 31.15
+     - 23.55
+     - 8.61
+     - **63.31**
+   * - idle
+     - eight tiles
+     - 0.18
+     - 0.30
+     - 0.52
+     - 1.00
+   * -
+     - top's own
+     - 0.19
+     - 0.53
+     - 0.75
+     - 1.48
+   * -
+     - standard cells
+     - 0.37
+     - 0.83
+     - 1.27
+     - **2.48**
+   * - any
+     - eight SRAMs
+     -
+     -
+     -
+     - 24.00 (estimate)
+
+.. list-table:: Whole runs, shown for comparison
    :header-rows: 1
 
    * - workload
@@ -97,16 +195,16 @@ Standard-cell power in mW at TT. The SRAM row is the estimate that sign-off uses
      - 79.38
    * -
      - top's own
-     - 6.42
+     - 6.41
      - 4.60
      - 2.46
      - 13.47
    * -
      - standard cells
      - 47.16
-     - 33.01
+     - 33.00
      - 12.69
-     - **92.85**
+     - 92.85
    * - partial
      - eight tiles
      - 18.75
@@ -124,7 +222,7 @@ Standard-cell power in mW at TT. The SRAM row is the estimate that sign-off uses
      - 21.86
      - 15.19
      - 6.57
-     - **43.62**
+     - 43.62
    * - idle
      - eight tiles
      - 1.91
@@ -139,10 +237,10 @@ Standard-cell power in mW at TT. The SRAM row is the estimate that sign-off uses
      - 1.92
    * -
      - standard cells
-     - 2.40
+     - 2.39
      - 0.97
      - 2.06
-     - **5.43**
+     - 5.43
    * - any
      - eight SRAMs
      -
@@ -154,28 +252,39 @@ Standard-cell power in mW at TT. The SRAM row is the estimate that sign-off uses
    :header-rows: 1
 
    * - workload
-     - standard cells
+     - steady window
      - share of full load
-     - limit
+     - whole run
+     - share of full load
+     - limit, over the window
    * - partial, two of four channels
+     - 63.31 mW
+     - 52.4%
      - 43.62 mW
      - 47.0%
      - at most 60%
    * - idle, all channels muted
+     - 2.48 mW
+     - 2.1%
      - 5.43 mW
      - 5.8%
      - at most 15%
 
-Under full load the tiles draw 9.88 to 9.95 mW each. In the partial run the four tiles of
-channels 0 and 1 draw 8.74 mW and the four muted ones 0.40 mW. In the idle run the clock tree
-and the registers that stay clocked take 4.46 of the 5.43 mW. The clock gates hold 99.7% of the tile's flops (3,282
-of 3,293) and 98.8% of the top's (4,818 of 4,877), by ``make check-gated``.
+Over the windows the full load draws 12.89 to 12.98 mW in each tile (9.88 to 9.95 mW over the
+whole run). In the partial window the four tiles of channels 0 and 1 draw 13.28 mW each, a little more
+than under full load, whose window holds zero samples, and the four muted ones 0.125 mW. The
+top's own cells draw 9.70 mW there, 56% of their full-load figure, since 1.48 mW of them, their
+idle figure, runs in every workload. In the idle window the clock tree and the registers that
+stay clocked take 1.65 of the 2.48 mW, and leakage is 0.41 mW of it. The clock gates hold 99.7%
+of the tile's flops (3,282 of 3,293) and 98.8% of the top's (4,818 of 4,877), by
+``make check-gated``.
 
 Comparison with sign-off
 ------------------------
 
 The sign-off runs give their own power figures, which judge each level as a macro of the next
-(whole sign-off runs in the same ``make signoff``).
+(whole sign-off runs in the same ``make signoff``). Sign-off averages its workload over the
+whole run, so the comparison uses the whole-run figures.
 
 .. list-table:: Full load, mW
    :header-rows: 1
@@ -219,5 +328,15 @@ What is not covered
 - The SRAMs' power is the 3 mW that sign-off assumes for each. The kit's view is typical only and
   its power tables do not describe a real array, so every total that includes the SRAMs is an
   estimate. The standard-cell figures and the two ratios do not rest on it.
+- The full-load window holds 48 edges without random samples (zeros from edge 227 to 252, the
+  marker word and zeros from 869 to 889), where the partial and idle windows have random
+  samples throughout. The full load is therefore a little low and both ratios a little
+  high. Over the testbench's sustained window alone (edges 269 to 868), read once from the same
+  dump outside the check, the full load draws 126.19 mW, which would put partial at 50.2% and
+  idle at 2.0%.
+- In the full-load and partial windows the codes stay at mid-scale for the first 17 edges,
+  while the pipeline refills after the channels' restart (the model's first driven code word is
+  at edge 244). These edges count as steady operation.
 - Glitch power is left out, since the activity comes from a run without delays.
-- Only TT is reported. Leakage of the standard cells is under 0.5% of their power at TT.
+- Only TT is reported. Leakage of the standard cells is 0.31 mW at TT, under 0.5% of the full
+  load but a sixth of the idle window.
