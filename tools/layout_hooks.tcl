@@ -13,10 +13,16 @@ proc flow_skip_noise_repair {} {
 # -hold_missed_only is given: after detailed routing of the top that took 1,361 hold cells and
 # 1,289 resized cells for five ends under the margin, 921 of the cells on code_out paths with
 # 17.7 ps of hold or more. With the option the same database took 4 cells and one resize.
-proc flow_repair_on_routes {setup_margin hold_margin} {
-    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+# Without a hold margin the rounds repair setup and limits alone (-skip_hold).
+proc flow_repair_on_routes {setup_margin {hold_margin ""}} {
+    if {$hold_margin eq ""} {
+        set hold [list -skip_hold]
+    } else {
+        set hold [list -hold_margin $hold_margin -hold_args "-hold_missed_only"]
+    }
+    repair_routed_timing -setup_margin $setup_margin {*}$hold \
         -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules" \
-        -route_args "-droute_end_iter 64" -hold_args "-hold_missed_only"
+        -route_args "-droute_end_iter 64"
 }
 
 # Later repairs keep a buffer that stands alone on an input port.
