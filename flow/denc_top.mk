@@ -84,10 +84,10 @@ top_environment = TOP_RESULTS=$(TOP) TOP_SDC=$(denc_top_SDC) TOP_TILE_LEF=$(TOP_
 # $(call top_stage,NAME,PREVIOUS DATABASE,SCRIPTS)
 define top_stage
 $(TOP)/$(1).sum: $(2) $(TOP_SETUP) FORCE
-	$$(call stamp,$(2) $(TOP_SETUP) $(3),$(THREADS) $(call top_liberty,SS))
+	$$(call stamp,$(2) $(TOP_SETUP) $(3),$(THREADS) $(call top_liberty,SS) $(if $(filter 6_1_eco,$(1)),FF alone))
 
 $(TOP)/$(1).odb: $(TOP)/$(1).sum
-	STAGE=$(1) PREVIOUS='$(2)' $(call top_environment,SS) $$(TOP_FAST) \
+	STAGE=$(1) PREVIOUS='$(2)' $$(call top_environment,$$(TOP_STAGE_CORNER)) $$(TOP_FAST) \
 	  $$(LAYOUT) -log $(TOP)/$(1).log $(firstword $(3))
 endef
 
@@ -106,10 +106,13 @@ $(eval $(call top_stage,5_1_global_route,$(TOP)/4_1_cts.odb,flow/denc_top/global
 $(eval $(call top_stage,5_2_detail_route,$(TOP)/5_1_global_route.odb,flow/denc_top/detail_route.tcl $(TOP_CORNERS)))
 $(eval $(call top_stage,5_3_fill,$(TOP)/5_2_detail_route.odb,flow/denc_top/fill.tcl))
 
-# A scripted ECO on the filled database.
+# A scripted ECO on the filled database, with the hold repair. It runs at FF alone, as sign-off
+# times hold.
 $(eval $(call top_stage,6_1_eco,$(TOP)/5_3_fill.odb,flow/denc_top/eco.tcl $(TOP_CORNERS)))
 
-$(foreach stage,4_1_cts 5_1_global_route 5_2_detail_route 5_3_fill 6_1_eco,\
+TOP_STAGE_CORNER := SS
+$(TOP)/6_1_eco.odb: private TOP_STAGE_CORNER := FF
+$(foreach stage,4_1_cts 5_1_global_route 5_2_detail_route 5_3_fill,\
 	$(eval $(TOP)/$(stage).odb: private TOP_FAST := TOP_LIBERTY_FAST='$(call top_liberty,FF)'))
 
 # Timing at one corner a session, with the wires that the stage has: estimated from the

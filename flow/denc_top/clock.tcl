@@ -6,8 +6,8 @@ set db [ord::get_db]
 
 # SRAM CLOCK PINS OFF
 # The tree builder would put the SRAMs on a macro branch near the root, clocked long before
-# the feeder's read registers. Their clock pins leave the gated clock net here and get a leaf
-# of the feeder's own branch after the tree is built.
+# the feeder's read registers. Their clock pins leave the gated clock net here and join the
+# feeder's own branch after the tree is built.
 
 set sram_nets [dict create]
 foreach inst [$block getInsts] {
@@ -27,67 +27,47 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew
 report_cts
 
-# SRAM CLOCK PINS ON THE FEEDER'S BRANCH
-# Each SRAM gets a buffer of its own, of the size of the nearest leaf buffer under its gate
-# and driven from that leaf buffer's input, so that both pins see the latency of a leaf.
+# SRAM CLOCK PINS AT THE FEEDER'S GATE
+# The SRAM's typical view asks 50 ps of hold on every input, launched from registers of the same
+# gated branch. The SRAMs of a feeder get a branch of their own from the gate's output: a root
+# buffer beside the gate, and a buffer beside each SRAM's clock pins. That branch is faster than
+# the registers' (the branch root with 25 leaves, then the leaf nets), so the SRAMs are clocked
+# ahead of the registers that write them. The read address has the setup to spare.
+# Two cheaper layouts were tried and failed. Clock wires of 30 to 50 um straight from the gate
+# slowed the small gate and with it every register of the feeder by 28 ps at SS, and one buffer
+# beside the gate left the SRAM clock pins at up to 86 ps of slew at TT.
 
-proc leaf_buffers {net} {
-    set leaves {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        set registers 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-                lappend nets [[$inst findITerm Y] getNet]
-            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-                incr registers
-            }
-        }
-        set driver [[$net getFirstOutput] getInst]
-        if {$registers && [regexp {^BUF} [[$driver getMaster] getName]]} {
-            lappend leaves $driver
-        }
-    }
-    return $leaves
-}
-
+set dbu [$block getDbUnitsPerMicron]
 set index 0
+set roots [dict create]
 dict for {sram gated} $sram_nets {
-    set box [[$sram findITerm rclk] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest ""
-    set distance Inf
-    foreach leaf [leaf_buffers $gated] {
-        set leaf_box [$leaf getBBox]
-        set span [expr {abs(([$leaf_box xMin] + [$leaf_box xMax]) / 2 - $x) + \
-                        abs(([$leaf_box yMin] + [$leaf_box yMax]) / 2 - $y)}]
-        if {$span < $distance} {
-            set distance $span
-            set nearest $leaf
-        }
-    }
-    if {$nearest eq ""} {
-        error "clock: no leaf buffer under the gate of [$sram getName]"
+    if {![dict exists $roots $gated]} {
+        set gate [[$gated getFirstOutput] getInst]
+        set net [odb::dbNet_create $block "sram_clock_root_[dict size $roots]"]
+        $net setSigType CLOCK
+        set root [odb::dbInst_create $block [$db findMaster $sram_clock_root] "sram_clock_root_[dict size $roots]"]
+        $root setLocation {*}[$gate getLocation]
+        $root setPlacementStatus PLACED
+        [$root findITerm A] connect $gated
+        [$root findITerm Y] connect $net
+        dict set roots $gated $net
     }
 
+    set box [[$sram findITerm rclk] getBBox]
+    set side [expr {[$sram getOrient] eq "MY" ? 1 : -1}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 + $side * 2 * $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set net [odb::dbNet_create $block "sram_clock_$index"]
     $net setSigType CLOCK
-    set buffer [odb::dbInst_create $block [$nearest getMaster] "sram_clock_buffer_$index"]
-    set side [expr {[$sram getOrient] eq "MY" ? 1 : -1}]
-    $buffer setLocation [expr {$x + $side * 2 * [$block getDbUnitsPerMicron]}] $y
+    set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] "sram_clock_buffer_$index"]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm A] connect [dict get $roots $gated]
     [$buffer findITerm Y] connect $net
     foreach pin {rclk wclk} {
         [$sram findITerm $pin] connect $net
     }
-    puts [format "SRAM clock: %s on %s beside leaf %s, %.1f um away" [$sram getName] \
-        [[$buffer getMaster] getName] [$nearest getName] [expr {$distance / 1000.0}]]
+    puts [format "SRAM clock: %s on %s from %s" [$sram getName] $sram_clock_buffer [[dict get $roots $gated] getName]]
     incr index
 }
 global_connect
@@ -95,24 +75,23 @@ detailed_placement
 
 # CONSTRAINTS AGAIN
 # The port budgets count from the mean arrival of the tree just built. The scan enable is left
-# free, so that hold repair covers the shift paths into SI too.
+# free, so that repairs see the shift paths too.
 
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+read_constraints_on_wires
+unset_case_analysis [get_ports scan_en]
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR
 
+# Hold is repaired once, on extracted wires after detailed routing. On placement wires the
+# sample inputs took about twice the delay that the routed layout needs.
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells $hold_cells]
 
 # DETAILED PLACEMENT
 

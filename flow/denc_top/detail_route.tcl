@@ -7,15 +7,14 @@ detailed_route -output_drc $results/$::env(STAGE).drc.rpt -droute_end_iter 64 -v
 check_antennas
 check_wiring
 
-# REPAIR ON EXTRACTED WIRES
-# Each round repairs setup and hold, routes the nets that changed and extracts again.
+# SETUP REPAIR ON EXTRACTED WIRES
+# Each round repairs setup and limits, routes the nets that changed and extracts again. Hold is
+# repaired by the ECO stage, at FF alone.
 
-# Setup repair on routed wires changes only the paths that fail, so the delay cells are let in
-# for the whole repair.
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_constraints_on_wires
 unset_case_analysis [get_ports scan_en]
-unset_dont_use [get_lib_cells $hold_cells]
-flow_repair_on_routes $setup_margin $hold_margin
-set_dont_use [get_lib_cells $hold_cells]
+flow_repair_on_routes $setup_margin
 set_case_analysis 0 [get_ports scan_en]
 
 # The repair's own routing can leave a few markers at the SRAM pins, which one more pass of the
@@ -30,4 +29,5 @@ save_stage
 # TIMING ON EXTRACTED WIRES
 
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_constraints_on_wires
 source [file join [file dirname [info script]] timing.tcl]

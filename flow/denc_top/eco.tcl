@@ -58,6 +58,26 @@ detailed_route -output_drc $results/$::env(STAGE).drc.rpt -droute_end_iter 64 -v
 check_antennas
 check_wiring
 
+# HOLD REPAIR AT FF
+# This stage runs at FF alone, as sign-off times hold, so that the SDC counts the port budgets
+# from a register near the mean at FF, not from one near it at both SS and FF. The scan enable
+# is free, so that shift paths are repaired too, and the delay cells are let in for this repair
+# alone.
+
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_constraints_on_wires
+unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells $hold_cells]
+flow_repair_on_routes $setup_margin [expr {$hold_margin + $hold_extraction_margin}]
+set_dont_use [get_lib_cells $hold_cells]
+set_case_analysis 0 [get_ports scan_en]
+
+# The repair's own routing can leave a few markers at the SRAM pins, which one more pass of the
+# router clears.
+detailed_route -output_drc $results/$::env(STAGE).drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas
+check_wiring
+
 # FILLERS BACK
 
 filler_placement $filler_cells
@@ -66,4 +86,5 @@ check_placement -verbose
 
 save_stage
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_constraints_on_wires
 source [file join [file dirname [info script]] timing.tcl]

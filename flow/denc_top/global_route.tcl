@@ -11,6 +11,8 @@ foreach {layer adjustment} $global_route_adjustments {
 global_route -congestion_report_file $results/$::env(STAGE).congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+read_constraints_on_wires
+unset_case_analysis [get_ports scan_en]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -28,6 +30,7 @@ global_connect
 global_route -end_incremental -congestion_report_file $results/$::env(STAGE).congestion_repaired.rpt
 
 estimate_parasitics -global_routing
+read_constraints_on_wires
 source [file join [file dirname [info script]] timing.tcl]
 
 save_stage

@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match TIE* [$master getName]]} {
         set origin tie
-    } elseif {[regexp {^(hold|rebuffer|input|output|load_slew|remap|clkbuf|sram_clock_buffer|eco_input|scan_in_buffer)} $name -> origin]} {
+    } elseif {[regexp {^(hold|rebuffer|input|output|load_slew|remap|clkbuf|sram_clock|eco_input|scan_in_buffer)} $name -> origin]} {
     } else {
         set origin synthesis
     }
@@ -118,6 +118,12 @@ foreach class $class_order {
         [expr {[dict exists $sized $class] ? [dict get $sized $class] : 0}]]
 }
 line [format "%-22s %6d %6d" total [llength $hold_cells] [llength $delay_cells]]
+set scan_class "scan shift (SI only)"
+set scan_count [expr {([dict exists $classes $scan_class] ? [dict get $classes $scan_class] : 0) + \
+    ([dict exists $sized $scan_class] ? [dict get $sized $scan_class] : 0)}]
+set all_count [expr {[llength $hold_cells] + [llength $delay_cells]}]
+line [format "hold and sized cells together: %d, of which scan shift %d and all other paths %d" \
+    $all_count $scan_count [expr {$all_count - $scan_count}]]
 
 # PORT PATHS
 # For each port, the hold cells on its worst hold path, the delay they add and the hold slack

@@ -10,6 +10,9 @@ switch -glob -- $::env(STAGE) {
     5_* - 6_* { extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules }
     default { estimate_parasitics -placement }
 }
+if {[info exists ::clock_tree_built]} {
+    read_constraints_on_wires
+}
 
 set tiles [get_cells -filter "ref_name == denc_tile" *]
 set srams [get_cells -filter "ref_name == fakeregfile_128x64" *]

@@ -10,6 +10,8 @@ set scan_port_inverter INVx2_ASAP7_75t_L
 
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
+set sram_clock_root BUFx12f_ASAP7_75t_L
+set sram_clock_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 30             ;# ps
 set clock_max_slew 45             ;# ps at SS, so that TT stays under 60
@@ -17,7 +19,12 @@ set clock_max_slew 45             ;# ps at SS, so that TT stays under 60
 # REPAIR SETTINGS
 
 set setup_margin 30               ;# ps
-set hold_margin 5                 ;# ps
+set hold_margin 5                 ;# ps, at sign-off
+
+# The router's extraction reads the hold of the smp_* inputs up to 3.1 ps better than
+# sign-off's, so repair on routed wires aims 2 ps higher. The SRAM inputs read up to 6.3 ps
+# better, and their clock plan leaves them 8 ps at sign-off without repair.
+set hold_extraction_margin 2      ;# ps
 
 # The smp_data inputs have a least delay of 0 at the mean clock arrival, so each needs 30 to
 # 40 ps more for hold at FF. The kit's delay cells give that in one cell where plain buffers

@@ -55,6 +55,15 @@ flow_skip_noise_repair
 # Clock wires are priced on M5, which has a third of the resistance of the kit's clock estimate.
 set_wire_rc -clock -layer M5
 
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks
+# on the wires of the moment. Read before the parasitics, it picked a register 4.5 ps early
+# at FF once the wires were extracted, so code_out hold read 5 ps better and smp_* hold 3 ps
+# worse than sign-off. Each stage reads the SDC again once its wires are estimated or extracted.
+proc read_constraints_on_wires {} {
+    read_sdc $::env(TOP_SDC)
+    set_propagated_clock [all_clocks]
+}
+
 set results $::env(TOP_RESULTS)
 proc save_stage {} {
     write_db $::results/$::env(STAGE).odb
