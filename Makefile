@@ -304,7 +304,7 @@ signoff:
 	$(MAKE) tile-views
 	$(MAKE) top-gds
 	$(MAKE) top-signoff
-	$(MAKE) top-views top-flat
+	$(MAKE) top-views top-flat top-hold-cells top-sram-timing
 	$(MAKE) checks
 	$(MAKE) handoff
 

@@ -202,6 +202,7 @@ TOP_SIGNOFF := $(BUILD)/signoff/denc_top
 signoff_liberty = $(foreach library,$(LIB_FILES_$(1)),$(or $(wildcard $(TOP_SIGNOFF)/liberty$(library)),$(library))) \
 	$(TOP_SRAM_LIB) $(TOP)/tile/denc_tile_$(1).lib
 signoff_environment = CORNER=$(1) SIGNOFF_MODE=func PREVIOUS=$(TOP_FINAL).odb TOP_SDC=$(denc_top_SDC) \
+	SIGNOFF_TIMING=$(TOP_SIGNOFF)/timing/func/$(1)/sta.tsv \
 	TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_LIBERTY='$(call signoff_liberty,$(1))' \
 	SIGNOFF_SPEF=$(TOP_SIGNOFF)/parasitics/$(1).spef
 
@@ -210,7 +211,7 @@ TOP_SRAM_TIMING := $(TOP)/sram_timing
 
 $(TOP_SRAM_TIMING)/func_%.txt: flow/denc_top/sram_timing.tcl flow/denc_top/open_signoff.tcl FORCE
 	@mkdir -p $(@D)
-	$(call signoff_environment,$*) SRAM_REPORT=$(@D)/func_$*.rpt SRAM_SUMMARY=$@ \
+	$(call signoff_environment,$*) SIGNOFF_REFERENCE_SDC=$(@D)/func_$*_references.sdc SRAM_REPORT=$(@D)/func_$*.rpt SRAM_SUMMARY=$@ \
 	  $(LAYOUT) -log $(@D)/func_$*.log flow/denc_top/sram_timing.tcl
 
 # Hold cells by the paths they serve, hold at the ports and clock arrival at the input registers.
@@ -218,7 +219,7 @@ TOP_HOLD_CELLS := $(TOP)/hold_cells
 
 $(TOP_HOLD_CELLS)/func_%.rpt: flow/denc_top/hold_cells.tcl flow/denc_top/open_signoff.tcl FORCE
 	@mkdir -p $(@D)
-	$(call signoff_environment,$*) HOLD_REPORT=$@ \
+	$(call signoff_environment,$*) SIGNOFF_REFERENCE_SDC=$(@D)/func_$*_references.sdc HOLD_REPORT=$@ \
 	  $(LAYOUT) -log $(@D)/func_$*.log flow/denc_top/hold_cells.tcl
 
 # TARGETS
