@@ -45,7 +45,7 @@ dict for {sram gated} $sram_nets {
         set gate [[$gated getFirstOutput] getInst]
         set net [odb::dbNet_create $block "sram_clock_root_[dict size $roots]"]
         $net setSigType CLOCK
-        set root [odb::dbInst_create $block [$db findMaster $sram_clock_root] "sram_clock_root_[dict size $roots]"]
+        set root [odb::dbInst_create $block [$db findMaster $sram_clock_root] "sram_clock_root_buffer_[dict size $roots]"]
         $root setLocation {*}[$gate getLocation]
         $root setPlacementStatus PLACED
         [$root findITerm A] connect $gated
