@@ -190,6 +190,8 @@ $(TOP_FLAT)/%.rpt: $(TOP_VIEWS)/denc_top.v flow/denc_top/flat_timing.tcl FORCE
 	  FLAT_TOP_SPEF=$(BUILD)/signoff/denc_top/parasitics/$(word 2,$(subst _, ,$*)).spef \
 	  FLAT_TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$(word 2,$(subst _, ,$*)).spef \
 	  FLAT_SDC=$(denc_top_SDC) FLAT_REPORT=$@.new \
+	  SIGNOFF_TIMING=$(BUILD)/signoff/denc_top/timing/$(word 1,$(subst _, ,$*))/$(word 2,$(subst _, ,$*))/sta.tsv \
+	  SIGNOFF_REFERENCE_SDC=$(TOP_FLAT)/$*_references.sdc \
 	  $(LAYOUT) -log $(TOP_FLAT)/$*.log flow/denc_top/flat_timing.tcl
 	mv $@.new $@
 

@@ -12,11 +12,6 @@ foreach netlist $::env(FLAT_NETLISTS) {
 }
 link_design denc_top
 
-set ::SIGNOFF_MODE $::env(FLAT_MODE)
-set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
-
 # PARASITICS
 # The top's own, then the tile's at each copy. Every net must be annotated.
 
@@ -25,6 +20,21 @@ set tiles [get_cells -filter "ref_name == denc_tile" *]
 if {[llength $tiles] != 8} {
     error "flat timing: [llength $tiles] tiles linked, not 8"
 }
+foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
+}
+
+# CONSTRAINTS
+# The port budgets count from the top sign-off's reference registers, as the macro's own timing
+# and its users do. With the helper, flat timing took a register nearest the mean of the tiles'
+# registers as well, about 25 ps earlier at FF than the top's.
+
+set ::SIGNOFF_MODE $::env(FLAT_MODE)
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] signoff_references.tcl]
+read_sdc_with_signoff_references $::env(FLAT_SDC) $::env(SIGNOFF_TIMING) $::env(SIGNOFF_REFERENCE_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(FLAT_TOP_SPEF)
 foreach tile $tiles {
     read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
 }

@@ -22,40 +22,8 @@ read_db $::env(PREVIOUS)
 read_spef $::env(SIGNOFF_SPEF)
 set ::clock_tree_built 1
 
-# The port budgets count from the register that sign-off's timer took as nearest the mean in its
-# run of this mode and corner, as its timing record names it. The layout tool's copy of the SDC
-# helper takes another register near the mean, and so another clock reconvergence credit on the
-# code_out paths (up to 10 ps by tile). The SDC is read as a copy with those registers named,
-# which still sources the helper for the mean arrival that the reports give.
-
-set references {}
-set record [open $::env(SIGNOFF_TIMING)]
-foreach line [split [read $record] "\n"] {
-    set fields [split $line "\t"]
-    if {[lindex $fields 0] eq "reference"} {
-        dict set references [lindex $fields 1] [lindex $fields 2]
-    }
-}
-close $record
-set file [open $::env(TOP_SDC)]
-set text [read $file]
-close $file
-set resolved ""
-foreach line [split [string trimright $text] "\n"] {
-    while {[regexp {\[at_mean_arrival (\w+)\]} $line -> clock]} {
-        if {![dict exists $references $clock]} {
-            error "no reference register of $clock in $::env(SIGNOFF_TIMING)"
-        }
-        set value "\[list -clock $clock -reference_pin \[get_pins {[dict get $references $clock]}\]\]"
-        set line [string map [list "\[at_mean_arrival $clock\]" $value] $line]
-    }
-    append resolved $line "\n"
-}
-set file [open $::env(SIGNOFF_REFERENCE_SDC) w]
-puts -nonewline $file $resolved
-close $file
-read_sdc $::env(SIGNOFF_REFERENCE_SDC)
-puts "Reference registers of sign-off's run: $references"
+source [file join [file dirname [info script]] signoff_references.tcl]
+read_sdc_with_signoff_references $::env(TOP_SDC) $::env(SIGNOFF_TIMING) $::env(SIGNOFF_REFERENCE_SDC)
 
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
