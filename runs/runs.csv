@@ -69,3 +69,11 @@ handoff-checks,2d0d50f,denc_top,views,,,,,,,"make check-handoff-lef and check-ha
 release-1.0-signoff,2d0d50f,both,signoff,0.031,0.000,0.005,,0,,"make signoff in a clean clone, 79 minutes: tile and top SIGNOFF PASS (top setup +0.135, hold +0.010), every project check passes, layouts equal to 27a6b79's"
 release-1.0-tile,2d0d50f,denc_tile,release,0.031,0.000,0.005,,0,3019.3,"signoff run --release: SIGNOFF PASS, 28 passed; mutants by the main testbench 30/30 and 15/20"
 release-1.0-top,2d0d50f,denc_top,release,0.135,0.000,0.010,,0,3384.6,"signoff run --release: SIGNOFF PASS, 30 passed incl. levels and goals (die 89,187 um2); mutants 30/30 and 19/20"
+hold-padding-probe,8d43403,denc_top,route,0.140,0.000,0.006,,,,"1.0's global-route database routed again: before repair code_out hold >= 17.7 ps at FF on the router's extraction; repair padding only missed ends took 4 cells and 1 resize where 1.0 took 1,361 and 1,289"
+reference-stale-wires,8d43403,denc_top,final,,,,,,,"1.0 final at FF: SDC read before extraction picks a register 4.5 ps under the mean; read after, the flow agrees with sign-off's SPEF within -0.7..+1.6 ps on code_out and -0.1..+2.8 ps on smp_*"
+sram-clock-root-net,8a25a9a,denc_top,cts,0.134,0.000,-0.106,,,,"SRAM clock pins on the feeder branch's root net: feeder registers 90 ps later at SS, 220 ps slew; rejected"
+sram-clock-gate-wire,8a25a9a,denc_top,final,0.125,0.000,0.005,,,,"buffer beside each SRAM from the gate: feeder registers 28 ps later at SS after routing; rejected"
+sram-clock-one-buffer,8a25a9a,denc_top,final,0.130,0.000,0.005,,,,"one buffer beside the gate: SRAM clock pins 56-86 ps slew at TT on sign-off's SPEF (limit 60); rejected"
+hold-two-corner,9bafa23,denc_top,final,0.143,0.000,0.007,,,,"root buffer and SRAM buffers, hold repaired with SS and FF loaded: 630 hold cells, 30 code_out ports with two cells from another reference register's credit"
+hold-ff-eco,06c03fa,denc_top,final,0.217,0.000,0.006,,0,,"hold repaired in the ECO stage at FF alone: sign-off slack run setup +217.3 ps SS, hold +6.3 ps FF func and shift; 630 hold and 2 sized cells"
+release-1.1-signoff,341445e,both,signoff,0.145,0.000,0.006,,0,3297.2,"make signoff in a clean clone, 77 minutes: tile and top SIGNOFF PASS (top setup +0.145, hold +0.006), every project check passes; 630 hold and 2 sized cells; flat +30.9/+5.7 ps with 3064743's flat timing; top's own power 13.85 mW misses 1.0's 13.47"

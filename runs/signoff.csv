@@ -15,16 +15,16 @@ denc_tile,timed_endpoints,14054
 denc_tile,wire_length_um,93782
 denc_top,bench_codes_per_cycle,32
 denc_top,bench_latency_cycles,16
-denc_top,cell_area_um2,3384.56
+denc_top,cell_area_um2,3297.16
 denc_top,core_area_um2,88771.7
 denc_top,die_area_um2,89187.5
 denc_top,excepted_endpoints,2942
 denc_top,exceptions,9
-denc_top,hold_slack_ns,0.01048
+denc_top,hold_slack_ns,0.005688
 denc_top,max_delays_ns,0.8
 denc_top,period_ns,1
-denc_top,power_mw,117.607
-denc_top,setup_slack_ns,0.135427
+denc_top,power_mw,117.978
+denc_top,setup_slack_ns,0.14475
 denc_top,synth_cells,15065
 denc_top,timed_endpoints,32702
-denc_top,wire_length_um,512071
+denc_top,wire_length_um,511310

@@ -10,76 +10,139 @@ the APB register file.
 
 ![routed top](doc/images/denc_top_route.png)
 
+## Release 1.1
+
+**Status: signed off, one target missed.** Release 1.1 is the commit tagged `1.1`. It recovers
+the top's hold cells, with function and RTL as frozen at commit bcdae81 and the testbench of
+release 1.0. From a clean clone of commit 341445e, which holds every input of the layouts,
+sign-off and checks of 1.1, `make signoff` rebuilt both levels to GDS and hand-off views and
+gave SIGNOFF PASS at both levels with every project check passing. The release runs of both
+levels followed on the tagged commit (run record "Release 1.1"). The tables below come from
+those runs unless a row names another. The top's own power, which 1.1 was to bring under
+1.0's, rose by 0.38 mW, and stands in `signoff/pending` as a project row.
+
+What changed (run record "Hold cells of the top recovered"):
+
+- The router's hold repair pads only the ends that miss the margin. In 1.0 it also padded ends
+  that met it, which put 921 cells on `code_out` paths and sized 1,289 buffers into delay
+  cells (`tools/README.rst`).
+- There is no hold repair on placement wires. Hold is repaired once, in the top's ECO stage,
+  on extracted wires at FF alone, to 5 ps plus 2 ps for the router's extraction.
+- Every stage reads the SDC again once its wires are estimated or extracted, so the port
+  budgets count from a register at the mean of those wires.
+- Each feeder's SRAMs get a clock branch of their own from the feeder's gate, which clocks them
+  ahead of the registers that write them. The typical view's 50 ps hold is met without hold
+  cells at the SRAM pins.
+- The tile's timing views are written from the tile's sign-off parasitics, one corner a
+  session.
+- Power ratios are judged over each workload's steady window, with the whole-run figures
+  beside ([power report](doc/power.rst)).
+- The hold-cell and SRAM reports and flat timing count the port budgets from the reference
+  registers of the top's sign-off run.
+
+| target of 1.1 | limit | 1.1 | 1.0 |
+|---|---|---|---|
+| top hold cells, delay cells sized from buffers included (`make top-hold-cells`) | at most 1,000 | 632 (630 + 2), 53 of them on scan shift | 3,803 (2,518 + 1,285) |
+| top hold at FF on sign-off's parasitics, func and shift | at least 5 ps | +5.7 ps | +10.5 ps |
+| flat hold at FF with the eight tiles, func and shift | at least 5 ps | +5.7 ps | +8.9 ps |
+| setup at SS, top and flat | positive | top +144.8 ps, flat +30.9 ps | +135.4 ps, +30.9 ps |
+| tile | no loss | the same layout, setup +31.1 ps, hold +4.9 ps | the same |
+| top's own full-load standard-cell power, whole run | under 13.47 mW | 13.85 mW, missed (sequential 6.42, combinational 4.57, clock tree 2.86 mW); 17.77 mW over the steady window (1.0: 17.30) | 13.47 mW |
+| sign-off, both levels | SIGNOFF PASS | SIGNOFF PASS, release too | SIGNOFF PASS, release too |
+
+What stays open at 1.1:
+
+- The top's own full-load standard-cell power is 13.85 mW over the whole run, 0.38 mW over
+  1.0's 13.47 mW, which 1.1 was to beat. Sequential and combinational power fell a little
+  (-0.02 mW together, the 1,900 fewer hold cells being slow delay cells), and the clock tree
+  rose by 0.40 mW: the tree builder made 311 buffers on this placement against 244 in 1.0, and
+  the SRAMs' branches add 12. One attempt was made in this release.
+- The flow times `code_out` hold 23 to 31 ps under sign-off's own output hold figures, so its
+  repair put 60 cells on 30 `code_out` ports that sign-off's figures do not need (worst
+  `code_out` output hold +38.6 ps at FF). The flow and sign-off agree within 3 ps on the
+  sample inputs. No stage takes unneeded hold cells back.
+- The layout tool and sign-off's timer pick the port budgets' reference register each with its
+  own code. On this layout both took a register of channel 1's feeder; on another layout the
+  flow's choice could move each tile's `code_out` credit by up to 10 ps.
+- The flow reads the hold of some SRAM inputs up to 6.2 ps better than sign-off, more than its
+  2 ps allowance; the clock plan leaves them 8.0 ps at sign-off. Some `scan_in` ports differ by
+  up to 23 ps between the flow and sign-off, for a cause not found.
+- The items open at 1.0 that 1.1 does not touch: bump positions, the SRAM's typical-only view
+  (its figures are estimates), the `fetch_live` mutant, and the tile's control mutants at 75%
+  by the main testbench (section Release 1.0). The tile's own hold repair was not revisited.
+
 ## Release 1.0
 
-**Status: signed off.** Release 1.0 is commit 2d0d50f. From a clean clone of it, `make
-signoff` rebuilt both levels to GDS and hand-off views and gave SIGNOFF PASS at both levels,
-and `signoff run --release` then gave SIGNOFF PASS at both levels with nothing pending (run
-record "Release 1.0"). The table below comes from those runs unless a row names another. The
-RTL is frozen at commit bcdae81.
+Release 1.0 is commit 2d0d50f (tag `1.0`), signed off from a clean clone in the same way (run
+record "Release 1.0"). To rebuild it, clone the repository, check out `1.0`, put the
+specification's locked limits beside the clone as for any release, and run `make signoff`
+(79 minutes), then `signoff run signoff/denc_tile.toml --release` and the same for
+`denc_top`. Its figures stand in the column 1.0 below and in its run records.
 
-What stays open at 1.0:
+What stayed open at 1.0, and what 1.1 did with it:
 
 - The package's bump positions are not specified, so sign-off feeds each supply over all of
   its M9 straps. Integration must place bumps or a grid that feeds every strap, and rerun the
-  drop (integration notes, Supply).
+  drop (integration notes, Supply). Still open.
 - The SRAM is the kit's `fakeregfile_128x64`, with a typical timing view, no layout and no real
   power. Its paths are timed with a 10% derate and reported on their own as estimates, its
   power is the 3 mW a macro that sign-off assumes, and the real array's views must replace it
-  at integration (integration notes, SRAM).
+  at integration (integration notes, SRAM). Still open.
 - The top's control mutant `fetch_live` kept through the restart edge survives. Its trace and
   the proof of its channel part are in the verification notes; the tile part of the proof did
   not finish. At a release only the main testbench counts, and the tile's control mutants
-  read 75% by it (bar 70%); the tile's own two testbenches catch all 20.
-- The top has 2,518 hold cells, 932 of them at the sample inputs, where the input budget's
-  minimum of 0 meets the spread of the derated clock tree. Recovering them is later work (run
-  record "Hold cells of the top").
-- The hand-off SDC files of 1.0 take `at_mean_arrival` from the sign-off command's helper,
-  which the chip's tools will not have. Since commit 116681d `make handoff` also writes each
-  mode's constraints with the reference registers named (integration notes, Hand-off files).
-- The tile's timing views, which the top was laid out and signed off against, come from the
-  layout tool's own extraction (about 9% more capacitance than sign-off's); flat timing on
-  sign-off's parasitics of both levels meets setup and hold.
+  read 75% by it (bar 70%); the tile's own two testbenches catch all 20. Still open.
+- The top had 2,518 hold cells and 1,285 buffers sized into delay cells. Recovered in 1.1.
+- The hand-off SDC files of 1.0 take `at_mean_arrival` from the sign-off command's helper.
+  Since commit 116681d `make handoff` also writes each mode's constraints with the reference
+  registers named (integration notes, Hand-off files), part of 1.1.
+- The tile's timing views came from the layout tool's own extraction (about 10% more
+  capacitance than sign-off's). Written from sign-off's parasitics in 1.1.
 
 ## Targets and results
 
-| target | limit | measured | run |
-|---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, release too | `signoff run signoff/denc_tile.toml` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, release too, `levels` included | `signoff run signoff/denc_top.toml` |
-| outline goals | tile at most 5,215 um2, top at most 89,200 um2 | 5,209.4 um2, 89,187 um2 | sign-off `goals` |
-| setup at SS 0.63 V 100 C, 1.0 GHz, 5% OCV, 30 ps uncertainty | >= 0 | tile +31.1 ps, top +135.4 ps | sign-off `slack` |
-| hold at SS and FF, 10 ps uncertainty | >= 0 | tile +4.9 ps, top +10.5 ps (FF) | sign-off `slack` |
-| flat timing, top with eight routed tiles, sign-off's SPEF | >= 0 | setup +30.9 ps (SS), hold +8.9 ps (FF), func and shift | `make top-flat` |
-| SRAM paths, estimates on the typical view | >= 0 | setup +209.3 ps (SS), hold +14.4 ps (FF); sign-off's own list +12.1 ps | `make top-sram-timing` |
-| code words per cycle | 32 | 32 | bench, `test=workload` |
-| latency at D = 0 | at most 22 cycles | 16 | bench, `test=workload`; `make check-latency` |
-| static IR drop, tile | 1% | 0.75% | sign-off `ir` |
-| static IR drop, top | 2% | VDD 1.84%, VSS 1.39% | sign-off `ir` |
-| IR drop of both levels added | at most 3% | 2.59% | `make check-ir-sum` |
-| full load, standard cells at TT | | 92.85 mW (SRAMs 24 mW beside, estimate) | `make check-power-ratios` |
-| idle power against full load | at most 15% | 5.8% (5.43 mW) | `make check-power-ratios` |
-| two of four channels against full load | at most 60% | 47.0% (43.62 mW) | `make check-power-ratios` |
-| flops behind clock gates | at least 90% | tile 99.7%, top 98.8% | `make check-gated` |
-| SLVT share of cells | at most 35% | tile 13.8%, top 6.6% | `make check-vt` |
-| tile utilization | 57% | 57% at the floorplan, 62.1% routed | floorplan, sign-off `placement` |
-| top utilization | 52% | 52% of the core at the floorplan, 53.5% routed | floorplan, sign-off `placement` |
-| tile outline | from 57% | 85.00 x 61.29 um = 5,209 um2 | design plan, Floorplan |
-| top outline | from 52% | core 769.99 x 115.29 um, die 769.99 x 115.83 um = 89,187 um2 | design plan, Floorplan |
-| channels between tiles | at most 10 um | 9.996 um | `make check-floorplan-top` |
-| tile cells | about 26,000 | 16,956 synthesized (TAPS = 9, the nearest), 19,501 placed | `make tile-synth`, sign-off |
-| cells of all levels | about 220,000 with eight SRAMs | 182,480 placed (8 x 19,501 + 26,472), 150,143 logic cells | sign-off `placement`, `size` |
-| top's own cells | about 12,000 | 15,065 synthesized, 26,472 placed with port, clock and hold buffers | `make top-synth`, sign-off |
-| RTL lines and branches covered | 90% | 100%, 100% | sign-off `coverage` |
-| mutants caught, all benches | 85% of 30, 70% of 20 in control | top 100%, 95%; tile 100%, 100% | sign-off `mutants` |
-| mutants caught, main testbench alone | as above, at a release | top 100%, 95%; tile 100%, 75% | `signoff run --release` |
-| scan shift through every chain | all chains | tile 4 of 4, top 41 of 41 | `make check-scan`, `make check-scan-top` |
-| hand-off views against the layout | LEF equal to the DEF; Liberty within 5% or 0.5% of the period of flat timing | both pass at SS and FF | `make check-handoff-lef`, `make check-handoff-timing` |
+| target | limit | 1.1 | 1.0 | run |
+|---|---|---|---|---|
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, release too | SIGNOFF PASS, release too | `signoff run signoff/denc_tile.toml` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, release too, `levels` included | the same | `signoff run signoff/denc_top.toml` |
+| outline goals | tile at most 5,215 um2, top at most 89,200 um2 | 5,209.4 um2, 89,187 um2 | the same | sign-off `goals` |
+| setup at SS 0.63 V 100 C, 1.0 GHz, 5% OCV, 30 ps uncertainty | >= 0 | tile +31.1 ps, top +144.8 ps | tile +31.1 ps, top +135.4 ps | sign-off `slack` |
+| hold at SS and FF, 10 ps uncertainty | >= 0 | tile +4.9 ps, top +5.7 ps (FF) | tile +4.9 ps, top +10.5 ps | sign-off `slack` |
+| flat timing, top with eight routed tiles, sign-off's SPEF | >= 0 | setup +30.9 ps (SS), hold +5.7 ps (FF), func and shift | +30.9 ps, +8.9 ps | `make top-flat` |
+| SRAM paths, estimates on the typical view | >= 0 | setup +209.1 ps (SS), hold +8.0 ps (FF) | +209.3 ps, +14.4 ps | `make top-sram-timing` |
+| top hold cells | | 630 and 2 sized | 2,518 and 1,285 sized | `make top-hold-cells` |
+| code words per cycle | 32 | 32 | 32 | bench, `test=workload` |
+| latency at D = 0 | at most 22 cycles | 16 | 16 | bench, `test=workload`; `make check-latency` |
+| static IR drop, tile | 1% | 0.75% | 0.75% | sign-off `ir` |
+| static IR drop, top | 2% | VDD 1.48%, VSS 1.10% | VDD 1.84%, VSS 1.39% | sign-off `ir` |
+| IR drop of both levels added | at most 3% | 2.23% | 2.59% | `make check-ir-sum` |
+| full load, standard cells at TT, steady window | | 121.32 mW (SRAMs 24 mW beside, estimate) | 120.84 mW (SRAMs 24 mW beside, estimate) | `make check-power-ratios` |
+| idle power against full load, steady windows | at most 15% | 2.1% (2.52 mW) | 2.1% | `make check-power-ratios` |
+| two of four channels against full load, steady windows | at most 60% | 52.4% (63.52 mW) | 52.4% | `make check-power-ratios` |
+| the same over whole runs (not judged) | | 93.24 mW, 47.0%, 5.9% | 92.85 mW, 47.0%, 5.8% | `make check-power-ratios` |
+| flops behind clock gates | at least 90% | tile 99.7%, top 98.8% | tile 99.7%, top 98.8% | `make check-gated` |
+| SLVT share of cells | at most 35% | tile 13.8%, top 6.6% | tile 13.8%, top 6.6% | `make check-vt` |
+| tile utilization | 57% | 57% at the floorplan, 62.1% routed | the same | floorplan, sign-off `placement` |
+| top utilization | 52% | 52% of the core at the floorplan, 53.4% routed | 53.5% routed | floorplan, sign-off `placement` |
+| tile outline | from 57% | 85.00 x 61.29 um = 5,209 um2 | the same | design plan, Floorplan |
+| top outline | from 52% | core 769.99 x 115.29 um, die 769.99 x 115.83 um = 89,187 um2 | the same | design plan, Floorplan |
+| channels between tiles | at most 10 um | 9.996 um | 9.996 um | `make check-floorplan-top` |
+| tile cells | about 26,000 | 16,956 synthesized (TAPS = 9, the nearest), 19,501 placed | the same | `make tile-synth`, sign-off |
+| cells of all levels | about 220,000 with eight SRAMs | 180,699 placed (8 x 19,501 + 24,691), 150,143 logic cells | 182,480 placed | sign-off `placement`, `size` |
+| top's own cells | about 12,000 | 15,065 synthesized, 24,691 placed with port, clock and hold buffers | 26,472 placed | `make top-synth`, sign-off |
+| RTL lines and branches covered | 90% | 100%, 100% | 100%, 100% | sign-off `coverage` |
+| mutants caught, all benches | 85% of 30, 70% of 20 in control | top 100%, 95%; tile 100%, 100% | the same | sign-off `mutants` |
+| mutants caught, main testbench alone | as above, at a release | see the run record "Release 1.1" | top 100%, 95%; tile 100%, 75% | `signoff run --release` |
+| scan shift through every chain | all chains | tile 4 of 4, top 41 of 41 | tile 4 of 4, top 41 of 41 | `make check-scan`, `make check-scan-top` |
+| hand-off views against the layout | LEF equal to the DEF; Liberty within 5% or 0.5% of the period of flat timing | both pass at SS and FF (largest difference +30.6 ps, clock to `apb_prdata` at SS) | both pass at SS and FF | `make check-handoff-lef`, `make check-handoff-timing` |
 
 The power figures are standard-cell power of the testbench's workload (four channels live in
 NRZ), partial (channels 0 and 1) and idle (all muted) runs on the routed netlists of both
 levels, at TT with the parasitics that sign-off extracted, the tiles' joined to the top's at
-the tile pins so that every net is annotated ([power report](doc/power.rst)).
+the tile pins so that every net is annotated. Since 1.1 the ratios are judged over each run's
+steady window, from the first edge with the last configuration and MUTE writes in effect to the
+end of the run, because the whole run also counts reset and configuration ([power
+report](doc/power.rst)).
 
 ## Closed
 
