@@ -10,9 +10,13 @@ zero delay. It contains eight ``denc_tile`` hard macros in a row along its south
 channel, and above them the feeders, eight SRAMs, channel control and the APB register file.
 Ports and registers are specified in the interface description, behaviour in the design plan.
 
-Figures below come from ``make signoff`` in a clean clone of release 1.0 (commit 2d0d50f): the
+Figures below come from ``make signoff`` in a clean clone of release 1.1 (commit 341445e): the
 whole sign-off runs of both levels, and the make targets that the other figures name, which
-``make signoff`` runs too. Its layouts equal those of the build from commit 27a6b79.
+``make signoff`` runs too. Release 1.1 keeps the tile's layout of release 1.0 and lays out the
+top again. The top now holds 630 hold cells and 2 buffers sized into delay cells, against 2,518
+and 1,285 in release 1.0, and the SRAMs of each feeder are clocked from a branch of their own.
+The tile's Liberty is now written from the tile's sign-off parasitics. The abstract, the pins and
+the supply grid are those of release 1.0.
 
 Outline and pins
 ----------------
@@ -104,14 +108,14 @@ rerun the drop with its own supply network.
    =======================  ================  =====  ==========================================
    where                    drop              limit  run
    =======================  ================  =====  ==========================================
-   top, VDD                 1.84% (12.9 mV)   2%     top sign-off, ``ir``
-   top, VSS                 1.39%             2%     top sign-off, ``ir``
+   top, VDD                 1.48% (10.4 mV)   2%     top sign-off, ``ir``
+   top, VSS                 1.10%             2%     top sign-off, ``ir``
    tile, worst rail (VSS)   0.75%             1%     tile sign-off, ``ir``
-   both levels added        2.59%             3%     ``make check-ir-sum`` on both reports
+   both levels added        2.23%             3%     ``make check-ir-sum`` on both reports
    =======================  ================  =====  ==========================================
 
 The worst VDD point of the top lies in channel 0's feeder, between its two SRAMs, at
-(90.2, 86.1) um.
+(109.8, 83.4) um.
 
 Clocks and resets
 -----------------
@@ -122,30 +126,33 @@ Clocks and resets
 - In scan shift both clocks run at 100 MHz with ``scan_en`` high.
 
 Each clock has one tree from its pin. The tree reaches the tiles' clock pins earlier than the
-top's registers by the tiles' own insertion delay (144.5 to 163.0 ps at SS in the tile's
-Liberty), so the tiles' flops and the top's registers are clocked together. Each SRAM has a
-clock buffer of its own beside a leaf of its feeder's branch. The pins load the chip's clock
-with 6.8 fF (``dac_clk``) and 2.3 fF (``apb_clk``) at SS.
+top's registers by the tiles' own insertion delay (144.5 to 161.6 ps at SS in the tile's
+Liberty), so the tiles' flops and the top's registers are clocked together. The SRAMs of each
+feeder have a branch of their own from the feeder's clock gate, with a root buffer beside the
+gate and a buffer beside each SRAM's clock pins. This branch is faster than the registers'
+own, so the SRAMs are clocked about 35 ps ahead of the feeder's registers at SS, and their
+inputs meet the SRAM's hold with 2 hold cells in all (``make top-hold-cells``). The pins load
+the chip's clock with 2.3 fF (``dac_clk``) and 2.6 fF (``apb_clk``) at SS.
 
 .. table:: Clock insertion delay (ps)
 
    ===========  ======  ========  ======  ======  ===========================
    clock        corner  earliest  latest  spread  mean at the top's registers
    ===========  ======  ========  ======  ======  ===========================
-   ``dac_clk``  SS      309.8     361.0   51.2    351.7
-   ``dac_clk``  TT      237.2     279.3   42.0    270.5
-   ``dac_clk``  FF      195.9     235.0   39.1    224.4
-   ``apb_clk``  SS      257.6     277.0   19.4    275.0
-   ``apb_clk``  TT      201.9     216.9   15.0    214.9
-   ``apb_clk``  FF      170.2     183.5   13.3    180.5
+   ``dac_clk``  SS      323.0     385.0   62.0    372.1
+   ``dac_clk``  TT      250.7     299.2   48.5    287.7
+   ``dac_clk``  FF      210.2     250.7   40.5    240.1
+   ``apb_clk``  SS      234.7     259.5   24.8    257.7
+   ``apb_clk``  TT      188.6     206.1   17.5    203.3
+   ``apb_clk``  FF      161.7     177.0   15.3    172.4
    ===========  ======  ========  ======  ======  ===========================
 
 The earliest and latest arrivals are the Liberty's clock tree tables (this build,
 ``make handoff``) for the rising edge at zero input slew, without derate. They grow with the
-slew at the pin, by about 11 ps at 40 ps at SS, and the falling edge arrives later (up to
-402.7 ps at SS). ``make check-handoff-timing`` finds them within 1.2 ps of flat timing. The
-mean is sign-off's and is the reference of every port budget. The top's sign-off reads 31.3 ps
-of skew at SS, with every ``smp_data`` register within 12.3 ps of the mean.
+slew at the pin, by 11.5 to 11.7 ps at 40 ps at SS, and the falling edge arrives later (up to
+407.1 ps at SS). ``make check-handoff-timing`` finds them equal to flat timing within 0.01 ps.
+The mean is sign-off's and is the reference of every port budget. The top's sign-off reads
+25.9 ps of skew at SS, with every ``smp_data`` register within 7.1 ps of the mean.
 
 Resets:
 
@@ -194,24 +201,24 @@ The margin is the worst figure against the budget, before clock uncertainty, at 
 slew and the SDC's loads (4 fF on ``code_out``, 5 fF on the APB outputs). The figures come from
 ``make check-handoff-timing`` (this build), which compares the Liberty with flat timing of both
 levels' netlists and allows 5% of each figure or 0.5% of its clock's period, whichever is
-larger. The largest difference, 27.6 ps at SS, is on the clock to output of ``apb_prdata``.
+larger. The largest difference, 30.6 ps at SS, is on the clock to output of ``apb_prdata``.
 
 .. table:: Port timing from the Liberty (ps)
 
-   ============================  =============  ===============  =======  ===============  =======
-   ports, figure                 budget         SS               margin   FF               margin
-   ============================  =============  ===============  =======  ===============  =======
-   ``smp_*`` setup               input 500      -154.9 to -31.5  179.8    -124.2 to -58.8  334.4
-   ``smp_*`` hold                input 0, min   152.7 to 239.3   112.4    134.1 to 178.3   46.1
-   ``code_out`` clock to output  output 350     490.8 to 579.5   422.2    300.7 to 335.3   539.1
-   ``code_out`` clock to output  output 0, min  422.1 to 501.9   70.4     260.7 to 291.3   36.3
-   APB inputs setup              input 4,500    148.1 to 836.0   4,389.0  50.0 to 442.3    4,877.2
-   APB inputs hold               input 0, min   -242.3 to 5.5    269.5    -59.8 to 32.1    148.4
-   APB outputs clock to output   output 4,500   428.4 to 935.1   4,839.9  255.0 to 550.3   5,130.2
-   APB outputs clock to output   output 0, min  379.1 to 601.3   104.1    225.6 to 369.9   45.1
-   APB inputs to outputs         4,500 each     556.9 to 689.1   310.9    341.2 to 411.0   589.0
-   APB inputs to outputs         0 each, min    73.1 to 376.1    73.1     45.0 to 251.7    45.0
-   ============================  =============  ===============  =======  ===============  =======
+   ============================  =============  ================  =======  ===============  =======
+   ports, figure                 budget         SS                margin   FF               margin
+   ============================  =============  ================  =======  ===============  =======
+   ``smp_*`` setup               input 500      -182.1 to -73.6   201.4    -142.9 to -81.2  341.1
+   ``smp_*`` hold                input 0, min   215.8 to 272.8    99.3     162.5 to 200.4   39.7
+   ``code_out`` clock to output  output 350     505.3 to 585.2    437.0    309.7 to 346.1   544.0
+   ``code_out`` clock to output  output 0, min  433.7 to 505.7    61.6     267.8 to 300.5   27.6
+   APB inputs setup              input 4,500    161.2 to 1,081.8  4,160.6  59.3 to 557.0    4,770.6
+   APB inputs hold               input 0, min   -347.8 to -15.2   272.9    -134.2 to 21.0   151.4
+   APB outputs clock to output   output 4,500   427.2 to 967.0    4,790.6  262.1 to 575.3   5,097.1
+   APB outputs clock to output   output 0, min  374.3 to 576.1    116.6    229.6 to 361.2   57.2
+   APB inputs to outputs         4,500 each     662.1 to 763.2    236.8    387.7 to 463.9   536.1
+   APB inputs to outputs         0 each, min    100.2 to 381.0    100.2    55.6 to 243.6    55.6
+   ============================  =============  ================  =======  ===============  =======
 
 APB inputs are ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr`` and
 ``apb_pwdata[15:0]``. The outputs ``apb_prdata`` and ``apb_pslverr`` are also combinational
@@ -221,13 +228,14 @@ A few pins have fewer arcs. ``apb_pwdata[31:16]`` and ``scan_en`` have none. ``s
 by case analysis in both modes and is not timed, so the chip must change it only while both
 clocks are stopped. ``scan_in`` has hold arcs only, because no flop captures it in func, and
 ``scan_out`` has clock to output arcs. The resets have a setup arc only (``dac_rst_n``
--310.8 ps, ``apb_rst_n`` -255.8 ps at SS), because their release is synchronized inside. The
+-328.0 ps, ``apb_rst_n`` -229.2 ps at SS), because their release is synchronized inside. The
 SDC bounds the path from each reset pin to its synchronizer at 800 ps.
 
 There is no Liberty of shift mode. Shift is constrained by ``denc_top_shift.sdc``, which runs
 ``dac_clk`` at 10 ns, holds ``scan_en`` high and leaves 4 ns of the period outside the macro on
-``scan_in`` and ``scan_out``. The top's sign-off meets it with setup +246.5 ps at SS and hold
-+10.5 ps at FF.
+``scan_in`` and ``scan_out``. The top's sign-off meets it with setup +202.9 ps at SS and hold
++5.7 ps at FF. The setup figure is that of the APB path from ``apb_paddr`` to ``apb_prdata``,
+and the worst setup between registers is +217.3 ps.
 
 Scan
 ----
@@ -265,16 +273,18 @@ The SDC derates its delays by 10% early and late at every corner, and its power 
    ==============================================  ========  =======
    group                                           setup SS  hold FF
    ==============================================  ========  =======
-   read data, ``rdata_out`` to the read registers  567.1     180.0
-   read address, to ``raddr_in`` and ``ren_in``    209.3     14.5
-   write address, to ``waddr_in``                  605.7     14.4
-   write data, to ``wdata_in``                     611.9     16.9
+   read data, ``rdata_out`` to the read registers  647.3     161.3
+   read address, to ``raddr_in`` and ``ren_in``    209.1     16.7
+   write address, to ``waddr_in``                  609.1     8.0
+   write data, to ``wdata_in``                     617.0     10.7
    ==============================================  ========  =======
 
-These come from the run record "SRAM timing of the top" (``make top-sram-timing``, this
-build). Sign-off's own timing of the same layout reads the read address hold at FF as
-12.1 ps, which binds. The view's 50 ps setup and hold are taken as they stand, and the read
-address slew at SS (310 ps) lies beyond the view's tables.
+These come from ``make top-sram-timing`` (this build), which times the final layout on
+sign-off's parasitics with sign-off's reference registers. Sign-off's own timing of the same
+layout gives the worst slack of every SRAM input group within 0.9 ps of these, at SS and FF.
+The smallest margin is the write address hold at FF. The view's 50 ps setup and hold are taken
+as they stand, and the read address slew at SS (371 ps) lies beyond the view's tables, which
+end at 227 ps.
 
 At integration the real array's layout, timing views at every corner and power view must
 replace the PDK's. Its abstract must match the PDK's LEF of ``fakeregfile_128x64``, or the top
@@ -291,20 +301,23 @@ the cells' pins without extracting devices, because the PDK has no LVS deck.
 Power
 -----
 
-.. table:: Standard-cell power at TT (``make check-power-ratios``, this build)
+.. table:: Standard-cell power at TT in mW (``make check-power-ratios``, this build)
 
-   =================  ===========================  ==========  ==================  =====
-   run                channels                     power (mW)  share of full load  limit
-   =================  ===========================  ==========  ==================  =====
-   ``test=workload``  four live, NRZ               92.85       100%
-   ``test=partial``   0 and 1 live, 2 and 3 muted  43.62       47.0%               60%
-   ``test=idle``      all four muted               5.43        5.8%                15%
-   =================  ===========================  ==========  ==================  =====
+   =================  ===========================  ======  =====  =========  =====  =====
+   run                channels                     window  share  whole run  share  limit
+   =================  ===========================  ======  =====  =========  =====  =====
+   ``test=workload``  four live, NRZ               121.32  100%   93.24      100%
+   ``test=partial``   0 and 1 live, 2 and 3 muted  63.52   52.4%  43.79      47.0%  60%
+   ``test=idle``      all four muted               2.52    2.1%   5.50       5.9%   15%
+   =================  ===========================  ======  =====  =========  =====  =====
 
-The figures count the standard cells of both levels on sign-off's routed parasitics, with
-every net annotated and the activity of the testbench's gate-level runs on the final
-netlists. The SRAMs add 8 x 3 mW = 24 mW in each run, an estimate on their typical-only view.
-Details are in the Power report.
+The limits apply to the steady window of each run, which begins once the last configuration
+and MUTE writes are in effect and ends with the run. The whole-run figures also count the
+resets and configuration writes ahead of it, and are shown for comparison with sign-off, which
+averages its workload over the whole run. The figures count the standard cells of both levels
+on sign-off's routed parasitics, with every net annotated and the activity of the testbench's
+gate-level runs on the final netlists. The SRAMs add 8 x 3 mW = 24 mW in each run, an estimate
+on their typical-only view. Details are in the Power report.
 
 Hand-off files
 --------------
@@ -330,8 +343,9 @@ with a ``MANIFEST.txt`` that gives each file's source, make target and sha256.
    ======================================  =====================================================
 
 ``build/handoff/denc_tile/`` holds the same set for the tile, which the top's netlist and SPEF
-instantiate. It is needed for flat timing or simulation of the netlists. The SRAM's views are
-the PDK's and are not part of either set.
+instantiate. It is needed for flat timing or simulation of the netlists. The tile's Liberty,
+like the top's, is written from its sign-off parasitics. The SRAM's views are the PDK's and are
+not part of either set.
 
 ``denc_top_shift.sdc`` selects shift and sources ``denc_top.sdc`` from its own folder, so the two
 files must stay together. Both take ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``, which
@@ -343,7 +357,8 @@ left out.
 
 The two ``_resolved`` files are what the chip's tools should read. Each holds the same text
 with its mode set and every ``at_mean_arrival`` call replaced by the register that it chose
-at SS on the final layout (``dac_clk`` from a feeder's ``bypass_word`` register, ``apb_clk``
-from ``u_ack_sync.first``), and needs no helper. Flat timing with them gives the same worst
-setup and hold at SS as with the source files, in func and shift. These two files were added
-after release 1.0.
+at SS on the final layout (``dac_clk`` from a ``bypass_word`` register of channel 0's feeder,
+``apb_clk`` from a coefficient register of the register file), and needs no helper. On the
+layout of release 1.0, flat timing with them gave the same worst setup and hold at SS as with
+the source files, in func and shift. This comparison has not been repeated on release 1.1,
+where these two files are new in the hand-off set.

@@ -7,10 +7,10 @@ three workloads that the specification names, on the routed layouts of both leve
 ratios that it limits. The SRAMs are shown beside the standard cells at the 3 mW each that
 sign-off assumes, since the kit's SRAM has a typical timing view and no power of its own.
 
-All figures below come from ``make check-power-ratios`` on the build of release 1.0 (commit
-2d0d50f), on the final layouts (the top's ``6_1_eco`` database and the tile's ``5_3_fill``) and
-sign-off's parasitics, unless a row names another run. The same target rebuilds every number
-in this report and writes the window, level and group tables to
+All figures below come from ``make check-power-ratios`` as ``make signoff`` ran it in a clean
+clone of release 1.1 (commit 341445e), on the final layouts (the top's ``6_1_eco`` database and
+the tile's ``5_3_fill``) and sign-off's parasitics, unless a row or sentence names another run.
+The same target rebuilds these numbers and writes the window, level and group tables to
 ``build/checks/power/power_table.rst``.
 
 Workloads
@@ -71,7 +71,7 @@ replay gives.
      - 58%
 
 The edges before each window hold the resets and the configuration writes, with all channels
-muted, and draw between 9.4 and 11.1 mW in the three runs. The whole-run average counts them,
+muted, and draw between 9.5 and 11.2 mW in the three runs. The whole-run average counts them,
 which pulls the full load down and the idle run up, so the whole-run ratios describe none of
 the stated workloads. The whole-run figures are shown beside the window figures for comparison
 with sign-off, which averages its own workload over the whole run, but only the window figures
@@ -83,8 +83,8 @@ Method
 - Netlists: the final netlists of both levels, written from the routed databases, the tile's
   netlist once for all eight instances.
 - Activity: the simulator runs the testbench on those netlists, without cell delays, and dumps
-  every signal. The dump gives the activity of 99.92% of the 674,433 connected cell pins in every
-  run and over every window (at least 95% is required). The other 510 pins take the clock's own
+  every signal. The dump gives the activity of 99.92% of the 670,865 connected cell pins in every
+  run and over every window (at least 95% is required). The other 526 pins take the clock's own
   activity. Glitches are not counted.
 - Window: the timer reads the dump a second time, from the window's first line to the end of
   the run (the inputs of edge k are driven at k ns and the edge rises at k + 0.5 ns), so the window holds exactly its
@@ -120,39 +120,39 @@ Standard-cell power in mW at TT. The SRAM row is the estimate that sign-off uses
    * - full load
      - eight tiles
      - 52.53
-     - 37.97
+     - 37.99
      - 13.04
-     - 103.54
+     - 103.55
    * -
      - top's own
-     - 8.23
-     - 6.14
-     - 2.93
-     - 17.30
+     - 8.24
+     - 6.10
+     - 3.43
+     - 17.77
    * -
      - standard cells
-     - 60.76
-     - 44.12
-     - 15.96
-     - **120.84**
+     - 60.77
+     - 44.09
+     - 16.46
+     - **121.32**
    * - partial
      - eight tiles
      - 26.80
-     - 20.04
+     - 20.05
      - 6.77
      - 53.61
    * -
      - top's own
-     - 4.35
-     - 3.51
-     - 1.84
-     - 9.70
+     - 4.34
+     - 3.45
+     - 2.11
+     - 9.90
    * -
      - standard cells
-     - 31.15
-     - 23.55
-     - 8.61
-     - **63.31**
+     - 31.14
+     - 23.50
+     - 8.87
+     - **63.52**
    * - idle
      - eight tiles
      - 0.18
@@ -163,14 +163,14 @@ Standard-cell power in mW at TT. The SRAM row is the estimate that sign-off uses
      - top's own
      - 0.19
      - 0.53
-     - 0.75
-     - 1.48
+     - 0.80
+     - 1.53
    * -
      - standard cells
      - 0.37
      - 0.83
-     - 1.27
-     - **2.48**
+     - 1.32
+     - **2.52**
    * - any
      - eight SRAMs
      -
@@ -190,21 +190,21 @@ Standard-cell power in mW at TT. The SRAM row is the estimate that sign-off uses
    * - full load
      - eight tiles
      - 40.74
-     - 28.40
-     - 10.24
-     - 79.38
+     - 28.41
+     - 10.23
+     - 79.39
    * -
      - top's own
-     - 6.41
-     - 4.60
-     - 2.46
-     - 13.47
+     - 6.42
+     - 4.57
+     - 2.86
+     - 13.85
    * -
      - standard cells
      - 47.16
-     - 33.00
-     - 12.69
-     - 92.85
+     - 32.99
+     - 13.09
+     - 93.24
    * - partial
      - eight tiles
      - 18.75
@@ -213,34 +213,34 @@ Standard-cell power in mW at TT. The SRAM row is the estimate that sign-off uses
      - 36.54
    * -
      - top's own
-     - 3.11
-     - 2.42
-     - 1.56
-     - 7.08
+     - 3.10
+     - 2.38
+     - 1.76
+     - 7.24
    * -
      - standard cells
-     - 21.86
-     - 15.19
-     - 6.57
-     - 43.62
+     - 21.85
+     - 15.16
+     - 6.77
+     - 43.79
    * - idle
      - eight tiles
      - 1.91
      - 0.42
      - 1.17
-     - 3.51
+     - 3.50
    * -
      - top's own
      - 0.48
      - 0.55
-     - 0.89
-     - 1.92
+     - 0.97
+     - 2.00
    * -
      - standard cells
      - 2.39
      - 0.97
-     - 2.06
-     - 5.43
+     - 2.14
+     - 5.50
    * - any
      - eight SRAMs
      -
@@ -258,26 +258,84 @@ Standard-cell power in mW at TT. The SRAM row is the estimate that sign-off uses
      - share of full load
      - limit, over the window
    * - partial, two of four channels
-     - 63.31 mW
+     - 63.52 mW
      - 52.4%
-     - 43.62 mW
+     - 43.79 mW
      - 47.0%
      - at most 60%
    * - idle, all channels muted
-     - 2.48 mW
+     - 2.52 mW
      - 2.1%
-     - 5.43 mW
-     - 5.8%
+     - 5.50 mW
+     - 5.9%
      - at most 15%
 
 Over the windows the full load draws 12.89 to 12.98 mW in each tile (9.88 to 9.95 mW over the
-whole run). In the partial window the four tiles of channels 0 and 1 draw 13.28 mW each, a little more
-than under full load, whose window holds zero samples, and the four muted ones 0.125 mW. The
-top's own cells draw 9.70 mW there, 56% of their full-load figure, since 1.48 mW of them, their
-idle figure, runs in every workload. In the idle window the clock tree and the registers that
-stay clocked take 1.65 of the 2.48 mW, and leakage is 0.41 mW of it. The clock gates hold 99.7%
-of the tile's flops (3,282 of 3,293) and 98.8% of the top's (4,818 of 4,877), by
-``make check-gated``.
+whole run). In the partial window the four tiles of channels 0 and 1 draw 13.27 to 13.29 mW
+each, a little more than under full load, whose window holds zero samples, and the four muted
+ones 0.125 mW. The top's own cells draw 9.90 mW there, 56% of their full-load figure, since
+1.53 mW of them, their idle figure, runs in every workload. In the idle window the clock tree
+and the registers that stay clocked take 1.69 of the 2.52 mW, and leakage is 0.41 mW of it. The
+clock gates hold 99.7% of the tile's flops (3,282 of 3,293) and 98.8% of the top's (4,818 of
+4,877), by ``make check-gated``.
+
+Top's own cells against release 1.0
+-----------------------------------
+
+The target of release 1.1 is the top's own standard-cell power under full load, over the whole
+run, below the 13.47 mW of release 1.0. The 1.0 figures below come from the same check on the
+layouts of release 1.0 (commit 2d0d50f). The saving is the 1.0 figure less the 1.1 figure, so a
+negative saving is an increase.
+
+.. list-table:: Top's own cells under full load, mW
+   :header-rows: 1
+
+   * - group
+     - whole run, 1.0
+     - whole run, 1.1
+     - saving
+     - window, 1.0
+     - window, 1.1
+     - saving
+   * - sequential
+     - 6.41
+     - 6.42
+     - -0.01
+     - 8.23
+     - 8.24
+     - -0.01
+   * - combinational
+     - 4.60
+     - 4.57
+     - +0.03
+     - 6.14
+     - 6.10
+     - +0.04
+   * - clock tree
+     - 2.46
+     - 2.86
+     - -0.40
+     - 2.93
+     - 3.43
+     - -0.50
+   * - total
+     - 13.47
+     - **13.85**
+     - **-0.38**
+     - 17.30
+     - 17.77
+     - -0.47
+
+Release 1.1 misses the target by 0.38 mW. The hold cells went from 2,518 to 630, but the
+combinational group, which holds them, is only 0.03 mW lower, and the clock tree is 0.40 mW
+higher. Sign-off's power run of each release lists every instance of the top (whole run of its
+own workload, 13.37 mW in 1.0 and 13.74 mW in 1.1), and it shows where the power went:
+
+- hold cells: 2,518 cells and 0.65 mW in 1.0, 630 cells and 0.10 mW in 1.1,
+- buffers of the clock trees: 244 cells and 2.25 mW in 1.0, 311 cells and 2.60 mW in 1.1, with
+  203 leaf buffers against 159,
+- SRAM clock buffers: 8 cells and 0.19 mW in 1.0, 12 cells and 0.24 mW in 1.1,
+- all other cells but the registers, port buffers included: 3.86 mW in 1.0, 4.38 mW in 1.1.
 
 Comparison with sign-off
 ------------------------
@@ -298,28 +356,28 @@ whole run, so the comparison uses the whole-run figures.
      - 9.93 (tile 0), 9.92 (mean of eight)
      - -0.10
    * - top's own cells
-     - 13.37
-     - 13.47
-     - +0.10
+     - 13.74
+     - 13.85
+     - +0.11
    * - eight tiles
      - 80.23 (eight times the tile's run)
-     - 79.38
+     - 79.39
      - -0.85
    * - eight SRAMs
      - 24.00
      - 24.00
      - 0
    * - total
-     - 117.61
-     - 116.85
-     - -0.76
+     - 117.98
+     - 117.24
+     - -0.74
 
 The tile's sign-off run loads every tile output with 5 fF and drives every input through a
 BUFx4 cell, as the tile's constraints say. In the joined layout the outputs see their real nets,
 which are shorter, so the tiles' combinational power is 0.10 mW lower each. The top's
 sign-off run sees each tile as a Liberty cell that has no power, so the wire inside a tile
 behind each tile input is not charged to the top's driver there, while this report charges it.
-That and the exact slews at the tile pins make the 0.10 mW more at the top. Sequential and
+That and the exact slews at the tile pins make the 0.11 mW more at the top. Sequential and
 clock-tree power agree within 0.01 mW a tile.
 
 What is not covered
@@ -331,12 +389,13 @@ What is not covered
 - The full-load window holds 48 edges without random samples (zeros from edge 227 to 252, the
   marker word and zeros from 869 to 889), where the partial and idle windows have random
   samples throughout. The full load is therefore a little low and both ratios a little
-  high. Over the testbench's sustained window alone (edges 269 to 868), read once from the same
-  dump outside the check, the full load draws 126.19 mW, which would put partial at 50.2% and
-  idle at 2.0%.
+  high. On the layouts of release 1.0, the full load over the testbench's sustained window alone
+  (edges 269 to 868), read once from the same kind of dump outside the check, drew 126.19 mW,
+  which would have put partial at 50.2% and idle at 2.0%. That reading has not been repeated on
+  release 1.1.
 - In the full-load and partial windows the codes stay at mid-scale for the first 17 edges,
   while the pipeline refills after the channels' restart (the model's first driven code word is
   at edge 244). These edges count as steady operation.
 - Glitch power is left out, since the activity comes from a run without delays.
-- Only TT is reported. Leakage of the standard cells is 0.31 mW at TT, under 0.5% of the full
-  load but a sixth of the idle window.
+- Only TT is reported. Leakage of the standard cells is 0.31 mW at TT under full load, under
+  0.5% of it, and 0.41 mW in the idle window, a sixth of it.
