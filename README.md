@@ -158,7 +158,10 @@ report](doc/power.rst)).
   and FF, netlists, SPEF, SDC, manifest), all rebuilt by `make signoff`.
 - Power with every net of both levels annotated, and the three workloads shown by replaying
   their cases on the model.
-- The SRAM paths and the top's hold cells are reported on sign-off's parasitics (run records).
+- The SRAM paths and the top's hold cells are reported on sign-off's parasitics, from the
+  reference registers of its timing record, and run with every `make signoff` (run records).
+- The top's hold cells, recovered in 1.1 at their causes (run record "Hold cells of the top
+  recovered"), and the tile's timing views written from its sign-off parasitics.
 - The layout tool's own commands stand in `tools/layout_hooks.tcl`, so the layout scripts keep
   to OpenROAD's commands.
 
@@ -172,11 +175,13 @@ It runs the model's checks, compares the committed cases with their generators, 
 testbenches, coverage and mutants at both levels through the sign-off command, checks the
 latency and the four-state reset behaviour, takes the tile through placement with its
 equivalence proofs, checks the placed tile against its floorplan and scan targets, and runs
-early sign-off at both levels. It took 13 minutes from a clean clone with an empty HOME.
+early sign-off at both levels. It took 15 minutes from a clean clone of df35b39 with an empty
+HOME.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the whole sign-off of
-each, tile first, then the top's views, flat timing, the project's own checks and the hand-off
-set; it took 79 minutes. `make tile-signoff` and `make top-signoff` do one level, and
+each, tile first, the tile's views from its sign-off parasitics, then the top, its views, flat
+timing, the hold-cell and SRAM reports, the project's own checks and the hand-off set; it took
+77 minutes for 1.1. `make tile-signoff` and `make top-signoff` do one level, and
 `make checks` runs the project's own checks on the latest layouts.
 
 `make handoff`, the last step of `make signoff`, gathers each level's hand-off set in
