@@ -19,7 +19,8 @@ sign-off and checks of 1.1, `make signoff` rebuilt both levels to GDS and hand-o
 gave SIGNOFF PASS at both levels with every project check passing. The release runs of both
 levels followed on the tagged commit (run record "Release 1.1"). The tables below come from
 those runs unless a row names another. The top's own power, which 1.1 was to bring under
-1.0's, rose by 0.38 mW, and stands in `signoff/pending` as a project row.
+1.0's, rose by 0.38 mW, and stands in `signoff/pending` as the project row
+`denc_release:top_power_full`, which names no sign-off configuration.
 
 What changed (run record "Hold cells of the top recovered"):
 
