@@ -77,3 +77,5 @@ sram-clock-one-buffer,8a25a9a,denc_top,final,0.130,0.000,0.005,,,,"one buffer be
 hold-two-corner,9bafa23,denc_top,final,0.143,0.000,0.007,,,,"root buffer and SRAM buffers, hold repaired with SS and FF loaded: 630 hold cells, 30 code_out ports with two cells from another reference register's credit"
 hold-ff-eco,06c03fa,denc_top,final,0.217,0.000,0.006,,0,,"hold repaired in the ECO stage at FF alone: sign-off slack run setup +217.3 ps SS, hold +6.3 ps FF func and shift; 630 hold and 2 sized cells"
 release-1.1-signoff,341445e,both,signoff,0.145,0.000,0.006,,0,3297.2,"make signoff in a clean clone, 77 minutes: tile and top SIGNOFF PASS (top setup +0.145, hold +0.006), every project check passes; 630 hold and 2 sized cells; flat +30.9/+5.7 ps with 3064743's flat timing; top's own power 13.85 mW misses 1.0's 13.47"
+release-1.1-tile,ab086e4,denc_tile,release,0.031,0.000,0.005,,0,3019.3,"signoff run --release: SIGNOFF PASS, 28 passed; mutants by the main testbench 30/30 and 15/20; tile layout equal to 1.0's"
+release-1.1-top,ab086e4,denc_top,release,0.145,0.000,0.006,,0,3297.2,"signoff run --release: SIGNOFF PASS, 30 passed incl. levels and goals; mutants 30/30 and 19/20; 630 hold and 2 sized cells; own power 13.85 mW misses 13.47 (pending project row)"

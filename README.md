@@ -133,7 +133,7 @@ What stayed open at 1.0, and what 1.1 did with it:
 | top's own cells | about 12,000 | 15,065 synthesized, 24,691 placed with port, clock and hold buffers | 26,472 placed | `make top-synth`, sign-off |
 | RTL lines and branches covered | 90% | 100%, 100% | 100%, 100% | sign-off `coverage` |
 | mutants caught, all benches | 85% of 30, 70% of 20 in control | top 100%, 95%; tile 100%, 100% | the same | sign-off `mutants` |
-| mutants caught, main testbench alone | as above, at a release | see the run record "Release 1.1" | top 100%, 95%; tile 100%, 75% | `signoff run --release` |
+| mutants caught, main testbench alone | as above, at a release | top 100%, 95%; tile 100%, 75% | top 100%, 95%; tile 100%, 75% | `signoff run --release` |
 | scan shift through every chain | all chains | tile 4 of 4, top 41 of 41 | tile 4 of 4, top 41 of 41 | `make check-scan`, `make check-scan-top` |
 | hand-off views against the layout | LEF equal to the DEF; Liberty within 5% or 0.5% of the period of flat timing | both pass at SS and FF (largest difference +30.6 ps, clock to `apb_prdata` at SS) | both pass at SS and FF | `make check-handoff-lef`, `make check-handoff-timing` |
 
@@ -176,8 +176,8 @@ It runs the model's checks, compares the committed cases with their generators, 
 testbenches, coverage and mutants at both levels through the sign-off command, checks the
 latency and the four-state reset behaviour, takes the tile through placement with its
 equivalence proofs, checks the placed tile against its floorplan and scan targets, and runs
-early sign-off at both levels. It took 15 minutes from a clean clone of df35b39 with an empty
-HOME.
+early sign-off at both levels. It took 15 minutes from a clean clone of ab086e4 (release 1.1)
+with an empty HOME.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the whole sign-off of
 each, tile first, the tile's views from its sign-off parasitics, then the top, its views, flat
