@@ -12,7 +12,7 @@ the APB register file.
 
 ## Release 1.1
 
-**Status: signed off, one target missed.** Release 1.1 is the commit tagged `1.1`. It recovers
+**Status: signed off, one target missed.** Release 1.1 is commit ab086e4 (tag `1.1`). It recovers
 the top's hold cells, with function and RTL as frozen at commit bcdae81 and the testbench of
 release 1.0. From a clean clone of commit 341445e, which holds every input of the layouts,
 sign-off and checks of 1.1, `make signoff` rebuilt both levels to GDS and hand-off views and
