@@ -134,10 +134,11 @@ export SC_LEF
 # $(call layout_stage,NAME,PREVIOUS DATABASE,SCRIPTS)
 define layout_stage
 $(TILE)/$(1).sum: $(2) FORCE
-	$$(call stamp,$(2) $(TILE_SETUP) $(3),$(THREADS))
+	$$(call stamp,$(2) $(TILE_SETUP) $(3),$(THREADS) $(TILE_STAGE_CORNERS_$(1)))
 
 $(TILE)/$(1).odb: $(TILE)/$(1).sum
-	STAGE=$(1) PREVIOUS='$(2)' $$(LAYOUT) -log $(TILE)/$(1).log $(firstword $(3))
+	STAGE=$(1) PREVIOUS='$(2)' $(if $(TILE_STAGE_CORNERS_$(1)),TILE_STAGE_CORNERS='$(TILE_STAGE_CORNERS_$(1))') \
+	  $$(LAYOUT) -log $(TILE)/$(1).log $(firstword $(3))
 endef
 
 $(eval $(call layout_stage,2_1_floorplan,$(TILE_NETLIST),flow/denc_tile/floorplan.tcl))
@@ -149,16 +150,20 @@ $(eval $(call equivalence_rules,denc_tile,equivalence_placed,$(TILE)/3_1_global_
 $(eval $(call layout_stage,3_2_detail_place,$(TILE)/3_1_global_place.odb,flow/denc_tile/detail_place.tcl flow/denc_tile/report.tcl))
 $(eval $(call layout_stage,3_3_scan_stitch,$(TILE)/3_2_detail_place.odb,flow/denc_tile/scan_stitch.tcl flow/denc_tile/settings.tcl flow/common/scan_stitch.tcl))
 
-# From the clock tree on, stages open the design at SS and FF together.
-TILE_CORNERS := flow/denc_tile/open_corners.tcl flow/denc_tile/settings.tcl flow/denc_tile/timing.tcl
+# From the clock tree on, stages open the design at SS and FF together. The hold repair runs at
+# FF alone, as sign-off times hold.
+TILE_STAGE_CORNERS_5_3_eco := ff
+TILE_CORNERS := flow/denc_tile/open_corners.tcl flow/denc_tile/settings.tcl flow/denc_tile/timing.tcl $(LAYOUT_HOOKS)
 
-$(eval $(call layout_stage,4_1_cts,$(TILE)/3_3_scan_stitch.odb,flow/denc_tile/cts.tcl $(TILE_CORNERS)))
+$(eval $(call layout_stage,4_1_cts,$(TILE)/3_3_scan_stitch.odb,flow/denc_tile/cts.tcl $(TILE_CORNERS) flow/common/scan_stitch.tcl))
 $(eval $(call layout_stage,5_1_global_route,$(TILE)/4_1_cts.odb,flow/denc_tile/global_route.tcl $(TILE_CORNERS)))
 $(eval $(call layout_stage,5_2_detail_route,$(TILE)/5_1_global_route.odb,flow/denc_tile/detail_route.tcl $(TILE_CORNERS)))
-$(eval $(call layout_stage,5_3_fill,$(TILE)/5_2_detail_route.odb,flow/denc_tile/fill.tcl $(TILE_CORNERS)))
+$(eval $(call layout_stage,5_3_eco,$(TILE)/5_2_detail_route.odb,flow/denc_tile/eco.tcl $(TILE_CORNERS) $(LAYOUT_HOOKS)))
+$(eval $(call layout_stage,5_4_fill,$(TILE)/5_3_eco.odb,flow/denc_tile/fill.tcl $(TILE_CORNERS)))
+
 
 # The last stage's database, DEF and GDS are the tile's final layout.
-TILE_FINAL := $(TILE)/5_3_fill
+TILE_FINAL := $(TILE)/5_4_fill
 TILE_GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(TILE)/denc_tile.gds: $(TILE_FINAL).odb flow/common/gds_merge.py
@@ -184,18 +189,32 @@ $(TILE_VIEWS)/denc_tile.lef: $(TILE_FINAL).odb flow/denc_tile/abstract.tcl
 	  $(LAYOUT) -log $(TILE_VIEWS)/abstract.log flow/denc_tile/abstract.tcl
 
 .PRECIOUS: $(TILE_VIEWS)/denc_tile_%.lib
-$(TILE_VIEWS)/denc_tile_%.lib: $(TILE_FINAL).odb flow/denc_tile/views.tcl $(TILE_VIEWS)/denc_tile_model.sdc \
+$(TILE_VIEWS)/denc_tile_%.lib: $(TILE_FINAL).odb flow/denc_tile/views.tcl flow/denc_tile/open_signoff.tcl \
+		$(TILE_VIEWS)/denc_tile_model.sdc \
 		$(BUILD)/signoff/denc_tile/parasitics/%.spef
 	STAGE=views PREVIOUS=$(TILE_FINAL).odb CORNER=$* LIB_FILES='$(LIB_FILES_$*)' \
 	  TILE_SDC=$(TILE_VIEWS)/denc_tile_model.sdc TILE_VIEW=$@ \
 	  TILE_VIEW_SPEF=$(BUILD)/signoff/denc_tile/parasitics/$*.spef \
 	  $(LAYOUT) -log $(TILE_VIEWS)/model_$*.log flow/denc_tile/views.tcl
 
+# HOLD CELLS
+# Hold cells by the paths they serve, and hold by kind of end, on the wires of the tile's sign-off
+# run. No layout file is a prerequisite, so that the report never starts a stage.
+
+TILE_HOLD_CELLS := $(TILE)/hold_cells
+TILE_HOLD_SPEF ?= $(BUILD)/signoff/denc_tile/parasitics
+
+$(TILE_HOLD_CELLS)/func_%.rpt: flow/denc_tile/hold_cells.tcl flow/denc_tile/open_signoff.tcl FORCE
+	@mkdir -p $(@D)
+	STAGE=hold_cells PREVIOUS=$(TILE_FINAL).odb CORNER=$* LIB_FILES='$(LIB_FILES_$*)' \
+	  TILE_VIEW_SPEF=$(TILE_HOLD_SPEF)/$*.spef HOLD_REPORT=$@ \
+	  $(LAYOUT) -log $(@D)/func_$*.log flow/denc_tile/hold_cells.tcl
+
 # TARGETS
 
 .PHONY: tile-synth tile-equivalence tile-equivalence-placed tile-floorplan tile-gpl tile-place tile-check tile-early tile-image versions ci
-.PHONY: tile-stitch tile-cts tile-grt tile-route tile-final tile-gds tile-views tile-scan-check tile-signoff
-.PHONY: tile-signoff-timing tile-route-image
+.PHONY: tile-stitch tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-views tile-scan-check tile-signoff
+.PHONY: tile-signoff-timing tile-route-image tile-hold-cells
 
 tile-synth: $(TILE)/synth/denc_tile.v
 tile-equivalence: $(TILE)/equivalence/pass
@@ -207,9 +226,11 @@ tile-stitch: $(TILE)/3_3_scan_stitch.odb
 tile-cts: $(TILE)/4_1_cts.odb
 tile-grt: $(TILE)/5_1_global_route.odb
 tile-route: $(TILE)/5_2_detail_route.odb
+tile-eco: $(TILE)/5_3_eco.odb
 tile-final: $(TILE_FINAL).odb
 tile-gds: $(TILE)/denc_tile.gds
 tile-views: $(TILE_VIEWS)/denc_tile.lef $(foreach corner,SS TT FF,$(TILE_VIEWS)/denc_tile_$(corner).lib)
+tile-hold-cells: $(TILE_HOLD_CELLS)/func_FF.rpt
 
 tile-check: $(TILE)/3_2_detail_place.odb
 	CHECK_DB=$< $(LAYOUT) -log $(TILE)/check_floorplan.log flow/check_floorplan.tcl

@@ -27,7 +27,7 @@ output_pct = [0, 70]
 
 [files]
 synth = "build/denc_tile/synth/denc_tile.v"
-def = "build/denc_tile/5_3_fill.def"
+def = "build/denc_tile/5_4_fill.def"
 gds = "build/denc_tile/denc_tile.gds"
 
 # The RTL declares the chain ports and ties scan_out low; layout stitches the four chains.

@@ -130,3 +130,119 @@ proc report_scan_enable_tree {enable_port} {
   }
   puts "Scan enable: $sinks SE pins under $buffers buffers and inverters, largest fanout $widest"
 }
+
+# Once the clock tree is built, the chains are stitched again leaf by leaf, so that most shift
+# hops join two flops of one leaf net and need no hold cells. The leaves are walked in rows,
+# west to east and back, and each leaf's flops nearest first. The sequence is cut into chains of
+# the lengths that the first stitch gave, so the port cells keep their polarity.
+proc restitch_scan_chains_by_clock {flop_pattern input_bus output_bus chain_count row_count} {
+  set block [ord::get_db_block]
+
+  # FLOPS BY CLOCK NET
+  set groups [dict create]
+  set total 0
+  foreach inst [$block getInsts] {
+    if {![string match $flop_pattern [[$inst getMaster] getName]]} continue
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL"} {
+      error "scan restitch: [$inst getName] has no clock"
+    }
+    dict lappend groups [$clock getName] [list $inst {*}[flop_center $inst]]
+    incr total
+  }
+
+  # LEAVES IN ROWS
+  set leaves {}
+  dict for {clock flops} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 1 }]] / [llength $flops]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 2 }]] / [llength $flops]}]
+    lappend leaves [list $clock $x $y [llength $flops]]
+  }
+  set leaves [lsort -integer -decreasing -index 2 $leaves]
+  set order {}
+  set row {}
+  set row_flops 0
+  set done_flops 0
+  set row_index 0
+  foreach leaf $leaves {
+    lappend row $leaf
+    incr row_flops [lindex $leaf 3]
+    if {$done_flops + $row_flops >= ($row_index + 1) * $total / $row_count || $leaf eq [lindex $leaves end]} {
+      set row [lsort -integer -index 1 $row]
+      if {$row_index % 2} {
+        set row [lreverse $row]
+      }
+      lappend order {*}$row
+      incr done_flops $row_flops
+      incr row_index
+      set row {}
+      set row_flops 0
+    }
+  }
+
+  # FLOPS IN EACH LEAF, NEAREST FIRST
+  set sequence {}
+  set x [[$block getCoreArea] xMin]
+  set y [[$block getCoreArea] yMax]
+  foreach leaf $order {
+    set left [dict get $groups [lindex $leaf 0]]
+    while {[llength $left]} {
+      set best 0
+      set best_distance {}
+      set index 0
+      foreach flop $left {
+        set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+        if {$best_distance eq {} || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lassign [lindex $left $best] inst x y
+      lappend sequence $inst
+      set left [lreplace $left $best $best]
+    }
+  }
+
+  # CHAINS
+  set hops 0
+  set crossings 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    set loads [[[$block findBTerm "$input_bus\[$chain\]"] getNet] getITerms]
+    set input_buffer [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match BUF* [[$input_buffer getMaster] getName]]} {
+      error "scan restitch: scan_in\[$chain\] has no port buffer"
+    }
+    set previous [[$input_buffer findITerm Y] getNet]
+    set output_net [[$block findBTerm "$output_bus\[$chain\]"] getNet]
+    set port_cell [[$output_net getFirstOutput] getInst]
+    set inverting [string match INV* [[$port_cell getMaster] getName]]
+    if {$inverting != (($last - $first + 1) % 2)} {
+      error "scan restitch: chain $chain of [expr {$last - $first + 1}] flops has the wrong port cell"
+    }
+    set previous_clock ""
+    foreach flop [lrange $sequence $first $last] {
+      set scan_in [$flop findITerm SI]
+      $scan_in disconnect
+      $scan_in connect $previous
+      set clock [[$flop findITerm CLK] getNet]
+      if {$previous_clock ne ""} {
+        incr hops
+        if {$clock ne $previous_clock} {
+          incr crossings
+        }
+      }
+      set previous_clock $clock
+      set previous [[$flop findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$flop getName]_scan_out"]
+        [$flop findITerm QN] connect $previous
+      }
+    }
+    [$port_cell findITerm A] disconnect
+    [$port_cell findITerm A] connect $previous
+  }
+  puts "Scan restitch: $total flops on [dict size $groups] clock nets, $crossings of $hops hops change clock net"
+}

@@ -1,5 +1,6 @@
 set ideal_clocks 1
 source [file join [file dirname [info script]] open_corners.tcl]
+source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 
 # CLOCK TREE
 # The three clock gates are no sinks, so the tree balances their registers against the free ones.
@@ -9,20 +10,23 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 report_cts
 
+# SCAN CHAINS BY LEAF
+
+restitch_scan_chains_by_clock SDFH* scan_in scan_out $scan_chains $scan_rows
+
 # CONSTRAINTS AGAIN
 
-set ::clock_tree_built 1
-read_tile_sdc
 estimate_parasitics -placement
+read_constraints_on_wires
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # TIMING REPAIR
+# Hold is repaired once, on extracted wires after detailed routing.
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 
 # DETAILED PLACEMENT
 

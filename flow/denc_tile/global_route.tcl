@@ -9,6 +9,7 @@ foreach {layer adjustment} $global_route_adjustments {
 global_route -congestion_report_file $results/$stage.congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+read_constraints_on_wires
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -17,7 +18,6 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

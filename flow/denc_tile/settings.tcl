@@ -4,6 +4,7 @@ set scan_chains 4
 set scan_columns 28               ;# columns a band, about 30 flops each
 set scan_port_buffer BUFx2_ASAP7_75t_L
 set scan_port_inverter INVx2_ASAP7_75t_L
+set scan_rows 8                   ;# rows of leaves in the walk after the clock tree
 
 # CLOCK TREE SETTINGS
 
@@ -16,7 +17,12 @@ set clock_max_slew 45             ;# ps at SS, so that TT stays under 60
 # REPAIR SETTINGS
 
 set setup_margin 10               ;# ps
-set hold_margin 10                ;# ps, for the 4 to 6 ps that flat timing at the top reads worse
+set hold_margin 5                 ;# ps, at sign-off
+set hold_extraction_margin 2      ;# ps, for the router's extraction against sign-off's
+
+# The kit's delay cells give 30 to 40 ps at FF in one cell. The list of small cells bars them,
+# and they are let in for hold repair alone.
+set hold_cells {*/HB*xp67_ASAP7_75t_*}
 
 # ROUTING SETTINGS
 

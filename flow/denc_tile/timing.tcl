@@ -4,7 +4,7 @@ report_design_area
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
-foreach corner {ss ff} {
+foreach corner $stage_corners {
   puts "\nCORNER $corner"
   report_checks -path_delay max -scenes $corner -format slack_only -digits 1
   report_checks -path_delay min -scenes $corner -format slack_only -digits 1
@@ -15,8 +15,8 @@ report_check_types -max_transition -max_capacitance -max_fanout -violators
 
 # WORST PATHS
 
-report_checks -path_delay max -scenes ss -digits 1 -fields {fanout cap slew}
-report_checks -path_delay min -scenes ff -digits 1 -fields {fanout cap slew}
+report_checks -path_delay max -scenes [lindex $stage_corners 0] -digits 1 -fields {fanout cap slew}
+report_checks -path_delay min -scenes [lindex $stage_corners end] -digits 1 -fields {fanout cap slew}
 
 # CLOCK PINS
 
