@@ -29,3 +29,16 @@ proc flow_repair_on_routes {setup_margin {hold_margin ""}} {
 proc flow_keep_port_buffers {} {
     set_opt_config -keep_port_buffers 1
 }
+
+# Placement and repairs price the power of a test played on the netlist from a VCD of the
+# block's ports. The setting ends with the session, so every stage that repairs gives it again.
+proc flow_power_test {vcd scope} {
+    set_power_test -input_vcd $vcd -scope $scope
+}
+
+# Worth of power and of period, each in percent of area. From a power weight of 1 on, placement
+# also lines registers up for their clock; from 2 on, the period's weight must be twice as high
+# or the period suffers.
+proc flow_price_power {power_weight period_weight} {
+    set_opt_config -area_per_power $power_weight -area_per_period $period_weight
+}
