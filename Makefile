@@ -122,9 +122,12 @@ $(eval $(call equivalence_rules,denc_tile,equivalence,$(BUILD)/denc_tile/synth/d
 # Each stage reads the database of the one before and writes its own, with a DEF beside it.
 
 TILE := $(BUILD)/denc_tile
-TILE_SETUP := flow/denc_tile/setup.tcl flow/denc_tile/open.tcl flow/common/checks.tcl $(denc_tile_SDC)
+POWER_TEST_VCD := $(BUILD)/power_test/workload.vcd
+TILE_SETUP := flow/denc_tile/setup.tcl flow/denc_tile/open.tcl flow/common/checks.tcl $(denc_tile_SDC) \
+	$(POWER_TEST_VCD)
 
 export TILE_RESULTS := $(TILE)
+export POWER_TEST_VCD
 export TILE_NETLIST := $(TILE)/synth/denc_tile.v
 export TILE_SDC := $(denc_tile_SDC)
 export LIB_FILES := $(LIB_FILES_SS)
@@ -144,7 +147,7 @@ endef
 $(eval $(call layout_stage,2_1_floorplan,$(TILE_NETLIST),flow/denc_tile/floorplan.tcl))
 $(eval $(call layout_stage,2_2_pdn,$(TILE)/2_1_floorplan.odb,flow/denc_tile/pdn.tcl))
 $(eval $(call layout_stage,2_3_scan,$(TILE)/2_2_pdn.odb,flow/denc_tile/scan.tcl flow/common/scan_swap.tcl))
-$(eval $(call layout_stage,3_1_global_place,$(TILE)/2_3_scan.odb,flow/denc_tile/global_place.tcl))
+$(eval $(call layout_stage,3_1_global_place,$(TILE)/2_3_scan.odb,flow/denc_tile/global_place.tcl flow/denc_tile/settings.tcl $(LAYOUT_HOOKS)))
 $(TILE)/3_1_global_place.v: $(TILE)/3_1_global_place.odb ;
 $(eval $(call equivalence_rules,denc_tile,equivalence_placed,$(TILE)/3_1_global_place.v))
 $(eval $(call layout_stage,3_2_detail_place,$(TILE)/3_1_global_place.odb,flow/denc_tile/detail_place.tcl flow/denc_tile/report.tcl))
@@ -296,6 +299,20 @@ mutants: bench
 CI_TARGETS := model-check cases-check bench check-latency check-reset4 mutants tile-gpl tile-early tile-equivalence tile-equivalence-placed tile-check
 
 include $(wildcard flow/*.mk checks/*.mk)
+
+# POWER TEST
+# The full-load run of the testbench on the RTL. Placement and repairs of both levels price power
+# by the activity of its ports.
+
+POWER_TEST_FILES := $(sort $(wildcard rtl/*.v)) sim/fakeregfile_128x64.v $(CELL_MODELS) tb/denc_tb.sv
+
+$(POWER_TEST_VCD): $(POWER_TEST_FILES) $(wildcard tests/cases/*)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(abspath $(POWER_TEST_FILES)) > $(@D)/files.f
+	$(call simulation,denc_tb,$(@D)/files.f,+test=workload +cases=tests/cases $(SIMULATION_DUMP) $@.new) \
+	  > $(@D)/workload.log 2>&1 || { tail -5 $(@D)/workload.log; exit 1; }
+	tail -1 $(@D)/workload.log | grep -q '^BENCH PASS'
+	mv $@.new $@
 
 # EARLY SIGN-OFF OF THE TOP
 # On the synthesized netlist, with the tile's views from its placed database.

@@ -1,7 +1,11 @@
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] settings.tcl]
 
 # GLOBAL PLACEMENT
 
+source $::env(LAYOUT_HOOKS)
+flow_price_power $power_weight $period_weight
+flow_power_test $::env(POWER_TEST_VCD) $power_test_scope
 global_placement -timing_driven -density $place_density
 
 estimate_parasitics -placement

@@ -62,3 +62,4 @@ if {![info exists ideal_clocks]} {
   set ::clock_tree_built 1
 }
 read_tile_sdc
+flow_power_test $::env(POWER_TEST_VCD) $power_test_scope

@@ -6,6 +6,14 @@ set scan_port_buffer BUFx2_ASAP7_75t_L
 set scan_port_inverter INVx2_ASAP7_75t_L
 set scan_rows 8                   ;# rows of leaves in the walk after the clock tree
 
+# POWER SETTINGS
+# Placement and repairs price power by the tile's ports in the full-load run, where every tile
+# sees the same kind of traffic.
+
+set power_test_scope {denc_tb/dut/tiles[0]/u_tile}
+set power_weight 2                ;# percent of area for 1 % of power
+set period_weight 4               ;# twice the power weight, so that the period holds
+
 # CLOCK TREE SETTINGS
 
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
