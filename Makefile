@@ -136,7 +136,7 @@ export SC_LEF
 
 # $(call layout_stage,NAME,PREVIOUS DATABASE,SCRIPTS)
 define layout_stage
-$(TILE)/$(1).sum: $(2) FORCE
+$(TILE)/$(1).sum: $(2) $(POWER_TEST_VCD) FORCE
 	$$(call stamp,$(2) $(TILE_SETUP) $(3),$(THREADS) $(TILE_STAGE_CORNERS_$(1)))
 
 $(TILE)/$(1).odb: $(TILE)/$(1).sum
