@@ -27,6 +27,8 @@ read_sdc_with_signoff_references $::env(TOP_SDC) $::env(SIGNOFF_TIMING) $::env(S
 
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
+source [file join [file dirname [info script]] output_hold.tcl]
+count_output_hold_from_early_arrival
 read_spef $::env(SIGNOFF_SPEF)
 
 # Every net with a load must be annotated. A driver with no load has no wire, so it is let pass.

@@ -59,9 +59,11 @@ set_wire_rc -clock -layer M5
 # on the wires of the moment. Read before the parasitics, it picked a register 4.5 ps early
 # at FF once the wires were extracted, so code_out hold read 5 ps better and smp_* hold 3 ps
 # worse than sign-off. Each stage reads the SDC again once its wires are estimated or extracted.
+source [file join [file dirname [info script]] output_hold.tcl]
 proc read_constraints_on_wires {} {
     read_sdc $::env(TOP_SDC)
     set_propagated_clock [all_clocks]
+    count_output_hold_from_early_arrival
 }
 
 set results $::env(TOP_RESULTS)
