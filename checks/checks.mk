@@ -6,10 +6,10 @@ CHECKS_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
 CHECK_LEF := $(TECH_LEF) $(SC_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 .PHONY: checks check-reset4 check-gated check-vt check-floorplan-top check-latency check-scan \
-	check-scan-top check-ir-sum check-power-ratios
+	check-scan-top check-ir-sum check-power-ratios power-classes
 
 checks: check-reset4 check-gated check-vt check-floorplan-top check-latency check-scan check-scan-top \
-	check-ir-sum check-power-ratios check-handoff-lef check-handoff-timing
+	check-ir-sum check-power-ratios power-classes check-handoff-lef check-handoff-timing
 
 # CELL MODELS
 # The kit's RVT models of its logic cells, the project's own models of its flops, latches and
@@ -217,3 +217,8 @@ check-power-ratios: $(CHECKS)/cells/lvt_slvt_cells.v
 	  --tiles $(words $(POWER_TILES)) --table $(POWER_DIR)/power_table.rst \
 	  --top-spef $(POWER_TOP_SPEF) --tile-spef $(POWER_TILE_SPEF) \
 	  $(foreach run,$(POWER_RUNS),$(run)=$(POWER_DIR)/$(run).power.log)
+
+# The full-load run's power by cell class and drive, from the same power log.
+power-classes:
+	$(CHECKS_PYTHON) checks/power_classes.py --tiles $(words $(POWER_TILES)) \
+	  --table $(POWER_DIR)/power_classes.rst $(POWER_DIR)/workload.power.log

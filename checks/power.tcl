@@ -78,11 +78,65 @@ foreach name [lrange $bare 0 9] {
 # by its index, so the sums must equal the report's groups. Every line is tagged with the span
 # of the dump that gave the activity.
 
+# CELL CLASSES
+# Each instance also counts in one class, the first that it meets in this order: clock tree
+# (gates and buffers), hold cells (by the repair's name, or a delay cell), flops, port buffers,
+# the scan enable's buffer tree, buffers that repair added, and the datapath. The drive is the
+# strength in the cell's name, and the threshold its suffix.
+
+proc scan_enable_tree {} {
+    set tree {}
+    set nets [get_nets -quiet -of_objects [get_ports -quiet scan_en]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set inst [get_cells -of_objects $pin]
+            set name [get_full_name $inst]
+            if {[get_property $inst is_hierarchical]} {
+                lappend nets {*}[get_nets -quiet [get_full_name $pin]]
+                continue
+            }
+            if {[dict exists $tree $name] || ![regexp {^(BUF|INV)} [get_property $inst ref_name]]} continue
+            dict set tree $name 1
+            lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+        }
+    }
+    return $tree
+}
+set scan_enable_cells [scan_enable_tree]
+puts "SCAN_ENABLE_TREE [dict size $scan_enable_cells]"
+
+proc cell_class {name reference group} {
+    set leaf [lindex [split $name /] end]
+    if {$group eq "clock"} {
+        return [expr {[string match ICG* $reference] ? "clock_gate" : "clock_buffer"}]
+    }
+    if {$group eq "macro"} { return macro }
+    if {[string match hold* $leaf] || [string match HB* $reference]} { return hold }
+    if {$group eq "sequential"} { return flop }
+    if {[regexp {^(input|output)\d+$|^scan_in_buffer|^eco_input} $leaf]} { return port_buffer }
+    if {[dict exists $::scan_enable_cells $name]} { return scan_enable }
+    if {[regexp {^(BUF|INV)} $reference] && [regexp {^(rebuffer|load_slew|split|wire|max_cap|max_length|fanout)} $leaf]} {
+        return repair_buffer
+    }
+    if {[string match TIE* $reference]} { return tie }
+    return datapath
+}
+
+proc cell_drive {reference} {
+    if {[regexp {x(p?\d+(?:p\d+)?)f?_ASAP7_75t_(SL|L|R)$} $reference -> drive vt]} {
+        return [list $drive $vt]
+    }
+    return {- -}
+}
+
 proc report_levels {span} {
     set scene [sta::cmd_scene]
     set pins 0
     array set origins {}
     array set sums {}
+    array set classes {}
     foreach inst [sta::network_leaf_instances] {
         set cell [$inst liberty_cell]
         if {$cell eq "NULL"} continue
@@ -115,6 +169,12 @@ proc report_levels {span} {
             }
             set sums($key) [expr {$sums($key) + $value}]
         }
+        set reference [$cell name]
+        set key [join [list $level [cell_class $name $reference $group] {*}[cell_drive $reference]] ,]
+        if {![info exists classes($key)]} {
+            set classes($key) {0 0.0 0.0 0.0 0.0}
+        }
+        set classes($key) [lmap old $classes($key) new [list 1 {*}$power] { expr {$old + $new} }]
     }
     foreach origin [lsort [array names origins]] {
         puts "ACTIVITY $span $origin $origins($origin)"
@@ -123,6 +183,9 @@ proc report_levels {span} {
 
     foreach key [lsort [array names sums]] {
         puts "POWER $span [join [split $key ,] { }] $sums($key)"
+    }
+    foreach key [lsort [array names classes]] {
+        puts "CLASS $span [join [split $key ,] { }] $classes($key)"
     }
 
     # The report's own groups, total, sequential, combinational, clock, macro and pad, each as
