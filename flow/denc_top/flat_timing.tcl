@@ -94,6 +94,28 @@ section "SRAM read, hold" -path_delay min -through [get_pins -hierarchical */rda
 section "whole design, setup" -path_delay max
 section "whole design, hold" -path_delay min
 
+# HOLD INSIDE EACH TILE
+# The tile's own sign-off times these paths alone, so the difference shows what the top's clock
+# takes from the tile's hold margin.
+
+set file [open $report a]
+puts $file "\n==== hold inside each tile"
+set tile_registers {}
+foreach cell [all_registers -cells] {
+    if {[regexp {^(tiles\[\d+\][^/]*)/} [get_full_name $cell] -> tile]} {
+        dict lappend tile_registers $tile $cell
+    }
+}
+if {[dict size $tile_registers] != 8} {
+    error "flat timing: registers of [dict size $tile_registers] tiles found, not 8"
+}
+dict for {tile registers} $tile_registers {
+    set path_end [lindex [find_timing_paths -path_delay min -from $registers -to $registers] 0]
+    puts $file [format "%-18s %6.1f ps  %s" $tile [get_property $path_end slack] \
+        [get_full_name [get_property $path_end endpoint]]]
+}
+close $file
+
 # VERDICT
 
 set setup [worst_slack -max]
