@@ -43,8 +43,10 @@ the release run of each level, tile first, each into a folder of its own.
      - 39 minutes
      - SIGNOFF PASS, 30 passed, ``levels`` and ``goals`` included
 
-``signoff/pending`` is empty and there is no ``tb/pending``; ``tb/`` equals the testbench of
-release 1.0, which ``signoff lock`` compares. At a release only the main testbench counts for
+``signoff/pending`` holds one row, ``denc_release:top_power_full``, the top's own full-load
+power that 1.1 missed, which names no sign-off configuration, so both release runs pass with
+it. There is no ``tb/pending``; ``tb/`` equals the testbench of release 1.0, which
+``signoff lock`` compares. At a release only the main testbench counts for
 coverage and mutants.
 
 The tile's layout is byte for byte that of release 1.0 (final DEF equal), and so are its
