@@ -1,9 +1,14 @@
 source [file join [file dirname [info script]] open.tcl]
 
 # PORT BUFFERS AND DESIGN REPAIR
+# code_out gets no port buffer of its own. Each bit is driven by an inverter behind its code
+# register, and at the top it meets the top's port buffer straight below the pin, so a second
+# buffer in the tile only drew power.
 
 estimate_parasitics -placement
+set_dont_touch [get_nets code_out*]
 buffer_ports
+unset_dont_touch [get_nets code_out*]
 repair_design
 
 # DETAILED PLACEMENT

@@ -15,12 +15,15 @@ set power_weight 2                ;# percent of area for 1 % of power
 set period_weight 4               ;# twice the power weight, so that the period holds
 
 # CLOCK TREE SETTINGS
+# The leaves are bound by their fanout of 64 registers, not by slew. With a 45 ps aim and
+# BUFx12 as the smallest cell every leaf was a BUFx12 or BUFx12f; smaller cells and a 60 ps aim
+# give BUFx10 leaves and 11% less clock tree power.
 
-set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 30             ;# ps, well inside the 50 ps that port registers may stray
-set clock_max_slew 45             ;# ps at SS, so that TT stays under 60
+set clock_max_slew 60             ;# ps at SS, about 42 ps at TT against the limit of 60
 
 # REPAIR SETTINGS
 
