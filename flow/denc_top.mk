@@ -97,12 +97,12 @@ $(eval $(call top_stage,2_2_pdn,$(TOP)/2_1_floorplan.odb,flow/denc_top/pdn.tcl))
 $(eval $(call top_stage,2_3_scan,$(TOP)/2_2_pdn.odb,flow/denc_top/scan.tcl flow/common/scan_swap.tcl))
 $(eval $(call top_stage,3_1_global_place,$(TOP)/2_3_scan.odb,flow/denc_top/global_place.tcl))
 $(eval $(call top_stage,3_2_detail_place,$(TOP)/3_1_global_place.odb,flow/denc_top/detail_place.tcl flow/denc_top/report.tcl))
-$(eval $(call top_stage,3_3_scan_stitch,$(TOP)/3_2_detail_place.odb,flow/denc_top/scan_stitch.tcl flow/common/scan_stitch.tcl flow/common/scan_check.tcl))
+$(eval $(call top_stage,3_3_scan_stitch,$(TOP)/3_2_detail_place.odb,flow/denc_top/scan_stitch.tcl flow/denc_top/scan_domains.tcl flow/common/scan_stitch.tcl flow/common/scan_check.tcl))
 
 # From the clock tree on, stages repair and report at SS and FF together.
 TOP_CORNERS := flow/denc_top/timing.tcl
 
-$(eval $(call top_stage,4_1_cts,$(TOP)/3_3_scan_stitch.odb,flow/denc_top/clock.tcl $(TOP_CORNERS)))
+$(eval $(call top_stage,4_1_cts,$(TOP)/3_3_scan_stitch.odb,flow/denc_top/clock.tcl flow/denc_top/scan_domains.tcl flow/common/scan_stitch.tcl flow/common/scan_check.tcl $(TOP_CORNERS)))
 $(eval $(call top_stage,5_1_global_route,$(TOP)/4_1_cts.odb,flow/denc_top/global_route.tcl $(TOP_CORNERS)))
 $(eval $(call top_stage,5_2_detail_route,$(TOP)/5_1_global_route.odb,flow/denc_top/detail_route.tcl $(TOP_CORNERS)))
 $(eval $(call top_stage,5_3_fill,$(TOP)/5_2_detail_route.odb,flow/denc_top/fill.tcl))

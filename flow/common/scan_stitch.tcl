@@ -246,3 +246,146 @@ proc restitch_scan_chains_by_clock {flop_pattern input_bus output_bus chain_coun
   }
   puts "Scan restitch: $total flops on [dict size $groups] clock nets, $crossings of $hops hops change clock net"
 }
+
+# The same after the clock tree for a set of chains that share a clock domain, where a
+# synchronizer's second stage must stay right behind its first. Each chain keeps its flop count
+# within one, and its output port cell is swapped to keep the shifted bit's polarity.
+proc restitch_chain_set_by_clock {chains flops followers row_count buffer_cell inverter_cell} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+
+  # CURRENT LENGTHS
+  set lengths {}
+  foreach chain $chains {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    while 1 {
+      set next [chain_successors $net SDFH* scan_out 0]
+      if {[llength $next] != 1} {
+        error "scan restitch: chain $chain forks or ends after $length flops"
+      }
+      set object [lindex $next 0 0]
+      if {[string match scan_out* $object]} break
+      incr length
+      set net [[$object findITerm QN] getNet]
+    }
+    lappend lengths $length
+  }
+
+  # UNITS BY CLOCK NET
+  set groups [dict create]
+  set total 0
+  foreach flop $flops {
+    set unit [list $flop]
+    if {[dict exists $followers [$flop getName]]} {
+      lappend unit [dict get $followers [$flop getName]]
+    }
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] [list $unit {*}[flop_center $flop]]
+    incr total [llength $unit]
+  }
+  if {$total != [tcl::mathop::+ {*}$lengths]} {
+    error "scan restitch: $total flops for chains of [tcl::mathop::+ {*}$lengths]"
+  }
+
+  # LEAVES IN ROWS
+  set leaves {}
+  dict for {clock units} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap unit $units { lindex $unit 1 }]] / [llength $units]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap unit $units { lindex $unit 2 }]] / [llength $units]}]
+    lappend leaves [list $clock $x $y [llength $units]]
+  }
+  set leaves [lsort -integer -decreasing -index 2 $leaves]
+  set unit_count [tcl::mathop::+ {*}[lmap leaf $leaves { lindex $leaf 3 }]]
+  set order {}
+  set row {}
+  set done 0
+  set row_index 0
+  foreach leaf $leaves {
+    lappend row $leaf
+    incr done [lindex $leaf 3]
+    if {$done >= ($row_index + 1) * $unit_count / $row_count || $leaf eq [lindex $leaves end]} {
+      set row [lsort -integer -index 1 $row]
+      lappend order {*}[expr {$row_index % 2 ? [lreverse $row] : $row}]
+      incr row_index
+      set row {}
+    }
+  }
+
+  # UNITS IN EACH LEAF, NEAREST FIRST
+  set sequence {}
+  set x [[$block getCoreArea] xMin]
+  set y [[$block getCoreArea] yMax]
+  foreach leaf $order {
+    set left [dict get $groups [lindex $leaf 0]]
+    while {[llength $left]} {
+      set best 0
+      set best_distance {}
+      set index 0
+      foreach unit $left {
+        set distance [expr {abs([lindex $unit 1] - $x) + abs([lindex $unit 2] - $y)}]
+        if {$best_distance eq {} || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lassign [lindex $left $best] unit x y
+      lappend sequence $unit
+      set left [lreplace $left $best $best]
+    }
+  }
+
+  # CHAINS
+  # A chain is closed once the flops so far reach the lengths so far, so a second stage never
+  # starts a chain and every length stays within one of the old.
+  set members_of {}
+  set members {}
+  set placed 0
+  set target 0
+  set index 0
+  foreach unit $sequence {
+    lappend members {*}$unit
+    incr placed [llength $unit]
+    if {$index < [llength $chains] - 1 && $placed >= $target + [lindex $lengths $index]} {
+      lappend members_of $members
+      set members {}
+      incr target [lindex $lengths $index]
+      incr index
+    }
+  }
+  lappend members_of $members
+  if {[llength $members_of] != [llength $chains]} {
+    error "scan restitch: [llength $members_of] chains cut for [llength $chains]"
+  }
+
+  set crossings 0
+  foreach chain $chains length $lengths members $members_of {
+    set loads [[[$block findBTerm "scan_in\[$chain\]"] getNet] getITerms]
+    set previous [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    set previous_clock ""
+    foreach flop $members {
+      set scan_in [$flop findITerm SI]
+      $scan_in disconnect
+      $scan_in connect $previous
+      set clock [[$flop findITerm CLK] getNet]
+      if {$previous_clock ne "" && $clock ne $previous_clock} {
+        incr crossings
+      }
+      set previous_clock $clock
+      set previous [[$flop findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$flop getName]_scan_out"]
+        [$flop findITerm QN] connect $previous
+      }
+    }
+    set port_cell [[[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput] getInst]
+    [$port_cell findITerm A] disconnect
+    [$port_cell findITerm A] connect $previous
+    set wanted [expr {[llength $members] % 2 ? $inverter_cell : $buffer_cell}]
+    if {[[$port_cell getMaster] getName] ne $wanted} {
+      $port_cell swapMaster [$db findMaster $wanted]
+    }
+    puts "Scan restitch: chain $chain of [llength $members] flops (was $length)"
+  }
+  puts "Scan restitch: $total flops on [dict size $groups] clock nets, $crossings hops change clock net"
+}

@@ -1,5 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common scan_stitch.tcl]
+source [file join [file dirname [info script]] .. common scan_check.tcl]
+source [file join [file dirname [info script]] scan_domains.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -72,6 +75,16 @@ dict for {sram gated} $sram_nets {
 }
 global_connect
 detailed_placement
+
+# SCAN CHAINS BY LEAF
+# The top's own chains are stitched again on the tree, leaf by leaf, as the tile's are.
+
+lassign [scan_flops_by_domain] domains followers
+restitch_chain_set_by_clock $dac_scan_chains [dict get $domains dac_clk] $followers $scan_rows \
+    $scan_port_buffer $scan_port_inverter
+restitch_chain_set_by_clock [list $apb_scan_chain] [dict get $domains apb_clk] $followers 1 \
+    $scan_port_buffer $scan_port_inverter
+check_top_chains [list {*}$dac_scan_chains $apb_scan_chain]
 
 # CONSTRAINTS AGAIN
 # The port budgets count from the mean arrival of the tree just built. The scan enable is left

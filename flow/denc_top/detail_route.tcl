@@ -23,6 +23,23 @@ detailed_route -output_drc $results/$::env(STAGE).drc.rpt -droute_end_iter 64 -v
 check_antennas
 check_wiring
 
+# SLEW ON EXTRACTED WIRES
+# The repair rounds price most nets quickly. They passed two long scan-in nets of chains 35 to
+# 38, which sign-off then read at up to 395 ps of slew at SS against 320. Every net is checked
+# once more on full extraction, and the buffers that this adds are routed incrementally.
+
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_constraints_on_wires
+global_route -start_incremental
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $results/$::env(STAGE).drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas
+check_wiring
+
 # The database and DEF are written before extraction, which drops the router's patches.
 save_stage
 

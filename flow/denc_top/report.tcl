@@ -1,5 +1,6 @@
 if {![info exists results]} {
     source [file join [file dirname [info script]] setup.tcl]
+    source [file join [file dirname [info script]] settings.tcl]
 }
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set report $results/$::env(STAGE)_$corner.rpt

@@ -2,54 +2,14 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 source [file join [file dirname [info script]] .. common scan_check.tcl]
+source [file join [file dirname [info script]] scan_domains.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# CLOCK OF EACH FLOP
-# A clock pin is traced back through buffers and clock gates to its port.
-
-proc clock_port {net} {
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
-        set inst [$driver getInst]
-        set input [$inst findITerm CLK]
-        if {$input eq "NULL"} {
-            set input [$inst findITerm A]
-        }
-        if {$input eq "NULL"} break
-        set net [$input getNet]
-    }
-    return ""
-}
-
 # FLOPS BY DOMAIN
-# A synchronizer's second stage is left out here and stitched right behind its first, so that
-# the first stage drives the second alone and no chain ends on it.
 
-set domains [dict create dac_clk {} apb_clk {}]
-set followers [dict create]
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set name [$inst getName]
-    set port [clock_port [[$inst findITerm CLK] getNet]]
-    if {![dict exists $domains $port]} {
-        error "scan stitch: $name is clocked from '$port'"
-    }
-    if {[regexp {_sync\.second} $name]} continue
-    dict lappend domains $port $inst
-    if {[regexp {^(.*_sync)\.first(.*)$} $name -> head tail]} {
-        set second [$block findInst "$head.second$tail"]
-        if {$second eq "NULL" || [clock_port [[$second findITerm CLK] getNet]] ne $port} {
-            error "scan stitch: no second stage in $port for $name"
-        }
-        dict set followers $name $second
-    }
-}
+lassign [scan_flops_by_domain] domains followers
 puts "Scan stitch: [llength [dict get $domains dac_clk]] dac_clk and\
     [llength [dict get $domains apb_clk]] apb_clk flops, [dict size $followers] synchronizers"
 
@@ -154,41 +114,8 @@ stitch_chain $apb_scan_chain [with_followers [walk_chain [dict get $domains apb_
 global_connect
 
 # CHECK
-# Each chain is followed from its input port to its own output port.
 
-set faults 0
-set on_chains 0
-foreach chain [list {*}$dac_scan_chains $apb_scan_chain] {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set length 0
-    set inversions 0
-    while 1 {
-        set next [chain_successors $net SDFH* scan_out 0]
-        if {[llength $next] != 1} {
-            set end "[llength $next] successors"
-            break
-        }
-        lassign [lindex $next 0] object steps
-        incr inversions $steps
-        if {[string match scan_out* $object]} {
-            set end $object
-            break
-        }
-        incr length
-        incr inversions
-        set net [[$object findITerm QN] getNet]
-    }
-    if {$end ne "scan_out\[$chain\]" || $inversions % 2} {
-        puts "Scan check: chain $chain ends at $end after $length flops and $inversions inversions"
-        incr faults
-    }
-    incr on_chains $length
-}
-set scan_flops [llength [lsearch -all [lmap inst [$block getInsts] { [$inst getMaster] getName }] SDFH*]]
-if {$faults || $on_chains != $scan_flops} {
-    error "scan stitch: $faults chain faults, $on_chains of $scan_flops scan flops on the chains"
-}
-puts "Check: $scan_flops scan flops on the top's chains, each passing its input unchanged"
+check_top_chains [list {*}$dac_scan_chains $apb_scan_chain]
 
 # SCAN ENABLE AND CHAIN WIRES
 # scan_en is held by case analysis, so its net is buffered only when asked to.

@@ -3,6 +3,7 @@
 set dac_scan_chains {32 33 34 35 36 37 38 39}
 set apb_scan_chain 40
 set scan_column_flops 10          ;# flops in each column of a chain's walk
+set scan_rows 8                   ;# rows of leaves in the walk after the clock tree
 set scan_port_buffer BUFx2_ASAP7_75t_L
 set scan_port_inverter INVx2_ASAP7_75t_L
 
@@ -13,7 +14,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set sram_clock_root BUFx12f_ASAP7_75t_L
 set sram_clock_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
-set clock_max_skew 30             ;# ps
+set clock_max_skew 0              ;# ps, no skew on purpose
 set clock_max_slew 45             ;# ps at SS, so that TT stays under 60
 
 # REPAIR SETTINGS
@@ -22,9 +23,15 @@ set setup_margin 30               ;# ps
 set hold_margin 5                 ;# ps, at sign-off
 
 # The router's extraction reads the hold of the smp_* inputs up to 3.1 ps better than
-# sign-off's, so repair on routed wires aims 2 ps higher. The SRAM inputs read up to 6.3 ps
-# better, and their clock plan leaves them 8 ps at sign-off without repair.
-set hold_extraction_margin 2      ;# ps
+# sign-off's, and shift hops into the late-clocked tile reset registers 3.4 ps better, so repair
+# on routed wires aims 4 ps higher. The SRAM inputs read up to 6.3 ps better, and their clock
+# plan leaves them 8 ps at sign-off without repair.
+set hold_extraction_margin 4      ;# ps
+
+# The hold repair runs at FF alone, and sized a scan-in port buffer driving a long net into a
+# delay cell that sign-off then read at 376 ps of slew at SS (166 ps at FF) against 320. It keeps
+# the slew at FF under the SS limit scaled by that ratio.
+set hold_repair_max_slew 140      ;# ps at FF
 
 # The smp_data inputs have a least delay of 0 at the mean clock arrival, so each needs 30 to
 # 40 ps more for hold at FF. The kit's delay cells give that in one cell where plain buffers
