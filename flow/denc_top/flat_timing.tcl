@@ -38,6 +38,12 @@ read_spef $::env(FLAT_TOP_SPEF)
 foreach tile $tiles {
     read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
 }
+
+# Output hold budgets count from the reference register's early arrival, as sign-off's timer
+# counts them. The layout tool's own reading took the late one and read code_out 23 to 31 ps
+# worse.
+source [file join [file dirname [info script]] output_hold.tcl]
+count_output_hold_from_early_arrival
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 puts $annotation
 
