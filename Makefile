@@ -339,7 +339,7 @@ CI_TARGETS += top-early
 signoff:
 	$(MAKE) tile-gds tile-scan-check
 	$(MAKE) tile-signoff
-	$(MAKE) tile-views
+	$(MAKE) tile-views tile-hold-cells
 	$(MAKE) top-gds
 	$(MAKE) top-signoff
 	$(MAKE) top-views top-flat top-hold-cells top-sram-timing
