@@ -10,13 +10,15 @@ zero delay. It contains eight ``denc_tile`` hard macros in a row along its south
 channel, and above them the feeders, eight SRAMs, channel control and the APB register file.
 Ports and registers are specified in the interface description, behaviour in the design plan.
 
-Figures below come from ``make signoff`` in a clean clone of release 1.1 (commit 341445e): the
-whole sign-off runs of both levels, and the make targets that the other figures name, which
-``make signoff`` runs too. Release 1.1 keeps the tile's layout of release 1.0 and lays out the
-top again. The top now holds 630 hold cells and 2 buffers sized into delay cells, against 2,518
-and 1,285 in release 1.0, and the SRAMs of each feeder are clocked from a branch of their own.
-The tile's Liberty is now written from the tile's sign-off parasitics. The abstract, the pins and
-the supply grid are those of release 1.0.
+Figures below come from ``make signoff`` in a clean clone of commit 930877f, with flat timing
+and the steps after it from commit 8c5f3a7, for release 1.2: the whole sign-off runs of both
+levels, and the make targets that the other figures name, which ``make signoff`` runs too.
+Release 1.2 lays out both levels again to recover power. The tile's ``code_out`` pins are now
+driven by an inverter behind each code register, and each meets the top's port buffer straight
+below it, so every ``code_out`` port of the macro is still driven by a buffer beside it. The top
+holds 570 hold cells and 32 buffers sized into delay cells, and the SRAMs of each feeder are
+clocked from a branch of their own. The abstract, the pins and the supply grid are those of
+release 1.0.
 
 Outline and pins
 ----------------
@@ -108,14 +110,14 @@ rerun the drop with its own supply network.
    =======================  ================  =====  ==========================================
    where                    drop              limit  run
    =======================  ================  =====  ==========================================
-   top, VDD                 1.48% (10.4 mV)   2%     top sign-off, ``ir``
-   top, VSS                 1.10%             2%     top sign-off, ``ir``
-   tile, worst rail (VSS)   0.75%             1%     tile sign-off, ``ir``
-   both levels added        2.23%             3%     ``make check-ir-sum`` on both reports
+   top, VDD                 1.63% (11.4 mV)   2%     top sign-off, ``ir``
+   top, VSS                 1.20%             2%     top sign-off, ``ir``
+   tile, worst rail (VSS)   0.62%             1%     tile sign-off, ``ir``
+   both levels added        2.26%             3%     ``make check-ir-sum`` on both reports
    =======================  ================  =====  ==========================================
 
 The worst VDD point of the top lies in channel 0's feeder, between its two SRAMs, at
-(109.8, 83.4) um.
+(90.8, 85.6) um.
 
 Clocks and resets
 -----------------
@@ -126,33 +128,34 @@ Clocks and resets
 - In scan shift both clocks run at 100 MHz with ``scan_en`` high.
 
 Each clock has one tree from its pin. The tree reaches the tiles' clock pins earlier than the
-top's registers by the tiles' own insertion delay (144.5 to 161.6 ps at SS in the tile's
+top's registers by the tiles' own insertion delay (145.3 to 164.6 ps at SS in the tile's
 Liberty), so the tiles' flops and the top's registers are clocked together. The SRAMs of each
 feeder have a branch of their own from the feeder's clock gate, with a root buffer beside the
 gate and a buffer beside each SRAM's clock pins. This branch is faster than the registers'
-own, so the SRAMs are clocked about 35 ps ahead of the feeder's registers at SS, and their
-inputs meet the SRAM's hold with 2 hold cells in all (``make top-hold-cells``). The pins load
-the chip's clock with 2.3 fF (``dac_clk``) and 2.6 fF (``apb_clk``) at SS.
+own, so the SRAMs are clocked ahead of the feeder's registers, and their inputs meet the
+SRAM's hold with 7 hold cells and 7 buffers sized into delay cells (``make top-hold-cells``).
+The tree of each clock is balanced without skew on purpose. The pins load the chip's clock with
+6.5 fF (``dac_clk``) and 2.9 fF (``apb_clk``) at SS.
 
 .. table:: Clock insertion delay (ps)
 
    ===========  ======  ========  ======  ======  ===========================
    clock        corner  earliest  latest  spread  mean at the top's registers
    ===========  ======  ========  ======  ======  ===========================
-   ``dac_clk``  SS      323.0     385.0   62.0    372.1
-   ``dac_clk``  TT      250.7     299.2   48.5    287.7
-   ``dac_clk``  FF      210.2     250.7   40.5    240.1
-   ``apb_clk``  SS      234.7     259.5   24.8    257.7
-   ``apb_clk``  TT      188.6     206.1   17.5    203.3
-   ``apb_clk``  FF      161.7     177.0   15.3    172.4
+   ``dac_clk``  SS      312.3     365.3   53.0    361.6
+   ``dac_clk``  TT      241.2     284.8   43.7    277.4
+   ``dac_clk``  FF      200.5     239.8   39.3    229.6
+   ``apb_clk``  SS      230.6     252.5   21.9    250.0
+   ``apb_clk``  TT      183.4     201.5   18.1    198.0
+   ``apb_clk``  FF      156.6     172.7   16.1    168.2
    ===========  ======  ========  ======  ======  ===========================
 
 The earliest and latest arrivals are the Liberty's clock tree tables (this build,
 ``make handoff``) for the rising edge at zero input slew, without derate. They grow with the
-slew at the pin, by 11.5 to 11.7 ps at 40 ps at SS, and the falling edge arrives later (up to
-407.1 ps at SS). ``make check-handoff-timing`` finds them equal to flat timing within 0.01 ps.
+slew at the pin, by 10.8 to 11.5 ps at 40 ps at SS, and the falling edge arrives later (up to
+403.9 ps at SS). ``make check-handoff-timing`` finds them equal to flat timing within 0.01 ps.
 The mean is sign-off's and is the reference of every port budget. The top's sign-off reads
-25.9 ps of skew at SS, with every ``smp_data`` register within 7.1 ps of the mean.
+23.8 ps of skew at SS, with every ``smp_data`` register within 7.1 ps of the mean.
 
 Resets:
 
@@ -201,23 +204,24 @@ The margin is the worst figure against the budget, before clock uncertainty, at 
 slew and the SDC's loads (4 fF on ``code_out``, 5 fF on the APB outputs). The figures come from
 ``make check-handoff-timing`` (this build), which compares the Liberty with flat timing of both
 levels' netlists and allows 5% of each figure or 0.5% of its clock's period, whichever is
-larger. The largest difference, 30.6 ps at SS, is on the clock to output of ``apb_prdata``.
+larger. The largest difference, -32.4 ps at SS, is on the least clock to output of
+``apb_prdata``.
 
 .. table:: Port timing from the Liberty (ps)
 
    ============================  =============  ================  =======  ===============  =======
    ports, figure                 budget         SS                margin   FF               margin
    ============================  =============  ================  =======  ===============  =======
-   ``smp_*`` setup               input 500      -182.1 to -73.6   201.4    -142.9 to -81.2  341.1
-   ``smp_*`` hold                input 0, min   215.8 to 272.8    99.3     162.5 to 200.4   39.7
-   ``code_out`` clock to output  output 350     505.3 to 585.2    437.0    309.7 to 346.1   544.0
-   ``code_out`` clock to output  output 0, min  433.7 to 505.7    61.6     267.8 to 300.5   27.6
-   APB inputs setup              input 4,500    161.2 to 1,081.8  4,160.6  59.3 to 557.0    4,770.6
-   APB inputs hold               input 0, min   -347.8 to -15.2   272.9    -134.2 to 21.0   151.4
-   APB outputs clock to output   output 4,500   427.2 to 967.0    4,790.6  262.1 to 575.3   5,097.1
-   APB outputs clock to output   output 0, min  374.3 to 576.1    116.6    229.6 to 361.2   57.2
-   APB inputs to outputs         4,500 each     662.1 to 763.2    236.8    387.7 to 463.9   536.1
-   APB inputs to outputs         0 each, min    100.2 to 381.0    100.2    55.6 to 243.6    55.6
+   ``smp_*`` setup               input 500      -174.3 to 20.0    118.4    -132.7 to -40.7  311.1
+   ``smp_*`` hold                input 0, min   166.0 to 261.8    99.8     136.2 to 189.4   40.2
+   ``code_out`` clock to output  output 350     460.5 to 536.5    475.1    283.3 to 328.3   551.3
+   ``code_out`` clock to output  output 0, min  398.4 to 465.7    36.8     246.3 to 286.2   16.7
+   APB inputs setup              input 4,500    202.4 to 923.4    4,326.6  63.9 to 469.9    4,861.9
+   APB inputs hold               input 0, min   -250.5 to 12.0    238.0    -67.6 to 41.2    127.0
+   APB outputs clock to output   output 4,500   401.0 to 992.4    4,757.6  243.1 to 567.4   5,100.8
+   APB outputs clock to output   output 0, min  352.8 to 584.3    102.8    214.1 to 352.2   45.9
+   APB inputs to outputs         4,500 each     632.4 to 722.8    277.2    366.2 to 416.7   583.3
+   APB inputs to outputs         0 each, min    105.4 to 377.9    105.4    58.3 to 235.5    58.3
    ============================  =============  ================  =======  ===============  =======
 
 APB inputs are ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr`` and
@@ -228,14 +232,13 @@ A few pins have fewer arcs. ``apb_pwdata[31:16]`` and ``scan_en`` have none. ``s
 by case analysis in both modes and is not timed, so the chip must change it only while both
 clocks are stopped. ``scan_in`` has hold arcs only, because no flop captures it in func, and
 ``scan_out`` has clock to output arcs. The resets have a setup arc only (``dac_rst_n``
--328.0 ps, ``apb_rst_n`` -229.2 ps at SS), because their release is synchronized inside. The
+-314.3 ps, ``apb_rst_n`` -219.6 ps at SS), because their release is synchronized inside. The
 SDC bounds the path from each reset pin to its synchronizer at 800 ps.
 
 There is no Liberty of shift mode. Shift is constrained by ``denc_top_shift.sdc``, which runs
 ``dac_clk`` at 10 ns, holds ``scan_en`` high and leaves 4 ns of the period outside the macro on
-``scan_in`` and ``scan_out``. The top's sign-off meets it with setup +202.9 ps at SS and hold
-+5.7 ps at FF. The setup figure is that of the APB path from ``apb_paddr`` to ``apb_prdata``,
-and the worst setup between registers is +217.3 ps.
+``scan_in`` and ``scan_out``. The top's sign-off meets it with setup +178.1 ps at SS and hold
++6.4 ps at FF.
 
 Scan
 ----
@@ -251,7 +254,7 @@ of the reset synchronizers are on no chain.
    chains    clock        flops                                      length
    ========  ===========  =========================================  ============================
    0 to 31   ``dac_clk``  chain 4t+j is tile t's chain j             823 (j = 0 to 2), 824 (j = 3)
-   32 to 39  ``dac_clk``  the top's own, in bands north to south     581 to 584, 4,659 in all
+   32 to 39  ``dac_clk``  the top's own, by clock leaf                581 to 584, 4,659 in all
    40        ``apb_clk``  the top's own                              214
    ========  ===========  =========================================  ============================
 
@@ -273,18 +276,18 @@ The SDC derates its delays by 10% early and late at every corner, and its power 
    ==============================================  ========  =======
    group                                           setup SS  hold FF
    ==============================================  ========  =======
-   read data, ``rdata_out`` to the read registers  647.3     161.3
-   read address, to ``raddr_in`` and ``ren_in``    209.1     16.7
-   write address, to ``waddr_in``                  609.1     8.0
-   write data, to ``wdata_in``                     617.0     10.7
+   read data, ``rdata_out`` to the read registers  609.4     161.2
+   read address, to ``raddr_in`` and ``ren_in``    204.4     24.9
+   write address, to ``waddr_in``                  586.0     11.3
+   write data, to ``wdata_in``                     639.2     8.2
    ==============================================  ========  =======
 
 These come from ``make top-sram-timing`` (this build), which times the final layout on
-sign-off's parasitics with sign-off's reference registers. Sign-off's own timing of the same
-layout gives the worst slack of every SRAM input group within 0.9 ps of these, at SS and FF.
-The smallest margin is the write address hold at FF. The view's 50 ps setup and hold are taken
-as they stand, and the read address slew at SS (371 ps) lies beyond the view's tables, which
-end at 227 ps.
+sign-off's parasitics with sign-off's reference registers. In release 1.1 sign-off's own
+timing of the same layout gave the worst slack of every SRAM input group within 0.9 ps of
+these; that comparison was not repeated for 1.2. The smallest margin is the write data hold at
+FF. The view's 50 ps setup and hold are taken as they stand, and the read address slew at SS
+(371 ps in release 1.1) lies beyond the view's tables, which end at 227 ps.
 
 At integration the real array's layout, timing views at every corner and power view must
 replace the PDK's. Its abstract must match the PDK's LEF of ``fakeregfile_128x64``, or the top
@@ -306,9 +309,9 @@ Power
    =================  ===========================  ======  =====  =========  =====  =====
    run                channels                     window  share  whole run  share  limit
    =================  ===========================  ======  =====  =========  =====  =====
-   ``test=workload``  four live, NRZ               121.32  100%   93.24      100%
-   ``test=partial``   0 and 1 live, 2 and 3 muted  63.52   52.4%  43.79      47.0%  60%
-   ``test=idle``      all four muted               2.52    2.1%   5.50       5.9%   15%
+   ``test=workload``  four live, NRZ               115.45  100%   88.78      100%
+   ``test=partial``   0 and 1 live, 2 and 3 muted  60.37   52.3%  41.67      46.9%  60%
+   ``test=idle``      all four muted               2.37    2.1%   5.25       5.9%   15%
    =================  ===========================  ======  =====  =========  =====  =====
 
 The limits apply to the steady window of each run, which begins once the last configuration
@@ -357,8 +360,8 @@ left out.
 
 The two ``_resolved`` files are what the chip's tools should read. Each holds the same text
 with its mode set and every ``at_mean_arrival`` call replaced by the register that it chose
-at SS on the final layout (``dac_clk`` from a ``bypass_word`` register of channel 0's feeder,
+at SS on the final layout (``dac_clk`` from a ``window_odd`` register of channel 3's feeder,
 ``apb_clk`` from a coefficient register of the register file), and needs no helper. On the
 layout of release 1.0, flat timing with them gave the same worst setup and hold at SS as with
-the source files, in func and shift. This comparison has not been repeated on release 1.1,
-where these two files are new in the hand-off set.
+the source files, in func and shift. This comparison has not been repeated on releases 1.1
+and 1.2.

@@ -445,7 +445,8 @@ Scan chains are per clock domain, none ends on a synchronizer's first stage, and
 synchronizers stay off them. The tile has four chains (``scan_in[3:0]``). The top has 41: 32
 through the tiles (top chain 4t+j is tile t's chain j), eight for its own ``dac_clk`` flops
 and one for ``apb_clk``. In the RTL the scan outputs are tied low; the chains are stitched
-after placement.
+after placement. The tile's chains are stitched again once its clock tree stands, leaf by leaf,
+so that nearly every shift hop joins two flops of one leaf and needs no hold cell.
 
 Crossings
 ~~~~~~~~~

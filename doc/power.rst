@@ -7,9 +7,10 @@ three workloads that the specification names, on the routed layouts of both leve
 ratios that it limits. The SRAMs are shown beside the standard cells at the 3 mW each that
 sign-off assumes, since the kit's SRAM has a typical timing view and no power of its own.
 
-All figures below come from ``make check-power-ratios`` as ``make signoff`` ran it in a clean
-clone of release 1.1 (commit 341445e), on the final layouts (the top's ``6_1_eco`` database and
-the tile's ``5_3_fill``) and sign-off's parasitics, unless a row or sentence names another run.
+All figures below come from ``make check-power-ratios`` and ``make power-classes`` as ``make
+signoff`` ran them in a clean clone for release 1.2 (layouts of commit 930877f, checks at commit
+8c5f3a7), on the final layouts (the top's ``6_1_eco`` database and the tile's ``5_4_fill``) and
+sign-off's parasitics, unless a row or sentence names another run.
 The same target rebuilds these numbers and writes the window, level and group tables to
 ``build/checks/power/power_table.rst``.
 
@@ -119,58 +120,58 @@ Standard-cell power in mW at TT. The SRAM row is the estimate that sign-off uses
      - total
    * - full load
      - eight tiles
-     - 52.53
-     - 37.99
-     - 13.04
-     - 103.55
+     - 52.56
+     - 34.34
+     - 11.46
+     - 98.35
    * -
      - top's own
-     - 8.24
-     - 6.10
-     - 3.43
-     - 17.77
+     - 7.94
+     - 6.02
+     - 3.15
+     - 17.10
    * -
      - standard cells
-     - 60.77
-     - 44.09
-     - 16.46
-     - **121.32**
+     - 60.49
+     - 40.36
+     - 14.60
+     - **115.45**
    * - partial
      - eight tiles
-     - 26.80
-     - 20.05
-     - 6.77
-     - 53.61
+     - 26.82
+     - 18.10
+     - 5.98
+     - 50.90
    * -
      - top's own
-     - 4.34
-     - 3.45
-     - 2.11
-     - 9.90
+     - 4.22
+     - 3.31
+     - 1.94
+     - 9.47
    * -
      - standard cells
-     - 31.14
-     - 23.50
-     - 8.87
-     - **63.52**
+     - 31.03
+     - 21.41
+     - 7.92
+     - **60.37**
    * - idle
      - eight tiles
      - 0.18
-     - 0.30
+     - 0.22
      - 0.52
-     - 1.00
+     - 0.91
    * -
      - top's own
      - 0.19
-     - 0.53
-     - 0.80
-     - 1.53
+     - 0.51
+     - 0.75
+     - 1.46
    * -
      - standard cells
-     - 0.37
-     - 0.83
-     - 1.32
-     - **2.52**
+     - 0.38
+     - 0.72
+     - 1.27
+     - **2.37**
    * - any
      - eight SRAMs
      -
@@ -189,58 +190,58 @@ Standard-cell power in mW at TT. The SRAM row is the estimate that sign-off uses
      - total
    * - full load
      - eight tiles
-     - 40.74
-     - 28.41
-     - 10.23
-     - 79.39
+     - 40.77
+     - 25.68
+     - 9.01
+     - 75.45
    * -
      - top's own
-     - 6.42
-     - 4.57
-     - 2.86
-     - 13.85
+     - 6.20
+     - 4.51
+     - 2.63
+     - 13.33
    * -
      - standard cells
-     - 47.16
-     - 32.99
-     - 13.09
-     - 93.24
+     - 46.96
+     - 30.18
+     - 11.63
+     - 88.78
    * - partial
      - eight tiles
-     - 18.75
-     - 12.78
-     - 5.01
-     - 36.54
+     - 18.76
+     - 11.53
+     - 4.44
+     - 34.74
    * -
      - top's own
-     - 3.10
-     - 2.38
-     - 1.76
-     - 7.24
+     - 3.02
+     - 2.28
+     - 1.63
+     - 6.94
    * -
      - standard cells
-     - 21.85
-     - 15.16
-     - 6.77
-     - 43.79
+     - 21.78
+     - 13.81
+     - 6.07
+     - 41.67
    * - idle
      - eight tiles
-     - 1.91
-     - 0.42
-     - 1.17
-     - 3.50
+     - 1.92
+     - 0.33
+     - 1.09
+     - 3.33
    * -
      - top's own
      - 0.48
-     - 0.55
-     - 0.97
-     - 2.00
+     - 0.53
+     - 0.91
+     - 1.91
    * -
      - standard cells
-     - 2.39
-     - 0.97
-     - 2.14
-     - 5.50
+     - 2.40
+     - 0.86
+     - 1.99
+     - 5.25
    * - any
      - eight SRAMs
      -
@@ -258,84 +259,118 @@ Standard-cell power in mW at TT. The SRAM row is the estimate that sign-off uses
      - share of full load
      - limit, over the window
    * - partial, two of four channels
-     - 63.52 mW
-     - 52.4%
-     - 43.79 mW
-     - 47.0%
+     - 60.37 mW
+     - 52.3%
+     - 41.67 mW
+     - 46.9%
      - at most 60%
    * - idle, all channels muted
-     - 2.52 mW
+     - 2.37 mW
      - 2.1%
-     - 5.50 mW
+     - 5.25 mW
      - 5.9%
      - at most 15%
 
-Over the windows the full load draws 12.89 to 12.98 mW in each tile (9.88 to 9.95 mW over the
-whole run). In the partial window the four tiles of channels 0 and 1 draw 13.27 to 13.29 mW
+Over the windows the full load draws 12.25 to 12.32 mW in each tile (9.40 to 9.45 mW over the
+whole run). In the partial window the four tiles of channels 0 and 1 draw 12.60 to 12.62 mW
 each, a little more than under full load, whose window holds zero samples, and the four muted
-ones 0.125 mW. The top's own cells draw 9.90 mW there, 56% of their full-load figure, since
-1.53 mW of them, their idle figure, runs in every workload. In the idle window the clock tree
-and the registers that stay clocked take 1.69 of the 2.52 mW, and leakage is 0.41 mW of it. The
+ones 0.11 mW. The top's own cells draw 9.47 mW there, 55% of their full-load figure, since
+1.46 mW of them, their idle figure, runs in every workload. In the idle window the clock tree
+and the registers that stay clocked take most of the 2.37 mW, and leakage is 0.30 mW of it. The
 clock gates hold 99.7% of the tile's flops (3,282 of 3,293) and 98.8% of the top's (4,818 of
 4,877), by ``make check-gated``.
 
-Top's own cells against release 1.0
------------------------------------
+Release 1.2 against 1.1
+-----------------------
 
-The target of release 1.1 is the top's own standard-cell power under full load, over the whole
-run, below the 13.47 mW of release 1.0. The 1.0 figures below come from the same check on the
-layouts of release 1.0 (commit 2d0d50f). The saving is the 1.0 figure less the 1.1 figure, so a
-negative saving is an increase.
+Release 1.2 was to bring each tile's full-load power over the window 5% under 1.1's, the eight
+tiles to at most 98.37 mW against 103.55 mW, and the top's own cells under release 1.0's 13.47
+mW over the whole run and 17.30 mW over the window. The 1.1 figures below come from the same
+check, with the class report, on a clean build of commit 4c0d9a1, which gave every 1.1 figure
+again. The cell count of each class is in brackets.
 
-.. list-table:: Top's own cells under full load, mW
+.. list-table:: Full-load window by cell class, mW (each tile is the mean of eight)
    :header-rows: 1
 
-   * - group
-     - whole run, 1.0
-     - whole run, 1.1
+   * - class
+     - tile, 1.1
+     - tile, 1.2
      - saving
-     - window, 1.0
-     - window, 1.1
+     - top, 1.1
+     - top, 1.2
      - saving
-   * - sequential
-     - 6.41
-     - 6.42
-     - -0.01
-     - 8.23
-     - 8.24
-     - -0.01
-   * - combinational
-     - 4.60
-     - 4.57
-     - +0.03
-     - 6.14
-     - 6.10
-     - +0.04
-   * - clock tree
-     - 2.46
-     - 2.86
-     - -0.40
-     - 2.93
-     - 3.43
-     - -0.50
+   * - flops
+     - 6.554 (3,283)
+     - 6.557 (3,283)
+     - -0.004
+     - 8.239 (4,877)
+     - 7.938 (4,877)
+     - +0.301
+   * - datapath logic
+     - 3.990 (13,595)
+     - 3.861 (13,693)
+     - +0.129
+     - 3.880 (10,065)
+     - 3.772 (10,013)
+     - +0.108
+   * - clock tree buffers
+     - 1.622 (83)
+     - 1.424 (76)
+     - +0.198
+     - 3.408 (323)
+     - 3.128 (270)
+     - +0.280
+   * - hold and delay cells
+     - 0.297 (980)
+     - 0.062 (371)
+     - +0.235
+     - 0.128 (632)
+     - 0.131 (602)
+     - -0.004
+   * - port buffers
+     - 0.283 (928)
+     - 0.159 (550)
+     - +0.124
+     - 1.607 (3,097)
+     - 1.626 (3,088)
+     - -0.019
+   * - repair buffers
+     - 0.191 (438)
+     - 0.223 (721)
+     - -0.032
+     - 0.490 (4,321)
+     - 0.489 (3,991)
+     - +0.000
+   * - clock gates, scan enable tree, ties
+     - 0.008 (257)
+     - 0.008 (261)
+     - +0.000
+     - 0.018 (865)
+     - 0.018 (870)
+     - -0.000
    * - total
-     - 13.47
-     - **13.85**
-     - **-0.38**
-     - 17.30
-     - 17.77
-     - -0.47
+     - 12.944
+     - 12.294
+     - +0.650 (5.0%)
+     - 17.769
+     - 17.102
+     - +0.667 (3.8%)
 
-Release 1.1 misses the target by 0.38 mW. The hold cells went from 2,518 to 630, but the
-combinational group, which holds them, is only 0.03 mW lower, and the clock tree is 0.40 mW
-higher. Sign-off's power run of each release lists every instance of the top (whole run of its
-own workload, 13.37 mW in 1.0 and 13.74 mW in 1.1), and it shows where the power went:
+The eight tiles draw 98.35 mW over the window (1.1: 103.55 mW), and each tile saves 4.96% to
+5.10% of its own 1.1 figure, 5.0% on average. The top's own cells draw 13.33 mW over the whole
+run (1.0: 13.47 mW, 1.1: 13.85 mW) and 17.10 mW over the window (1.0: 17.30 mW).
 
-- hold cells: 2,518 cells and 0.65 mW in 1.0, 630 cells and 0.10 mW in 1.1,
-- buffers of the clock trees: 244 cells and 2.25 mW in 1.0, 311 cells and 2.60 mW in 1.1, with
-  203 leaf buffers against 159,
-- SRAM clock buffers: 8 cells and 0.19 mW in 1.0, 12 cells and 0.24 mW in 1.1,
-- all other cells but the registers, port buffers included: 3.86 mW in 1.0, 4.38 mW in 1.1.
+- Tile hold cells fell from 980 to 371 (0.23 mW), since the chains are stitched by clock leaf
+  and hold is repaired once on extracted wires at FF.
+- The tile's clock tree uses BUFx10 leaves where it used BUFx12 and BUFx12f (0.20 mW).
+- The tile's ``code_out`` bits lost their own port buffer, a second buffer in series with the
+  top's (0.12 mW).
+- Placement and repairs price power by the full-load run's activity at the tile's ports, which
+  took 0.13 mW of the datapath and cost 0.03 mW of repair buffers.
+- The top's flops draw 0.30 mW less, nearly all of it switching power of the nets they drive:
+  those nets carry the shift hops, which are short now that the chains are stitched by leaf.
+- The top's clock tree has 258 buffers where 1.1 had 311, since it is built without skew on
+  purpose (0.28 mW with the SRAM branches).
 
 Comparison with sign-off
 ------------------------
@@ -352,32 +387,34 @@ whole run, so the comparison uses the whole-run figures.
      - this report
      - difference
    * - one tile
-     - 10.03 (the tile's run, activity of tile 0)
-     - 9.93 (tile 0), 9.92 (mean of eight)
+     - 9.53 (the tile's run, activity of tile 0)
+     - 9.43 (tile 0), 9.43 (mean of eight)
      - -0.10
    * - top's own cells
-     - 13.74
-     - 13.85
-     - +0.11
+     - 13.08
+     - 13.33
+     - +0.25
    * - eight tiles
-     - 80.23 (eight times the tile's run)
-     - 79.39
-     - -0.85
+     - 76.21 (eight times the tile's run)
+     - 75.45
+     - -0.76
    * - eight SRAMs
      - 24.00
      - 24.00
      - 0
    * - total
-     - 117.98
-     - 117.24
-     - -0.74
+     - 113.28
+     - 112.78
+     - -0.50
 
 The tile's sign-off run loads every tile output with 5 fF and drives every input through a
 BUFx4 cell, as the tile's constraints say. In the joined layout the outputs see their real nets,
 which are shorter, so the tiles' combinational power is 0.10 mW lower each. The top's
 sign-off run sees each tile as a Liberty cell that has no power, so the wire inside a tile
 behind each tile input is not charged to the top's driver there, while this report charges it.
-That and the exact slews at the tile pins make the 0.11 mW more at the top. Sequential and
+That and the exact slews at the tile pins make the 0.25 mW more at the top; since 1.2 the
+tile's ``code_out`` pins have no buffer of their own, so the top's port buffers behind them
+are driven through more of that wire. Sequential and
 clock-tree power agree within 0.01 mW a tile.
 
 What is not covered
@@ -397,5 +434,5 @@ What is not covered
   while the pipeline refills after the channels' restart (the model's first driven code word is
   at edge 244). These edges count as steady operation.
 - Glitch power is left out, since the activity comes from a run without delays.
-- Only TT is reported. Leakage of the standard cells is 0.31 mW at TT under full load, under
-  0.5% of it, and 0.41 mW in the idle window, a sixth of it.
+- Only TT is reported. Leakage of the standard cells is 0.22 mW at TT under full load, under
+  0.5% of it, and 0.30 mW in the idle window, an eighth of it.

@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit ab086e4 (tag ``1.1``). We cloned commit 341445e into an empty folder
+Release 1.1 is commit ab086e4. We cloned commit 341445e into an empty folder
 beside a copy of the locked limits, with an empty ``build/``, and ran ``make signoff``. Commit
 341445e holds every input of the layouts, of sign-off and of the project's checks of 1.1. The
 commits after it up to 1.1 change documents, run records, ``runs/signoff.csv`` as that

@@ -79,3 +79,14 @@ hold-ff-eco,06c03fa,denc_top,final,0.217,0.000,0.006,,0,,"hold repaired in the E
 release-1.1-signoff,341445e,both,signoff,0.145,0.000,0.006,,0,3297.2,"make signoff in a clean clone, 77 minutes: tile and top SIGNOFF PASS (top setup +0.145, hold +0.006), every project check passes; 630 hold and 2 sized cells; flat +30.9/+5.7 ps with 3064743's flat timing; top's own power 13.85 mW misses 1.0's 13.47"
 release-1.1-tile,ab086e4,denc_tile,release,0.031,0.000,0.005,,0,3019.3,"signoff run --release: SIGNOFF PASS, 28 passed; mutants by the main testbench 30/30 and 15/20; tile layout equal to 1.0's"
 release-1.1-top,ab086e4,denc_top,release,0.145,0.000,0.006,,0,3297.2,"signoff run --release: SIGNOFF PASS, 30 passed incl. levels and goals; mutants 30/30 and 19/20; 630 hold and 2 sized cells; own power 13.85 mW misses 13.47 (pending project row)"
+baseline-1.1-rebuild,4c0d9a1,both,signoff,0.145,0.000,0.006,,0,3297.2,"make signoff in a clean clone on this machine: every 1.1 figure again; full-load window tile 12.944 mW each, top 17.769 mW (make power-classes added after)"
+tile-hold-leaf,563f99e,denc_tile,final,0.026,0.000,0.007,,0,,"hold once at FF on extracted wires, chains by leaf: 294 hold and 74 sized cells (980); tile power 9.835 mW on its own workload (10.029)"
+tile-recover-power,563f99e,denc_tile,global_route,,,,,,,"trial: repair_timing -recover_power 100 changed no cell, with and without xp cells"
+tile-power-priced,f5be2b4,denc_tile,final,0.029,0.000,0.007,,0,,"placement and repairs priced by the full-load ports: 9.689 mW own workload; 76 clock buffers, wire 3065 um"
+tile-clock-cells,f5be2b4,denc_tile,final,0.035,0.000,0.007,,0,,"trial: BUFx6f-BUFx16f at a 60 ps aim: 9.549 mW own workload, TT clock slew 42.1 ps; kept in 49b9676"
+trial-cand1,9296d47,both,final,0.084,0.000,0.005,,0,,"trial: full-load window tile 12.496 mW, top 17.348 mW (whole 13.478); top hold +4.97 ps and slew over at SS"
+trial-cand3,49b9676,both,final,0.043,0.000,0.006,,0,,"trial: tile 12.295 mW (-5.0%), top 17.572 mW with a 60 ps clock aim; 804 top hold cells; slew over at SS"
+trial-top-skew,49b9676,denc_top,final,0.088,0.000,0.007,,0,,"trial: skew on purpose, margin 3 ps: 321 clock buffers, top 17.870 mW; 0 skew: 258 buffers, 17.649 mW, hold +4.56 ps"
+trial-top-restitch,930877f,denc_top,final,0.070,0.000,0.006,,0,,"trial of the release settings: sign-off slack and electrical pass, 570 hold and 32 sized cells, 3 on shift"
+release-1.2-signoff,930877f,both,signoff,0.070,0.000,0.006,,0,3311.9,"make signoff in a clean clone: tile and top SIGNOFF PASS (tile +0.039/+0.007, top +0.070/+0.006); stopped in flat timing (code_out[1993] -0.1 ps by the layout tool's output hold reading)"
+release-1.2-rest,8c5f3a7,both,checks,0.039,0.000,0.007,,0,,"flat timing, reports, checks and hand-off in the same clone at 8c5f3a7: flat +38.9/+6.9 ps; every project check passes; tiles 98.35 mW, top 17.10/13.33 mW; hold cells tile 371, top 602"
