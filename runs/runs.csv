@@ -90,3 +90,5 @@ trial-top-skew,49b9676,denc_top,final,0.088,0.000,0.007,,0,,"trial: skew on purp
 trial-top-restitch,930877f,denc_top,final,0.070,0.000,0.006,,0,,"trial of the release settings: sign-off slack and electrical pass, 570 hold and 32 sized cells, 3 on shift"
 release-1.2-signoff,930877f,both,signoff,0.070,0.000,0.006,,0,3311.9,"make signoff in a clean clone: tile and top SIGNOFF PASS (tile +0.039/+0.007, top +0.070/+0.006); stopped in flat timing (code_out[1993] -0.1 ps by the layout tool's output hold reading)"
 release-1.2-rest,8c5f3a7,both,checks,0.039,0.000,0.007,,0,,"flat timing, reports, checks and hand-off in the same clone at 8c5f3a7: flat +38.9/+6.9 ps; every project check passes; tiles 98.35 mW, top 17.10/13.33 mW; hold cells tile 371, top 602"
+release-1.2-tile,2e1cc30,denc_tile,release,0.039,0.000,0.007,,0,2962.3,"signoff run --release: SIGNOFF PASS, 28 passed; mutants by the main testbench 30/30 and 15/20"
+release-1.2-top,2e1cc30,denc_top,release,0.070,0.000,0.006,,0,3311.9,"signoff run --release: SIGNOFF PASS, 30 passed incl. levels, goals and record; mutants 30/30 and 19/20; own power 13.33 mW whole, 17.10 mW window, under 1.0's"

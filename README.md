@@ -12,8 +12,7 @@ the APB register file.
 
 ## Release 1.2
 
-**Status: signed off, every target met.** Release 1.2 is the commit that first carries this
-section (run record "Release 1.2" names it). It recovers the power of the tiles and of the
+**Status: signed off, every target met.** Release 1.2 is commit 2e1cc30. It recovers the power of the tiles and of the
 top's clock tree, with function and RTL as frozen at commit bcdae81 and the
 testbench of release 1.0. From a clean clone of commit 930877f, which holds every input of the
 layouts and sign-off of 1.2, `make signoff` rebuilt both levels and gave SIGNOFF PASS at both
@@ -197,7 +196,7 @@ What stayed open at 1.0, and what 1.1 did with it:
 | top's own cells | about 12,000 | 15,065 synthesized, 24,222 placed with port, clock and hold buffers | 24,691 placed | 26,472 placed | `make top-synth`, sign-off |
 | RTL lines and branches covered | 90% | 100%, 100% | the same | the same | sign-off `coverage` |
 | mutants caught, all benches | 85% of 30, 70% of 20 in control | top 100%, 95%; tile 100%, 100% | the same | the same | sign-off `mutants` |
-| mutants caught, main testbench alone | as above, at a release | in the run record "Release 1.2" | top 100%, 95%; tile 100%, 75% | the same | `signoff run --release` |
+| mutants caught, main testbench alone | as above, at a release | top 100%, 95%; tile 100%, 75% | top 100%, 95%; tile 100%, 75% | the same | `signoff run --release` |
 | scan shift through every chain | all chains | tile 4 of 4, top 41 of 41 | the same | the same | `make check-scan`, `make check-scan-top` |
 | hand-off views against the layout | LEF equal to the DEF; Liberty within 5% or 0.5% of the period of flat timing | both pass at SS and FF (largest difference -32.4 ps, clock to `apb_prdata` at SS) | both pass (+30.6 ps) | both pass | `make check-handoff-lef`, `make check-handoff-timing` |
 
@@ -248,7 +247,7 @@ HOME (15 minutes for release 1.1).
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the whole sign-off of
 each, tile first, the tile's views from its sign-off parasitics, then the top, its views, flat
 timing, the hold-cell and SRAM reports, the project's own checks and the hand-off set; it took
-about 57 minutes for 1.2 (77 for 1.1). `make tile-signoff` and `make top-signoff` do one level, and
+about 55 minutes for 1.2 (77 for 1.1). `make tile-signoff` and `make top-signoff` do one level, and
 `make checks` runs the project's own checks on the latest layouts.
 
 `make handoff`, the last step of `make signoff`, gathers each level's hand-off set in
