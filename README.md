@@ -12,11 +12,11 @@ the APB register file.
 
 ## Release 1.2
 
-**Status: signed off, every target met.** Release 1.2 is commit 2e1cc30. It recovers the power of the tiles and of the
-top's clock tree, with function and RTL as frozen at commit bcdae81 and the
-testbench of release 1.0. From a clean clone of commit 930877f, which holds every input of the
-layouts and sign-off of 1.2, `make signoff` rebuilt both levels and gave SIGNOFF PASS at both
-levels. It stopped in flat timing, which read one `code_out` port at -0.1 ps by the layout
+**Status: signed off, every target met.** Release 1.2 is commit 2e1cc30. It recovers the power
+of the tiles and of the top's clock tree, with function and RTL as frozen at commit bcdae81 and
+the testbench of release 1.0. From a clean clone of commit 930877f, which holds every input of
+the layouts and sign-off of 1.2, `make signoff` rebuilt both levels and gave SIGNOFF PASS at
+both levels. It stopped in flat timing, which read one `code_out` port at -0.1 ps by the layout
 tool's reading of output hold; commit 8c5f3a7 brought flat timing to sign-off's reading, and the
 remaining steps of `make signoff` then passed in the same clone (run record "Release 1.2"). The
 release runs of both levels followed on the release commit. The tables below come from those
