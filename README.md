@@ -62,6 +62,9 @@ What stays open at 1.2:
   some `scan_in` paths read up to 23 ps slower in the flow. No extraction setting closed it.
   Hold is repaired with 4 ps of margin for the flow's optimism, which the shift hops into the
   tile reset registers need (3.4 ps).
+- The top's setup slack at SS fell from +144.8 to +70.1 ps. Its worst path is now the sample
+  input `smp_valid[3]` into channel 3's input registers, which carry the sample inputs' hold
+  cells; the cause was not traced further.
 - The layout tool and sign-off's timer pick the port budgets' reference register each with its
   own code; they agree on this layout, not by construction.
 - The tree builder's buffer count follows the timing it is given. With skew on purpose it
