@@ -20,7 +20,8 @@ $(CW_SRC)/applied: $(CW)/src.sum
 	mkdir -p $(CW_SRC)
 	cp --parents $(CW_COPIED) $(CW_SRC)/
 	for patch in $(CW_PATCHES); do patch -d $(CW_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch; done
-	$(CHECKS_PYTHON) eco/channel_weights/design.py --prefix $(CW_SRC) design.json > $(CW_SRC)/design.json
+	$(CHECKS_PYTHON) eco/channel_weights/design.py --prefix $(CW_SRC) $(CW_SRC)/design.json > $(CW_SRC)/design.moved
+	mv $(CW_SRC)/design.moved $(CW_SRC)/design.json
 	touch $@
 
 CW_RTL := $(addprefix $(CW_SRC)/,$(denc_top_RTL))
