@@ -127,3 +127,74 @@ layouts of commit 555397c.
      - ``test=mute`` and ``test=modes``: the first live words after each restart, bit-exact
        against the model
      - passes on RTL and netlists
+
+Per-channel weight change
+-------------------------
+
+The plan of release 1.3 (design plan, Release 1.3: per-channel glitch weights) was reviewed
+before the ECO ran, by working concrete cases through its ECO flow, placement and power
+comparison. The fixes are in that section of the plan. None of the covering runs has been made
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 18 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - E1
+     - The bars on cells added and removed were to follow the patch's synthesized cones, and
+       could not be met. WEIGHT(1) to WEIGHT(3) drive channel slices far from the register
+       file over nets of three loads that synthesis leaves unbuffered. Such wire fails the
+       320 ps slew limit and the 800 ps crossing bound, so repair adds repeaters that no cone
+       holds. The 1.2 repeaters on the shared weight nets to channels 1 to 3 become dead and
+       are swept. The cones of ``apb_prdata`` and ``apb_pslverr`` change function and need
+       repair again after routing. A repair that moves or resizes a start cell breaks
+       0 cells moved and the frozen placement.
+     - high
+     - Cells removed are counted from the 1.2 database's old cones, their repair buffers
+       included. Cells added are the cones' cells plus a counted allowance for repeaters and
+       repair, fixed before the ECO runs. Every repair holds the start cells.
+     - the ECO's own sign-off, frozen, with its goals on these figures (run record
+       "Per-channel weights ECO")
+     - not yet run
+   * - E2
+     - Placing every copied cell by the register file puts 1 GHz logic far from both of its
+       ends. The changed ``dac_clk`` registers include channel 3's shadow weights and its
+       ``restart_q``, whose comparison now reads WEIGHT(3). A copied D-gate or comparator
+       at the register file turns register-to-register paths of ``chan[3]`` into long wires
+       in a cycle of 970 ps. When the top was first placed with channel regions, the staged
+       set to channel 3's ``restart_q`` took 1,240 ps against 800 before repair (run record
+       "Top floorplan and placement", Channel regions).
+     - high
+     - The channels keep their own 1.2 gates and only their staged inputs are reconnected,
+       so the new wiring is the ``apb_clk`` to ``dac_clk`` nets of the staged weights. A
+       ``dac_clk`` gate that must be replaced is placed at the old one's site. Each WEIGHT(c)
+       group is placed from its two budgets, beside channel c's shadow registers, and not by
+       region.
+     - top timing at SS after the ECO of the crossing and of channel 3's restart path (run
+       record "Per-channel weights ECO")
+     - not yet run
+   * - E3
+     - The full-load power of 1.2 comes from one weight pair (rise 6, fall 5) in every
+       channel. Per-channel weights move the activity of the correction bits, and a write of
+       0x080 alone would leave channels 1 to 3 at weight 0.
+     - medium
+     - Compare with 1.2 on a workload that writes 1.2's pair into every WEIGHT(c), and give
+       the figures of the per-channel workload beside it.
+     - the power check on both workloads (power report, Release 1.3)
+     - not yet run
+   * - E4
+     - Budget note. The read path from ``apb_paddr`` to ``apb_prdata`` and ``apb_pslverr``
+       has about 970 ps between the two APB budgets, and the read mux grows by three entries.
+     - note
+     - No change to the plan. The path is repaired with the rest and must close at SS.
+     - the top's timing of that path after the ECO, its worst path shown in the run record
+       "Per-channel weights ECO"
+     - not yet run
+
+Further rows of the project's own review follow.

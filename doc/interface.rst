@@ -233,11 +233,11 @@ ignored on write. Staged registers are loaded into the dac domain by COMMIT.
      - read/write, staged
      - 256 for k = 0, else 0
      - [9:0] signed coefficient k of set m, m = 0..2, k = 0..HALO (0..4)
-   * - 0x080
-     - WEIGHT
+   * - 0x080 + 4c
+     - WEIGHT(c)
      - read/write, staged
      - 0
-     - [7:0] w_rise, [15:8] w_fall
+     - [7:0] w_rise, [15:8] w_fall of channel c, c = 0..3
 
 STATUS fields:
 
@@ -250,6 +250,16 @@ STATUS fields:
   configuration. It is 0 after a dac reset until the next commit loads.
 
 COEF registers read back sign-extended to 32 bits. A write takes bits [9:0].
+
+At COMMIT every channel loads at the same ``dac_clk`` edge. Channel c takes CHANc, WEIGHT(c)
+and the three coefficient sets. A running channel restarts when the commit changes its mode,
+its delay, either of its weights or any coefficient. A commit that changes WEIGHT(c) alone
+restarts channel c alone, and the other channels run on without a gap.
+
+The table is that of release 1.3. Releases up to 1.2 have a single WEIGHT register at 0x080,
+with the same fields, whose weights every channel takes, and there 0x084 to 0x08C are unmapped
+and give an error. Software written for 1.2 that writes 0x080 alone sets only channel 0's
+weights on 1.3, and channels 1 to 3 keep their reset value of 0.
 
 Transfers
 ---------
@@ -265,11 +275,12 @@ synchronizers have no reset, and an APB reset takes priority over the clearing o
 
    * - case
      - outcome
-   * - address not in the table, or ``apb_paddr[1:0]`` not 0
+   * - address not in the table, or ``apb_paddr[1:0]`` not 0 (0x090 and 0x081 for example,
+       and up to release 1.2 also 0x084 to 0x08C)
      - error on read and write
    * - write to STATUS
      - error
-   * - write to a staged register (CHAN, COEF, WEIGHT) or to COMMIT while PENDING
+   * - write to a staged register (CHAN, COEF, any WEIGHT(c)) or to COMMIT while PENDING
      - error
    * - write of mode 3 to a CHAN register
      - error
@@ -288,6 +299,8 @@ Where requests meet
      - error response, the pending commit goes on unchanged
    * - COMMIT with nothing changed
      - loads, restarts no channel
+   * - COMMIT that changes only WEIGHT(c)
+     - loads in every channel, restarts channel c alone
    * - COMMIT against a dac reset
      - a request accepted before or during the reset loads after the reset ends
    * - APB reset just after an accepted COMMIT

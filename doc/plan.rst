@@ -139,11 +139,11 @@ Against the unary code p of the preceding output sample of the same channel:
 
     corr = sat6(floor((w_rise·rise - w_fall·fall + 8) / 16))
 
-w_rise and w_fall are unsigned 8-bit. corr is two's complement in [-32, 31]. The preceding
-sample of phase p (1..7 over the channel's two tiles) is phase p-1 of the same word, and the
-preceding sample of phase 0 is phase 7 of the previous word. A sample that was driven as
-mid-scale, because it was held or muted, counts as the mid-scale code for the sample after
-it.
+w_rise and w_fall are unsigned 8-bit, the channel's own pair. corr is two's complement in
+[-32, 31]. The preceding sample of phase p (1..7 over the channel's two tiles) is phase p-1
+of the same word, and the preceding sample of phase 0 is phase 7 of the previous word. A
+sample that was driven as mid-scale, because it was held or muted, counts as the mid-scale
+code for the sample after it.
 
 Code word and mid-scale
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -244,7 +244,8 @@ Control
 -------
 
 All control of one channel is in its channel slice, in the ``dac_clk`` domain. Coefficients
-and weights are common to all channels. Mode and delay are per channel.
+are common to all channels. Mode, delay and the glitch weights are per channel. Up to release
+1.2 one weight pair served all four channels (see Release 1.3: per-channel glitch weights).
 
 Register equations
 ~~~~~~~~~~~~~~~~~~
@@ -297,9 +298,9 @@ dac domain, per channel c:
      - ``dac_reset | mute_q | restart_q | !live`` of the word entering the window register
 
 ``change`` is true when the staged set differs from the shadow set in this channel's mode or
-delay, in any coefficient or in either weight. ``ctl_mute`` is ``mute_q`` and ``ctl_mode`` is
-the shadow mode. Copies of these registers for each tile are allowed, since they load the
-same values.
+delay, in any coefficient or in either of this channel's weights. ``ctl_mute`` is ``mute_q``
+and ``ctl_mode`` is the shadow mode. Copies of these registers for each tile are allowed,
+since they load the same values.
 
 Only these reset synchronizers are asynchronous. Every synchronous reset and every clock-gate
 enable in a domain is driven from that domain's registered reset (``dac_reset``,
@@ -541,8 +542,10 @@ The eight tiles sit in one row along the south edge, R0, in tile order west to e
 10 um plain channels. A strip of rows under the row holds the ``code_out`` port buffers. The
 north strip holds, above each channel's tile pair, its sample pins, feeder slice and SRAM pair.
 The two SRAMs of a pair face each other with the feeder between them (west one MY, east one
-R0), since their pins are on one edge. APB, its register file and the scan ports are on the
-west edge, the clock pin in the middle of the north edge. Signal routing is M2 to M7, the power
+R0), since their pins are on one edge. The APB and scan ports are on the west edge, the
+clock pin in the middle of the north edge. In the 1.2 layout the register file lies in the
+middle of the die (x = 320 to 390 um), beside the channels' shadow registers, and only the APB
+reset synchronizer stays by the west pins. Signal routing is M2 to M7, the power
 mesh M8 and M9, joined to the tiles' M6 pins, with a macro grid over each SRAM pair's M4
 supply pins.
 
@@ -586,6 +589,8 @@ RTL freeze
 The RTL is frozen at commit bcdae81, which set TAPS = 9. All ten testbench runs, coverage and
 mutants pass at both levels on it, and the tile's whole sign-off found no functional fault.
 From here an RTL change needs a reason from a report, a review finding or a failing test.
+Release 1.3 changes the function by a patch on a copy of the RTL (see Release 1.3: per-channel
+glitch weights). The frozen RTL and scripts stay, so make still rebuilds the databases of 1.2.
 
 Port budgets
 ------------
@@ -751,3 +756,182 @@ time, the APB file having one line for every ten dac lines.
      - unmapped and misaligned addresses, writes while a commit is pending, mode 3
    * - ``test=saturation``
      - full-scale inputs and coefficients, saturation of y, of neg(y) and of corr
+
+Release 1.3: per-channel glitch weights
+---------------------------------------
+
+The four analog DAC cores switch with different glitch energy, so release 1.3 sets the
+glitch-correction weights per channel. WEIGHT(c) at 0x080 + 4c holds w_rise and w_fall of
+channel c (interface description, Registers). Each channel loads its own pair at COMMIT and
+compares it in ``change``, so a commit that changes WEIGHT(c) alone restarts channel c alone
+and the others run on without a gap. The ports, the tile, the pipeline and its latency of 16
+cycles, the modes, mute, both resets and the commit handshake are those of 1.2.
+
+We make the change as a functional ECO on the routed and signed-off top of release 1.2
+(commit 2e1cc30), so the tile and the top's placement, clock tree and routing stay as signed
+off.
+
+RTL change
+~~~~~~~~~~
+
+The change is a patch that make applies to a copy of the sources. The frozen RTL and scripts
+are not touched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - staged registers in ``u_register_file``
+     - clock gate
+   * - 0
+     - ``weight_rise``, ``weight_fall``, the register of 1.2
+     - ``u_weight_gate``
+   * - 1 to 3
+     - ``chan_weight[c].rise``, ``chan_weight[c].fall``, 16 bits each channel
+     - ``chan_weight[c].u_gate``
+
+Channel 0 keeps the 1.2 names, so its flops and gate are the ones already in the layout. The
+decode gains ``select_weight[3:0]``, which joins the other staged selects in the error and
+mapped terms, and the read mux gains three entries. ``staged_weight_rise`` and
+``staged_weight_fall`` widen to 32 bits, and the top gives slice c bits ``[8c +: 8]``. The slice
+itself is unchanged, since it already loads and compares the 8-bit weights at its inputs.
+
+ECO flow
+~~~~~~~~
+
+The ECO is a make stage that starts from the 1.2 top's final database (``6_1_eco``) of the
+same make run.
+
+1. The patched RTL is synthesized with the synthesis script and settings of 1.2.
+2. A script compares the patched netlist with the 1.2 database and copies in the logic of the
+   changed points. These are the 48 new flops, the 3 new clock gates and the outputs
+   ``apb_prdata`` and ``apb_pslverr``, whose cones change. Every existing gate whose function
+   and inputs match is reused.
+3. Channels 1 to 3 keep their own 1.2 gates, and only their staged weight inputs are
+   reconnected to the new registers. A ``dac_clk`` gate that must be replaced is placed at the
+   old one's site.
+4. The script sweeps only the cells that the change leaves dead. These are the old read and
+   error cones where they were replaced, and the 1.2 repeaters on the shared weight nets to
+   channels 1 to 3.
+5. The new flops are scan flops stitched into chain 40, the ``apb_clk`` chain. The new gates
+   take ``scan_en`` on their test pin and hang on the ``apb_clk`` tree beside the existing
+   gates.
+6. Only new cells are placed and legalized. Every start cell is held, neither moved nor
+   resized, in every repair.
+7. The changed nets are routed incrementally, and setup and hold are repaired on extracted
+   wires at SS and FF.
+8. Fill, GDS and the hand-off views of 1.3 follow as for 1.2.
+
+Placement from budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each WEIGHT(c) group, 16 flops and their gate, sits between two budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - path
+     - budget (ps)
+   * - APB
+     - ``apb_pwdata`` and ``apb_paddr`` pins on the west edge to the flops and the gate enable
+     - 10,000 - 4,500 - 30 = 5,470
+   * - crossing
+     - flops to channel c's shadow weight registers, and through ``change`` to its
+       ``restart_q``
+     - 800 (set_max_delay, clock latency ignored)
+
+Buffered wire costs about 340 ps for 150 um, the rate behind the tile's input budget (see Port
+budgets), so the whole 770 um width of the die costs about 1.75 ns. The APB side can take that
+from anywhere on the die and keep 3.7 ns. On the crossing side every 100 um of wire costs about
+230 ps of the 800, on top of clock to output and the comparator. The group is therefore placed
+at the end of the tighter budget, beside channel c's shadow registers, and the long wire goes
+on the APB side, where it is only checked.
+
+.. list-table:: Positions in the 1.2 layout
+   :header-rows: 1
+
+   * - cells
+     - x (um)
+   * - register file, but for the APB reset synchronizer
+     - 319 to 388
+   * - WEIGHT register of 1.2, which becomes WEIGHT(0)
+     - 329 to 385
+   * - shadow weights and ``restart_q``, channels 0 and 1
+     - 318 to 339
+   * - shadow weights and ``restart_q``, channels 2 and 3
+     - 440 to 450
+
+WEIGHT(1) is thus placed beside the register file, and WEIGHT(2) and WEIGHT(3) near
+x = 440 to 450 um, east of it. WEIGHT(0) stays where 1.2 placed it.
+
+Read path
+~~~~~~~~~
+
+``apb_prdata`` and ``apb_pslverr`` are combinational from ``apb_paddr``, with
+10,000 - 2 x 4,500 - 30 = 970 ps between the two port budgets. It was the worst path of the top
+after its first synthesis, and setup repair in placement fixed 33 failing ends, all on the read
+data. The ECO adds three read mux entries and three decoded addresses to it. The path must
+close at SS, and its worst path is shown in the ECO's run record.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO has a sign-off configuration of its own. It includes the top's locked limits
+unchanged and adds a frozen table and goals.
+
+- The frozen table starts from the routed 1.2 top database of the same make run and keeps the
+  ports, pins, pin order, outline, placement and clock tree. The removed start cells and the
+  clock tree's new sinks are listed as exceptions, each with its reason.
+- The goals are 0 cells moved and 0 cells resized. Cells added and cells removed must stay
+  within figures counted before the ECO runs. Added cells are the patch's cones plus a counted
+  allowance for repeaters and repair. Removed cells are counted from the 1.2 database's old
+  cones, their repair buffers included.
+- Equivalence is checked against the resynthesized patched RTL, and the RTL check reads the
+  patched Verilog.
+- The new registers are in the qualified crossing scheme with the other staged registers.
+- Scan is listed as inserted in layout, as for 1.2.
+
+The bench runs on the patched copy, with a reference model that gives each channel its own
+weights. Its error cases must reach 0x084 to 0x08C, now mapped, and 0x090, still an error. A
+commit that changes one WEIGHT(c) alone must restart that channel while the others run on.
+
+Power and targets
+~~~~~~~~~~~~~~~~~
+
+The 1.2 figures come from workloads that write one weight pair, rise 6 and fall 5 (power
+report, Workloads). On 1.3 a write of 0x080 alone would leave channels 1 to 3 at weight 0 with
+their correction bits at 0, which would flatter the power. The 1.3 full-load workload
+therefore writes that pair into every WEIGHT(c), and we compare it with 1.2 like for like. A
+workload with a different pair in each channel is reported beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - top's own full-load power, steady window
+     - at most 1% over 1.2's 17.10 mW, that is 17.27 mW
+   * - each tile's full-load power
+     - within 0.5% of 1.2 (eight tiles 98.35 mW)
+   * - setup at SS, top and flat timing
+     - positive
+   * - hold at FF in func and shift, top and flat timing
+     - at least +5 ps
+   * - gated-flop share, SLVT share, IR drop, idle and partial ratios
+     - the limits of 1.2
+   * - latency, codes per cycle
+     - 16 cycles, 32 codes a cycle
+   * - channels between tiles, outline, LEF
+     - at most 10 um, outline and LEF equal to 1.2's
+
+Slacks on paths through the SRAMs rest on the kit's typical-only view, read at every corner,
+and are estimates, as in 1.2.
+
+What integration sees
+~~~~~~~~~~~~~~~~~~~~~
+
+- A new register map, with WEIGHT(1) to WEIGHT(3) at 0x084 to 0x08C. Software must write all
+  four WEIGHT registers.
+- New timing views (Liberty) and a new GDS of the top.
+- The LEF, the pins, the outline and the tile of 1.2, unchanged.
