@@ -1,6 +1,6 @@
 # PROJECT CHECKS
 
-CHECKS := $(BUILD)/checks
+CHECKS := $(BUILD)/checks$(if $(ECO),-$(ECO))
 CHECKS_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
 
 CHECK_LEF := $(TECH_LEF) $(SC_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -28,7 +28,7 @@ $(CHECKS)/cells/lvt_slvt_cells.v: checks/cell_models.py checks/netlist.py checks
 # RTL by default. For a netlist, name its files in RESET4_DESIGN, for example
 #   make check-reset4 RESET4_DESIGN='build/denc_top/synth/denc_top.v build/denc_tile/synth/denc_tile.v'
 
-RESET4_DESIGN ?= $(sort $(wildcard rtl/*.v))
+RESET4_DESIGN ?= $(if $(ECO),$(sort $(wildcard $(BUILD)/$(TOP_LEVEL)/src/rtl/*.v)),$(sort $(wildcard rtl/*.v)))
 RESET4_SEEDS ?= 1 2
 RESET4_DIR ?= $(CHECKS)/reset4
 RESET4_FILES := $(RESET4_DESIGN) $(CELL_MODELS) sim/fakeregfile_128x64.v checks/reset4_tb.sv
@@ -60,7 +60,7 @@ latest_def = $(lastword $(sort $(wildcard $(BUILD)/$(1)/[0-9]_*.def)))
 netlist_of_db = $(CHECKS)/netlists/$(notdir $(patsubst %/,%,$(dir $(1))))/$(notdir $(basename $(1))).v
 
 TILE_CHECK_DB := $(call latest_db,denc_tile)
-TOP_CHECK_DB := $(call latest_db,denc_top)
+TOP_CHECK_DB := $(call latest_db,$(TOP_LEVEL))
 TILE_CHECK_NETLIST := $(if $(TILE_CHECK_DB),$(call netlist_of_db,$(TILE_CHECK_DB)),$(BUILD)/denc_tile/synth/denc_tile.v)
 TOP_CHECK_NETLIST := $(if $(TOP_CHECK_DB),$(call netlist_of_db,$(TOP_CHECK_DB)),$(BUILD)/denc_top/synth/denc_top.v)
 
@@ -101,7 +101,7 @@ check-gated:
 
 VT_MAX_SLVT_PCT := 35
 VT_TILE_DESIGN ?= $(or $(call latest_def,denc_tile),$(BUILD)/denc_tile/synth/denc_tile.v)
-VT_TOP_DESIGN ?= $(or $(call latest_def,denc_top),$(BUILD)/denc_top/synth/denc_top.v)
+VT_TOP_DESIGN ?= $(or $(call latest_def,$(TOP_LEVEL)),$(BUILD)/denc_top/synth/denc_top.v)
 
 check-vt:
 	$(CHECKS_PYTHON) checks/vt.py --top denc_tile --max-pct $(VT_MAX_SLVT_PCT) -- $(VT_TILE_DESIGN)
@@ -109,7 +109,7 @@ check-vt:
 
 # TOP FLOORPLAN
 
-FLOORPLAN_TOP_DEF ?= $(or $(call latest_def,denc_top),$(BUILD)/denc_top/3_2_detail_place.def)
+FLOORPLAN_TOP_DEF ?= $(or $(call latest_def,$(TOP_LEVEL)),$(BUILD)/denc_top/3_2_detail_place.def)
 FLOORPLAN_TOP_UTILIZATION_PCT := 52
 FLOORPLAN_TOP_CHANNEL_UM := 10
 
@@ -122,10 +122,10 @@ check-floorplan-top:
 # Latency from the top's whole sign-off run, else its bench run, and IR drop from the whole
 # runs of both levels.
 
-LATENCY_REPORT ?= $(or $(wildcard $(BUILD)/signoff/denc_top/report.json),$(SIGNOFF_OUT)/denc_top-bench/report.json)
+LATENCY_REPORT ?= $(or $(wildcard $(BUILD)/signoff/$(TOP_LEVEL)/report.json),$(SIGNOFF_OUT)/denc_top-bench/report.json)
 LATENCY_MAX_CYCLES := 22
 IR_TILE_REPORT ?= $(BUILD)/signoff/denc_tile/report.json
-IR_TOP_REPORT ?= $(BUILD)/signoff/denc_top/report.json
+IR_TOP_REPORT ?= $(BUILD)/signoff/$(TOP_LEVEL)/report.json
 IR_MAX_PCT := 3
 
 check-latency:
@@ -176,9 +176,10 @@ POWER_TILES := 0 1 2 3 4 5 6 7
 POWER_IDLE_MAX_PCT := 15
 POWER_PARTIAL_MAX_PCT := 60
 POWER_DIR ?= $(CHECKS)/power
-POWER_CASES ?= tests/cases
+POWER_CASES ?= $(if $(ECO),$(BUILD)/$(TOP_LEVEL)/src/tests/cases,tests/cases)
+POWER_BENCH ?= $(if $(ECO),$(BUILD)/$(TOP_LEVEL)/src/tb/denc_tb.sv,tb/denc_tb.sv)
 POWER_LIBERTY := $(LIB_FILES_TT) $(TOP_SRAM_LIB)
-POWER_TOP_SPEF ?= $(BUILD)/signoff/denc_top/parasitics/TT.spef
+POWER_TOP_SPEF ?= $(BUILD)/signoff/$(TOP_LEVEL)/parasitics/TT.spef
 POWER_TILE_SPEF ?= $(BUILD)/signoff/denc_tile/parasitics/TT.spef
 POWER_SCOPE ?= denc_tb/dut
 POWER_REUSE_VCD ?=
@@ -189,7 +190,7 @@ POWER_DESIGN_FILES ?= $(TILE_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 check-power-ratios: $(CHECKS)/cells/lvt_slvt_cells.v
 	$(call write_netlists,$(POWER_DESIGN_FILES) $(TOP_SRAM_LIB))
 	@mkdir -p $(POWER_DIR)
-	@printf '%s\n' $(abspath $(POWER_DESIGN_FILES) $(CELL_MODELS) sim/fakeregfile_128x64.v tb/denc_tb.sv) \
+	@printf '%s\n' $(abspath $(POWER_DESIGN_FILES) $(CELL_MODELS) sim/fakeregfile_128x64.v $(POWER_BENCH)) \
 	  > $(POWER_DIR)/files.f
 	@for run in $(POWER_RUNS); do \
 	  echo "run $$run"; \

@@ -132,6 +132,17 @@ $(TOP)/%_FF.rpt: $(TOP)/%.odb flow/denc_top/report.tcl
 
 # The ECO stage mends what sign-off found on the filled layout, and its database is the final one.
 TOP_FINAL := $(TOP)/6_1_eco
+
+# Views, timing reports, checks and hand-off follow the released layout: the top above, or with
+# ECO=channel_weights the last stage of that functional ECO on it (flow/top_weights.mk).
+ECO ?=
+TOP_LEVEL := denc_top$(if $(ECO),_$(ECO))
+TOP_RELEASED := $(if $(ECO),$(BUILD)/$(TOP_LEVEL)/7_3_hold,$(TOP_FINAL))
+TOP_RELEASED_GDS := $(BUILD)/$(TOP_LEVEL)/denc_top.gds
+TOP_SIGNOFF := $(BUILD)/signoff/$(TOP_LEVEL)
+TOP_GDS_TARGET := $(if $(ECO),cw-gds,top-gds)
+TOP_FINAL_TARGET := $(if $(ECO),cw-final,top-final)
+TOP_SIGNOFF_TARGET := $(if $(ECO),cw-signoff,top-signoff)
 TOP_GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TILE_GDS := $(TILE)/denc_tile.gds
 
@@ -153,27 +164,27 @@ $(TOP)/denc_top.gds: $(TOP_FINAL).odb flow/common/gds_merge.py $(TOP)/tile/gds.s
 # its own, from the constraints without their input drivers and with the parasitics of the top's
 # sign-off run, which therefore comes first.
 
-TOP_VIEWS := $(TOP)/views
+TOP_VIEWS := $(BUILD)/$(TOP_LEVEL)/views
 
 $(TOP_VIEWS)/denc_top_model.sdc: $(denc_top_SDC)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(TOP_VIEWS)/denc_top.lef: $(TOP_FINAL).odb flow/denc_top/views.tcl
+$(TOP_VIEWS)/denc_top.lef: $(TOP_RELEASED).odb flow/denc_top/views.tcl
 	@mkdir -p $(@D)
 	STAGE=views VIEW=abstract TOP_VIEW=$@ PREVIOUS=$< $(call top_environment,SS) \
 	  $(LAYOUT) -log $(TOP_VIEWS)/abstract.log flow/denc_top/views.tcl
 
-$(TOP_VIEWS)/denc_top.v: $(TOP_FINAL).odb flow/denc_top/views.tcl
+$(TOP_VIEWS)/denc_top.v: $(TOP_RELEASED).odb flow/denc_top/views.tcl
 	@mkdir -p $(@D)
 	STAGE=views VIEW=netlist TOP_VIEW=$@ PREVIOUS=$< $(call top_environment,SS) \
 	  $(LAYOUT) -log $(TOP_VIEWS)/netlist.log flow/denc_top/views.tcl
 
 .PRECIOUS: $(TOP_VIEWS)/denc_top_%.lib
-$(TOP_VIEWS)/denc_top_%.lib: $(TOP_FINAL).odb flow/denc_top/views.tcl $(TOP_VIEWS)/denc_top_model.sdc \
-		$(BUILD)/signoff/denc_top/parasitics/%.spef
+$(TOP_VIEWS)/denc_top_%.lib: $(TOP_RELEASED).odb flow/denc_top/views.tcl $(TOP_VIEWS)/denc_top_model.sdc \
+		$(TOP_SIGNOFF)/parasitics/%.spef
 	STAGE=views VIEW=$* TOP_VIEW=$@ PREVIOUS=$< $(call top_environment,$*) \
-	  TOP_SDC=$(TOP_VIEWS)/denc_top_model.sdc TOP_VIEW_SPEF=$(BUILD)/signoff/denc_top/parasitics/$*.spef \
+	  TOP_SDC=$(TOP_VIEWS)/denc_top_model.sdc TOP_VIEW_SPEF=$(TOP_SIGNOFF)/parasitics/$*.spef \
 	  $(LAYOUT) -log $(TOP_VIEWS)/model_$*.log flow/denc_top/views.tcl
 
 # FLAT TIMING
@@ -181,17 +192,17 @@ $(TOP_VIEWS)/denc_top_%.lib: $(TOP_FINAL).odb flow/denc_top/views.tcl $(TOP_VIEW
 # sign-off runs wrote them. One mode and corner a session; any negative slack fails the target.
 
 TILE_SIGNOFF := $(BUILD)/signoff/denc_tile
-TOP_FLAT := $(TOP)/flat
+TOP_FLAT := $(BUILD)/$(TOP_LEVEL)/flat
 
 $(TOP_FLAT)/%.rpt: $(TOP_VIEWS)/denc_top.v flow/denc_top/flat_timing.tcl FORCE
 	@mkdir -p $(@D)
 	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
 	  FLAT_LIBERTY='$(LIB_FILES_$(word 2,$(subst _, ,$*))) $(TOP_SRAM_LIB)' \
 	  FLAT_NETLISTS='$(TILE_SIGNOFF)/layout/final.v $(TOP_VIEWS)/denc_top.v' \
-	  FLAT_TOP_SPEF=$(BUILD)/signoff/denc_top/parasitics/$(word 2,$(subst _, ,$*)).spef \
+	  FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(word 2,$(subst _, ,$*)).spef \
 	  FLAT_TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$(word 2,$(subst _, ,$*)).spef \
 	  FLAT_SDC=$(denc_top_SDC) FLAT_REPORT=$@.new \
-	  SIGNOFF_TIMING=$(BUILD)/signoff/denc_top/timing/$(word 1,$(subst _, ,$*))/$(word 2,$(subst _, ,$*))/sta.tsv \
+	  SIGNOFF_TIMING=$(TOP_SIGNOFF)/timing/$(word 1,$(subst _, ,$*))/$(word 2,$(subst _, ,$*))/sta.tsv \
 	  SIGNOFF_REFERENCE_SDC=$(TOP_FLAT)/$*_references.sdc \
 	  $(LAYOUT) -log $(TOP_FLAT)/$*.log flow/denc_top/flat_timing.tcl
 	mv $@.new $@
@@ -201,16 +212,15 @@ $(TOP_FLAT)/%.rpt: $(TOP_VIEWS)/denc_top.v flow/denc_top/flat_timing.tcl FORCE
 # Sign-off mends the clock gates' arcs in copies of the kit's SEQ views, and those copies are read
 # where they exist. No layout file is a prerequisite, so that these reports never start a stage.
 
-TOP_SIGNOFF := $(BUILD)/signoff/denc_top
 signoff_liberty = $(foreach library,$(LIB_FILES_$(1)),$(or $(wildcard $(TOP_SIGNOFF)/liberty$(library)),$(library))) \
 	$(TOP_SRAM_LIB) $(TOP)/tile/denc_tile_$(1).lib
-signoff_environment = CORNER=$(1) SIGNOFF_MODE=func PREVIOUS=$(TOP_FINAL).odb TOP_SDC=$(denc_top_SDC) \
+signoff_environment = CORNER=$(1) SIGNOFF_MODE=func PREVIOUS=$(TOP_RELEASED).odb TOP_SDC=$(denc_top_SDC) \
 	SIGNOFF_TIMING=$(TOP_SIGNOFF)/timing/func/$(1)/sta.tsv \
 	TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_LIBERTY='$(call signoff_liberty,$(1))' \
 	SIGNOFF_SPEF=$(TOP_SIGNOFF)/parasitics/$(1).spef
 
 # Worst setup and hold of the paths that rest on the SRAM's view, by group.
-TOP_SRAM_TIMING := $(TOP)/sram_timing
+TOP_SRAM_TIMING := $(BUILD)/$(TOP_LEVEL)/sram_timing
 
 $(TOP_SRAM_TIMING)/func_%.txt: flow/denc_top/sram_timing.tcl flow/denc_top/open_signoff.tcl FORCE
 	@mkdir -p $(@D)
@@ -218,7 +228,7 @@ $(TOP_SRAM_TIMING)/func_%.txt: flow/denc_top/sram_timing.tcl flow/denc_top/open_
 	  $(LAYOUT) -log $(@D)/func_$*.log flow/denc_top/sram_timing.tcl
 
 # Hold cells by the paths they serve, hold at the ports and clock arrival at the input registers.
-TOP_HOLD_CELLS := $(TOP)/hold_cells
+TOP_HOLD_CELLS := $(BUILD)/$(TOP_LEVEL)/hold_cells
 
 $(TOP_HOLD_CELLS)/func_%.rpt: flow/denc_top/hold_cells.tcl flow/denc_top/open_signoff.tcl FORCE
 	@mkdir -p $(@D)

@@ -5,7 +5,7 @@
 # target starts a layout stage, a view or a GDS: a stamp of each file's sum stands for it, and a
 # missing file names the target that makes it.
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(BUILD)/handoff$(if $(ECO),-$(ECO))
 HANDOFF_STAMPS := $(HANDOFF)/stamps
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_CORNERS := SS TT FF
@@ -68,13 +68,13 @@ $(HANDOFF)/$(1)/MANIFEST.txt: $$($(1)_HANDOFF_FILES) flow/handoff/manifest.py FO
 endef
 
 # $(call handoff_level,LEVEL,GDS,VIEWS FOLDER,DATABASE,GDS TARGET,VIEWS TARGET,DATABASE TARGET,SIGN-OFF TARGET,
-#   LEF,LIBERTY)
+#   LEF,LIBERTY,SIGN-OFF FOLDER)
 define handoff_level
 $(eval $(call handoff_copy,$(1),$(1).gds,$(2),$(5)))
 $(eval $(call handoff_copy,$(1),$(1).lef,$(3)/$(1).lef,$(6)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(1),$(1)_$(corner).lib,$(3)/$(1)_$(corner).lib,$(6))))
 $(eval $(call handoff_netlists,$(1),$(4),$(7)))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(1),$(1)_$(corner).spef,$(BUILD)/signoff/$(1)/parasitics/$(corner).spef,$(8))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(1),$(1)_$(corner).spef,$(11)/parasitics/$(corner).spef,$(8))))
 $(eval $(call handoff_copy,$(1),$(1).sdc,sdc/$(1).sdc,handoff))
 $(eval $(call handoff_copy,$(1),$(1)_shift.sdc,sdc/$(1)_shift.sdc,handoff))
 $(foreach mode,func shift,$(eval $(call handoff_resolved_sdc,$(1),$(4),$(7),$(mode),sdc/$(1).sdc,$(9),$(10))))
@@ -82,9 +82,9 @@ $(eval $(call handoff_manifest,$(1)))
 endef
 
 $(call handoff_level,denc_tile,$(TILE)/denc_tile.gds,$(TILE_VIEWS),$(TILE_FINAL).odb,tile-gds,tile-views,tile-final,tile-signoff,\
-	$(SC_LEF),$(LIB_FILES_SS))
-$(call handoff_level,denc_top,$(TOP)/denc_top.gds,$(TOP_VIEWS),$(TOP_FINAL).odb,top-gds,top-views,top-final,top-signoff,\
-	$(SC_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TOP_TILE_LEF),$(LIB_FILES_SS) $(TOP_SRAM_LIB) $(TOP)/tile/denc_tile_SS.lib)
+	$(SC_LEF),$(LIB_FILES_SS),$(BUILD)/signoff/denc_tile)
+$(call handoff_level,denc_top,$(TOP_RELEASED_GDS),$(TOP_VIEWS),$(TOP_RELEASED).odb,$(TOP_GDS_TARGET),top-views,$(TOP_FINAL_TARGET),$(TOP_SIGNOFF_TARGET),\
+	$(SC_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TOP_TILE_LEF),$(LIB_FILES_SS) $(TOP_SRAM_LIB) $(TOP)/tile/denc_tile_SS.lib,$(TOP_SIGNOFF))
 
 .PHONY: handoff
 handoff: $(HANDOFF)/denc_tile/MANIFEST.txt $(HANDOFF)/denc_top/MANIFEST.txt
@@ -168,7 +168,7 @@ HANDOFF_LEF_OUT ?= $(HANDOFF_CHECKS)
 check-handoff-lef: $(HANDOFF_TILE_LEF) $(HANDOFF_TOP_LEF)
 	@mkdir -p $(HANDOFF_LEF_OUT)
 	@status=0; \
-	for level in tile:$(HANDOFF_TILE_LEF):$(TILE_FINAL).def top:$(HANDOFF_TOP_LEF):$(TOP_FINAL).def; do \
+	for level in tile:$(HANDOFF_TILE_LEF):$(TILE_FINAL).def top:$(HANDOFF_TOP_LEF):$(TOP_RELEASED).def; do \
 	  IFS=: read name lef def <<< "$$level"; \
 	  $(CHECKS_PYTHON) flow/handoff/check_lef.py --tech $(TECH_LEF) --lef $$lef --def $$def \
 	    --report $(HANDOFF_LEF_OUT)/lef_$$name.rpt || status=1; \

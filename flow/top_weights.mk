@@ -129,3 +129,42 @@ $(CW)/denc_top.gds: $(CW_FINAL).odb flow/common/gds_merge.py $(TOP)/tile/gds.sum
 
 .PHONY: cw-gds
 cw-gds: $(CW)/denc_top.gds
+
+# SIGN-OFF
+# The ECO's own configuration: the locked top limits, the frozen table and the cell bars.
+
+.PHONY: cw-signoff cw-bench
+cw-signoff: $(CW)/denc_top.gds $(CW_SRC)/applied
+	signoff run signoff/denc_top_channel_weights.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/denc_top_channel_weights
+
+# The patched design and bench, in CI.
+cw-bench: $(CW_SRC)/applied
+	signoff run signoff/denc_top_channel_weights.toml --only lock,design,bench --out $(SIGNOFF_OUT)/denc_top_channel_weights-bench
+
+CI_TARGETS += cw-bench
+
+# ABSTRACT AGAINST 1.2
+# The ECO keeps the outline and every pin, so its abstract equals that of the 1.2 top, written
+# here from the start database by the same script.
+
+$(CW)/start_views/denc_top.lef: $(CW)/start.sum flow/denc_top/views.tcl
+	@mkdir -p $(@D)
+	STAGE=views VIEW=abstract TOP_VIEW=$@ PREVIOUS=$(CW_START) $(call top_environment,SS) \
+	  $(LAYOUT) -log $(@D)/abstract.log flow/denc_top/views.tcl
+
+.PHONY: cw-check-lef
+cw-check-lef: $(CW)/start_views/denc_top.lef $(CW)/views/denc_top.lef
+	diff <(grep -v '^#' $(CW)/start_views/denc_top.lef) <(grep -v '^#' $(CW)/views/denc_top.lef) > $(CW)/lef.diff \
+	  && echo "PASS: the ECO's abstract equals that of the 1.2 top" \
+	  || { head -20 $(CW)/lef.diff; echo "FAIL: the ECO's abstract differs from that of the 1.2 top"; exit 1; }
+
+# PICTURE
+# Where the ECO's cells went, drawn over the final layout.
+
+.PHONY: cw-image
+cw-image: $(CW_FINAL).odb flow/denc_top_weights/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE=$(CW)/denc_top_eco.png DEF=$(CW_FINAL).def \
+	  TOP_TILE_LEF=$(TOP_TILE_LEF) ECO_START_CELLS=$(CW)/start_cells.txt \
+	  openroad -no_splash -exit -threads $(THREADS) flow/denc_top_weights/image.tcl
+	@mkdir -p doc/images
+	convert $(CW)/denc_top_eco.png -colors 32 PNG8:doc/images/denc_top_eco.png

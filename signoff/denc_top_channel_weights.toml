@@ -31,38 +31,27 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the new registers join the APB clock tree, and the cells that the change leaves dead are swept"
 except = [
     "u_register_file.chan_weight[*",
-    "_20363_", "rebuffer4510", "rebuffer7482", "_19720_", "rebuffer8081", "rebuffer7488",
-    "rebuffer4536", "rebuffer4535", "rebuffer8035", "rebuffer4532", "rebuffer8202",
-    "rebuffer11106", "rebuffer4527", "rebuffer7486", "rebuffer10662", "rebuffer10661",
-    "rebuffer10660", "rebuffer10659", "rebuffer10792", "rebuffer10765", "rebuffer10764",
-    "rebuffer10763", "rebuffer10762", "rebuffer10761", "rebuffer10760", "rebuffer10759",
-    "rebuffer10758", "rebuffer10757", "rebuffer10756", "load_slew10589", "load_slew10590",
-    "rebuffer10774", "rebuffer10773", "rebuffer10772", "rebuffer10771", "rebuffer10770",
-    "load_slew10594", "rebuffer10769", "rebuffer10768", "rebuffer10767", "load_slew10599",
-    "rebuffer10785", "rebuffer10784", "rebuffer10783", "rebuffer10782", "rebuffer10781",
-    "rebuffer10780", "rebuffer10779", "rebuffer10778", "rebuffer10777", "rebuffer10776", "_16809_",
-    "rebuffer11168", "rebuffer11167", "remap11201", "_16777_", "_16776_", "rebuffer8161",
-    "remap11195", "_16763_", "_16761_", "_16759_", "_16762_", "rebuffer8159", "remap11194",
-    "_16752_", "_16750_", "remap11058", "_16754_", "_16753_", "rebuffer8157", "remap11191",
-    "_16743_", "_16741_", "remap11190", "_16744_", "_16745_", "rebuffer8155", "remap11193",
-    "_16734_", "_16732_", "remap11192", "_16736_", "_16735_", "rebuffer8163", "rebuffer6933",
-    "remap11082", "_16676_", "_16675_", "_16677_", "_16653_", "_16650_", "_16646_", "_16639_",
-    "_16636_", "_16633_", "_16628_", "_16613_", "_16612_", "_16611_", "_16610_", "_16603_",
-    "load_slew9286", "_16595_", "remap11081", "remap10272", "_26721_", "load_slew10588",
-    "load_slew10587", "load_slew10586", "load_slew10585", "load_slew10584", "load_slew10583",
-    "load_slew10582"
+    "_20363_", "rebuffer4510", "rebuffer7488", "rebuffer4535", "rebuffer4532", "rebuffer8202",
+    "_16809_", "rebuffer11168", "rebuffer11167", "remap11201", "_16777_", "_16776_",
+    "rebuffer8161", "remap11195", "_16763_", "_16761_", "_16759_", "_16762_", "rebuffer8159",
+    "remap11194", "_16752_", "_16750_", "remap11058", "_16754_", "_16753_", "rebuffer8157",
+    "remap11191", "_16743_", "_16741_", "remap11190", "_16744_", "_16745_", "rebuffer8155",
+    "remap11193", "_16734_", "_16732_", "remap11192", "_16736_", "_16735_", "rebuffer8163",
+    "rebuffer6933", "remap11082", "_16676_", "_16675_", "_16677_", "_16653_", "_16650_", "_16646_",
+    "_16639_", "_16636_", "_16633_", "_16628_", "_16613_", "_16612_", "_16611_", "_16610_",
+    "_16603_", "_16595_", "remap11081", "remap10272"
 ]
 
-# Cell bars, counted by the edit stage before routing and repair: 216 edit cells, 271 repeaters
+# Cell bars, counted by the edit stage before routing and repair: 252 edit cells, 389 repeaters
 # (one for every 50 um of the half perimeter of each touched net) and 62 repair cells (one for
 # each new register or gate and each output net driven anew).
 [[goal]]
 figure = "cells_added"
-max = 549
+max = 703
 
 [[goal]]
 figure = "cells_removed"
-max = 114
+max = 60
 
 [[goal]]
 figure = "cells_moved"

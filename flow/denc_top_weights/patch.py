@@ -8,7 +8,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "checks"))
 import netlist  # noqa: E402
 
-LANES = 1 << 16
+LANES = 1 << 18
 MASK = (1 << LANES) - 1
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL)")
 REPEATER = re.compile(r"^(BUF|HB\d)")
@@ -111,28 +111,34 @@ class Design:
 
 
 # SIMULATION
-# The patched netlist and the start database are simulated side by side, 65,536 lanes at once.
+# The patched netlist and the start database are simulated side by side, 262,144 lanes at once.
 # A source's vector follows from its name alone, so a register, macro pin or input port of the
 # same name draws the same vector in both. Nets of equal vectors are taken as equal, and the
-# equivalence checks of sign-off prove the result. The APB
-# address counts through every value, and select, enable and reset lean towards the values at
-# which the decode is active.
+# equivalence checks of sign-off prove the result. The APB address counts through every value 64
+# times, and select, enable, reset and the commit handshake lean towards the values at which a
+# write is taken, so that every register's write enable is seen active in a few dozen lanes.
+# With the handshake at random, the writes of WEIGHT(2) and WEIGHT(3) were active in no lane,
+# and their enables were taken for an unrelated gate's.
+RARE = re.compile(r"u_register_file\.(apb_reset|request|u_ack_sync\.second|stale)(\$|\b)")
+
 
 def source_vector(key):
     kind, name, pin = key
     if kind == "port" and name.startswith("apb_paddr["):
         bit = int(name[len("apb_paddr["):-1])
         period = 1 << bit
-        pattern = ((1 << period) - 1) << period
-        word = 0
-        for start in range(0, LANES, 2 * period):
-            word |= pattern << start
+        word = ((1 << period) - 1) << period
+        length = 2 * period
+        while length < LANES:
+            word |= word << length
+            length *= 2
         return word & MASK
     generator = random.Random("|".join(key))
     if kind == "port" and name in ("apb_psel", "apb_penable"):
         return generator.getrandbits(LANES) | generator.getrandbits(LANES) | generator.getrandbits(LANES)
-    if kind == "inst" and re.match(r"u_register_file\.apb_reset(\$|\b)", name):
-        return generator.getrandbits(LANES) & generator.getrandbits(LANES) & generator.getrandbits(LANES)
+    if kind == "inst" and RARE.match(name):
+        state = generator.getrandbits(LANES) & generator.getrandbits(LANES) & generator.getrandbits(LANES)
+        return ~state & MASK if pin == "QN" else state
     return generator.getrandbits(LANES)
 
 
@@ -250,7 +256,6 @@ def main():
         if name in owners:
             return owners[name]
         stack = [(name, False)]
-        result = set()
         seen = set()
         order = []
         while stack:
@@ -400,8 +405,10 @@ def main():
                 if old_net is not None and old_simulation.value(old_net) == new_vector:
                     continue
             changed.append((name, pin, net, present))
+    # The scan outputs of the top's own chains are tied low in the RTL and driven by the chains
+    # that layout stitched, so they are left as they are.
     for port, direction in sorted(new.ports.items()):
-        if direction != "output":
+        if direction != "output" or port.startswith("scan_out["):
             continue
         net = new.net(port)
         old_net = old.net(port)
@@ -412,7 +419,6 @@ def main():
 
     # CONES
     realized = {}
-    created_cells = []
 
     def realize(net):
         if net in realized:
@@ -437,16 +443,13 @@ def main():
             edit.new_nets.append(fresh(net))
             edit.connects.append((inverter, "A", by_vector[inverse]))
             edit.connects.append((inverter, "Y", [fresh(net)]))
-            created_cells.append(inverter)
             realized[net] = [fresh(net)]
             by_vector[vector] = [fresh(net)]
             return realized[net]
         master, connections = new.insts[name]
         cell = edit.name("logic")
         edit.new_insts[cell] = (master, "logic")
-        created_cells.append(cell)
         realized[net] = [fresh(net)]
-        by_vector[vector] = [fresh(net)]
         for cell_pin, cell_net in sorted(connections.items()):
             if directions[master]["pins"][cell_pin] == "output":
                 if cell_net == net:
@@ -454,6 +457,10 @@ def main():
                     edit.connects.append((cell, cell_pin, [fresh(net)]))
                 continue
             edit.connects.append((cell, cell_pin, realize(cell_net)))
+
+        # Only once its cone is built may the net serve others, or an inverter taken from it
+        # could feed the cone itself.
+        by_vector[vector] = [fresh(net)]
         return realized[net]
 
     port_edits = []
@@ -482,7 +489,6 @@ def main():
             else:
                 buffer = edit.name("port_buffer")
                 edit.new_insts[buffer] = ("BUFx2_ASAP7_75t_R", "logic")
-                created_cells.append(buffer)
                 edit.connects.append((buffer, "A", nets))
                 edit.connects.append((buffer, "Y", [port_net]))
             edit.disconnects.append((driver[0], driver[1]))
