@@ -178,6 +178,12 @@ POWER_PARTIAL_MAX_PCT := 60
 POWER_DIR ?= $(CHECKS)/power
 POWER_CASES ?= $(if $(ECO),$(BUILD)/$(TOP_LEVEL)/src/tests/cases,tests/cases)
 POWER_BENCH ?= $(if $(ECO),$(BUILD)/$(TOP_LEVEL)/src/tb/denc_tb.sv,tb/denc_tb.sv)
+POWER_MODEL ?= $(if $(ECO),$(abspath $(BUILD)/$(TOP_LEVEL)/src/model))
+export POWER_MODEL
+
+# Runs whose power is read and reported beside the ratios: with per-channel weights, the
+# full load with a weight pair of its own in each channel.
+POWER_EXTRA_RUNS ?= $(if $(ECO),workload_weights)
 POWER_LIBERTY := $(LIB_FILES_TT) $(TOP_SRAM_LIB)
 POWER_TOP_SPEF ?= $(BUILD)/signoff/$(TOP_LEVEL)/parasitics/TT.spef
 POWER_TILE_SPEF ?= $(BUILD)/signoff/denc_tile/parasitics/TT.spef
@@ -192,7 +198,7 @@ check-power-ratios: $(CHECKS)/cells/lvt_slvt_cells.v
 	@mkdir -p $(POWER_DIR)
 	@printf '%s\n' $(abspath $(POWER_DESIGN_FILES) $(CELL_MODELS) sim/fakeregfile_128x64.v $(POWER_BENCH)) \
 	  > $(POWER_DIR)/files.f
-	@for run in $(POWER_RUNS); do \
+	@for run in $(POWER_RUNS) $(POWER_EXTRA_RUNS); do \
 	  echo "run $$run"; \
 	  if [ -z "$(POWER_REUSE_VCD)" ] || [ ! -f $(POWER_DIR)/$$run.vcd ]; then \
 	    $(call simulation,denc_tb,$(POWER_DIR)/files.f,$(SIMULATION_NETLIST) +test=$$run +cases=$(POWER_CASES) \

@@ -196,5 +196,29 @@ yet.
      - the top's timing of that path after the ECO, its worst path shown in the run record
        "Per-channel weights ECO"
      - not yet run
+   * - E5
+     - The RTL patch alone leaves the bench on the 1.2 model and cases, which set weights only
+       through 0x080. The workload case writes the pair (6, 5) there, so the patched RTL runs
+       channels 1 to 3 at weight 0 where the model expects the pair. With a level step of 40 on
+       channel 1 the model gives a correction of 15 and the RTL 0, and the run fails. Patching
+       the model without the cases would pass with every correction of channels 1 to 3 at 0, and
+       a read mux fault on 0x08C would survive.
+     - high
+     - The model, the case generator, the cases and the testbench change as patches with the
+       RTL. Where 1.2 wrote 0x080, the cases write the same pair into every WEIGHT(c), and the
+       error case writes a different pair into each, reads each back and probes 0x090.
+     - the ECO's sign-off bench on the patched copy, with coverage and mutants (verification
+       notes, Per-channel weights)
+     - not yet run
+   * - E6
+     - E3 again in the second ratio. If the partial workload kept its single write of 0x080,
+       channel 1, one of its two live channels, would run with its correction off, and the
+       partial ratio would be read against a full load with every correction live.
+     - medium
+     - Full, partial and idle workloads all write 1.2's pair into every WEIGHT(c). The
+       per-channel pairs are only reported beside them.
+     - the power check on the regenerated workloads (power report, Release 1.3)
+     - not yet run
 
-Further rows of the project's own review follow.
+Rows E5 and E6 came from a second review of the change's plan, made by working its cases
+through the plan, the interface and the RTL patch.

@@ -158,13 +158,15 @@ cw-check-lef: $(CW)/start_views/denc_top.lef $(CW)/views/denc_top.lef
 	  && echo "PASS: the ECO's abstract equals that of the 1.2 top" \
 	  || { head -20 $(CW)/lef.diff; echo "FAIL: the ECO's abstract differs from that of the 1.2 top"; exit 1; }
 
-# PICTURE
-# Where the ECO's cells went, drawn over the final layout.
+# PICTURES
+# Where the ECO's cells went, drawn from the final DEF, and the routed layout as for the 1.2 top.
 
 .PHONY: cw-image
-cw-image: $(CW_FINAL).odb flow/denc_top_weights/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE=$(CW)/denc_top_eco.png DEF=$(CW_FINAL).def \
-	  TOP_TILE_LEF=$(TOP_TILE_LEF) ECO_START_CELLS=$(CW)/start_cells.txt \
-	  openroad -no_splash -exit -threads $(THREADS) flow/denc_top_weights/image.tcl
+cw-image: $(CW_FINAL).odb flow/denc_top_weights/picture.py
+	$(CHECKS_PYTHON) flow/denc_top_weights/picture.py --def $(CW_FINAL).def --lef $(CW_LEF) \
+	  --start-cells $(CW)/start_cells.txt --edit $(CW)/edit.tcl --svg $(CW)/denc_top_eco.svg
 	@mkdir -p doc/images
-	convert $(CW)/denc_top_eco.png -colors 32 PNG8:doc/images/denc_top_eco.png
+	convert $(CW)/denc_top_eco.svg -colors 32 PNG8:doc/images/denc_top_eco.png
+	QT_QPA_PLATFORM=offscreen IMAGE=$(CW)/denc_top_route.png DEF=$(CW_FINAL).def \
+	  TOP_TILE_LEF=$(TOP_TILE_LEF) openroad -no_splash -exit -threads $(THREADS) flow/denc_top/image.tcl
+	convert $(CW)/denc_top_route.png -colors 32 PNG8:doc/images/denc_top_route.png
