@@ -190,9 +190,12 @@ def fresh(net):
 
 
 def database_name(name):
-    # The database escapes the brackets of every level but the last, as its reader did.
+    # The database escapes every bracket of a name in which a level before the last has one,
+    # as its reader did for the registers of the other generate blocks.
     levels = name.split(".")
-    return ".".join([level.replace("[", "\\[").replace("]", "\\]") for level in levels[:-1]] + levels[-1:])
+    if not any("[" in level for level in levels[:-1]):
+        return name
+    return name.replace("[", "\\[").replace("]", "\\]")
 
 
 class Edit:
