@@ -281,3 +281,209 @@ L+1 in the plan's timing of events), and the top's testbench checks those agains
 ``test=modes``. Both benches expect ``xe_code_out`` and ``xw_code_out`` to hold still while
 muted, because the plan's clock-gate table stops the tile's datapath then. Both end a run with a
 mismatch in BENCH FAIL, and the mutant runs above show each of them failing.
+
+Per-channel weights
+-------------------
+
+Release 1.3 gives each channel its own glitch weights. WEIGHT(c) at 0x080 + 4c holds w_rise
+in [7:0] and w_fall in [15:8] of channel c and is staged like the other configuration
+registers. Each channel takes its own pair at COMMIT and compares it in its change term, so a
+commit that changes WEIGHT(c) alone restarts channel c alone. The change stands as patches on
+release 1.2, and everything below ran on the patched copy that ``make cw-source`` builds.
+
+Model and cases
+~~~~~~~~~~~~~~~
+
+The reference model keeps one pair per channel in the staged and the shadow configuration. It
+decodes 0x080 to 0x08C, still refuses 0x090, and uses a channel's own pair in its change term
+and in its codes. Its unit tests add the decode and readback of the four registers, their
+refusal while a commit is pending, a step input on four channels with four pairs, a commit of
+one channel's pair that restarts that channel only, and a commit of an unchanged pair that
+restarts none.
+
+Every case of 1.2 now writes its one pair into all four WEIGHT registers, so each channel runs
+on the weights it had in 1.2. Each set of three extra writes delays what follows it by 60
+edges, and the cases grow by 60 to 120 edges. The power workloads keep their steady
+windows, only later: full load 287 to 949 (663 edges), partial 287 to 669 (383) and idle 285 to
+589 (305), with the same channels live in NRZ as before by the power check's replay.
+
+Bit 3 of the flag field of a case's dac lines is new and marks a watched window (below). The
+case generator writes two new cases.
+
+.. list-table:: New runs, both ending BENCH PASS
+   :header-rows: 1
+
+   * - run
+     - dac cycles
+     - what it covers
+   * - ``test=workload_weights``
+     - 950
+     - the full load of ``test=workload`` with a pair of its own in each channel: (6, 5),
+       (17, 44), (72, 9) and (160, 230) as (rise, fall), so that no byte repeats
+   * - ``test=weights``
+     - 2,726
+     - channels in NRZ at D = 4 and 2, mix at D = 3 and doubled at D = 1, each with its own pair
+       and every staged register nonzero, then three parts in turn: restarts by weight, register
+       access, resets
+
+The power of ``test=workload_weights`` is to be reported beside the full load once the
+change's layout has its power run. It is not measured here.
+
+Testbench
+~~~~~~~~~
+
+The testbench still compares every code word at every edge and every APB response against the
+case. On top of that it follows its own accepted writes to WEIGHT(c), CHAN, COEF and COMMIT,
+and at each accepted COMMIT notes which channels' pairs differ from those of the commit before.
+A CHAN or COEF write, an APB reset or a dac reset makes the next commit more than a change of
+weights. Within a watched window it requires that:
+
+- no channel is muted,
+- exactly one commit lands in the window, and it changes weights alone,
+- each channel whose pair changed passes through mid-scale in exactly one run of edges,
+- every other channel drives a code other than mid-scale on at least one phase at every edge.
+
+This rule comes from the register map alone, so the model cannot share a mistake with it. The
+bench fails ``test=weights`` if the case holds no watched window.
+
+The sign-off command allows twelve bench runs and 1.2 uses ten, so the restart, register and
+reset tests share ``test=weights``. A mismatch names its edge, and the edge gives the part.
+
+.. list-table:: What each test checks
+   :header-rows: 1
+
+   * - test
+     - run
+     - what it checks
+   * - own weights per channel
+     - ``test=workload_weights``, ``test=weights``
+     - every code of four live channels with four pairs, bit-exact, in sustained random traffic
+       and in all three modes
+   * - restart by weight
+     - ``test=weights``, first part
+     - five watched commits, each of one channel's pair: channel 2 both fields, channel 0 rise
+       only, channel 3 fall only, channel 1 rewritten unchanged (no restart anywhere) and
+       channel 1 both fields. The watched rule above holds, and the codes are bit-exact
+   * - register access
+     - ``test=weights``, second part
+     - readback of the four pairs after the commits and of four new pairs staged without one,
+       and a read of every CHAN and COEF register, each holding a nonzero value. Two commits,
+       each followed by two refused WEIGHT writes (channels 1 and 3, then 0 and 2) with
+       PSLVERR. A read and a write of 0x090 and a write of 0x086 with PSLVERR. Readback then
+       shows the staged pairs unchanged, and a last commit restarts no channel
+   * - resets
+     - ``test=weights``, third part
+     - a dac reset alone in traffic with a WEIGHT(2) write in the first cycle after its
+       release, readback, STATUS, and a commit that loads the staged pairs again. An APB reset
+       alone in traffic with a WEIGHT(1) write in the first APB cycle after its release, which
+       waits for PREADY. Reads of all four (0 but channel 1), the channels unmuted on the pairs
+       they loaded before the reset, then a commit of four new pairs
+
+Results
+~~~~~~~
+
+All figures are from commit 30b7198 with the patches of the change applied by ``make
+cw-source``, in a clean clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - result
+   * - model
+     - ``python3 -m unittest test_model`` in the copy's ``model``
+     - 26 tests pass
+   * - cases
+     - ``python3 model/cases.py OUT`` and ``model/tile_vectors.py OUT`` in the copy, then
+       ``diff -rq OUT tests/cases``
+     - no difference
+   * - bench
+     - ``signoff run signoff/denc_top_channel_weights.toml --only lock,design,bench,coverage``
+     - 12 of 12 runs pass, 0.51 s of simulation; 32 codes a cycle, latency 16
+   * - coverage
+     - the same run
+     - lines 229 of 229, branches 92 of 92
+   * - mutants
+     - ``signoff run signoff/denc_top_channel_weights.toml --only mutants -j 4``
+     - 30 of 30 over all modules, 19 of 20 in control logic
+   * - mutants, second draw
+     - the same with ``--seed 2``
+     - 29 of 30 over all modules, 20 of 20 in control logic
+
+The default draw is the draw of 1.2, mutant for mutant, since the draw follows each
+expression's text. None of its 51 mutants lies in the new logic. The survivor is the known
+``fetch_live`` of a feeder (Coverage and mutants, Top), and one control mutant was set aside by
+rule and redrawn, as in 1.2.
+
+The second draw has no mutant in the new logic either. Its survivor over all modules is the
+read enable of channel 2's east SRAM stuck at 1. The feeder reads the buffer only at D > 0 and
+takes the bypass register at D = 0, so the mutant adds reads at D = 0 whose data no output
+uses. That is a class the command sets aside by rule, but its analysis did not finish, so the
+mutant is left as a survivor. No test can catch it.
+
+In a first run of this draw, on an earlier ``test=weights``, the gate enable of ``coef[11]``
+(COEF(2, 1)) with ``write`` inverted survived. That register then loads the bus data while its
+address is on the bus without an accepted write, and since the bench drives a write's data
+from its setup phase on, the value written still arrives. No run read COEF(2, 1) while it held
+a nonzero value. ``test=weights`` now sets every staged register nonzero and reads each one
+back, and the second draw in the table above catches the mutant there.
+
+Hand mutants
+~~~~~~~~~~~~
+
+Because neither draw reaches the new logic, we made thirteen mutants by hand, each a one-line
+edit of the patched RTL in a scratch copy. Ten lie in the new logic, two in the channel's
+change term and one is of the kind above. We ran the
+whole bench on each, and every one was caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - failing runs
+   * - ``select_weight[1]`` stuck at 0
+     - all twelve
+   * - ``select_weight`` of channel 3 decoding 0x094
+     - all twelve
+   * - ``select_staged`` taking ``select_weight[0]`` alone
+     - all twelve
+   * - the pending refusal without ``select_weight[3]``
+     - ``test=weights``
+   * - no APB reset of ``chan_weight[2]``
+     - ``test=apb_reset``, ``test=weights``
+   * - ``chan_weight[3]`` with rise and fall swapped on write
+     - nine, with both workloads
+   * - the read mux taking w_fall from channel 0 for every channel
+     - ``test=weights``
+   * - every channel taking channel 0's w_rise (the 1.2 wiring)
+     - ``test=workload_weights``, ``test=weights``
+   * - channel 1 taking channel 2's w_fall
+     - ``test=workload_weights``, ``test=weights``
+   * - ``change`` without the weights
+     - ``test=weights``
+   * - ``change`` stuck at 1
+     - ``test=modes``, ``test=apb_reset``, ``test=apb_errors``, ``test=weights``
+   * - the gate enable of ``chan_weight[2]`` with ``write`` inverted
+     - ``test=weights``
+   * - the gate enable of ``coef[11]`` with ``write`` inverted
+     - ``test=weights``
+
+The bit-exact comparison stops a run after eight mismatches, before the watched rule is
+judged. Run again with ``+max_errors`` raised, the two ``change`` mutants also failed the
+watched rule on its own: with ``change`` stuck at 1, channel 0 drove mid-scale for 19 edges in
+the first window, and without the weights, channel 2 passed through no mid-scale at all.
+
+Open items
+~~~~~~~~~~
+
+- No sign-off mutant of either draw lies in the new logic. The hand mutants above stand in for
+  it, and no make target reruns them.
+- The power of ``test=workload_weights`` is not measured.
+- Only lock, design, bench, coverage and mutants ran on the change. The gate-level runs and
+  the project's reset and scan runs did not.
+- The watched rule sees a restart only as mid-scale on all eight phases of a channel. A
+  restart of another channel that never reaches mid-scale would show only in the bit-exact
+  comparison.
+- The bench's own record of the loaded weights does not follow a commit that meets a dac
+  reset, so a window after a reset would fail as not a weights-only commit. No case has one.
