@@ -348,7 +348,7 @@ signoff:
 	$(MAKE) ECO=$(RELEASED_ECO) cw-gds
 	$(MAKE) ECO=$(RELEASED_ECO) cw-signoff
 	$(MAKE) ECO=$(RELEASED_ECO) top-views top-flat top-hold-cells top-sram-timing cw-check-lef
-	$(MAKE) ECO=$(RELEASED_ECO) checks
+	$(MAKE) ECO=$(RELEASED_ECO) checks cw-mutants
 	$(MAKE) ECO=$(RELEASED_ECO) handoff
 
 ci: $(CI_TARGETS)

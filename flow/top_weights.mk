@@ -170,3 +170,11 @@ cw-image: $(CW_FINAL).odb flow/denc_top_weights/picture.py
 	QT_QPA_PLATFORM=offscreen IMAGE=$(CW)/denc_top_route.png DEF=$(CW_FINAL).def \
 	  TOP_TILE_LEF=$(TOP_TILE_LEF) openroad -no_splash -exit -threads $(THREADS) flow/denc_top/image.tcl
 	convert $(CW)/denc_top_route.png -colors 32 PNG8:doc/images/denc_top_route.png
+
+# HAND MUTANTS
+# Sign-off draws its mutants over the whole design, and its draw reached no line of the change.
+# Each of these edits the change's logic in a copy, and the bench must fail on every one.
+
+.PHONY: cw-mutants
+cw-mutants: $(CW_SRC)/applied tests/weight_mutants.sh
+	bash tests/weight_mutants.sh $(abspath $(CW_SRC)) $(abspath $(CW)/mutants) 3
