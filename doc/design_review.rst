@@ -133,8 +133,8 @@ Per-channel weight change
 
 The plan of release 1.3 (design plan, Release 1.3: per-channel glitch weights) was reviewed
 before the ECO ran, by working concrete cases through its ECO flow, placement and power
-comparison. The fixes are in that section of the plan. None of the covering runs has been made
-yet.
+comparison. The fixes are in that section of the plan, and the states below are those of the
+release 1.3 runs.
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +161,7 @@ yet.
        repair, fixed before the ECO runs. Every repair holds the start cells.
      - the ECO's own sign-off, frozen, with its goals on these figures (run record
        "Per-channel weights ECO")
-     - not yet run
+     - passes: ``frozen`` and the goals, 416 cells added against 703, 60 removed against 60, none resized or moved
    * - E2
      - Placing every copied cell by the register file puts 1 GHz logic far from both of its
        ends. The changed ``dac_clk`` registers include channel 3's shadow weights and its
@@ -178,7 +178,7 @@ yet.
        region.
      - top timing at SS after the ECO of the crossing and of channel 3's restart path (run
        record "Per-channel weights ECO")
-     - not yet run
+     - passes: the crossings into ``chan[3].restart_q`` +160.3 ps and ``chan[2].restart_q`` +132.3 ps of the 800 ps bound at SS
    * - E3
      - The full-load power of 1.2 comes from one weight pair (rise 6, fall 5) in every
        channel. Per-channel weights move the activity of the correction bits, and a write of
@@ -187,7 +187,7 @@ yet.
      - Compare with 1.2 on a workload that writes 1.2's pair into every WEIGHT(c), and give
        the figures of the per-channel workload beside it.
      - the power check on both workloads (power report, Release 1.3)
-     - not yet run
+     - passes: the top's own full load 17.12 mW against 17.10 mW, the tiles 98.35 mW as in 1.2; per-channel workload 115.53 mW beside
    * - E4
      - Budget note. The read path from ``apb_paddr`` to ``apb_prdata`` and ``apb_pslverr``
        has about 970 ps between the two APB budgets, and the read mux grows by three entries.
@@ -195,7 +195,7 @@ yet.
      - No change to the plan. The path is repaired with the rest and must close at SS.
      - the top's timing of that path after the ECO, its worst path shown in the run record
        "Per-channel weights ECO"
-     - not yet run
+     - passes: ``apb_paddr[7]`` to ``apb_prdata[0]`` +71.1 ps at SS
    * - E5
      - The RTL patch alone leaves the bench on the 1.2 model and cases, which set weights only
        through 0x080. The workload case writes the pair (6, 5) there, so the patched RTL runs
@@ -209,7 +209,7 @@ yet.
        error case writes a different pair into each, reads each back and probes 0x090.
      - the ECO's sign-off bench on the patched copy, with coverage and mutants (verification
        notes, Per-channel weights)
-     - not yet run
+     - passes: 12 bench runs on the patched copy, coverage 100%, mutants 30 of 30 and 19 of 20, and 12 of 12 hand mutants of the change
    * - E6
      - E3 again in the second ratio. If the partial workload kept its single write of 0x080,
        channel 1, one of its two live channels, would run with its correction off, and the
@@ -218,7 +218,7 @@ yet.
      - Full, partial and idle workloads all write 1.2's pair into every WEIGHT(c). The
        per-channel pairs are only reported beside them.
      - the power check on the regenerated workloads (power report, Release 1.3)
-     - not yet run
+     - passes: partial 52.4% and idle 2.1%, every workload writing the pair into every WEIGHT(c)
 
 Rows E5 and E6 came from a second review of the change's plan, made by working its cases
 through the plan, the interface and the RTL patch.

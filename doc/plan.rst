@@ -896,6 +896,12 @@ The bench runs on the patched copy, with a reference model that gives each chann
 weights. Its error cases must reach 0x084 to 0x08C, now mapped, and 0x090, still an error. A
 commit that changes one WEIGHT(c) alone must restart that channel while the others run on.
 
+The patched bench adds two runs to the table of runs above: ``test=workload_weights``, the full
+load with a weight pair of its own in each channel, and ``test=weights``, which holds the
+restart, register and reset tests. Bit 3 of the F field marks a watched window around a
+commit, in which the bench requires exactly one run of mid-scale codes on each channel whose
+weights changed and none on any other (verification notes, Per-channel weights).
+
 Power and targets
 ~~~~~~~~~~~~~~~~~
 

@@ -372,6 +372,67 @@ run (1.0: 13.47 mW, 1.1: 13.85 mW) and 17.10 mW over the window (1.0: 17.30 mW).
 - The top's clock tree has 258 buffers where 1.1 had 311, since it is built without skew on
   purpose (0.28 mW with the SRAM branches).
 
+Release 1.3 against 1.2
+-----------------------
+
+Release 1.3 gives each channel its own WEIGHT register, as an ECO on the routed 1.2 top, and the
+tile is unchanged. Its targets are the top's own full-load window at most 1% over 1.2's
+17.10 mW and the tiles within 0.5% of 1.2, on a like-for-like workload. The 1.2 cases wrote one
+weight pair (rise 6, fall 5) at 0x080 for every channel. The 1.3 cases write that same pair into
+every WEIGHT(c) where 1.2 wrote 0x080 (full load, partial and idle alike), so each channel's
+correction bits switch as in 1.2. The extra writes move each window 60 edges later, and every
+window keeps its length and its live channels (full load edges 287 to 949, partial 287 to 669,
+idle 285 to 589). The per-channel workload ``test=workload_weights`` runs the full load with the
+pairs (6, 5), (17, 44), (72, 9) and (160, 230) in channels 0 to 3, and is given beside.
+
+The 1.3 figures come from ``make ECO=channel_weights checks`` on the ECO's final layout
+(``7_3_hold``) and the parasitics of its sign-off run, with the same power check as 1.2.
+
+.. list-table:: Standard-cell power over the steady windows, mW at TT
+   :header-rows: 1
+
+   * - workload
+     - level
+     - 1.2
+     - 1.3
+     - change
+   * - full load
+     - eight tiles
+     - 98.35
+     - 98.35
+     - 0.0%
+   * - full load
+     - top's own
+     - 17.10
+     - 17.12
+     - +0.1%
+   * - full load
+     - standard cells
+     - 115.45
+     - 115.47
+     - +0.0%
+   * - partial
+     - standard cells
+     - 60.37 (52.3%)
+     - 60.50 (52.4%)
+     -
+   * - idle
+     - standard cells
+     - 2.37 (2.1%)
+     - 2.37 (2.1%)
+     -
+   * - per-channel weights, full load
+     - tiles, top's own, all
+     -
+     - 98.44, 17.08, 115.53
+     -
+
+Both targets are met: the top's own cells draw 0.1% more than 1.2 and the tiles the same. By
+cell class the top gains 48 flops (+0.003 mW), 148 repair buffers (+0.002 mW), 154 logic cells
+(+0.008 mW) and 3 clock gates, and its clock tree reads 3.130 mW against 3.128 mW. The
+per-channel workload moves the tiles' figure by 0.09 mW, the activity of the correction bits
+under other weights.
+
 Comparison with sign-off
 ------------------------
 
