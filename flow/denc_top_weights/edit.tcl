@@ -259,12 +259,13 @@ foreach choice $choices {
 }
 
 # CLOCK PINS
-# Each new clock gate joins the leaf of its clock's tree whose buffer is nearest.
+# Each new clock gate joins the leaf net of its clock's tree whose buffer is nearest. A net higher
+# in the tree would clock the gate's flops ahead of every other register of that clock.
 
 proc clock_leaves {clock} {
     set leaves {}
     foreach net [$::block getNets] {
-        if {![string match "clknet_*_$clock" [$net getName]]} continue
+        if {![string match "clknet_leaf_*_$clock" [$net getName]]} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         lappend leaves $net
