@@ -161,7 +161,7 @@ release 1.3 runs.
        repair, fixed before the ECO runs. Every repair holds the start cells.
      - the ECO's own sign-off, frozen, with its goals on these figures (run record
        "Per-channel weights ECO")
-     - passes: ``frozen`` and the goals, 416 cells added against 703, 60 removed against 60, none resized or moved
+     - passes: ``frozen`` and the goals, 438 cells added against 703, 60 removed against 60, none resized or moved
    * - E2
      - Placing every copied cell by the register file puts 1 GHz logic far from both of its
        ends. The changed ``dac_clk`` registers include channel 3's shadow weights and its
@@ -178,7 +178,7 @@ release 1.3 runs.
        region.
      - top timing at SS after the ECO of the crossing and of channel 3's restart path (run
        record "Per-channel weights ECO")
-     - passes: the crossings into ``chan[3].restart_q`` +160.3 ps and ``chan[2].restart_q`` +132.3 ps of the 800 ps bound at SS
+     - passes: the crossings into ``chan[3].restart_q`` +88.9 ps and ``chan[2].restart_q`` +121.9 ps of the 800 ps bound at SS
    * - E3
      - The full-load power of 1.2 comes from one weight pair (rise 6, fall 5) in every
        channel. Per-channel weights move the activity of the correction bits, and a write of
@@ -187,7 +187,7 @@ release 1.3 runs.
      - Compare with 1.2 on a workload that writes 1.2's pair into every WEIGHT(c), and give
        the figures of the per-channel workload beside it.
      - the power check on both workloads (power report, Release 1.3)
-     - passes: the top's own full load 17.12 mW against 17.10 mW, the tiles 98.35 mW as in 1.2; per-channel workload 115.53 mW beside
+     - passes: the top's own full load 17.13 mW against 17.10 mW, the tiles 98.35 mW as in 1.2; per-channel workload 115.53 mW beside
    * - E4
      - Budget note. The read path from ``apb_paddr`` to ``apb_prdata`` and ``apb_pslverr``
        has about 970 ps between the two APB budgets, and the read mux grows by three entries.
@@ -195,7 +195,7 @@ release 1.3 runs.
      - No change to the plan. The path is repaired with the rest and must close at SS.
      - the top's timing of that path after the ECO, its worst path shown in the run record
        "Per-channel weights ECO"
-     - passes: ``apb_paddr[7]`` to ``apb_prdata[0]`` +71.1 ps at SS
+     - passes: ``apb_paddr[7]`` to ``apb_prdata[0]`` +70.1 ps at SS
    * - E5
      - The RTL patch alone leaves the bench on the 1.2 model and cases, which set weights only
        through 0x080. The workload case writes the pair (6, 5) there, so the patched RTL runs

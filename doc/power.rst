@@ -404,12 +404,12 @@ The 1.3 figures come from ``make ECO=channel_weights checks`` on the ECO's final
    * - full load
      - top's own
      - 17.10
-     - 17.12
-     - +0.1%
+     - 17.13
+     - +0.2%
    * - full load
      - standard cells
      - 115.45
-     - 115.47
+     - 115.48
      - +0.0%
    * - partial
      - standard cells
@@ -419,17 +419,18 @@ The 1.3 figures come from ``make ECO=channel_weights checks`` on the ECO's final
    * - idle
      - standard cells
      - 2.37 (2.1%)
-     - 2.37 (2.1%)
+     - 2.38 (2.1%)
      -
    * - per-channel weights, full load
      - tiles, top's own, all
      -
-     - 98.44, 17.08, 115.53
+     - 98.44, 17.09, 115.53
      -
 
-Both targets are met: the top's own cells draw 0.1% more than 1.2 and the tiles the same. By
-cell class the top gains 48 flops (+0.003 mW), 148 repair buffers (+0.002 mW), 154 logic cells
-(+0.008 mW) and 3 clock gates, and its clock tree reads 3.130 mW against 3.128 mW. The
+Both targets are met: the top's own cells draw 0.2% more than 1.2 and the tiles the same. By
+cell class the top gains 48 flops (+0.004 mW), 168 repair buffers (+0.006 mW), 154 logic cells
+(+0.011 mW), 4 hold and delay cells and 3 clock gates, and its clock tree reads 3.130 mW
+against 3.128 mW. The
 per-channel workload moves the tiles' figure by 0.09 mW, the activity of the correction bits
 under other weights.
 

@@ -46,17 +46,17 @@ What changed:
 
    the 1.2 top still signed off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS
    ECO sign-off | SIGNOFF PASS, release too | SIGNOFF PASS, release too |
-   ECO cells added, removed, resized, moved | at most 703, 60, 0, 0 | 416, 60, 0, 0 (1,295 nets rerouted) |
-   setup at SS, top and flat | positive | +69.7 ps and +30.8 ps | +70.1 ps and +38.9 ps
-   hold at FF, top and flat, func and shift | at least +5 ps | +6.6 ps and +6.9 ps | +6.4 ps and +6.9 ps
-   top's own full-load window, 1.2's weights in every channel | at most 1% over 17.10 mW | 17.12 mW | 17.10 mW
+   ECO cells added, removed, resized, moved | at most 703, 60, 0, 0 | 438, 60, 0, 0 (1,432 nets rerouted) |
+   setup at SS, top and flat | positive | +69.8 ps and +26.1 ps | +70.1 ps and +38.9 ps
+   hold at FF, top and flat, func and shift | at least +5 ps | +6.5 ps and +6.9 ps | +6.4 ps and +6.9 ps
+   top's own full-load window, 1.2's weights in every channel | at most 1% over 17.10 mW | 17.13 mW | 17.10 mW
    eight tiles, full-load window | within 0.5% of 1.2 | 98.35 mW | 98.35 mW
    idle and partial against full load | at most 15% and 60% | 2.1% and 52.4% | 2.1% and 52.3%
    IR, tile and top (VDD, VSS), added | 3% | 0.62%, 1.54%, 1.14%, 2.17% | 0.62%, 1.63%, 1.20%, 2.26%
    abstract of the top | equal to 1.2's | equal | 
 
-What stays open at 1.3: the port skew of the new gates (19.0 ps against 7.7), the read path's
-smaller margin (+71.1 ps), the mutant draw outside the change, and the items of 1.2 below that
+What stays open at 1.3: the port skew of the new gates (16.3 ps against 7.7), the read path's
+smaller margin (+70.1 ps), the mutant draw outside the change, and the items of 1.2 below that
 the change did not touch.
 
 Run records: "Per-channel weights ECO", "Release 1.3", "Output hold budgets of the top" and

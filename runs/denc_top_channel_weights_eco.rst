@@ -4,8 +4,8 @@ Per-channel weights ECO
 Release 1.3 gives each channel its own WEIGHT register, as a functional ECO on the routed top of
 release 1.2. The frozen design (RTL of bcdae81, scripts and settings of 1.2) is rebuilt by the
 same make run, and the ECO's stages start from its final database ``6_1_eco``. The figures
-below come from the build of commit bc06565 in our working tree, whose 1.2 databases are those of
-the release 1.2 build; the release run repeats them (run record "Release 1.3").
+below come from our working build of commit 61d1df8, whose 1.2 databases are those of the
+release 1.2 build; the release run from a clean clone repeats them (run record "Release 1.3").
 
 The edit
 --------
@@ -50,8 +50,11 @@ weights)::
     ECO: WEIGHT(2) loads at (448.5, 89.9), write data at (227.0, 88.6), placed at (422.3, 89.8) um
     ECO: WEIGHT(3) loads at (448.0, 89.8), write data at (227.0, 88.6), placed at (421.9, 89.6) um
 
-The clock gates of WEIGHT(2) and WEIGHT(3) sit 77 um from their leaf buffer, which raises the
-port skew that sign-off reports from 7.7 to 19.0 ps. The read mux cells go to the mean of the
+Each new clock gate joins the nearest leaf net of the ``apb_clk`` tree: WEIGHT(1) 10 um from
+its leaf buffer, WEIGHT(2) and WEIGHT(3) 77 um. The new gates drive their 16 flops without the
+buffer that the tree gives every other gate, so WEIGHT(1) is clocked 16.3 ps after the mean of
+the APB port registers, and the port skew that sign-off reports rose from 7.7 to 16.3 ps
+(limit 500 ps at ``apb_clk``). The read mux cells go to the mean of the
 cells they join. Fill is taken out around each new cell, the start cells are locked, and the
 legalizer moved 23 new cells by up to 13.2 um. The figure "Where the ECO's cells went"
 (``doc/images/denc_top_eco.png``) shows them in red, and the cells added by repair in blue.
@@ -73,7 +76,7 @@ Counted by the edit stage before routing and repair, and written into the ECO's 
      - 252 edit cells, 389 repeaters (one for every 50 um of the half perimeter of each of the
        743 touched nets), 62 repair cells (one per new register or gate and per output net
        driven anew)
-     - 416 (252 edit, 164 repair)
+     - 438 (252 edit, 186 repair)
    * - cells_removed
      - 60
      - the swept cells of the 1.2 database, listed by the edit
@@ -89,17 +92,23 @@ Counted by the edit stage before routing and repair, and written into the ECO's 
    * - nets_rerouted
      - not bound
      -
-     - 1,295
+     - 1,432
 
 Routing and repair
 ------------------
 
 The edit stage takes up the wires of the 743 nets whose pins changed and routes them
-incrementally (18 s, no marker). The repair stage works at SS and FF on extracted wires with
+incrementally in 8 s, and leaves 22 spacing markers on V4 and M5 that the repair stage's own
+routing clears (none at the end of either later stage). The repair stage works at SS and FF on extracted wires with
 every start cell held (not resized, not moved) and every untouched start net kept from
-buffering. Its first round found 43 slew and 1 capacitance misses and 17 setup ends, all on new
-cells or on write data nets with new loads, and inserted 159 buffers and resized 37 new cells.
-The hold stage at FF added 5 buffers against slew, no hold cell, and the fill.
+buffering. On the new wires before repair setup read -1,158.7 ps with 109 pins at or over
+their limits, all on new cells, on the unbuffered new nets and on write data nets with new
+loads. Two rounds brought setup to +38.9 ps in the flow's reading with 180 buffers, and resized
+141 new cells. The hold stage at FF added 6 buffers against slew, no hold cell, and the fill::
+
+    [INFO RCX-0910] Routed: setup slack -1158.714, total -18199.473, hold slack 9.073, pins at or over limits 109.
+    [INFO RCX-0911] Round 1 kept: setup slack -93.222, total -110.014, hold slack 9.073, pins at or over limits 2.
+    [INFO RCX-0911] Round 2 kept: setup slack 38.942, total 0.000, hold slack 9.073, pins at or over limits 2.
 
 Failures met on the way
 -----------------------
@@ -119,6 +128,9 @@ Failures met on the way
 - ``parasitics``, ``power`` and ``ir`` failed on 84 nets of the new flops: their names were
   escaped unlike the database's own, so the SPEF did not fit. Names are now escaped as the
   database's reader does.
+- The first layout that passed sign-off hung WEIGHT(1)'s gate on a branch net above the leaves,
+  5 um from its buffer, so its flops were clocked 19.0 ps ahead of the mean of the APB port
+  registers. No limit failed, but a gate belongs on a leaf: the edit now takes leaf nets only.
 
 Before and after
 ----------------
@@ -134,37 +146,39 @@ Sign-off of the top on each layout (1.2: the release 1.2 build, ``signoff/denc_t
      - 1.3 ECO
    * - setup at SS, worst (``smp_valid[3]`` into channel 3's input registers)
      - +70.1 ps
-     - +69.7 ps
+     - +69.8 ps
    * - read path ``apb_paddr`` to ``apb_prdata`` at SS (970 ps between the APB budgets)
      - +242.6 ps
-     - +71.1 ps
+     - +70.1 ps
    * - crossing into ``chan[3].restart_q`` at SS (800 ps bound)
      - +198.1 ps
-     - +160.3 ps (from WEIGHT(3))
+     - +88.9 ps (from WEIGHT(3))
    * - crossing into ``chan[2].restart_q`` at SS
      - +192.5 ps
-     - +132.3 ps (from WEIGHT(2))
+     - +121.9 ps (from WEIGHT(2))
    * - hold at FF, func and shift
      - +6.4 ps
-     - +6.6 ps
+     - +6.5 ps
    * - IR drop, VDD and VSS
      - 1.63%, 1.20%
      - 1.54%, 1.14%
-   * - placed cells, logic cells
-     - 24,222, 15,039
-     - 24,578, 14,780
-   * - clock skew, port skew
+   * - placed cells
+     - 24,222
+     - 24,600
+   * - clock skew, port skew at ``apb_clk``
      - 23.8, 7.7 ps
-     - 29.1, 19.0 ps
+     - 25.7, 16.3 ps
    * - wire length
      - 473,759 um
-     - 490,848 um
+     - 490,859 um
 
 The worst setup path keeps its cells. Its 0.4 ps loss comes from the input budget's reference
-register, which sign-off picks at the mean clock arrival: ``chan[2]...fill[6]`` now, 0.6 ps later
-than ``chan[3]...window_odd[20]`` on 1.2, with the data arriving 0.5 ps later. The read path
-lost 171 ps to the three new mux entries and to cells placed between the register file and the
-west APB pins.
+register, which sign-off picks at the mean clock arrival: on the first passing layout it was
+``chan[2]...fill[6]``, 0.6 ps later than ``chan[3]...window_odd[20]`` on 1.2, with the data
+arriving 0.5 ps later. The read path lost 172 ps to the three new mux entries and to cells
+placed between the register file and the west APB pins. The crossing into channel 3's restart
+register now starts at WEIGHT(3), placed 26 um from channel 3's loads, and keeps 88.9 ps of its
+800 ps bound.
 
 What was not checked
 --------------------

@@ -25,29 +25,29 @@ clean clone, then `signoff run --release`); the 1.2 column from the run record "
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, release too (tile unchanged) | SIGNOFF PASS, release too | `signoff run signoff/denc_tile.toml` |
 | top sign-off, the 1.2 design | SIGNOFF PASS | SIGNOFF PASS (frozen, rebuilt by `make`) | SIGNOFF PASS, release too | `signoff run signoff/denc_top.toml` |
 | top sign-off, the ECO | SIGNOFF PASS | SIGNOFF PASS, release too, `frozen` and `levels` included | | `signoff run signoff/denc_top_channel_weights.toml` |
-| ECO cells added, removed, resized, moved | at most 703, 60, 0, 0 (counted before the ECO) | 416, 60, 0, 0; 1,295 nets rerouted | | sign-off `frozen`, `goals` |
+| ECO cells added, removed, resized, moved | at most 703, 60, 0, 0 (counted before the ECO) | 438, 60, 0, 0; 1,432 nets rerouted | | sign-off `frozen`, `goals` |
 | outline goals, abstract | tile at most 5,215 um2, top at most 89,200 um2, LEF equal to 1.2's | 5,209.4 um2, 89,187 um2, LEF equal | 5,209.4 um2, 89,187 um2 | sign-off `goals`, `make cw-check-lef` |
-| setup at SS 0.63 V 100 C, 1.0 GHz, 5% OCV, 30 ps uncertainty | >= 0 | tile +39.0 ps, top +69.7 ps | tile +39.0 ps, top +70.1 ps | sign-off `slack` |
-| APB read path, `apb_paddr` to `apb_prdata` at SS | >= 0 of about 970 ps | +71.1 ps | +242.6 ps | sign-off `slack` |
-| hold at FF, func and shift, 10 ps uncertainty | at least +5 ps | tile +6.9 ps, top +6.6 ps | tile +6.9 ps, top +6.4 ps | sign-off `slack` |
-| flat timing, top with eight routed tiles, sign-off's SPEF | >= 0, hold at least +5 ps | setup +30.8 ps (SS, APB read path), hold +6.9 ps (FF), func and shift | setup +38.9 ps, hold +6.9 ps | `make top-flat` |
-| SRAM paths, estimates on the typical view | >= 0 | setup +205.3 ps (SS), hold +8.3 ps (FF) | setup +204.4 ps, hold +8.2 ps | `make top-sram-timing` |
-| top hold cells | | 570 and 34 sized | 570 and 32 sized | `make top-hold-cells` |
+| setup at SS 0.63 V 100 C, 1.0 GHz, 5% OCV, 30 ps uncertainty | >= 0 | tile +39.0 ps, top +69.8 ps | tile +39.0 ps, top +70.1 ps | sign-off `slack` |
+| APB read path, `apb_paddr` to `apb_prdata` at SS | >= 0 of about 970 ps | +70.1 ps | +242.6 ps | sign-off `slack` |
+| hold at FF, func and shift, 10 ps uncertainty | at least +5 ps | tile +6.9 ps, top +6.5 ps | tile +6.9 ps, top +6.4 ps | sign-off `slack` |
+| flat timing, top with eight routed tiles, sign-off's SPEF | >= 0, hold at least +5 ps | setup +26.1 ps (SS, APB read path), hold +6.9 ps (FF), func and shift | setup +38.9 ps, hold +6.9 ps | `make top-flat` |
+| SRAM paths, estimates on the typical view | >= 0 | setup +207.1 ps (SS), hold +8.2 ps (FF) | setup +204.4 ps, hold +8.2 ps | `make top-sram-timing` |
+| top hold cells | | 570 and 36 sized | 570 and 32 sized | `make top-hold-cells` |
 | code words per cycle | 32 | 32 | 32 | bench, `test=workload` |
 | latency at D = 0 | at most 22 cycles | 16 | 16 | bench; `make check-latency` |
 | static IR drop, tile and top | 1% and 2% | 0.62%; VDD 1.54%, VSS 1.14% | 0.62%; VDD 1.63%, VSS 1.20% | sign-off `ir` |
 | IR drop of both levels added | at most 3% | 2.17% | 2.26% | `make check-ir-sum` |
-| full load with 1.2's weights in every channel, steady window | | 115.47 mW (SRAMs 24 mW beside, estimate) | 115.45 mW | `make check-power-ratios` |
+| full load with 1.2's weights in every channel, steady window | | 115.48 mW (SRAMs 24 mW beside, estimate) | 115.45 mW | `make check-power-ratios` |
 | eight tiles, full load, window | within 0.5% of 1.2 | 98.35 mW (0.0%) | 98.35 mW | `make check-power-ratios` |
-| top's own cells, full load, window | at most 1% over 17.10 mW | 17.12 mW (+0.1%) | 17.10 mW | `make check-power-ratios` |
-| full load with a weight pair of its own in each channel | reported | 115.53 mW (tiles 98.44, top 17.08) | | `make check-power-ratios` |
+| top's own cells, full load, window | at most 1% over 17.10 mW | 17.13 mW (+0.2%) | 17.10 mW | `make check-power-ratios` |
+| full load with a weight pair of its own in each channel | reported | 115.53 mW (tiles 98.44, top 17.09) | | `make check-power-ratios` |
 | idle against full load, steady windows | at most 15% | 2.1% | 2.1% | `make check-power-ratios` |
 | two of four channels against full load, steady windows | at most 60% | 52.4% | 52.3% | `make check-power-ratios` |
 | flops behind clock gates | at least 90% | tile 99.7%, top 98.8% | tile 99.7%, top 98.8% | `make check-gated` |
-| SLVT share of cells | at most 35% | tile 9.7%, top 1.1% | tile 9.7%, top 1.1% | `make check-vt` |
+| SLVT share of cells | at most 35% | tile 9.7%, top 1.9% | tile 9.7%, top 1.1% | `make check-vt` |
 | top utilization | 52% at the floorplan | 53.5% routed | 53.4% routed | sign-off `placement` |
 | channels between tiles | at most 10 um | 9.996 um | 9.996 um | `make check-floorplan-top` |
-| cells of all levels | about 220,000 with eight SRAMs | 175,714 placed (8 x 18,892 + 24,578) | 175,358 | sign-off `placement` |
+| cells of all levels | about 220,000 with eight SRAMs | 175,736 placed (8 x 18,892 + 24,600) | 175,358 | sign-off `placement` |
 | RTL lines and branches covered | 90% | 100%, 100% (patched RTL) | 100%, 100% | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | top 100%, 95%; 12 of 12 hand mutants of the change | top 100%, 95% | sign-off `mutants`, `make cw-mutants` |
 | scan shift through every chain | all chains | tile 4 of 4, top 41 of 41 (chain 40: 262 flops, 214 in 1.2) | 4 of 4, 41 of 41 | `make check-scan`, `make check-scan-top` |
@@ -60,11 +60,12 @@ sign-off's parasitics of both levels (power report, Release 1.3 against 1.2).
 ## What stays open
 
 - The tiles meet their 1.2 power target by 0.02 mW in all (98.35 mW against 98.37).
-- The new WEIGHT(2) and WEIGHT(3) clock gates sit 77 um from their `apb_clk` leaf buffer, and
-  the top's port skew rose from 7.7 to 19.0 ps. No limit binds it.
+- The new clock gates drive their flops without the buffer that the tree gives the other gates,
+  so WEIGHT(1) is clocked 16.3 ps after the mean of the APB port registers (port skew 7.7 ps in
+  1.2, limit 500 ps at `apb_clk`).
 - Sign-off's mutant draw placed no mutant in the change's logic; twelve hand mutants of it stand
   in (verification notes, Per-channel weights).
-- The read path from `apb_paddr` to `apb_prdata` keeps +71.1 ps at SS (flat timing +30.8 ps).
+- The read path from `apb_paddr` to `apb_prdata` keeps +70.1 ps at SS (flat timing +26.1 ps).
 - The flow's stages, flat timing and the hold-cell report still warn that the re-set minimum
   output delays lie over the maximum; the run record "Output hold budgets of the top" shows
   that no slack is flattered (the flow within 1.2 ps of sign-off, flat timing never better).
