@@ -10,15 +10,49 @@ zero delay. It contains eight ``denc_tile`` hard macros in a row along its south
 channel, and above them the feeders, eight SRAMs, channel control and the APB register file.
 Ports and registers are specified in the interface description, behaviour in the design plan.
 
-Figures below come from ``make signoff`` in a clean clone of commit 930877f, with flat timing
-and the steps after it from commit 8c5f3a7, for release 1.2: the whole sign-off runs of both
-levels, and the make targets that the other figures name, which ``make signoff`` runs too.
-Release 1.2 lays out both levels again to recover power. The tile's ``code_out`` pins are now
-driven by an inverter behind each code register, and each meets the top's port buffer straight
-below it, so every ``code_out`` port of the macro is still driven by a buffer beside it. The top
-holds 570 hold cells and 32 buffers sized into delay cells, and the SRAMs of each feeder are
-clocked from a branch of their own. The abstract, the pins and the supply grid are those of
+Figures below are those of release 1.3. The top's come from the sign-off run of the ECO's
+configuration and from the steps that ``make signoff`` runs after it, and the tile's from the
+tile's sign-off in the same run. Every make target named below was run with
+``ECO=channel_weights``, as ``make signoff`` runs it. The release run repeats these figures.
+
+Release 1.3 keeps the layout of release 1.2 and adds the ECO's cells to it. In that layout the
+tile's ``code_out`` pins are driven by an inverter behind each code register, and each meets the
+top's port buffer straight below it, so every ``code_out`` port of the macro is driven by a
+buffer beside it. The top holds 570 hold cells and 36 buffers sized into delay cells (four of
+them are new in 1.3, three on APB inputs and one on an output), and the SRAMs of each feeder
+are clocked from a branch of their own. The abstract, the pins and the supply grid are those of
 release 1.0.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 gives each channel its own glitch-correction weights, WEIGHT(c) at 0x080 + 4c for
+c = 0 to 3. Up to release 1.2 one WEIGHT register at 0x080 served all four channels. The
+change was made as a functional ECO on the routed top of 1.2. It added 48 flops, 3 clock gates
+and the new read and error logic, removed 60 cells that the change left dead, and neither moved
+nor resized any other cell. The ECO is
+described in the run record "Per-channel weights ECO".
+
+.. table:: Hand-off of release 1.3 against 1.2
+
+   ==========================================  ================================================
+   item                                        in 1.3
+   ==========================================  ================================================
+   register map                                new, WEIGHT(1) to WEIGHT(3) at 0x084 to 0x08C
+   Liberty of the top, SS, TT and FF           new
+   netlists of the top                         new
+   SPEF of the top                             new
+   GDS of the top                              new
+   ``_resolved`` constraints                   new ``apb_clk`` reference register
+   LEF, pins, outline, supply straps           unchanged, the LEF equal to 1.2's
+   ``denc_top.sdc``, ``denc_top_shift.sdc``    unchanged
+   tile and its hand-off set                   unchanged, every file equal to 1.2's
+   ==========================================  ================================================
+
+For the chip this means four WEIGHT writes at bring-up where 1.2 had one, a slower APB read
+path, a wider spread of the ``apb_clk`` insertion delay, and 48 more flops on scan chain 40.
+Each is given in its section below. The chip's floorplan and supply connections need no
+change.
 
 Outline and pins
 ----------------
@@ -28,7 +62,7 @@ corner. The tiles are placed at y = 7.056 um, tile t at x = 10.032 + 94.992·t u
 pin lies on the die edge, as a 0.024 x 0.084 um shape on M5 on the north and south edges and
 as a 0.084 x 0.024 um shape on M4 on the west edge. The east edge has no signal pin.
 
-.. table:: Signal pins (abstract of this build, ``make handoff``)
+.. table:: Signal pins (abstract of release 1.3, equal to that of 1.2)
 
    ===========  ========================================  ==================================
    edge, layer  pins                                      position (um)
@@ -110,14 +144,14 @@ rerun the drop with its own supply network.
    =======================  ================  =====  ==========================================
    where                    drop              limit  run
    =======================  ================  =====  ==========================================
-   top, VDD                 1.63% (11.4 mV)   2%     top sign-off, ``ir``
-   top, VSS                 1.20%             2%     top sign-off, ``ir``
+   top, VDD                 1.54% (10.8 mV)   2%     top sign-off, ``ir``
+   top, VSS                 1.14%             2%     top sign-off, ``ir``
    tile, worst rail (VSS)   0.62%             1%     tile sign-off, ``ir``
-   both levels added        2.26%             3%     ``make check-ir-sum`` on both reports
+   both levels added        2.17%             3%     ``make check-ir-sum`` on both reports
    =======================  ================  =====  ==========================================
 
 The worst VDD point of the top lies in channel 0's feeder, between its two SRAMs, at
-(90.8, 85.6) um.
+(90.8, 85.6) um, as in 1.2 (1.63% and 1.20%).
 
 Clocks and resets
 -----------------
@@ -135,27 +169,36 @@ gate and a buffer beside each SRAM's clock pins. This branch is faster than the 
 own, so the SRAMs are clocked ahead of the feeder's registers, and their inputs meet the
 SRAM's hold with 7 hold cells and 7 buffers sized into delay cells (``make top-hold-cells``).
 The tree of each clock is balanced without skew on purpose. The pins load the chip's clock with
-6.5 fF (``dac_clk``) and 2.9 fF (``apb_clk``) at SS.
+6.6 fF (``dac_clk``) and 2.9 fF (``apb_clk``) at SS.
 
 .. table:: Clock insertion delay (ps)
 
    ===========  ======  ========  ======  ======  ===========================
    clock        corner  earliest  latest  spread  mean at the top's registers
    ===========  ======  ========  ======  ======  ===========================
-   ``dac_clk``  SS      312.3     365.3   53.0    361.6
-   ``dac_clk``  TT      241.2     284.8   43.7    277.4
-   ``dac_clk``  FF      200.5     239.8   39.3    229.6
-   ``apb_clk``  SS      230.6     252.5   21.9    250.0
-   ``apb_clk``  TT      183.4     201.5   18.1    198.0
-   ``apb_clk``  FF      156.6     172.7   16.1    168.2
+   ``dac_clk``  SS      312.1     365.3   53.2    361.7
+   ``dac_clk``  TT      240.8     284.8   44.0    277.5
+   ``dac_clk``  FF      200.2     239.8   39.6    229.6
+   ``apb_clk``  SS      233.2     271.3   38.1    256.1
+   ``apb_clk``  TT      185.4     214.5   29.1    202.6
+   ``apb_clk``  FF      158.3     182.5   24.2    172.2
    ===========  ======  ========  ======  ======  ===========================
 
-The earliest and latest arrivals are the Liberty's clock tree tables (this build,
-``make handoff``) for the rising edge at zero input slew, without derate. They grow with the
-slew at the pin, by 10.8 to 11.5 ps at 40 ps at SS, and the falling edge arrives later (up to
-403.9 ps at SS). ``make check-handoff-timing`` finds them equal to flat timing within 0.01 ps.
-The mean is sign-off's and is the reference of every port budget. The top's sign-off reads
-23.8 ps of skew at SS, with every ``smp_data`` register within 7.1 ps of the mean.
+The earliest and latest arrivals are the Liberty's clock tree tables (release 1.3 hand-off set)
+for the rising edge at zero input slew, without derate. They grow with the slew at the pin, by
+10.8 to 11.5 ps at 40 ps at SS, and the falling edge arrives later (up to 403.9 ps at SS).
+``make check-handoff-timing`` finds them equal to flat timing within 0.01 ps. The mean is
+sign-off's and is the reference of every port budget. The top's sign-off reads 25.7 ps of skew
+at SS (23.8 ps in 1.2), with every ``smp_data`` register within 7.0 ps of the mean.
+
+The ECO hung each of its three new clock gates on the nearest leaf net of the ``apb_clk`` tree,
+WEIGHT(1)'s 10 um from its leaf buffer and those of WEIGHT(2) and WEIGHT(3) 77 um from theirs.
+Every other gate of the tree drives its flops through a buffer after its GCLK. Each new gate
+drives its 16 flops without one, so they are clocked late. The port register furthest
+from the mean is ``u_register_file.chan_weight[1].fall[0]`` of WEIGHT(1), clocked 16.3 ps after
+the mean at SS (272.4 ps against 256.1 ps), so the port skew that sign-off reports rose from
+7.7 ps in 1.2 to 16.3 ps. The ``apb_clk`` spread at SS has grown from 21.9 to 38.1 ps with them.
+Sign-off's limit on the ``apb_clk`` port skew is 500 ps.
 
 Resets:
 
@@ -177,14 +220,20 @@ Bring-up sequence
 With both clocks running:
 
 1. Release both resets. All channels are muted and drive mid-scale.
-2. Write CHAN, COEF and WEIGHT, then COMMIT. Poll STATUS until PENDING is 0 and LOADED is 1.
+2. Write CHAN, COEF and WEIGHT(0) to WEIGHT(3), then COMMIT. Poll STATUS until PENDING is 0
+   and LOADED is 1.
 3. Clear the MUTE bits of the channels in use. Each channel's first code words are mid-scale
    for 16 + D cycles (D being the channel's delay), then the stream starts from silence.
 
+Note that the weights now take four writes (0x080, 0x084, 0x088, 0x08C) where release 1.2 took
+one at 0x080. Software written for 1.2 sets only channel 0's weights, and channels 1 to 3 keep
+their reset value of 0, which turns their glitch correction off.
+
 A later change of mode, delay, coefficients or weights is written to the staged registers and
-committed. Every affected channel restarts in the same cycle. All channels load a commit at
-the same edge, so their relative alignment is kept. Staged registers and COMMIT refuse writes
-while a commit is pending. The registers, their fields and error responses are given in the
+committed. Every affected channel restarts in the same cycle, and a commit that changes only
+WEIGHT(c) restarts channel c alone. All channels load a commit at the same edge, so their
+relative alignment is kept. Staged registers and COMMIT refuse writes while a commit is
+pending. The registers, their fields and error responses are given in the
 interface description (Registers, Transfers).
 
 Port timing
@@ -202,60 +251,71 @@ table a setup figure is how long before the capturing edge at the clock pin data
 (negative when it may come after it), and a hold figure how long after the edge it must stay.
 The margin is the worst figure against the budget, before clock uncertainty, at zero input
 slew and the SDC's loads (4 fF on ``code_out``, 5 fF on the APB outputs). The figures come from
-``make check-handoff-timing`` (this build), which compares the Liberty with flat timing of both
+``make check-handoff-timing`` (release 1.3), which compares the Liberty with flat timing of both
 levels' netlists and allows 5% of each figure or 0.5% of its clock's period, whichever is
-larger. The largest difference, -32.4 ps at SS, is on the least clock to output of
-``apb_prdata``.
+larger. The largest difference, +38.8 ps at SS against an allowance of 50.0 ps, is on the
+latest clock to output of ``apb_prdata[3]``, where the Liberty is the later. On the earliest
+clock to output of ``apb_prdata`` it reaches -29.4 ps (``apb_prdata[14]``), with the Liberty the
+earlier, so both err on the safe side.
 
 .. table:: Port timing from the Liberty (ps)
 
    ============================  =============  ================  =======  ===============  =======
    ports, figure                 budget         SS                margin   FF               margin
    ============================  =============  ================  =======  ===============  =======
-   ``smp_*`` setup               input 500      -174.3 to 20.0    118.4    -132.7 to -40.7  311.1
-   ``smp_*`` hold                input 0, min   166.0 to 261.8    99.8     136.2 to 189.4   40.2
-   ``code_out`` clock to output  output 350     460.5 to 536.5    475.1    283.3 to 328.3   551.3
-   ``code_out`` clock to output  output 0, min  398.4 to 465.7    36.8     246.3 to 286.2   16.7
-   APB inputs setup              input 4,500    202.4 to 923.4    4,326.6  63.9 to 469.9    4,861.9
-   APB inputs hold               input 0, min   -250.5 to 12.0    238.0    -67.6 to 41.2    127.0
-   APB outputs clock to output   output 4,500   401.0 to 992.4    4,757.6  243.1 to 567.4   5,100.8
-   APB outputs clock to output   output 0, min  352.8 to 584.3    102.8    214.1 to 352.2   45.9
-   APB inputs to outputs         4,500 each     632.4 to 722.8    277.2    366.2 to 416.7   583.3
-   APB inputs to outputs         0 each, min    105.4 to 377.9    105.4    58.3 to 235.5    58.3
+   ``smp_*`` setup               input 500      -174.2 to 20.0    118.2    -132.5 to -40.6  311.0
+   ``smp_*`` hold                input 0, min   166.1 to 261.6    100.1    136.2 to 189.5   40.1
+   ``code_out`` clock to output  output 350     460.5 to 536.5    475.3    283.3 to 328.3   551.3
+   ``code_out`` clock to output  output 0, min  398.4 to 465.7    36.6     246.3 to 286.2   16.7
+   APB inputs setup              input 4,500    271.5 to 1,063.8  4,180.1  101.8 to 566.3   4,761.5
+   APB inputs hold               input 0, min   -218.8 to 11.0    245.1    -54.7 to 44.3    127.9
+   APB outputs clock to output   output 4,500   402.8 to 1,110.6  4,645.6  244.5 to 657.2   5,015.1
+   APB outputs clock to output   output 0, min  354.1 to 633.9    98.0     215.3 to 399.1   43.1
+   APB inputs to outputs         4,500 each     646.1 to 894.6    105.4    373.9 to 587.2   412.8
+   APB inputs to outputs         0 each, min    117.4 to 358.3    117.4    67.3 to 225.1    67.3
    ============================  =============  ================  =======  ===============  =======
 
 APB inputs are ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr`` and
 ``apb_pwdata[15:0]``. The outputs ``apb_prdata`` and ``apb_pslverr`` are also combinational
 from the inputs, which the last two rows time.
 
+The APB read path has the least setup margin of the ports in 1.3. The ECO added three entries
+to the read mux, and cells placed between the register file and the west APB pins. The
+Liberty's longest path from the APB inputs to the outputs grew from 722.8 to 894.6 ps at SS.
+The top's sign-off, with the SDC's derates and uncertainty, reads ``apb_paddr[7]`` to
+``apb_prdata[0]`` at +70.1 ps at SS (+242.6 ps in 1.2), against the 970 ps that the two APB
+budgets leave between them. Note that sign-off's worst func setup at SS, +69.8 ps on an
+``smp_valid[3]`` input path, is 0.3 ps below it.
+
 A few pins have fewer arcs. ``apb_pwdata[31:16]`` and ``scan_en`` have none. ``scan_en`` is held
 by case analysis in both modes and is not timed, so the chip must change it only while both
 clocks are stopped. ``scan_in`` has hold arcs only, because no flop captures it in func, and
 ``scan_out`` has clock to output arcs. The resets have a setup arc only (``dac_rst_n``
--314.3 ps, ``apb_rst_n`` -219.6 ps at SS), because their release is synchronized inside. The
+-314.6 ps, ``apb_rst_n`` -221.1 ps at SS), because their release is synchronized inside. The
 SDC bounds the path from each reset pin to its synchronizer at 800 ps.
 
 There is no Liberty of shift mode. Shift is constrained by ``denc_top_shift.sdc``, which runs
 ``dac_clk`` at 10 ns, holds ``scan_en`` high and leaves 4 ns of the period outside the macro on
-``scan_in`` and ``scan_out``. The top's sign-off meets it with setup +178.1 ps at SS and hold
-+6.4 ps at FF.
+``scan_in`` and ``scan_out``. The top's sign-off meets it with setup +70.1 ps at SS on the APB
+read path (+88.9 ps between registers) and hold +6.5 ps at FF.
 
 Scan
 ----
 
-The macro has 41 chains of 31,217 flops in all, none inverted, each from ``scan_in[n]`` to
+The macro has 41 chains of 31,265 flops in all, none inverted, each from ``scan_in[n]`` to
 ``scan_out[n]``. Shift runs at 100 MHz on both clocks with ``scan_en`` high, which also opens
 every clock gate. Chain 40 shifts on ``apb_clk`` and all others on ``dac_clk``. The four flops
-of the reset synchronizers are on no chain.
+of the reset synchronizers are on no chain. The ECO stitched its 48 new WEIGHT flops into
+chain 40, which is 48 flops longer than in 1.2, so test patterns of 1.2 do not fit 1.3.
 
-.. table:: Scan chains (``make check-scan-top``, this build)
+.. table:: Scan chains (``make check-scan-top``, release 1.3)
 
    ========  ===========  =========================================  ============================
    chains    clock        flops                                      length
    ========  ===========  =========================================  ============================
    0 to 31   ``dac_clk``  chain 4t+j is tile t's chain j             823 (j = 0 to 2), 824 (j = 3)
    32 to 39  ``dac_clk``  the top's own, by clock leaf                581 to 584, 4,659 in all
-   40        ``apb_clk``  the top's own                              214
+   40        ``apb_clk``  the top's own                              262 (214 in 1.2)
    ========  ===========  =========================================  ============================
 
 ``make check-scan-top`` shifts a pattern through every chain on the routed netlists of both
@@ -277,17 +337,19 @@ The SDC derates its delays by 10% early and late at every corner, and its power 
    group                                           setup SS  hold FF
    ==============================================  ========  =======
    read data, ``rdata_out`` to the read registers  609.4     161.2
-   read address, to ``raddr_in`` and ``ren_in``    204.4     24.9
-   write address, to ``waddr_in``                  586.0     11.3
-   write data, to ``wdata_in``                     639.2     8.2
+   read address, to ``raddr_in`` and ``ren_in``    207.1     24.7
+   write address, to ``waddr_in``                  584.8     11.3
+   write data, to ``wdata_in``                     639.0     8.2
    ==============================================  ========  =======
 
-These come from ``make top-sram-timing`` (this build), which times the final layout on
+These come from ``make top-sram-timing`` (release 1.3), which times the final layout on
 sign-off's parasitics with sign-off's reference registers. In release 1.1 sign-off's own
 timing of the same layout gave the worst slack of every SRAM input group within 0.9 ps of
-these; that comparison was not repeated for 1.2. The smallest margin is the write data hold at
-FF. The view's 50 ps setup and hold are taken as they stand, and the read address slew at SS
-(371 ps in release 1.1) lies beyond the view's tables, which end at 227 ps.
+these. That comparison was not repeated for 1.2 or 1.3, but the worst hold of the 1.3 sign-off
+at FF, +6.5 ps, is a write data path into channel 0's SRAM, 1.7 ps below the figure here. The
+smallest margin is the write data hold at FF. The view's 50 ps setup and hold are taken as they
+stand, and the read address slew at SS (371 ps in release 1.1) lies beyond the view's tables,
+which end at 227 ps.
 
 At integration the real array's layout, timing views at every corner and power view must
 replace the PDK's. Its abstract must match the PDK's LEF of ``fakeregfile_128x64``, or the top
@@ -304,15 +366,16 @@ the cells' pins without extracting devices, because the PDK has no LVS deck.
 Power
 -----
 
-.. table:: Standard-cell power at TT in mW (``make check-power-ratios``, this build)
+.. table:: Standard-cell power at TT in mW (``make check-power-ratios``, release 1.3)
 
-   =================  ===========================  ======  =====  =========  =====  =====
-   run                channels                     window  share  whole run  share  limit
-   =================  ===========================  ======  =====  =========  =====  =====
-   ``test=workload``  four live, NRZ               115.45  100%   88.78      100%
-   ``test=partial``   0 and 1 live, 2 and 3 muted  60.37   52.3%  41.67      46.9%  60%
-   ``test=idle``      all four muted               2.37    2.1%   5.25       5.9%   15%
-   =================  ===========================  ======  =====  =========  =====  =====
+   =========================  ===========================  ======  =====  =========  =====  =====
+   run                        channels                     window  share  whole run  share  limit
+   =========================  ===========================  ======  =====  =========  =====  =====
+   ``test=workload``          four live, NRZ               115.48  100%   83.47      100%
+   ``test=partial``           0 and 1 live, 2 and 3 muted  60.50   52.4%  38.33      45.9%  60%
+   ``test=idle``              all four muted               2.38    2.1%   4.97       6.0%   15%
+   ``test=workload_weights``  four live, a pair each       115.53         83.50
+   =========================  ===========================  ======  =====  =========  =====  =====
 
 The limits apply to the steady window of each run, which begins once the last configuration
 and MUTE writes are in effect and ends with the run. The whole-run figures also count the
@@ -320,13 +383,22 @@ resets and configuration writes ahead of it, and are shown for comparison with s
 averages its workload over the whole run. The figures count the standard cells of both levels
 on sign-off's routed parasitics, with every net annotated and the activity of the testbench's
 gate-level runs on the final netlists. The SRAMs add 8 x 3 mW = 24 mW in each run, an estimate
-on their typical-only view. Details are in the Power report.
+on their typical-only view.
+
+The first three runs write release 1.2's weight pair (rise 6, fall 5) into every WEIGHT(c), so
+they compare with 1.2 like for like. At full load the eight tiles draw 98.35 mW and the top's
+own cells 17.13 mW over the window, against 98.35 and 17.10 mW in 1.2. ``test=workload_weights``
+runs the same full load with a different pair in each channel and gives 98.44 mW for the tiles
+and 17.09 mW for the top's own cells. Details are in the Power report (Release 1.3 against
+1.2).
 
 Hand-off files
 --------------
 
-``make handoff``, the last step of ``make signoff``, writes the set to ``build/handoff/denc_top/``
-with a ``MANIFEST.txt`` that gives each file's source, make target and sha256.
+``make ECO=channel_weights handoff``, the last step of ``make signoff``, writes the set of
+release 1.3 to ``build/handoff-channel_weights/denc_top/`` with a ``MANIFEST.txt`` that gives
+each file's source, make target and sha256. Note that ``build/handoff/`` holds views of the 1.2
+top where it exists, and must not be taken for the 1.3 set.
 
 .. table:: Hand-off set of the top
 
@@ -345,9 +417,10 @@ with a ``MANIFEST.txt`` that gives each file's source, make target and sha256.
    ``denc_top_shift_resolved.sdc``         constraints of shift, reference registers named
    ======================================  =====================================================
 
-``build/handoff/denc_tile/`` holds the same set for the tile, which the top's netlist and SPEF
-instantiate. It is needed for flat timing or simulation of the netlists. The tile's Liberty,
-like the top's, is written from its sign-off parasitics. The SRAM's views are the PDK's and are
+``build/handoff-channel_weights/denc_tile/`` holds the same set for the tile, which the top's
+netlist and SPEF instantiate. Its files are those of 1.2, with equal sha256. It is needed for
+flat timing or simulation of the netlists. The tile's Liberty, like the top's, is written from
+its sign-off parasitics. The SRAM's views are the PDK's and are
 not part of either set.
 
 ``denc_top_shift.sdc`` selects shift and sources ``denc_top.sdc`` from its own folder, so the two
@@ -360,8 +433,8 @@ left out.
 
 The two ``_resolved`` files are what the chip's tools should read. Each holds the same text
 with its mode set and every ``at_mean_arrival`` call replaced by the register that it chose
-at SS on the final layout (``dac_clk`` from a ``window_odd`` register of channel 3's feeder,
-``apb_clk`` from a coefficient register of the register file), and needs no helper. On the
-layout of release 1.0, flat timing with them gave the same worst setup and hold at SS as with
-the source files, in func and shift. This comparison has not been repeated on releases 1.1
-and 1.2.
+at SS on the final layout (``dac_clk`` from channel 0's ``ctl_hold`` register, ``apb_clk`` from
+coefficient register COEF(2, 2) in the register file), and needs no helper. The ``apb_clk``
+register differs from 1.2's, which was channel 3's delay register. On the layout of release
+1.0, flat timing with them gave the same worst setup and hold at SS as with the source files,
+in func and shift. This comparison has not been repeated since.

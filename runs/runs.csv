@@ -92,3 +92,8 @@ release-1.2-signoff,930877f,both,signoff,0.070,0.000,0.006,,0,3311.9,"make signo
 release-1.2-rest,8c5f3a7,both,checks,0.039,0.000,0.007,,0,,"flat timing, reports, checks and hand-off in the same clone at 8c5f3a7: flat +38.9/+6.9 ps; every project check passes; tiles 98.35 mW, top 17.10/13.33 mW; hold cells tile 371, top 602"
 release-1.2-tile,2e1cc30,denc_tile,release,0.039,0.000,0.007,,0,2962.3,"signoff run --release: SIGNOFF PASS, 28 passed; mutants by the main testbench 30/30 and 15/20"
 release-1.2-top,2e1cc30,denc_top,release,0.070,0.000,0.006,,0,3311.9,"signoff run --release: SIGNOFF PASS, 30 passed incl. levels, goals and record; mutants 30/30 and 19/20; own power 13.33 mW whole, 17.10 mW window, under 1.0's"
+eco-weights-trial-1,26d5871,denc_top_channel_weights,frozen,,,,,,,"first ECO layout: frozen placement failed, legalization after repair moved 30 start cells by up to 0.5 um (dont-touch does not hold them); start cells are locked since"
+eco-weights-trial-2,5852cc9,denc_top_channel_weights,logic,,,,,,,"equiv and rtl failed on the 48 new registers (gate enables of WEIGHT(2) and WEIGHT(3) matched to an unrelated gate's: writes active in no lane of the edit's simulation), 14 loops, scan_out[40:32] tied low; fixed in the edit"
+eco-weights-trial-3,5852cc9,denc_top_channel_weights,signoff,0.070,0.000,0.007,,0,,"parasitics, power and ir failed on 84 nets of the new flops (names escaped unlike the database's); every other check passed"
+eco-weights-trial-4,79fd50e,denc_top_channel_weights,signoff,0.070,0.000,0.007,,0,3366.1,"all checks pass but record (no row yet); WEIGHT(1)'s gate on a branch net above the leaves, its flops 19.0 ps ahead of the APB mean; 416 cells added, 60 removed"
+eco-weights-trial-5,61d1df8,denc_top_channel_weights,signoff,0.070,0.000,0.007,,0,3365.9,"gates on leaf nets: all checks pass but record; setup +69.8 ps, hold +6.5 ps, read path +70.1 ps, port skew 16.3 ps; 438 cells added, 60 removed, 0 moved or resized, 1,432 nets rerouted"
