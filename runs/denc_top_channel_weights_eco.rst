@@ -172,10 +172,10 @@ Sign-off of the top on each layout (1.2: the release 1.2 build, ``signoff/denc_t
      - 473,759 um
      - 490,859 um
 
-The worst setup path keeps its cells and loses 0.3 ps. The input budget counts from a reference
+The worst setup path keeps its cells and loses 0.4 ps. The input budget counts from a reference
 register that sign-off picks at the mean clock arrival: ``chan[2].u_channel.u_feeder.input_word[85]``
 now, clocked 0.5 ps later than 1.2's ``chan[3].u_channel.u_feeder.window_odd[20]``, so the sample
-arrives 0.5 ps later while the capture clock stays, less 0.2 ps of wire on the path. The read path lost 172 ps to the three new mux entries and to cells
+arrives 0.5 ps later while the capture clock moves by 0.1 ps. The read path lost 172 ps to the three new mux entries and to cells
 placed between the register file and the west APB pins. The crossing into channel 3's restart
 register now starts at WEIGHT(3), placed 26 um from channel 3's loads, and keeps 88.9 ps of its
 800 ps bound.
