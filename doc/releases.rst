@@ -11,14 +11,14 @@ the specification's locked limits beside the clone and run ``make signoff``, the
 Release 1.3
 -----------
 
-Release 1.3 is commit RELEASE_1_3_COMMIT. It was signed off with every target met. It gives each
+Release 1.3 was signed off with every target met. It gives each
 channel its own glitch weight register, WEIGHT(c) at 0x080 + 4c, where releases up to 1.2 have
 one WEIGHT register at 0x080 for all four channels (interface description, Registers). The
 change is a functional ECO on the routed top of release 1.2. The RTL, testbench and flow of 1.2
 stay frozen, ``make`` rebuilds and signs off the 1.2 databases, and the change stands as patches
 in ``eco/channel_weights`` that make applies to a copy of the sources. The tile is that of 1.2.
 
-The release comes from one ``make signoff`` from a clean clone of commit MAKE_SIGNOFF_COMMIT,
+The release comes from one ``make signoff`` from a clean clone of commit 61d1df8,
 whose every input equals the release commit's, and from ``signoff run --release`` of the tile
 and of the ECO's configuration in the same clone (run record "Release 1.3").
 

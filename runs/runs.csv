@@ -97,3 +97,6 @@ eco-weights-trial-2,5852cc9,denc_top_channel_weights,logic,,,,,,,"equiv and rtl 
 eco-weights-trial-3,5852cc9,denc_top_channel_weights,signoff,0.070,0.000,0.007,,0,,"parasitics, power and ir failed on 84 nets of the new flops (names escaped unlike the database's); every other check passed"
 eco-weights-trial-4,79fd50e,denc_top_channel_weights,signoff,0.070,0.000,0.007,,0,3366.1,"all checks pass but record (no row yet); WEIGHT(1)'s gate on a branch net above the leaves, its flops 19.0 ps ahead of the APB mean; 416 cells added, 60 removed"
 eco-weights-trial-5,61d1df8,denc_top_channel_weights,signoff,0.070,0.000,0.007,,0,3365.9,"gates on leaf nets: all checks pass but record; setup +69.8 ps, hold +6.5 ps, read path +70.1 ps, port skew 16.3 ps; 438 cells added, 60 removed, 0 moved or resized, 1,432 nets rerouted"
+release-1.3-signoff,61d1df8,all,signoff,0.070,0.000,0.007,,0,3365.9,"make signoff in a clean clone, 56 minutes, exit 0: tile, 1.2 top and ECO SIGNOFF PASS; flat +26.1/+6.9 ps; every project check and 12 of 12 hand mutants pass; top's own 17.13 mW, tiles 98.35 mW like for like"
+release-1.3-tile,61d1df8,denc_tile,release,0.039,0.000,0.007,,0,2962.3,"signoff run --release in the clean clone: SIGNOFF PASS, 28 passed; mutants by the main testbench 30/30 and 15/20"
+release-1.3-eco,61d1df8,denc_top_channel_weights,release,0.070,0.000,0.007,,0,3365.9,"signoff run --release in the clean clone: SIGNOFF PASS, 31 passed incl. frozen, levels, goals and record; mutants 30/30 and 19/20"

@@ -28,3 +28,18 @@ denc_top,setup_slack_ns,0.070123
 denc_top,synth_cells,15065
 denc_top,timed_endpoints,32702
 denc_top,wire_length_um,473759
+denc_top-channel_weights,bench_codes_per_cycle,32
+denc_top-channel_weights,bench_latency_cycles,16
+denc_top-channel_weights,cell_area_um2,3365.92
+denc_top-channel_weights,core_area_um2,88771.7
+denc_top-channel_weights,die_area_um2,89187.5
+denc_top-channel_weights,excepted_endpoints,2942
+denc_top-channel_weights,exceptions,9
+denc_top-channel_weights,hold_slack_ns,0.006541
+denc_top-channel_weights,max_delays_ns,0.8
+denc_top-channel_weights,period_ns,1
+denc_top-channel_weights,power_mw,112.555
+denc_top-channel_weights,setup_slack_ns,0.069756
+denc_top-channel_weights,synth_cells,14806
+denc_top-channel_weights,timed_endpoints,32900
+denc_top-channel_weights,wire_length_um,490859
