@@ -11,7 +11,7 @@ the specification's locked limits beside the clone and run ``make signoff``, the
 Release 1.3
 -----------
 
-Release 1.3 was signed off with every target met. It gives each
+Release 1.3 is commit 7c924e7. It was signed off with every target met. It gives each
 channel its own glitch weight register, WEIGHT(c) at 0x080 + 4c, where releases up to 1.2 have
 one WEIGHT register at 0x080 for all four channels (interface description, Registers). The
 change is a functional ECO on the routed top of release 1.2. The RTL, testbench and flow of 1.2

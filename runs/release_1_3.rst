@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-We cloned commit 61d1df8 into an empty folder beside a
+Release 1.3 is commit 7c924e7. We cloned commit 61d1df8 into an empty folder beside a
 copy of the locked limits, with an empty ``build/``, and ran ``make signoff`` once, without a
 stop, to exit 0. Commit 61d1df8 holds every input of the layouts, the ECO and sign-off of 1.3;
 the commits after it up to the release commit change documents, run records and
@@ -111,6 +111,19 @@ From the clone's reports (``build/signoff/*/report.json``, ``build/checks-channe
    * - hand mutants of the change
      - every one caught
      - 12 of 12
+
+The manifest of the top's hand-off set, as the last step wrote it (first lines)::
+
+    Hand-off of denc_top at commit 7c924e7
+    
+    file                         target      from                                                       sha256
+    denc_top.gds                 cw-gds      build/denc_top_channel_weights/denc_top.gds                f5856ff5a5df3c8fab3142d72d83d90dc1335988ae4e5085fd2f40498eb215bf
+    denc_top.lef                 top-views   build/denc_top_channel_weights/views/denc_top.lef          551515ef49d7f68d6c43e229678a8379b9281e1d2f6be7f99b906c353b866471
+    denc_top_SS.lib              top-views   build/denc_top_channel_weights/views/denc_top_SS.lib       b4ef137e1421a3c7db5f02ce433fd5028df112b87e7af8ae3e0aa8f6e7e9678d
+    denc_top_TT.lib              top-views   build/denc_top_channel_weights/views/denc_top_TT.lib       bdd53f23e4c606795c19fc3c7664762b149115218d862d66bbeee304fb7dddf3
+    denc_top_FF.lib              top-views   build/denc_top_channel_weights/views/denc_top_FF.lib       8d243ac946f24ab0342fad5e80f79ad16feefde92b93f56754bbe31c22ad8b7f
+    denc_top.v                   handoff     build/denc_top_channel_weights/7_3_hold.odb                dca338f7d33608af4c112b0ec4a7b41bb99692d6a27c1b3df86603e9d4890de6
+    denc_top_physical.v          handoff     build/denc_top_channel_weights/7_3_hold.odb                93aad3ddfb734ea27279602bf3d9285961586c02f689b79a1e51ae94f1c9826c
 
 What was not run
 ----------------

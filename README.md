@@ -10,7 +10,7 @@ eight SRAMs, channel control and the APB register file.
 
 ![routed top](doc/images/denc_top_route.png)
 
-**Status.** Release 1.3 is signed off with every target met. It gives
+**Status.** Release 1.3 is commit 7c924e7, signed off with every target met. It gives
 each channel its own WEIGHT register (APB 0x080 + 4c), made as a functional ECO on the routed top
 of release 1.2: the 1.2 design stays frozen and signed off, `make` rebuilds it, and the ECO is a
 scripted stage on its database with its own sign-off configuration
@@ -105,7 +105,7 @@ specific to them. `build/` holds every result and is never committed.
 
 The [Release notes](doc/releases.rst) give the changes, figures, open items and rebuild of each:
 
-- 1.3, built from commit 61d1df8: per-channel glitch weights, as an ECO on 1.2
+- 1.3, commit 7c924e7 (built from 61d1df8): per-channel glitch weights, as an ECO on 1.2
 - 1.2, commit 2e1cc30: power recovery of the tile and the top's clock tree
 - 1.1, commit ab086e4: the top's hold cells recovered
 - 1.0, commit 2d0d50f: first signed-off release
