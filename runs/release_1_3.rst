@@ -130,5 +130,5 @@ What was not run
 
 - The release run of the 1.2 top's configuration: the 1.2 design passed its whole sign-off in
   ``make signoff``, and its own release run stands in the run record "Release 1.2".
-- CI's time was taken while this run was in progress (8 minutes at commit 11fe706), not on a
-  quiet machine.
+- CI passed from a clean clone with an empty HOME at commit 11fe706 (8 minutes, while this run
+  used the machine) and again at commit 31a5a13 on a quiet machine (7.6 minutes).
