@@ -835,18 +835,22 @@ Each WEIGHT(c) group, 16 flops and their gate, sits between two budgets.
      - budget (ps)
    * - APB
      - ``apb_pwdata`` and ``apb_paddr`` pins on the west edge to the flops and the gate enable
-     - 10,000 - 4,500 - 30 = 5,470
+     - 10,000 - 4,500 - 30 uncertainty - 30 setup = 5,440
    * - crossing
      - flops to channel c's shadow weight registers, and through ``change`` to its
        ``restart_q``
-     - 800 (set_max_delay, clock latency ignored)
+     - 800 (set_max_delay, clock latency ignored) less about 70 of clock to output and
+       setup = 730
 
 Buffered wire costs about 340 ps for 150 um, the rate behind the tile's input budget (see Port
 budgets), so the whole 770 um width of the die costs about 1.75 ns. The APB side can take that
 from anywhere on the die and keep 3.7 ns. On the crossing side every 100 um of wire costs about
 230 ps of the 800, on top of clock to output and the comparator. The group is therefore placed
 at the end of the tighter budget, beside channel c's shadow registers, and the long wire goes
-on the APB side, where it is only checked.
+on the APB side, where it is only checked. With wire delay growing with length, both budgets
+are spent in the same proportion where the group sits a share 730 / (730 + 5,440) = 0.12 of
+the way from the mean of channel c's loads to the mean of its write data drivers, and the edit
+stage places it there.
 
 .. list-table:: Positions in the 1.2 layout
    :header-rows: 1
@@ -862,8 +866,9 @@ on the APB side, where it is only checked.
    * - shadow weights and ``restart_q``, channels 2 and 3
      - 440 to 450
 
-WEIGHT(1) is thus placed beside the register file, and WEIGHT(2) and WEIGHT(3) near
-x = 440 to 450 um, east of it. WEIGHT(0) stays where 1.2 placed it.
+WEIGHT(1) is thus placed beside the register file, at x = 323 um, and WEIGHT(2) and WEIGHT(3)
+at x = 422 um, east of it (run record "Per-channel weights ECO"). WEIGHT(0) stays where 1.2
+placed it.
 
 Read path
 ~~~~~~~~~
