@@ -330,13 +330,10 @@ top-early-run: $(TOP)/synth/denc_top.v $(TOP_TILE_LEF) $(TOP_TILE_VIEWS)
 CI_TARGETS += top-early
 
 # WHOLE SIGN-OFF
-# Every level from a clean checkout to GDS and its whole sign-off, tile first, then the 1.2 top,
-# which stays signed off, then the per-channel weight ECO on it, with the project's own checks
-# and the hand-off set of the released layout. Each level is a make call of its own, so that the
-# top reads the views of the tile just built. The tile's views take the parasitics of its
-# sign-off run, which therefore comes before them.
-
-RELEASED_ECO := channel_weights
+# Every level from a clean checkout to GDS and its whole sign-off, tile first, with the project's
+# own checks and the hand-off set. Each level is a make call of its own, so that the top reads the
+# views of the tile just built. The tile's views take the parasitics of its sign-off run, which
+# therefore comes before them.
 
 .PHONY: signoff
 signoff:
@@ -345,10 +342,8 @@ signoff:
 	$(MAKE) tile-views tile-hold-cells
 	$(MAKE) top-gds
 	$(MAKE) top-signoff
-	$(MAKE) ECO=$(RELEASED_ECO) cw-gds
-	$(MAKE) ECO=$(RELEASED_ECO) cw-signoff
-	$(MAKE) ECO=$(RELEASED_ECO) top-views top-flat top-hold-cells top-sram-timing cw-check-lef
-	$(MAKE) ECO=$(RELEASED_ECO) checks cw-mutants
-	$(MAKE) ECO=$(RELEASED_ECO) handoff
+	$(MAKE) top-views top-flat top-hold-cells top-sram-timing
+	$(MAKE) checks
+	$(MAKE) handoff
 
 ci: $(CI_TARGETS)

@@ -1,6 +1,6 @@
 # PROJECT CHECKS
 
-CHECKS := $(BUILD)/checks$(if $(ECO),-$(ECO))
+CHECKS := $(BUILD)/checks
 CHECKS_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
 
 CHECK_LEF := $(TECH_LEF) $(SC_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -28,7 +28,7 @@ $(CHECKS)/cells/lvt_slvt_cells.v: checks/cell_models.py checks/netlist.py checks
 # RTL by default. For a netlist, name its files in RESET4_DESIGN, for example
 #   make check-reset4 RESET4_DESIGN='build/denc_top/synth/denc_top.v build/denc_tile/synth/denc_tile.v'
 
-RESET4_DESIGN ?= $(if $(ECO),$(sort $(wildcard $(BUILD)/$(TOP_LEVEL)/src/rtl/*.v)),$(sort $(wildcard rtl/*.v)))
+RESET4_DESIGN ?= $(sort $(wildcard rtl/*.v))
 RESET4_SEEDS ?= 1 2
 RESET4_DIR ?= $(CHECKS)/reset4
 RESET4_FILES := $(RESET4_DESIGN) $(CELL_MODELS) sim/fakeregfile_128x64.v checks/reset4_tb.sv
@@ -176,14 +176,12 @@ POWER_TILES := 0 1 2 3 4 5 6 7
 POWER_IDLE_MAX_PCT := 15
 POWER_PARTIAL_MAX_PCT := 60
 POWER_DIR ?= $(CHECKS)/power
-POWER_CASES ?= $(if $(ECO),$(BUILD)/$(TOP_LEVEL)/src/tests/cases,tests/cases)
-POWER_BENCH ?= $(if $(ECO),$(BUILD)/$(TOP_LEVEL)/src/tb/denc_tb.sv,tb/denc_tb.sv)
-POWER_MODEL ?= $(if $(ECO),$(abspath $(BUILD)/$(TOP_LEVEL)/src/model))
-export POWER_MODEL
+POWER_CASES ?= tests/cases
+POWER_BENCH ?= tb/denc_tb.sv
 
-# Runs whose power is read and reported beside the ratios: with per-channel weights, the
-# full load with a weight pair of its own in each channel.
-POWER_EXTRA_RUNS ?= $(if $(ECO),workload_weights)
+# Runs whose power is read and reported beside the ratios: the full load with a weight pair of
+# its own in each channel.
+POWER_EXTRA_RUNS ?= workload_weights
 POWER_LIBERTY := $(LIB_FILES_TT) $(TOP_SRAM_LIB)
 POWER_TOP_SPEF ?= $(BUILD)/signoff/$(TOP_LEVEL)/parasitics/TT.spef
 POWER_TILE_SPEF ?= $(BUILD)/signoff/denc_tile/parasitics/TT.spef

@@ -5,8 +5,7 @@ import sys
 
 from netlist import fail
 
-# POWER_MODEL names another model folder, such as the patched copy of an ECO.
-sys.path.insert(0, os.environ.get("POWER_MODEL") or os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 from denc_model import CHANNELS, NRZ, DencModel  # noqa: E402
 
 APB_RATIO = 10

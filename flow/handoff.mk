@@ -5,7 +5,7 @@
 # target starts a layout stage, a view or a GDS: a stamp of each file's sum stands for it, and a
 # missing file names the target that makes it.
 
-HANDOFF := $(BUILD)/handoff$(if $(ECO),-$(ECO))
+HANDOFF := $(BUILD)/handoff
 HANDOFF_STAMPS := $(HANDOFF)/stamps
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_CORNERS := SS TT FF

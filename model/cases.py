@@ -8,15 +8,19 @@ from collections import deque
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from denc_model import (CHANNELS, COMMIT_ADDR, LANES, MIX, DOUBLED, MUTE_ADDR, NRZ, STATUS_ADDR,
-                        WEIGHT_ADDR, DencModel, chan_addr, coef_addr, pack_lanes)
+                        DencModel, chan_addr, coef_addr, pack_lanes, weight_addr)
 
 CASE_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
-CHECK_CODE, SUSTAINED, MARKER = 1, 2, 4
+CHECK_CODE, SUSTAINED, MARKER, WATCH = 1, 2, 4, 8
 
 NRZ_SET = (290, -24, 7, -2, 1)
 MIX_SET = (300, -34, 10, -3)
 DOUBLED_SET = (276, -14, 4, -1)
+
+# Every byte differs from every other, so a weight taken from the wrong channel or the wrong
+# field shows.
+OWN_WEIGHTS = ((6, 5), (17, 44), (72, 9), (160, 230))
 
 
 # SAMPLE SOURCES
@@ -55,6 +59,15 @@ def chan_value(mode, delay):
 
 def weight_value(rise, fall):
     return rise | fall << 8
+
+
+def weight_writes(pairs):
+    return [(weight_addr(c), weight_value(*pair)) for c, pair in enumerate(pairs)]
+
+
+def same_weights(rise, fall):
+    """One pair in every WEIGHT register, as the single register of release 1.2 gave."""
+    return weight_writes([(rise, fall)] * CHANNELS)
 
 
 # BENCH
@@ -240,9 +253,9 @@ def nrz_writes(coefs=NRZ_SET):
     return [(coef_addr(NRZ, k), v) for k, v in enumerate(coefs)]
 
 
-def workload():
-    bench = Bench("workload", 101)
-    bench.start(nrz_writes() + [(WEIGHT_ADDR, weight_value(6, 5))])
+def full_load(name, seed, weights):
+    bench = Bench(name, seed)
+    bench.start(nrz_writes() + weights)
 
     # latency marker after at least 20 live zero words on every channel
     while not all(bench.live(c) for c in range(CHANNELS)):
@@ -266,10 +279,18 @@ def workload():
     return bench
 
 
+def workload():
+    return full_load("workload", 101, same_weights(6, 5))
+
+
+def workload_weights():
+    return full_load("workload_weights", 111, weight_writes(OWN_WEIGHTS))
+
+
 def partial():
     bench = Bench("partial", 102)
     bench.sources = [noise(bench.random) for _ in range(CHANNELS)]
-    bench.start(nrz_writes() + [(WEIGHT_ADDR, weight_value(6, 5))], mute=0xC)
+    bench.start(nrz_writes() + same_weights(6, 5), mute=0xC)
     bench.step(380)
     return bench
 
@@ -277,7 +298,7 @@ def partial():
 def idle():
     bench = Bench("idle", 103)
     bench.sources = [noise(bench.random) for _ in range(CHANNELS)]
-    bench.start(nrz_writes() + [(WEIGHT_ADDR, weight_value(6, 5))], mute=0xF)
+    bench.start(nrz_writes() + same_weights(6, 5), mute=0xF)
     bench.step(100)
     bench.read(STATUS_ADDR)
     bench.read(MUTE_ADDR)
@@ -293,7 +314,7 @@ def modes():
                 + [(coef_addr(MIX, 1), -30), (coef_addr(MIX, 3), 5), (coef_addr(MIX, 4), -3),
                    (coef_addr(DOUBLED, 0), 200), (coef_addr(DOUBLED, 2), 12), (coef_addr(DOUBLED, 4), 4),
                    (chan_addr(1), chan_value(MIX, 0)), (chan_addr(2), chan_value(DOUBLED, 1)),
-                   (chan_addr(3), chan_value(NRZ, 2)), (WEIGHT_ADDR, weight_value(24, 16))])
+                   (chan_addr(3), chan_value(NRZ, 2))] + same_weights(24, 16))
     bench.step(60)
 
     # mode changes on three channels, channel 3 unchanged keeps running
@@ -334,7 +355,7 @@ def delays():
     lengths = (300, 300, 170)
     first = [(chan_addr(c), chan_value(*phases[0][c])) for c in range(CHANNELS)]
     bench.start(first + [(coef_addr(NRZ, 1), -20), (coef_addr(MIX, 3), 6),
-                         (coef_addr(DOUBLED, 2), -10), (WEIGHT_ADDR, weight_value(18, 14))])
+                         (coef_addr(DOUBLED, 2), -10)] + same_weights(18, 14))
 
     # each phase runs past the 128-entry wrap after its restart
     for index, length in enumerate(lengths):
@@ -360,8 +381,8 @@ def mute():
     bench.start([(chan_addr(1), chan_value(NRZ, 1)), (chan_addr(2), chan_value(MIX, 2)),
                  (chan_addr(3), chan_value(DOUBLED, 127)),
                  (coef_addr(MIX, 1), -28), (coef_addr(MIX, 3), 4),
-                 (coef_addr(DOUBLED, 0), 230), (coef_addr(DOUBLED, 2), -9),
-                 (WEIGHT_ADDR, weight_value(255, 0))])
+                 (coef_addr(DOUBLED, 0), 230), (coef_addr(DOUBLED, 2), -9)]
+                 + same_weights(255, 0))
     begin = bench.line
 
     # restarts at D = 0 and 127, then at D = 1 and 2
@@ -382,7 +403,7 @@ def mute():
     bench.until(begin + 330)
     bench.sources[0] = noise(bench.random)
     bench.sources[1] = noise(bench.random)
-    bench.commit(nrz_writes((250, -26, 9, -3)) + [(WEIGHT_ADDR, weight_value(22, 30))])
+    bench.commit(nrz_writes((250, -26, 9, -3)) + same_weights(22, 30))
 
     # restarts at D = 0 and 1 with the halo in use
     bench.until(begin + 480)
@@ -400,8 +421,8 @@ def dac_reset():
     bench.sources = [noise(bench.random, 0.9) for _ in range(CHANNELS)]
     bench.start([(chan_addr(1), chan_value(MIX, 3)), (chan_addr(2), chan_value(DOUBLED, 0)),
                  (chan_addr(3), chan_value(NRZ, 1)),
-                 (coef_addr(NRZ, 1), -24), (coef_addr(NRZ, 3), -3), (coef_addr(MIX, 2), 8),
-                 (WEIGHT_ADDR, weight_value(30, 22))])
+                 (coef_addr(NRZ, 1), -24), (coef_addr(NRZ, 3), -3), (coef_addr(MIX, 2), 8)]
+                 + same_weights(30, 22))
     bench.step(80)
 
     # dac reset alone in traffic, a valid word and an APB access in the first cycle after it
@@ -449,8 +470,8 @@ def apb_reset():
     bench.sources = [noise(bench.random) for _ in range(CHANNELS)]
     bench.start([(chan_addr(1), chan_value(NRZ, 2)), (chan_addr(2), chan_value(MIX, 0)),
                  (chan_addr(3), chan_value(DOUBLED, 1)),
-                 (coef_addr(NRZ, 1), -20), (coef_addr(MIX, 1), -16),
-                 (WEIGHT_ADDR, weight_value(16, 16))])
+                 (coef_addr(NRZ, 1), -20), (coef_addr(MIX, 1), -16)]
+                 + same_weights(16, 16))
     bench.step(40)
 
     # APB reset alone in traffic, a MUTE write in the first cycle after it
@@ -497,7 +518,7 @@ def apb_errors():
     bench = Bench("apb_errors", 109)
     bench.sources = [noise(bench.random) for _ in range(CHANNELS)]
     bench.start([(chan_addr(1), chan_value(MIX, 1)), (chan_addr(2), chan_value(DOUBLED, 0)),
-                 (coef_addr(NRZ, 1), -18), (WEIGHT_ADDR, weight_value(12, 10))], mute=0x8)
+                 (coef_addr(NRZ, 1), -18)] + same_weights(12, 10), mute=0x8)
     bench.step(20)
 
     # unmapped and misaligned addresses
@@ -533,7 +554,7 @@ def apb_errors():
     bench.settle()
     bench.wait_commit()
     bench.commit()
-    bench.write(WEIGHT_ADDR, weight_value(1, 2), error=True)
+    bench.write(weight_addr(0), weight_value(1, 2), error=True)
     bench.write(MUTE_ADDR, 0x0)
     bench.settle()
     bench.wait_commit()
@@ -547,7 +568,7 @@ def apb_errors():
     bench.read(chan_addr(2))
     bench.read(chan_addr(3))
     bench.read(coef_addr(MIX, 0))
-    bench.read(WEIGHT_ADDR)
+    bench.read(weight_addr(0))
     bench.read(STATUS_ADDR)
     bench.settle()
     bench.step(20)
@@ -562,22 +583,127 @@ def saturation():
                  (coef_addr(NRZ, 0), 511), (coef_addr(NRZ, 3), -512),
                  (coef_addr(MIX, 0), 511),
                  (coef_addr(DOUBLED, 0), -512), (coef_addr(DOUBLED, 1), 511),
-                 (coef_addr(DOUBLED, 2), -512), (coef_addr(DOUBLED, 3), 511),
-                 (WEIGHT_ADDR, weight_value(255, 255))])
+                 (coef_addr(DOUBLED, 2), -512), (coef_addr(DOUBLED, 3), 511)]
+                 + same_weights(255, 255))
     bench.step(200)
 
     # exact -8192 in mix, the other extreme set in NRZ
     bench.sources[1] = constant(-32768)
     bench.commit([(coef_addr(MIX, 0), 256), (coef_addr(NRZ, 0), -512), (coef_addr(NRZ, 1), 511),
-                  (coef_addr(NRZ, 2), -512), (coef_addr(NRZ, 3), 511),
-                  (WEIGHT_ADDR, weight_value(200, 255))])
+                  (coef_addr(NRZ, 2), -512), (coef_addr(NRZ, 3), 511)]
+                  + same_weights(200, 255))
     bench.step(60)
     bench.sources[1] = extremes(bench.random)
     bench.step(80)
     return bench
 
 
-RUNS = (workload, partial, idle, modes, delays, mute, dac_reset, apb_reset, apb_errors, saturation)
+def watched_commit(bench, writes, restarted, length=100):
+    """A commit of weight writes, inside a window in which the testbench expects exactly the
+    channels in restarted to pass through mid-scale."""
+    bench.wait_commit()
+    for address, value in writes:
+        bench.write(address, value)
+    bench.settle()
+    begin = bench.line
+    for line in range(begin, begin + length):
+        bench.mark(line, WATCH)
+    bench.commit()
+    bench.until(begin + length)
+    load = bench.model.loads[-1]
+    assert begin < load < begin + length - 40
+    seen = {c for c in range(CHANNELS) if any(begin <= r < begin + length for r in bench.model.restarts[c])}
+    assert seen == set(restarted), f"weights: restarts of {sorted(seen)} at the load of {load}"
+
+
+def weights():
+    bench = Bench("weights", 112)
+    bench.sources = [noise(bench.random) for _ in range(CHANNELS)]
+
+    # every staged register nonzero, so that a read which disturbs one shows
+    bench.start([(chan_addr(0), chan_value(NRZ, 4)), (chan_addr(1), chan_value(MIX, 3)),
+                 (chan_addr(2), chan_value(DOUBLED, 1)), (chan_addr(3), chan_value(NRZ, 2))]
+                + nrz_writes()
+                + [(coef_addr(MIX, k), v) for k, v in enumerate(MIX_SET + (2,))]
+                + [(coef_addr(DOUBLED, k), v) for k, v in enumerate(DOUBLED_SET + (1,))]
+                + weight_writes(OWN_WEIGHTS))
+    bench.step(30)
+
+    # one channel's pair per commit: both fields, rise only, fall only, unchanged, both again
+    watched_commit(bench, [(weight_addr(2), weight_value(120, 33))], [2])
+    watched_commit(bench, [(weight_addr(0), weight_value(99, 5))], [0])
+    watched_commit(bench, [(weight_addr(3), weight_value(160, 17))], [3])
+    watched_commit(bench, [(weight_addr(1), weight_value(17, 44))], [])
+    watched_commit(bench, [(weight_addr(1), weight_value(250, 1))], [1])
+
+    # read back, new pairs staged and read back
+    for c in range(CHANNELS):
+        bench.read(weight_addr(c))
+    for address, value in weight_writes(((1, 254), (128, 64), (15, 240), (85, 170))):
+        bench.write(address, value)
+    for c in range(CHANNELS):
+        bench.read(weight_addr(c))
+    for c in range(CHANNELS):
+        bench.read(chan_addr(c))
+    for mode in (NRZ, MIX, DOUBLED):
+        for tap in range(5):
+            bench.read(coef_addr(mode, tap))
+    bench.settle()
+
+    # WEIGHT writes refused while a commit is pending
+    bench.commit()
+    bench.write(weight_addr(1), weight_value(2, 3), error=True)
+    bench.write(weight_addr(3), weight_value(4, 5), error=True)
+    bench.settle()
+    bench.wait_commit()
+    bench.commit()
+    bench.write(weight_addr(0), weight_value(6, 7), error=True)
+    bench.write(weight_addr(2), weight_value(8, 9), error=True)
+    bench.settle()
+    bench.wait_commit()
+
+    # the address after the last WEIGHT register, and a misaligned one inside them
+    bench.read(0x090, error=True)
+    bench.write(0x090, weight_value(10, 11), error=True)
+    bench.write(0x086, weight_value(12, 13), error=True)
+    for c in range(CHANNELS):
+        bench.read(weight_addr(c))
+    bench.settle()
+    bench.commit()
+    bench.step(40)
+
+    # dac reset alone in traffic, a WEIGHT write in the first cycle after it
+    begin = bench.line - bench.line % 10 + 13
+    bench.at(begin, dac=0)
+    bench.at(begin + 17, dac=1)
+    bench.until(begin + 17)
+    bench.write(weight_addr(2), weight_value(44, 0), start=begin + 17)
+    bench.read(weight_addr(2))
+    bench.read(STATUS_ADDR)
+    bench.settle()
+    bench.step(20)
+    bench.commit()
+    bench.step(60)
+
+    # APB reset alone in traffic, a WEIGHT write in the first cycle after it; the channels run
+    # on the loaded weights until the next commit
+    begin = bench.line - bench.line % 10 + 17
+    bench.at(begin, apb=0)
+    bench.at(begin + 30, apb=1)
+    bench.until(begin + 30)
+    bench.write(weight_addr(1), weight_value(7, 222), start=begin + 30)
+    bench.write(MUTE_ADDR, 0x0)
+    for c in range(CHANNELS):
+        bench.read(weight_addr(c))
+    bench.settle()
+    bench.step(40)
+    bench.commit(weight_writes(((3, 3), (7, 222), (64, 128), (255, 0))))
+    bench.step(60)
+    return bench
+
+
+RUNS = (workload, partial, idle, modes, delays, mute, dac_reset, apb_reset, apb_errors, saturation,
+        workload_weights, weights)
 
 
 def main():

@@ -20,7 +20,7 @@ COMMIT_ADDR = 0x004
 STATUS_ADDR = 0x008
 CHAN_BASE = 0x010
 COEF_BASE = 0x020
-WEIGHT_ADDR = 0x080
+WEIGHT_BASE = 0x080
 
 
 def chan_addr(channel):
@@ -31,16 +31,21 @@ def coef_addr(mode, tap):
     return COEF_BASE + 32 * mode + 4 * tap
 
 
+def weight_addr(channel):
+    return WEIGHT_BASE + 4 * channel
+
+
 class Config(NamedTuple):
     modes: tuple
     delays: tuple
     coefs: tuple
-    rise: int
-    fall: int
+    rise: tuple                               # glitch weights, one per channel
+    fall: tuple
 
 
 DEFAULT_COEFS = tuple((256,) + (0,) * HALO for _ in range(3))
-DEFAULT_CONFIG = Config((NRZ,) * CHANNELS, (0,) * CHANNELS, DEFAULT_COEFS, 0, 0)
+DEFAULT_CONFIG = Config((NRZ,) * CHANNELS, (0,) * CHANNELS, DEFAULT_COEFS, (0,) * CHANNELS,
+                        (0,) * CHANNELS)
 
 
 # THREE-VALUED LOGIC
@@ -164,8 +169,8 @@ def decode(address):
         if tap <= HALO:
             return ("COEF", (address - COEF_BASE) // 32, tap)
         return None
-    if address == WEIGHT_ADDR:
-        return ("WEIGHT",)
+    if WEIGHT_BASE <= address < WEIGHT_BASE + 4 * CHANNELS:
+        return ("WEIGHT", (address - WEIGHT_BASE) // 4)
     return None
 
 
@@ -202,8 +207,8 @@ class RegisterFile:
         self.modes = [None] * CHANNELS
         self.delays = [None] * CHANNELS
         self.coefs = [[None] * (HALO + 1) for _ in range(3)]
-        self.rise = None
-        self.fall = None
+        self.rise = [None] * CHANNELS
+        self.fall = [None] * CHANNELS
         self.ack_first = None
         self.ack_sync = None
         self.loaded_first = None
@@ -216,8 +221,8 @@ class RegisterFile:
         self.modes = [DEFAULT_CONFIG.modes[c] for c in range(CHANNELS)]
         self.delays = [DEFAULT_CONFIG.delays[c] for c in range(CHANNELS)]
         self.coefs = [list(s) for s in DEFAULT_CONFIG.coefs]
-        self.rise = 0
-        self.fall = 0
+        self.rise = list(DEFAULT_CONFIG.rise)
+        self.fall = list(DEFAULT_CONFIG.fall)
 
     def set_unknown(self):
         self.mute = None
@@ -226,15 +231,15 @@ class RegisterFile:
         self.modes = [None] * CHANNELS
         self.delays = [None] * CHANNELS
         self.coefs = [[None] * (HALO + 1) for _ in range(3)]
-        self.rise = None
-        self.fall = None
+        self.rise = [None] * CHANNELS
+        self.fall = [None] * CHANNELS
 
     def staged(self):
-        fields = self.modes + self.delays + [v for s in self.coefs for v in s] + [self.rise, self.fall]
+        fields = self.modes + self.delays + [v for s in self.coefs for v in s] + self.rise + self.fall
         if any(v is None for v in fields):
             return None
         return Config(tuple(self.modes), tuple(self.delays),
-                      tuple(tuple(s) for s in self.coefs), self.rise, self.fall)
+                      tuple(tuple(s) for s in self.coefs), tuple(self.rise), tuple(self.fall))
 
     def pending(self):
         return OR(self.commit_req, self.ack_sync)
@@ -277,9 +282,10 @@ class RegisterFile:
         if name == "COEF":
             value = self.coefs[register[1]][register[2]]
             return None if value is None else value & 0xFFFFFFFF
-        if self.rise is None:
+        rise, fall = self.rise[register[1]], self.fall[register[1]]
+        if rise is None:
             return None
-        return self.rise | self.fall << 8
+        return rise | fall << 8
 
     def outputs(self, psel, penable, pwrite, paddr, pwdata):
         """(pready, pslverr, prdata) as seen before the next APB edge."""
@@ -301,8 +307,8 @@ class RegisterFile:
             value = wdata & 0x3FF
             self.coefs[index[0]][index[1]] = value - 0x400 if value & 0x200 else value
         elif name == "WEIGHT":
-            self.rise = wdata & 0xFF
-            self.fall = (wdata >> 8) & 0xFF
+            self.rise[index[0]] = wdata & 0xFF
+            self.fall[index[0]] = (wdata >> 8) & 0xFF
 
     def clock(self, level, cleared, inputs, commit_ack, cfg_valid):
         psel, penable, pwrite, paddr, pwdata = inputs
@@ -433,8 +439,8 @@ class DencModel:
                 change = None
             else:
                 change = int(staged.modes[c] != shadow.modes[c] or staged.delays[c] != shadow.delays[c]
-                             or staged.coefs != shadow.coefs or staged.rise != shadow.rise
-                             or staged.fall != shadow.fall)
+                             or staged.coefs != shadow.coefs or staged.rise[c] != shadow.rise[c]
+                             or staged.fall[c] != shadow.fall[c])
             self._channel_clock(k, c, channel, reset, tile_reset, load, change, cfg_valid, shadow,
                                 valid >> c & 1, data)
 
@@ -542,7 +548,7 @@ class DencModel:
             previous = unary_code(self._levels(c, word - 1)[PHASES - 1])
         codes = []
         for y in values:
-            codes.append(code_word(y, previous, config.rise, config.fall))
+            codes.append(code_word(y, previous, config.rise[c], config.fall[c]))
             previous = unary_code(y)
         return codes
 

@@ -5,10 +5,10 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import cases
-from cases import Bench, chan_value, constant, noise, weight_value
-from denc_model import (CHANNEL_BITS, CODE_BITS, DOUBLED, HALO, LANES, MIDSCALE, MIX, MUTE_ADDR, NRZ,
-                        WEIGHT_ADDR, chan_addr, code_fields, code_word, equalize, negate,
-                        phase_values, replay, unary_code)
+from cases import Bench, chan_value, constant, noise, same_weights, weight_value, weight_writes
+from denc_model import (CHANNEL_BITS, CHANNELS, CODE_BITS, DOUBLED, HALO, LANES, MIDSCALE, MIX,
+                        MUTE_ADDR, NRZ, RegisterFile, chan_addr, code_fields, code_word, decode,
+                        equalize, negate, phase_values, replay, unary_code, weight_addr)
 
 MID_UNARY = MIDSCALE >> 8
 ALL_MIDSCALE = sum(MIDSCALE << (CODE_BITS * p) for p in range(32))
@@ -62,7 +62,8 @@ def running_bench(delay=0, weights=(0, 0), source=None):
     bench = Bench("check", 7)
     bench.sources = [source or noise(bench.random) for _ in range(4)]
     recorder = Recorder(bench)
-    bench.start([(chan_addr(0), chan_value(NRZ, delay)), (WEIGHT_ADDR, weight_value(*weights))])
+    pairs = weights if isinstance(weights[0], tuple) else (weights,) * CHANNELS
+    bench.start([(chan_addr(0), chan_value(NRZ, delay))] + weight_writes(pairs))
     bench.step(5)
     return bench, recorder
 
@@ -170,6 +171,70 @@ class Glitch(unittest.TestCase):
         self.assertEqual(self.corr(0, 63, 255, 255), -32)
         self.assertEqual(self.corr(61, 32, 255, 0), 31)
         self.assertEqual(self.corr(32, 61, 255, 0), 0)
+
+
+class Weights(unittest.TestCase):
+    def test_decode(self):
+        for c in range(CHANNELS):
+            self.assertEqual(weight_addr(c), 0x080 + 4 * c)
+            self.assertEqual(decode(weight_addr(c)), ("WEIGHT", c))
+        for address in (0x090, 0x094, 0x082, 0x07C):
+            self.assertIsNone(decode(address))
+
+    def test_registers(self):
+        registers = RegisterFile()
+        registers.set_defaults()
+        for c in range(CHANNELS):
+            registers.write(weight_addr(c), weight_value(c + 1, 16 * c) | 0xFFFF0000)
+        for c in range(CHANNELS):
+            self.assertEqual(registers.read(weight_addr(c)), weight_value(c + 1, 16 * c))
+        self.assertEqual(registers.staged().rise, (1, 2, 3, 4))
+        self.assertEqual(registers.staged().fall, (0, 16, 32, 48))
+        registers.commit_req = 1
+        self.assertEqual(registers.error(1, weight_addr(2), 0), 1)
+        self.assertEqual(registers.error(0, weight_addr(2), 0), 0)
+        self.assertEqual(registers.error(0, 0x090, 0), 1)
+
+    def test_own_pair_per_channel(self):
+        # A step from zero to 30000 rises 29 levels in phase 0 of the first live word.
+        pairs = ((16, 0), (8, 0), (0, 0), (32, 0))
+        bench, recorder = running_bench(0, pairs, constant(30000))
+        bench.step(60)
+        for c, (rise, _) in enumerate(pairs):
+            first = next(line for line in bench.dac_lines[bench.model.restarts[c][-1]:]
+                         if not midscale(line, c))
+            self.assertEqual(code_fields(phase_codes(first, c)[0])[0], min((rise * 29 + 8) >> 4, 31))
+
+    def test_weight_commit_restarts_its_channel(self):
+        bench, recorder = running_bench(0, ((6, 5), (17, 44), (72, 9), (160, 230)))
+        bench.step(40)
+        before = [list(r) for r in bench.model.restarts]
+        bench.commit([(weight_addr(2), weight_value(72, 10))])
+        bench.step(40)
+        load = bench.model.loads[-1]
+        for c in range(CHANNELS):
+            added = bench.model.restarts[c][len(before[c]):]
+            self.assertEqual(added, [load + 1] if c == 2 else [])
+            self.assertEqual(recorder.code(load + 2, c), "MID" if c == 2 else "LIVE")
+
+    def test_unchanged_pair_restarts_nothing(self):
+        bench, recorder = running_bench(0, ((6, 5), (17, 44), (72, 9), (160, 230)))
+        bench.step(40)
+        before = [list(r) for r in bench.model.restarts]
+        bench.commit([(weight_addr(1), weight_value(17, 44))])
+        bench.step(40)
+        self.assertEqual([list(r) for r in bench.model.restarts], before)
+
+    def test_refused_while_pending(self):
+        bench, recorder = running_bench(0, ((6, 5), (17, 44), (72, 9), (160, 230)))
+        bench.wait_commit()
+        bench.commit()
+        bench.write(weight_addr(3), weight_value(1, 1), error=True)
+        bench.settle()
+        bench.wait_commit()
+        read = bench.read(weight_addr(3))
+        bench.settle()
+        self.assertEqual(read.rdata, weight_value(160, 230))
 
 
 class Restart(unittest.TestCase):

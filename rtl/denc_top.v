@@ -36,8 +36,8 @@ module denc_top #(
   wire [7:0]           staged_mode;
   wire [27:0]          staged_delay;
   wire [COEF_BITS-1:0] staged_coef;
-  wire [7:0]           staged_weight_rise;
-  wire [7:0]           staged_weight_fall;
+  wire [31:0]          staged_weight_rise;
+  wire [31:0]          staged_weight_fall;
 
   // All slices hold the same cfg_valid. Channel 0 is the one nearest the register file.
   top_register_file #(
@@ -103,8 +103,8 @@ module denc_top #(
         .staged_mode        (staged_mode[2*channel +: 2]),
         .staged_delay       (staged_delay[7*channel +: 7]),
         .staged_coef        (staged_coef),
-        .staged_weight_rise (staged_weight_rise),
-        .staged_weight_fall (staged_weight_fall),
+        .staged_weight_rise (staged_weight_rise[8*channel +: 8]),
+        .staged_weight_fall (staged_weight_fall[8*channel +: 8]),
         .sample_data        (smp_data[128*channel +: 128]),
         .sample_valid       (smp_valid[channel]),
         .window_even        (feed_window[WINDOW_BITS*(2*channel) +: WINDOW_BITS]),

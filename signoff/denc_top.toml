@@ -85,7 +85,7 @@ reason = "MUTE bits and the commit request into the dac domain, the commit ackno
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_file.chan[*].mode", "u_register_file.chan[*].delay", "u_register_file.weight_rise", "u_register_file.weight_fall", "u_register_file.coef[*].value"]
+from = ["u_register_file.chan[*].mode", "u_register_file.chan[*].delay", "u_register_file.chan_weight[*].rise", "u_register_file.chan_weight[*].fall", "u_register_file.coef[*].value"]
 reason = "staged configuration, held stable while a commit is pending and taken into the shadow registers and the restart only on load, which follows from the commit request's synchronizer"
 
 [[crossing]]

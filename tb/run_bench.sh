@@ -7,7 +7,8 @@ threads=${THREADS:-1}
 period=${PERIOD_NS:-1.0}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload partial idle modes delays mute dac_reset apb_reset apb_errors saturation)
+  tests=(workload partial idle modes delays mute dac_reset apb_reset apb_errors saturation
+         workload_weights weights)
 fi
 mkdir -p "$build"
 

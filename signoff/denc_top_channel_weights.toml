@@ -1,144 +1,0 @@
-include = "signoff/denc_top.limits.toml"
-name = "denc_top-channel_weights"
-design = "build/denc_top_channel_weights/src/design.json"
-patience = 3                        # the top runs longer than the default time-outs
-
-[[mode]]
-name = "func"
-sdc = ["sdc/denc_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["sdc/denc_top_shift.sdc"]
-
-[vars]
-stage = "7_3_hold"
-
-# The ECO's final layout, and the patched RTL synthesized with the 1.2 script
-[files]
-synth = "build/denc_top_channel_weights/synth/denc_top.v"
-def = "build/denc_top_channel_weights/$stage.def"
-gds = "build/denc_top_channel_weights/denc_top.gds"
-
-# The 1.2 top's final layout, which the same make run builds. The ECO adds the 48 WEIGHT(1..3)
-# flops and their three clock gates to the APB clock tree, and sweeps the start cells that the
-# change leaves without loads: the 1.2 read and error cones of apb_prdata and apb_pslverr, and the
-# 1.2 repeaters of the shared weight nets to channels 1 to 3. The swept cells are those that
-# flow/denc_top_weights/patch.py lists for this start database (edit.json, "removed").
-[frozen]
-start = "build/denc_top/6_1_eco.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the new registers join the APB clock tree, and the cells that the change leaves dead are swept"
-except = [
-    "u_register_file.chan_weight[*",
-    "_20363_", "rebuffer4510", "rebuffer7488", "rebuffer4535", "rebuffer4532", "rebuffer8202",
-    "_16809_", "rebuffer11168", "rebuffer11167", "remap11201", "_16777_", "_16776_",
-    "rebuffer8161", "remap11195", "_16763_", "_16761_", "_16759_", "_16762_", "rebuffer8159",
-    "remap11194", "_16752_", "_16750_", "remap11058", "_16754_", "_16753_", "rebuffer8157",
-    "remap11191", "_16743_", "_16741_", "remap11190", "_16744_", "_16745_", "rebuffer8155",
-    "remap11193", "_16734_", "_16732_", "remap11192", "_16736_", "_16735_", "rebuffer8163",
-    "rebuffer6933", "remap11082", "_16676_", "_16675_", "_16677_", "_16653_", "_16650_", "_16646_",
-    "_16639_", "_16636_", "_16633_", "_16628_", "_16613_", "_16612_", "_16611_", "_16610_",
-    "_16603_", "_16595_", "remap11081", "remap10272"
-]
-
-# Cell bars, counted by the edit stage before routing and repair: 252 edit cells, 389 repeaters
-# (one for every 50 um of the half perimeter of each touched net) and 62 repair cells (one for
-# each new register or gate and each output net driven anew).
-[[goal]]
-figure = "cells_added"
-max = 703
-
-[[goal]]
-figure = "cells_removed"
-max = 60
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The kit's SRAM has a typical view only, read at every corner. The run-time copy has no power
-# groups, so the 3 mW that [power] adds is each SRAM's whole load. It has no GDS and stays a
-# black box.
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.v"]
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = "build/denc_top/fakeregfile_128x64.lib"
-
-# The tile's final views and layout; its own sign-off run vouches for its GDS
-[[macro]]
-name = "denc_tile"
-lef = "build/denc_tile/views/denc_tile.lef"
-lib = { SS = "build/denc_tile/views/denc_tile_SS.lib", TT = "build/denc_tile/views/denc_tile_TT.lib", FF = "build/denc_tile/views/denc_tile_FF.lib" }
-gds = "build/denc_tile/denc_tile.gds"
-report = "build/signoff/denc_tile/report.json"
-
-# The RTL declares all 41 chain ports. Chains 0 to 31 pass through the tiles as the RTL wires
-# them, and layout stitches chains 32 to 40 through the top's own flops.
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the top's scan flops are swapped after the floorplan and stitched by location after placement, so only the layout has them"
-
-# Scan chain ends, in both modes
-[[timing.port]]
-name = "scan_in"
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "scan_out"
-output_ns = [0.0, 4.0]
-
-# The functional budgets hold in shift too
-[[timing.port]]
-name = "smp_*"
-modes = ["shift"]
-input_ns = [0.0, 0.500]
-
-[[timing.port]]
-name = "code_*"
-modes = ["shift"]
-output_ns = [0.0, 0.350]
-
-[[timing.port]]
-name = "apb_p*"
-modes = ["shift"]
-input_ns = [0.0, 4.500]
-output_ns = [0.0, 4.500]
-
-# STRUCTURE
-
-[[allow]]
-what = "unread_input"
-names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "register bits above 15 are not defined, and unlisted bits are ignored on write"
-
-# CROSSINGS
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_register_file.mute_bits", "u_register_file.request", "u_dac_control.commit_ack", "chan[0].u_channel.cfg_valid"]
-reason = "MUTE bits and the commit request into the dac domain, the commit acknowledge and cfg_valid back into the APB domain, each through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_register_file.chan[*].mode", "u_register_file.chan[*].delay", "u_register_file.weight_rise", "u_register_file.weight_fall", "u_register_file.chan_weight[*].rise", "u_register_file.chan_weight[*].fall", "u_register_file.coef[*].value"]
-reason = "staged configuration, held stable while a commit is pending and taken into the shadow registers and the restart only on load, which follows from the commit request's synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["dac_rst_n", "apb_rst_n"]
-modes = ["func"]
-reason = "each reset is asserted asynchronously at its synchronizer and released on the synchronizer's second edge"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_in"]
-to = ["tiles[*].u_tile.scan_in"]
-reason = "chain inputs of the tiles, captured only in shift, where scan_en makes every scan flop take SI; in func no flop reads them"
