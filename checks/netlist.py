@@ -299,7 +299,7 @@ def pick_module(modules, top):
 
 # LEF
 
-# Size, class and pin directions of every macro and site
+# Size, class, pin directions and pin uses of every macro and site
 def read_lef(paths):
     macros = {}
     for path in paths:
@@ -311,7 +311,7 @@ def read_lef(paths):
             if not words:
                 continue
             if words[0] in ("MACRO", "SITE") and len(words) == 2:
-                current = {"size": None, "class": None, "pins": {}}
+                current = {"size": None, "class": None, "pins": {}, "uses": {}}
                 macros[words[1]] = current
             elif current is None:
                 continue
@@ -324,6 +324,8 @@ def read_lef(paths):
                 current["pins"][pin] = None
             elif words[0] == "DIRECTION" and pin is not None:
                 current["pins"][pin] = words[1].lower()
+            elif words[0] == "USE" and pin is not None:
+                current["uses"][pin] = words[1].lower()
             elif words[0] == "END" and len(words) > 1:
                 if words[1] == pin:
                     pin = None
