@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] spares.tcl]
+
 # The scan inputs and chain outputs that a net reaches through buffers and inverters, each as
 # {object inversions}: a scan flop's instance, or the name of an output port.
 proc chain_successors {net flop_pattern output_bus inversions} {
@@ -25,9 +27,23 @@ proc chain_successors {net flop_pattern output_bus inversions} {
   return $found
 }
 
+# Spare flops found on the chains, by prefix, against the plan of the level. Returns the faults.
+proc check_chain_spares {flops planned} {
+  set spares [lsearch -all -inline -glob $flops "${::spare_prefix}*"]
+  puts "Scan check: [llength $spares] spare flops on the chains, $planned planned"
+  expr {[llength $spares] != $planned}
+}
+
 # Follows each chain from its input port to its output port, and fails unless every scan flop
-# lies on exactly one chain and every chain shifts its input out unchanged.
-proc check_scan_chains {flop_pattern input_bus output_bus chain_count} {
+# lies on exactly one chain, every chain shifts its input out unchanged and the chains hold the
+# planned spare flops. The plan is read from the level's settings unless the count is given.
+proc check_scan_chains {flop_pattern input_bus output_bus chain_count {spare_flops ""}} {
+  if {$spare_flops eq ""} {
+    if {![info exists ::spare_clusters] || ![info exists ::spare_cluster_cells]} {
+      error "scan: no spare cell plan, source the level's settings first"
+    }
+    set spare_flops [spare_flop_count $::spare_clusters $::spare_cluster_cells]
+  }
   set block [ord::get_db_block]
   set seen [dict create]
   set faults 0
@@ -76,8 +92,9 @@ proc check_scan_chains {flop_pattern input_bus output_bus chain_count} {
     puts "Scan check: [expr {$total - [dict size $seen]}] of $total scan flops are on no chain"
     incr faults
   }
+  incr faults [check_chain_spares [dict keys $seen] $spare_flops]
   if {$faults} {
     error "scan: $faults chain faults"
   }
-  puts "Check: $total scan flops on $chain_count chains, each passing its input unchanged"
+  puts "Check: $total scan flops on $chain_count chains, $spare_flops of them spare, each chain passing its input unchanged"
 }
