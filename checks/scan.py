@@ -4,6 +4,7 @@ import random
 import sys
 
 from netlist import BUFFER, INVERTER, fail, pick_module, read_lef, read_verilog
+from spares import LEVELS, Plan, judge_count, spare_prefix
 
 SCAN_FLOP_PREFIX = "SDF"
 
@@ -16,6 +17,7 @@ class Chains:
         self.scan_in = scan_in
         self.scan_out = scan_out
         self.done = {}
+        self.on_chains = {}       # module name: its own flops on its chains
 
     def direction(self, master, pin):
         if master in self.modules:
@@ -83,6 +85,7 @@ class Chains:
             return found
 
         chains = {}
+        visited_flops = set()
         for start in module.bits(self.scan_in) if self.scan_in in module.directions else []:
             net = root(start)
             length = 0
@@ -105,6 +108,7 @@ class Chains:
                     fail(f"module {name}: chain from {start} loops at {what}")
                 visited.add(what)
                 if kind == "flop":
+                    visited_flops.add(what)
                     length += 1
                     parity = not parity
                     path.append(what)
@@ -121,6 +125,7 @@ class Chains:
                 if net is None:
                     fail(f"module {name}: chain from {start} stops at {what}, whose output is unconnected")
         self.done[name] = chains
+        self.on_chains[name] = visited_flops
         return chains
 
 
@@ -145,14 +150,44 @@ judge.add_argument("log")
 arguments = parser.parse_args()
 
 if arguments.command == "trace":
-    modules = read_verilog(arguments.netlist)
+    modules = {}
+    sources = {}
+    for path in arguments.netlist:
+        for name, module in read_verilog([path]).items():
+            modules[name] = module
+            sources[name] = path
     top = pick_module(modules, arguments.top)
     for port in [arguments.scan_enable, arguments.scan_in, arguments.scan_out] + arguments.clocks:
         if port not in top.directions:
             fail(f"module {top.name} has no port {port}")
-    chains = Chains(modules, read_lef(arguments.lef), arguments.scan_in, arguments.scan_out).of(top.name)
+    macros = read_lef(arguments.lef)
+    tracer = Chains(modules, macros, arguments.scan_in, arguments.scan_out)
+    chains = tracer.of(top.name)
     if not chains:
         fail(f"module {top.name} has no chain")
+
+    # FLOPS OFF THE CHAINS AND SPARE FLOPS
+    # Each module is judged on its own flops, so the top's figures leave out the tiles' and a
+    # module without a plan must hold no spare flop.
+    faults = 0
+    for name in sorted(tracer.done):
+        flops = [instance for master, instance, _ in modules[name].instances
+                 if master.startswith(SCAN_FLOP_PREFIX)]
+        off = [flop for flop in flops if flop not in tracer.on_chains[name]]
+        if name in LEVELS:
+            plan = Plan(name, macros)
+            spares = [flop for flop in tracer.on_chains[name] if plan.is_spare(flop)]
+            ok, text = judge_count(plan, len(spares), plan.flops, "flops on the chains", sources[name])
+        else:
+            spares = [flop for flop in tracer.on_chains[name] if flop.startswith(spare_prefix())]
+            ok, text = not spares, f"{len(spares)} spare flops on the chains, none planned"
+        print(f"module {name}: {len(flops)} scan flops, {len(flops) - len(off)} on its chains; {text}")
+        if off:
+            print(f"  {len(off)} off every chain, for example {off[0]}")
+        faults += bool(off) + (not ok)
+    if faults:
+        print("FAIL")
+        sys.exit(1)
     in_bits = top.bits(arguments.scan_in)
     out_bits = top.bits(arguments.scan_out)
     longest = max(chain["length"] for chain in chains.values())

@@ -43,6 +43,11 @@ def read_tcl(path):
         fail(f"cannot read {path}: {error.strerror}")
 
 
+def spare_prefix(root=ROOT):
+    path = root / "flow" / "common" / "spares.tcl"
+    return setting(read_tcl(path), "spare_prefix", path, NAME)
+
+
 # PLAN OF ONE LEVEL
 
 class Plan:
