@@ -104,8 +104,10 @@ VT_TILE_DESIGN ?= $(or $(call latest_def,denc_tile),$(BUILD)/denc_tile/synth/den
 VT_TOP_DESIGN ?= $(or $(call latest_def,$(TOP_LEVEL)),$(BUILD)/denc_top/synth/denc_top.v)
 
 check-vt:
-	$(CHECKS_PYTHON) checks/vt.py --top denc_tile --max-pct $(VT_MAX_SLVT_PCT) -- $(VT_TILE_DESIGN)
-	$(CHECKS_PYTHON) checks/vt.py --top denc_top --max-pct $(VT_MAX_SLVT_PCT) -- $(VT_TOP_DESIGN)
+	$(CHECKS_PYTHON) checks/vt.py --top denc_tile --max-pct $(VT_MAX_SLVT_PCT) --lef $(CHECK_LEF) \
+	  -- $(VT_TILE_DESIGN)
+	$(CHECKS_PYTHON) checks/vt.py --top denc_top --max-pct $(VT_MAX_SLVT_PCT) --lef $(CHECK_LEF) \
+	  -- $(VT_TOP_DESIGN)
 
 # TOP FLOORPLAN
 
