@@ -227,5 +227,5 @@ check-power-ratios: $(CHECKS)/cells/lvt_slvt_cells.v
 
 # The full-load run's power by cell class and drive, from the same power log.
 power-classes:
-	$(CHECKS_PYTHON) checks/power_classes.py --tiles $(words $(POWER_TILES)) \
+	$(CHECKS_PYTHON) checks/power_classes.py --tiles $(words $(POWER_TILES)) --lef $(CHECK_LEF) \
 	  --table $(POWER_DIR)/power_classes.rst $(POWER_DIR)/workload.power.log
