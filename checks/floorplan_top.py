@@ -2,6 +2,7 @@ import argparse
 import sys
 
 from netlist import BUFFER, PHYSICAL_ONLY, fail, read_def, read_lef
+from spares import Plan, judge_count
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--lef", nargs="+", required=True)
@@ -43,7 +44,7 @@ def box(component):
 
 # UTILIZATION
 # Cells and macros over the core, which is the extent of the rows. Taps, fill and decaps are
-# left out, as in the tile's floorplan check.
+# left out, as in the tile's floorplan check. Spare cells count, and the bar is judged with them.
 
 if not design["rows"]:
     fail("the DEF has no rows")
@@ -57,19 +58,29 @@ core = (min(b[0] for b in row_boxes), min(b[1] for b in row_boxes),
         max(b[2] for b in row_boxes), max(b[3] for b in row_boxes))
 core_area = (core[2] - core[0]) * (core[3] - core[1])
 
+plan = Plan(design["name"], macros)
 used = 0.0
-for component in components.values():
+spare_area = 0.0
+spares = 0
+for name, component in components.items():
     master = component["master"]
     if PHYSICAL_ONLY.match(master):
         continue
     width, height = size(master)
     used += width * height
+    if plan.is_spare(name):
+        spares += 1
+        spare_area += width * height
 utilization = 100.0 * used / core_area
 low = arguments.utilization_pct - 0.5
 high = arguments.utilization_pct + arguments.utilization_over_pct
 print(f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, {core_area:.0f} um2; "
-      f"cells and macros {used:.0f} um2")
-judge(low <= utilization <= high, f"utilization {utilization:.1f}% lies in {low:g}% to {high:g}%")
+      f"cells and macros {used:.0f} um2, {spare_area:.1f} um2 of it spare cells")
+print(f"utilization without spare cells {100.0 * (used - spare_area) / core_area:.2f}%, "
+      f"with them {utilization:.2f}%")
+judge(low <= utilization <= high, f"utilization {utilization:.1f}% with spare cells lies in {low:g}% to {high:g}%")
+count_ok, count_text = judge_count(plan, spares, plan.cells, "cells", arguments.def_file)
+judge(count_ok, count_text)
 
 # TILE ROW
 
