@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] denc_tile setup.tcl]
+source [file join [file dirname [info script]] denc_tile settings.tcl]
+source [file join [file dirname [info script]] common spares.tcl]
 
 set failures 0
 
@@ -42,17 +44,32 @@ set top_level [[$tech findLayer $max_routing_layer] getRoutingLevel]
 
 # UTILIZATION AND SHAPE
 # Cells include port buffers and repair, so they may sit up to six points over the sizing.
+# Spare cells count, and the bar is judged with them.
 
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set cell_area 0.0
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE_WELLTAP"} continue
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match "${spare_prefix}*" [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
+  }
 }
 set placed_utilization [expr {$cell_area / $core_area}]
+puts [format "utilization without spare cells %.2f%%, with %.1f um2 of them %.2f%%" \
+  [expr {100 * ($cell_area - $spare_area) / $core_area}] $spare_area [expr {100 * $placed_utilization}]]
 judge [expr {$placed_utilization >= 0.57 - 0.005 && $placed_utilization <= 0.63}] \
-  [format "placed utilization %.1f%% lies in 57%% to 63%%" [expr {100 * $placed_utilization}]]
+  [format "placed utilization %.1f%% with spare cells lies in 57%% to 63%%" [expr {100 * $placed_utilization}]]
+
+set ties [expr {int(ceil(double([spare_cluster_inputs $spare_cluster_cells]) / $spare_pins_per_tie))}]
+set planned_spares [expr {$spare_clusters * ([llength $spare_cluster_cells] + $ties + 1)}]
+judge [expr {$spare_count == $planned_spares}] \
+  "$spare_count spare cells by prefix $spare_prefix, $planned_spares planned in $spare_clusters clusters"
 
 set shape [expr {double([$core dx]) / [$core dy]}]
 judge [near $shape 1.4 0.05] [format "core is %.2f times wider than tall" $shape]
