@@ -6,10 +6,10 @@ CHECKS_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
 CHECK_LEF := $(TECH_LEF) $(SC_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 .PHONY: checks check-reset4 check-gated check-vt check-floorplan-top check-latency check-scan \
-	check-scan-top check-ir-sum check-power-ratios power-classes
+	check-scan-top check-ir-sum check-power-ratios power-classes check-spare-distance
 
 checks: check-reset4 check-gated check-vt check-floorplan-top check-latency check-scan check-scan-top \
-	check-ir-sum check-power-ratios power-classes check-handoff-lef check-handoff-timing
+	check-ir-sum check-power-ratios power-classes check-spare-distance check-handoff-lef check-handoff-timing
 
 # CELL MODELS
 # The kit's RVT models of its logic cells, the project's own models of its flops, latches and
@@ -119,6 +119,16 @@ check-floorplan-top:
 	$(CHECKS_PYTHON) checks/floorplan_top.py --lef $(CHECK_LEF) $(CHECK_TILE_LEF) \
 	  --utilization-pct $(FLOORPLAN_TOP_UTILIZATION_PCT) --channel-max-um $(FLOORPLAN_TOP_CHANNEL_UM) \
 	  -- $(FLOORPLAN_TOP_DEF)
+
+# SPARE CELLS
+# The clusters of each level's final layout and how far they lie from its logic.
+
+SPARE_TILE_DEF ?= $(TILE_FINAL).def
+SPARE_TOP_DEF ?= $(TOP_RELEASED).def
+
+check-spare-distance:
+	$(CHECKS_PYTHON) checks/spare_distance.py --lef $(CHECK_LEF) -- $(SPARE_TILE_DEF)
+	$(CHECKS_PYTHON) checks/spare_distance.py --lef $(CHECK_LEF) $(CHECK_TILE_LEF) -- $(SPARE_TOP_DEF)
 
 # FIGURES OF SIGN-OFF REPORTS
 # Latency from the top's whole sign-off run, else its bench run, and IR drop from the whole
