@@ -170,6 +170,7 @@ if arguments.command == "trace":
     # Each module is judged on its own flops, so the top's figures leave out the tiles' and a
     # module without a plan must hold no spare flop.
     faults = 0
+    prefix = spare_prefix()
     for name in sorted(tracer.done):
         flops = [instance for master, instance, _ in modules[name].instances
                  if master.startswith(SCAN_FLOP_PREFIX)]
@@ -179,7 +180,7 @@ if arguments.command == "trace":
             spares = [flop for flop in tracer.on_chains[name] if plan.is_spare(flop)]
             ok, text = judge_count(plan, len(spares), plan.flops, "flops on the chains", sources[name])
         else:
-            spares = [flop for flop in tracer.on_chains[name] if flop.startswith(spare_prefix())]
+            spares = [flop for flop in tracer.on_chains[name] if flop.startswith(prefix)]
             ok, text = not spares, f"{len(spares)} spare flops on the chains, none planned"
         print(f"module {name}: {len(flops)} scan flops, {len(flops) - len(off)} on its chains; {text}")
         if off:
@@ -188,6 +189,7 @@ if arguments.command == "trace":
     if faults:
         print("FAIL")
         sys.exit(1)
+
     in_bits = top.bits(arguments.scan_in)
     out_bits = top.bits(arguments.scan_out)
     longest = max(chain["length"] for chain in chains.values())
