@@ -29,14 +29,17 @@ module top_feeder #(
   );
 
   // INPUT REGISTER
+  // Each input port drives its register alone. The valid is registered beside the word and
+  // masks it one stage later, so the port's wire carries no gate.
   reg [127:0] input_word;
+  reg         input_valid;
 
   always @(posedge feeder_clk) begin
-    if (clear || !sample_valid)
-      input_word <= 128'd0;
-    else
-      input_word <= sample_data;
+    input_word <= sample_data;
+    input_valid <= sample_valid & !clear;
   end
+
+  wire [127:0] valid_word = input_valid ? input_word : 128'd0;
 
   // BUFFER POINTERS
   // The fill count restarts at the clear and saturates at 128. A word fetched
@@ -64,7 +67,7 @@ module top_feeder #(
     .write_clk     (feeder_clk),
     .write_enable  (1'b1),
     .write_address (write_address),
-    .write_data    (input_word[63:0]),
+    .write_data    (valid_word[63:0]),
     .write_mask    ({64{1'b1}}),
     .read_clk      (feeder_clk),
     .read_enable   (!bypass),
@@ -76,7 +79,7 @@ module top_feeder #(
     .write_clk     (feeder_clk),
     .write_enable  (1'b1),
     .write_address (write_address),
-    .write_data    (input_word[127:64]),
+    .write_data    (valid_word[127:64]),
     .write_mask    ({64{1'b1}}),
     .read_clk      (feeder_clk),
     .read_enable   (!bypass),
@@ -93,7 +96,7 @@ module top_feeder #(
       bypass_word <= 128'd0;
       fetch_live <= 1'b0;
     end else begin
-      bypass_word <= input_word;
+      bypass_word <= valid_word;
       fetch_live <= fill > {1'b0, delay};
     end
   end
