@@ -123,7 +123,8 @@ $(eval $(call equivalence_rules,denc_tile,equivalence,$(BUILD)/denc_tile/synth/d
 
 TILE := $(BUILD)/denc_tile
 POWER_TEST_VCD := $(BUILD)/power_test/workload.vcd
-TILE_SETUP := flow/denc_tile/setup.tcl flow/denc_tile/open.tcl flow/common/checks.tcl $(denc_tile_SDC) \
+TILE_SETUP := flow/denc_tile/setup.tcl flow/denc_tile/open.tcl flow/denc_tile/settings.tcl flow/common/checks.tcl \
+	flow/common/spares.tcl $(denc_tile_SDC) \
 	$(POWER_TEST_VCD)
 
 export TILE_RESULTS := $(TILE)

@@ -109,6 +109,7 @@ puts "SCAN_ENABLE_TREE [dict size $scan_enable_cells]"
 
 proc cell_class {name reference group} {
     set leaf [lindex [split $name /] end]
+    if {[string match spare_* $leaf]} { return spare }
     if {$group eq "clock"} {
         return [expr {[string match ICG* $reference] ? "clock_gate" : "clock_buffer"}]
     }

@@ -80,11 +80,17 @@ class Plan:
         if len(gates) != 1:
             fail(f"{path}: a cluster holds {len(gates)} clock gates, one expected")
 
-        # Inputs are counted as the layout database counts signal inputs, so a CLK pin, whose
-        # LEF use is CLOCK, is not one of them.
-        self.inputs = sum(1 for master in self.cluster_cells
-                          for pin, direction in macros[master]["pins"].items()
-                          if direction == "input" and macros[master]["uses"].get(pin, "signal") == "signal")
+        # Tied inputs as spare_tied_pins gives them: none of the clock gate's, a flop's D and SI,
+        # and every signal input of a logic cell (a CLK pin's LEF use is CLOCK).
+        def tied(master):
+            if CLOCK_GATE.match(master):
+                return 0
+            if FLOP.match(master):
+                return 2
+            return sum(1 for pin, direction in macros[master]["pins"].items()
+                       if direction == "input" and macros[master]["uses"].get(pin, "signal") == "signal")
+
+        self.inputs = sum(tied(master) for master in self.cluster_cells)
         self.ties = math.ceil(self.inputs / self.pins_per_tie)
         self.cluster_size = len(self.cluster_cells) + self.ties + 1
         self.cells = self.clusters * self.cluster_size

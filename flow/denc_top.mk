@@ -74,7 +74,8 @@ endif
 # LAYOUT
 # Each stage reads the database of the one before and writes its own, with a DEF beside it.
 
-TOP_SETUP := flow/denc_top/setup.tcl flow/denc_top/output_hold.tcl flow/denc_top/settings.tcl $(LAYOUT_HOOKS) \
+TOP_SETUP := flow/denc_top/setup.tcl flow/denc_top/output_hold.tcl flow/denc_top/settings.tcl flow/common/spares.tcl \
+	$(LAYOUT_HOOKS) \
 	$(denc_top_SDC) $(TOP_TILE_LEF) \
 	$(TOP_SRAM_LIB) $(TOP_TILE_VIEWS)
 TOP_NETLIST := $(TOP)/synth/denc_top.v

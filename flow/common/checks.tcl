@@ -7,11 +7,21 @@ proc read_checked_sdc {file} {
   }
 }
 
-proc check_constrained {} {
+# Spare flops count among the registers, and their number must be the plan's.
+proc check_constrained {{spare_flops 0}} {
   if {![check_setup -verbose -unconstrained_endpoints -no_clock]} {
     error "constraints: unconstrained endpoints or unclocked registers"
   }
-  puts "Check: every endpoint is constrained and every register clocked"
+  set found 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "${::spare_prefix}*" [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+      incr found
+    }
+  }
+  if {$found != $spare_flops} {
+    error "constraints: $found spare flops, $spare_flops planned"
+  }
+  puts "Check: every endpoint is constrained and every register clocked, the $found spare flops among them"
 }
 
 # Macros must be placed, lie inside the core, sit on the manufacturing grid and overlap nothing.

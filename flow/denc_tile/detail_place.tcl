@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] settings.tcl]
 
 # PORT BUFFERS AND DESIGN REPAIR
 # code_out gets no port buffer of its own. Each bit is driven by an inverter behind its code
@@ -19,7 +20,8 @@ check_placement -verbose
 
 # CHECKS
 
-check_constrained
+check_constrained [spare_flop_count $spare_clusters $spare_cluster_cells]
+check_spare_cells $spare_clusters $spare_cluster_cells
 check_macros
 check_supplies {VDD VSS}
 

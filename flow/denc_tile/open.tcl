@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. common checks.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 
 set results $::env(TILE_RESULTS)
 set stage $::env(STAGE)

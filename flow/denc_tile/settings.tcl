@@ -46,3 +46,21 @@ set filler_cells {}
 foreach vt {L R SL} {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# SPARE CELL SETTINGS
+# The cluster and its count follow from the metal fixes that the plan foresees.
+
+set spare_clusters 8
+set spare_cluster_cells {
+  ICGx2_ASAP7_75t_L
+  SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R
+  NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+  AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_R
+  OR2x2_ASAP7_75t_R
+  XOR2x2_ASAP7_75t_R XNOR2x2_ASAP7_75t_R
+  AO21x1_ASAP7_75t_R OA21x2_ASAP7_75t_R AOI21x1_ASAP7_75t_R
+  AO221x1_ASAP7_75t_R
+  INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R
+  BUFx2_ASAP7_75t_R
+}

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] settings.tcl]
 
 # PORT BUFFERS
 
@@ -8,5 +9,10 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 # GLOBAL PLACEMENT
 
 global_placement -density 0.60 -timing_driven -pad_left 1 -pad_right 1
+
+# SPARE CELLS
+
+place_spare_clusters $spare_clusters $spare_cluster_cells
+check_spare_cells $spare_clusters $spare_cluster_cells
 
 save_stage

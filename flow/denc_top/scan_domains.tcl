@@ -55,6 +55,7 @@ proc check_top_chains {chains} {
     set block [ord::get_db_block]
     set faults 0
     set on_chains 0
+    set chain_flops {}
     foreach chain $chains {
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         set length 0
@@ -73,6 +74,7 @@ proc check_top_chains {chains} {
             }
             incr length
             incr inversions
+            lappend chain_flops [$object getName]
             set net [[$object findITerm QN] getNet]
         }
         if {$end ne "scan_out\[$chain\]" || $inversions % 2} {
@@ -82,8 +84,9 @@ proc check_top_chains {chains} {
         incr on_chains $length
     }
     set scan_flops [llength [lsearch -all [lmap inst [$block getInsts] { [$inst getMaster] getName }] SDFH*]]
+    incr faults [check_chain_spares $chain_flops [spare_flop_count $::spare_clusters $::spare_cluster_cells]]
     if {$faults || $on_chains != $scan_flops} {
         error "scan stitch: $faults chain faults, $on_chains of $scan_flops scan flops on the chains"
     }
-    puts "Check: $scan_flops scan flops on the top's chains, each passing its input unchanged"
+    puts "Check: $scan_flops scan flops on the top's chains, spare flops included, each passing its input unchanged"
 }

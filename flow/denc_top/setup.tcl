@@ -60,6 +60,7 @@ set_wire_rc -clock -layer M5
 # at FF once the wires were extracted, so code_out hold read 5 ps better and smp_* hold 3 ps
 # worse than sign-off. Each stage reads the SDC again once its wires are estimated or extracted.
 source [file join [file dirname [info script]] output_hold.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 proc read_constraints_on_wires {} {
     read_sdc $::env(TOP_SDC)
     set_propagated_clock [all_clocks]
