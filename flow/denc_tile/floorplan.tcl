@@ -1,12 +1,24 @@
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] settings.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech_db [ord::get_db]
 
-# CORE SIZE
-# The core is sized for the netlist after the scan swap, so each plain flop counts at the area
-# of its scan twin.
+# FROZEN OUTLINE
+# Die, core, rows and sites are those of release 1.3, so that the abstract and the top's row of
+# tiles stay as they are. The cells are counted after the scan swap, each plain flop at the area
+# of its scan twin, and the floorplan stops when they would need more than a point over the
+# planned utilization, rather than grow.
+
+set sites 1534
+set rows 219
+set site_width 0.054
+set row_height 0.27
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set die_width [expr {$core_width + 2 * $core_space}]
+set die_height [expr {$core_height + 2 * $core_space}]
 
 set synthesized_area 0.0
 set scan_growth 0.0
@@ -21,22 +33,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-set site_width 0.054
-set row_height 0.27
-set core_area [expr {($synthesized_area + $scan_growth) / $utilization}]
-set sites [expr {round(sqrt($core_area * $aspect_ratio) / $site_width)}]
-set rows [expr {round($core_area / ($sites * $site_width) / $row_height)}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2 * $core_space}]
-set die_height [expr {$core_height + 2 * $core_space}]
+set core_area [expr {$core_width * $core_height}]
+set cell_area [expr {$synthesized_area + $scan_growth}]
+set spare_area [spare_plan_area $spare_clusters $spare_cluster_cells]
+set cell_utilization [expr {$cell_area / $core_area}]
+set spare_utilization [expr {($cell_area + $spare_area) / $core_area}]
 
 puts [format "Floorplan: cells %.1f um2 as synthesized, %.1f um2 after the scan swap" \
-  $synthesized_area [expr {$synthesized_area + $scan_growth}]]
-puts [format "Floorplan: core %.3f x %.3f um (%d rows of %d sites), %.1f um2 at %.0f%%, aspect %.2f" \
-  $core_width $core_height $rows $sites [expr {$core_width * $core_height}] [expr {100 * $utilization}] \
-  [expr {$core_width / $core_height}]]
+  $synthesized_area $cell_area]
+puts [format "Floorplan: core %.3f x %.3f um (%d rows of %d sites), %.1f um2, aspect %.2f" \
+  $core_width $core_height $rows $sites $core_area [expr {$core_width / $core_height}]]
 puts [format "Floorplan: die %.3f x %.3f um" $die_width $die_height]
+puts [format "Floorplan: utilization %.2f%% without spare cells, %.2f%% with %d clusters of %.1f um2 (planned %.0f%%)" \
+  [expr {100 * $cell_utilization}] [expr {100 * $spare_utilization}] $spare_clusters \
+  [expr {$spare_area / $spare_clusters}] [expr {100 * $utilization}]]
+if {$spare_utilization > $utilization + 0.01} {
+  error [format "the cells need %.2f%% of the frozen core, over a point above the planned %.0f%%" \
+    [expr {100 * $spare_utilization}] [expr {100 * $utilization}]]
+}
 
 # ROWS AND TRACKS
 

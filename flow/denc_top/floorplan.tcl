@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] settings.tcl]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -66,30 +67,45 @@ set utilization 0.52
 # every strap reaches it.
 set south_margin [expr {2 * $row_height}]
 
+# FROZEN OUTLINE
+# The core's width follows from the row of tiles, and its height is that of release 1.3, so that
+# the north pins and the SRAMs stay where they were. The floorplan stops when the cells would
+# need more than a point over the planned utilization, rather than grow.
+set core_rows 427
+
 set tile_area [expr {8 * $tile_width * $tile_height}]
 set sram_area [expr {8 * $sram_width * $sram_height}]
-set core_area [expr {($tile_area + $sram_area + $cell_area) / $utilization}]
+set spare_area [spare_plan_area $spare_clusters $spare_cluster_cells]
 set width [expr {8 * $tile_width + 9 * $channel}]
 set width [expr {ceil($width / $site_width - 1e-6) * $site_width}]
-set height [expr {ceil($core_area / $width / $row_height - 1e-6) * $row_height}]
+set height [expr {$core_rows * $row_height}]
+set core_area [expr {$width * $height}]
 
 # The north strip must hold an SRAM with its halos and the input registers.
 set row_top [expr {$south_margin + $strip_height + $halo_y + $tile_height}]
 set least_height [expr {$row_top - $south_margin + 3 * $halo_y + $sram_height + $input_room}]
 if {$height < $least_height} {
-    set height [expr {ceil($least_height / $row_height - 1e-6) * $row_height}]
+    error [format "the frozen core is %.3f um tall, under the %.3f um that the north strip needs" $height $least_height]
 }
 set core_top [expr {$south_margin + $height}]
 
+set fixed_area [expr {$tile_area + $sram_area}]
+set cell_utilization [expr {($fixed_area + $cell_area) / $core_area}]
+set spare_utilization [expr {($fixed_area + $cell_area + $spare_area) / $core_area}]
+
 puts [format "tiles       8 x %.3f x %.3f um = %.0f um2" $tile_width $tile_height $tile_area]
 puts [format "SRAMs       8 x %.3f x %.3f um = %.0f um2" $sram_width $sram_height $sram_area]
-puts [format "top cells   %.0f um2" $cell_area]
-puts [format "core        %.0f um2 at %.0f%%, row of 8 tiles and 9 channels %.3f um wide" \
-    $core_area [expr {100 * $utilization}] $width]
-puts [format "core        %.3f x %.3f um = %.0f um2, utilization %.1f%%" $width $height \
-    [expr {$width * $height}] [expr {100 * ($tile_area + $sram_area + $cell_area) / ($width * $height)}]]
+puts [format "top cells   %.0f um2, spare cells %.1f um2 in %d clusters" $cell_area $spare_area $spare_clusters]
+puts [format "core        %.3f x %.3f um = %.0f um2 (%d rows), row of 8 tiles and 9 channels" \
+    $width $height $core_area $core_rows]
+puts [format "utilization %.2f%% without spare cells, %.2f%% with them (planned %.0f%%)" \
+    [expr {100 * $cell_utilization}] [expr {100 * $spare_utilization}] [expr {100 * $utilization}]]
 puts [format "die         %.3f x %.3f um = %.0f um2, with %.2f um below the core" $width $core_top \
     [expr {$width * $core_top}] $south_margin]
+if {$spare_utilization > $utilization + 0.01} {
+    error [format "the cells need %.2f%% of the frozen core, over a point above the planned %.0f%%" \
+        [expr {100 * $spare_utilization}] [expr {100 * $utilization}]]
+}
 
 initialize_floorplan -die_area [list 0 0 $width $core_top] \
     -core_area [list 0 $south_margin $width $core_top] -site asap7sc7p5t
