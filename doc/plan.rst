@@ -13,6 +13,10 @@ channel control, the APB register file and the tile row. This document is the sp
 Port and register tables are in the interface description, integration notes in the
 integration document.
 
+It describes release 1.4, a new build of both levels. The per-channel glitch weights of release
+1.3 are in the sources, the feeder's input stage is changed, both outlines are fixed at those of
+1.3, and both levels carry spare cells for metal fixes.
+
 Parameters
 ----------
 
@@ -49,8 +53,10 @@ In one cycle, lane k of channel c is ``smp_data[128c+16k +: 16]``, lane 0 being 
 sample. ``smp_valid[c]`` qualifies the channel's whole word. A word whose valid is low is
 taken as eight zero samples and still counts as a word of the stream.
 
-Each channel writes its 128-bit word into two ``fakeregfile_128x64`` SRAMs every cycle, lanes
-0-3 into the west SRAM and lanes 4-7 into the east one, at a free-running write address. The
+The feeder captures each channel's word and its valid in an input register, and masks the
+word with the registered valid one stage later (Input stage below). Each channel writes the
+masked 128-bit word into two ``fakeregfile_128x64`` SRAMs every cycle, lanes 0-3 into the west
+SRAM and lanes 4-7 into the east one, at a free-running write address. The
 read address is the write address minus the channel's delay D (0 to 127). D = 0 is served by a
 bypass register because the SRAM cannot read an entry in the cycle it is written.
 
@@ -166,10 +172,10 @@ Stages at D = 0, counted in ``dac_clk`` edges from the capture of a word (edge 1
      - register
      - where
    * - 1
-     - input register
+     - input register and its valid register
      - feeder
    * - 2
-     - SRAM write and bypass register
+     - SRAM write and bypass register, from the masked word
      - feeder
    * - 3
      - read register
@@ -221,6 +227,29 @@ With D >= 1 the word captured at edge n is written at edge n+1, read at edge n+1
 address (write address - D) and loaded into the read register at edge n+2+D, so the read
 register holds the same word at the same edge whether D is 0 or not.
 
+Input stage
+~~~~~~~~~~~
+
+Each sample port drives its input register alone. The valid is registered beside the word,
+and the masking moves behind the register:
+
+    input_word <= smp_data[128c +: 128]
+
+    input_valid <= smp_valid[c] & !clear
+
+    valid_word = input_valid ? input_word : 0
+
+``valid_word`` feeds the SRAM write data and the bypass register. ``clear`` is
+``restart_q | dac_reset``, so a word captured at a restart edge or in reset reads as zeros, as
+it did when the input register itself loaded zeros. The latency stays 16 cycles.
+
+Up to release 1.3 the masking sat ahead of the input register. The worst path of the top at SS
+then ran from ``smp_valid[c]`` through an AND per bit to 45 loads, and placement repair
+buffered that net, which cost 92 ps (run record "Setup of the top at SS in release 1.2").
+
+We rejected an extra stage of raw input registers ahead of the masking. It would add 512 flops
+at 1 GHz, about 1.2 mW or 7% of the top's own power, where the allowance is 1%.
+
 Partner exchange
 ~~~~~~~~~~~~~~~~
 
@@ -245,13 +274,32 @@ Control
 
 All control of one channel is in its channel slice, in the ``dac_clk`` domain. Coefficients
 are common to all channels. Mode, delay and the glitch weights are per channel. Up to release
-1.2 one weight pair served all four channels (see Release 1.3: per-channel glitch weights).
+1.2 one weight pair served all four channels (see Per-channel weights in release 1.3).
+
+The four analog DAC cores switch with different glitch energy, so each channel has its own
+WEIGHT(c) register at 0x080 + 4c with w_rise and w_fall. Each channel loads its own pair at
+COMMIT and compares it in ``change``, so a commit that changes WEIGHT(c) alone restarts channel
+c alone and the others run on without a gap.
 
 Register equations
 ~~~~~~~~~~~~~~~~~~
 
 Each line gives a register's next value from the values before the edge. The equations are
 the reference for the model and the RTL, and any timing of the ports follows from them.
+
+apb domain, per channel c (staged weights in ``u_register_file``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - next value
+   * - ``chan_weight[c].rise``, ``chan_weight[c].fall``
+     - 0 when ``apb_reset``, else ``apb_pwdata[7:0]`` and ``apb_pwdata[15:8]`` on an accepted
+       write to 0x080 + 4c, else hold (clock gate ``chan_weight[c].u_gate``)
+
+The other staged registers (``chan[c]``, ``coef[i]``) follow the same pattern, each with its own
+gate. Slice c takes ``staged_weight_rise[8c +: 8]`` and ``staged_weight_fall[8c +: 8]``.
 
 dac domain, common:
 
@@ -277,7 +325,8 @@ dac domain, common:
    * - ``load`` (one copy per slice)
      - ``dac_reset ? 0 : commit_load``
    * - shadow configuration
-     - defaults when ``dac_reset``, else the staged registers when ``load``, else hold
+     - defaults when ``dac_reset``, else the staged registers when ``load`` (channel c takes
+       CHANc, WEIGHT(c) and the three coefficient sets), else hold
    * - ``cfg_valid``
      - ``dac_reset ? 0 : (load | cfg_valid)``
 
@@ -296,6 +345,8 @@ dac domain, per channel c:
      - ``!mute_next & (mute_q | (load & change))``
    * - ``ctl_hold``
      - ``dac_reset | mute_q | restart_q | !live`` of the word entering the window register
+   * - ``input_valid`` (feeder)
+     - ``smp_valid[c] & !(restart_q | dac_reset)`` on every edge that the feeder's gate passes
 
 ``change`` is true when the staged set differs from the shadow set in this channel's mode or
 delay, in any coefficient or in either of this channel's weights. ``ctl_mute`` is ``mute_q``
@@ -314,8 +365,9 @@ Restart and hold
 
 A restart of a channel is the edge at which ``restart_q`` is sampled high (edge r). It
 happens one edge after the channel is unmuted, and one edge after a load that changes its
-configuration while it runs. At edge r the channel's input, bypass, read, lookahead and
-window registers load zeros and the buffer fill count starts again.
+configuration while it runs. At edge r the channel's input valid, bypass, read, lookahead and
+window registers load zeros and the buffer fill count starts again. The word in the input
+register is then masked to zeros.
 
 Every word captured at or before edge r is dead: it reads as eight zero samples and is not
 live. The first new word, W0, is the one captured at edge r+1. A read of a buffer entry that
@@ -395,7 +447,7 @@ register of a domain sees its assertion and its release at the same edge.
 - A dac reset alone returns the shadow configuration to its defaults (NRZ, D = 0, c0 = 256 and
   other taps 0 in all three sets, weights 0), clears ``cfg_valid`` and so mutes every channel
   until the next commit completes. Samples are ignored while the internal dac reset is
-  asserted: the input registers load zeros.
+  asserted, because the input valid registers load 0 and the captured words read as zeros.
 - An APB reset alone returns the register file to its defaults. The MUTE bits reset to 1,
   which mutes every channel within a few dac cycles. The dac domain keeps its loaded
   configuration, and STATUS.STALE shows that the staged set may differ from it until the next
@@ -418,7 +470,8 @@ Clocks, gating and test
      - registers
    * - feeder, per channel
      - ``!mute_q | dac_reset``
-     - input, bypass, read, lookahead, window registers, buffer pointers, SRAM clocks
+     - input and input valid, bypass, read, lookahead, window registers, buffer pointers, SRAM
+       clocks
    * - tile datapath
      - ``!ctl_mute | reset``
      - window input register to encoder and count stages
@@ -430,12 +483,22 @@ Clocks, gating and test
      - 308 code flops
    * - staged and shadow configuration
      - write or load enable
-     - APB staged registers, shadow registers
+     - APB staged registers, one gate each for MUTE, CHAN(c), COEF(m, k) and WEIGHT(c)
+       (``chan_weight[c].u_gate``), shadow registers
+   * - spare cluster (layout only)
+     - tied high
+     - the cluster's two spare flops
 
 Operand isolation holds the multiplier inputs of idle lanes at zero: lanes 2 and 3 in the
 half-rate modes. Every gate's enable is forced open while its domain is in reset, so
 synchronous resets act. The clock gate's test enable is ``scan_en``. The target is 90% of
-flops behind clock gates.
+flops behind clock gates, and the spare flops count with the rest.
+
+The WEIGHT(c) gates are ordinary gates of the RTL, so the tree builder treats them like every
+other gate. The top's timing report gives the mean clock arrival of each APB register group and
+fails unless each WEIGHT(c) group lies within the spread of the other groups' means. On a trial
+layout after the tree the WEIGHT(c) groups were clocked at 310.6 to 312.4 ps against 307.5 to
+315.2 ps for the others.
 
 Clock gates, synchronizers and SRAMs sit behind wrappers (``cg_cell``, ``sync_2ff``,
 ``rst_sync``, ``sram_2p_128x64``). Control registers use synchronous resets, because no ASAP7
@@ -446,7 +509,8 @@ Scan chains are per clock domain, none ends on a synchronizer's first stage, and
 synchronizers stay off them. The tile has four chains (``scan_in[3:0]``). The top has 41: 32
 through the tiles (top chain 4t+j is tile t's chain j), eight for its own ``dac_clk`` flops
 and one for ``apb_clk``. In the RTL the scan outputs are tied low; the chains are stitched
-after placement. The tile's chains are stitched again once its clock tree stands, leaf by leaf,
+after placement. The spare flops join the chains of their level like every other flop, 16 in
+the tile and 40 on the top's own chains. The tile's chains are stitched again once its clock tree stands, leaf by leaf,
 so that nearly every shift hop joins two flops of one leaf and needs no hold cell.
 
 Crossings
@@ -464,8 +528,9 @@ Crossings
    * - ``commit_req`` (APB)
      - ``req_sync``
      - two-flop synchronizer
-   * - staged configuration (APB)
-     - shadow registers
+   * - staged configuration (APB): ``chan[*].mode``, ``chan[*].delay``,
+       ``chan_weight[*].rise``, ``chan_weight[*].fall``, ``coef[*].value``
+     - shadow registers, ``restart_q`` through ``change``
      - qualified by ``load``, stable while pending
    * - ``commit_ack`` (dac)
      - ``ack_sync``
@@ -479,8 +544,34 @@ Each is bounded by set_max_delay below one ``dac_clk`` period, with set_false_pa
 Floorplan
 ---------
 
-Both outlines are derived from the cell area of their first synthesis, the tile's at TAPS = 9
-(see Sizing).
+Both outlines were derived in release 1.0 from the cell area of their first synthesis, the
+tile's at TAPS = 9 (see Sizing), as derived below. In release 1.4 the floorplan scripts no
+longer size the core from the synthesized area. They hold the outlines of
+release 1.3 as fixed rows and sites, report the utilization with and without the spare cells,
+and stop when it would exceed the planned 57% (tile) or 52% (top) by more than a point.
+
+Sizing from the synthesized area would have added a row to the top. That gives 89,396 um2,
+over the 89,200 um2 of the specification, and moves the top's north pins and SRAMs (design
+review, release 1.4, R1).
+
+.. list-table:: Fixed outlines and floorplan utilization of release 1.4
+   :header-rows: 1
+
+   * - level
+     - core (um)
+     - die (um)
+     - utilization without spare cells
+     - with spare cells
+   * - tile
+     - 82.836 x 59.130, 219 rows of 1,534 sites
+     - 84.996 x 61.290 = 5,209.4 um2
+     - 57.05%
+     - 57.50%
+   * - top
+     - 769.986 x 115.290, 427 rows, 0.54 um above the south edge
+     - 769.986 x 115.830 = 89,187 um2
+     - 51.97%
+     - 52.03%
 
 Tile
 ~~~~
@@ -543,9 +634,9 @@ The eight tiles sit in one row along the south edge, R0, in tile order west to e
 north strip holds, above each channel's tile pair, its sample pins, feeder slice and SRAM pair.
 The two SRAMs of a pair face each other with the feeder between them (west one MY, east one
 R0), since their pins are on one edge. The APB and scan ports are on the west edge, the
-clock pin in the middle of the north edge. In the 1.2 layout the register file lies in the
+clock pin in the middle of the north edge. In the 1.2 layout the register file lay in the
 middle of the die (x = 320 to 390 um), beside the channels' shadow registers, and only the APB
-reset synchronizer stays by the west pins. Signal routing is M2 to M7, the power
+reset synchronizer stayed by the west pins. Signal routing is M2 to M7, the power
 mesh M8 and M9, joined to the tiles' M6 pins, with a macro grid over each SRAM pair's M4
 supply pins.
 
@@ -583,14 +674,188 @@ line that edge on M5 and stop the grid's M5 straps half a micron short of it, so
 edge would join the grid only in the channels between tiles. With the margin, the first rail
 is VSS at 0.54 um and every strap lands on it.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a fix of the control logic can be made in
+metal on the existing base layers.
+
+Kinds of fix
+~~~~~~~~~~~~
+
+The metal fixes we foresee are in the control logic, of these kinds:
+
+- Register file and its decode. A new register bit needs a flop, its clock gate and a decode
+  term (AND2 or NOR2, NAND2 where the term is inverted).
+- Channel control and commit logic. A changed term of ``change``, ``restart_q`` or the
+  handshake needs a compare (XOR2, XNOR2) and AND-OR terms (AO21, OA21, AOI21).
+- Feeder control. A select or a read-back needs a small mux, built from AO221 or AO21.
+- The tile's mode, mute and glitch control. Enable terms need AND2, OR2 and NOR2, and a
+  polarity fix needs an inverter.
+- A load fix needs a buffer.
+
+A typical fix is a handful of gates and one or two flops with their gating. One cluster holds
+that, with two of each common two-input gate and two inverters, so a fix can usually be made
+from the nearest cluster alone.
+
+.. list-table:: One cluster, about 2.8 um2
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``ICGx2_ASAP7_75t_L``
+     - 1
+     - clock gate of the spare flops
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - a new register bit, scan flop
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``, ``AND2x2_ASAP7_75t_R``
+     - 2 each
+     - decode terms, enables, synchronous reset
+   * - ``OR2x2_ASAP7_75t_R``
+     - 1
+     - enable terms
+   * - ``XOR2x2_ASAP7_75t_R``, ``XNOR2x2_ASAP7_75t_R``
+     - 1 each
+     - compares
+   * - ``AO21x1_ASAP7_75t_R``, ``OA21x2_ASAP7_75t_R``, ``AOI21x1_ASAP7_75t_R``
+     - 1 each
+     - AND-OR terms, a two-way mux with an inverter
+   * - ``AO221x1_ASAP7_75t_R``
+     - 1
+     - a select or read-back mux
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - polarity fixes
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - a load fix
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 4
+     - ties the 39 free inputs, 12 to a cell
+   * - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - ties the clock gate's enable
+
+That is 24 cells. The 39 tied inputs are the flops' D and SI and the 35 inputs of the logic
+cells.
+
+Count and placement
+~~~~~~~~~~~~~~~~~~~
+
+The count follows from the distance a fix may span. We want most logic of the tile within
+about 20 um of a cluster. Eight clusters in four columns and two rows split the tile's
+82.836 x 59.130 um core into regions of 20.7 x 29.6 um, whose corners lie 18.0 um from their
+centre. At the top the logic lies mostly in the north strip over the whole 770 um width. One cluster
+for about every 40 um of width keeps that logic within about 20 um along the strip, and
+rounding up gives 20 clusters, 38.5 um apart. The top's logic also sits in the channels between tiles and in the ``code_out``
+strip south of the tile row, far from any centre in the strip, so its largest distance is much
+longer.
+
+.. list-table:: Spare cells by level
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - cells
+     - spare flops
+     - area (um2)
+     - share of the core area at the floorplan
+     - largest distance from a logic cell (trial layout)
+   * - tile
+     - 8
+     - 192
+     - 16
+     - about 22
+     - 0.45 points (57.05% to 57.50%)
+     - 21.4 um
+   * - top
+     - 20
+     - 480
+     - 40
+     - about 56
+     - 0.06 points (51.97% to 52.03%)
+     - about 80 um
+
+The eight tiles hold 1,536 spare cells more. ``make check-spare-distance`` gives the spare
+share of the cells and of their area on each level's routed DEF, with the cluster centres and
+the largest distance, and the release run gives these figures.
+
+The clusters are placed right after global placement, at k-means centres of the level's logic
+cells (port buffers left out). Each centre is then moved to the logic cell nearest it, so that
+it never falls on a macro, and detailed placement legalizes the cluster beside that logic.
+Every spare cell is named ``spare_cNN_*`` for cluster NN.
+
+Clock, reset and test
+~~~~~~~~~~~~~~~~~~~~~
+
+The cluster's clock gate takes the clock of the nearest clock gate of the design, ``dac_clk``
+in the tile and ``dac_clk`` or ``apb_clk`` at the top, whichever gate is nearer. The gate thus
+becomes a leaf of the tree, so a spare flop taken into use needs no new clock buffer.
+
+The gate's enable is tied high by the cluster's tie-high cell. We first tied it low, and
+sign-off's equivalence check then left half the spare flops undecided, because a register that
+holds its state has no counterpart in the RTL. A flop that loads its tied-low D on every edge
+is a constant to the check, so with the enable high the check passes and the timer clocks the
+spare flops. The cost is the clock power of one gate and two flop clock pins per cluster, which
+the power check reports.
+
+The spare flops' D is tied low, and they sit on the scan chains like every other flop (SE on
+the scan enable, SI and QN stitched), so a flop taken into use is already shift-tested. No
+flop of the library has an asynchronous reset. A fix that needs a reset builds a synchronous
+one with a spare AND2 or NOR2 from the level's registered reset, as the design's own registers
+do, and may retie the gate's enable from the tie-high cell to a functional enable.
+
+Logic and tie cells are dont_touch. The flops and the gate are not, because the tree builder
+and the chain stitch must connect them, and a dont_touch flop stops the tree builder.
+
+Every project check treats spare cells by their prefix and checks their count against the
+plan: the placement check of constraints (spare flops among the clocked registers), the chain
+checks of both levels, scan shift, the gated share, the Vt share, the floorplan checks, the
+power classes (spare cells as a class of their own) and ``make check-spare-distance``.
+
+Layers of a metal fix
+~~~~~~~~~~~~~~~~~~~~~
+
+A metal fix may change M1 to M7 at the top. In the tile it may change M1 to M6, but not the M6
+bands reserved for the top's east-west buses. These are the middle third of each fifth of the
+tile height:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - y (um)
+   * - 0
+     - 4.086 to 8.172
+   * - 1
+     - 16.344 to 20.430
+   * - 2
+     - 28.602 to 32.688
+   * - 3
+     - 40.860 to 44.946
+   * - 4
+     - 53.118 to 57.204
+
 RTL freeze
 ----------
 
 The RTL is frozen at commit bcdae81, which set TAPS = 9. All ten testbench runs, coverage and
 mutants pass at both levels on it, and the tile's whole sign-off found no functional fault.
 From here an RTL change needs a reason from a report, a review finding or a failing test.
-Release 1.3 changes the function by a patch on a copy of the RTL (see Release 1.3: per-channel
-glitch weights). The frozen RTL and scripts stay, so make still rebuilds the databases of 1.2.
+Releases up to 1.2 keep that RTL. Release 1.3 changed the function by patches on a copy of it.
+
+Release 1.4 changes the RTL twice, each for a written reason:
+
+- The per-channel weights are in the sources (``rtl/top_register_file.v``, the model, the case
+  generator and cases, the testbench), because 1.3 specified them. The four WEIGHT(c)
+  registers are one generate block ``chan_weight[c]``, and channel 0 no longer keeps the 1.2
+  names ``weight_rise``, ``weight_fall`` and ``u_weight_gate``.
+- The feeder's input stage (``rtl/top_feeder.v``, see Input stage), because of the worst setup
+  path of the 1.2 top.
+
+Release 1.3 stays buildable from its own commit, 7c924e7.
 
 Port budgets
 ------------
@@ -626,6 +891,17 @@ one period with the setup uncertainty of 30 ps.
    * - tile ``xe_code_in``, ``xw_code_in``
      - input 400 ps
      - 130 ps of channel between tiles; 570 ps for the AND terms and first carry-save levels
+
+``apb_prdata`` and ``apb_pslverr`` are combinational from ``apb_paddr``, with
+10,000 - 2 x 4,500 - 30 = 970 ps between the two APB budgets. The read mux holds the four
+WEIGHT(c) entries, and the path must close at SS.
+
+Output hold budgets are given as a pair against the reference register in the SDC. The flow
+keeps that pair, sets its minimum again to the late less the early arrival there, which never
+binds, and adds the minimum counted from the early arrival with ``-add_delay``. This is done
+for ``code_out``, ``scan_out`` and the APB outputs, so the layout tool's warning that a
+minimum output delay lies over the maximum appears in no log (run record "Output hold budgets
+of the top"). Sign-off's SDC keeps the budgets counted from the mean clock arrival.
 
 Sizing
 ------
@@ -690,7 +966,7 @@ Time base: ``dac_clk`` has period P (``+period_ns``, 1.0 by default) and rises a
    * - F
      - 1
      - bit 0: check ``code_out`` after edge k; bit 1: the workload's sustained window; bit 2:
-       the latency marker word is captured at edge k
+       the latency marker word is captured at edge k; bit 3: a watched window around a commit
    * - CODE
      - 616
      - expected ``code_out[2463:0]``, compared at time (k+1)·P when F bit 0 is set
@@ -756,193 +1032,24 @@ time, the APB file having one line for every ten dac lines.
      - unmapped and misaligned addresses, writes while a commit is pending, mode 3
    * - ``test=saturation``
      - full-scale inputs and coefficients, saturation of y, of neg(y) and of corr
+   * - ``test=workload_weights``
+     - the full load of ``test=workload`` with a weight pair of its own in each channel
+   * - ``test=weights``
+     - restarts by weight, register access and errors of WEIGHT(c), each reset alone
 
-Release 1.3: per-channel glitch weights
----------------------------------------
+The other cases write one weight pair into all four WEIGHT(c) registers, so the power
+workloads compare with releases up to 1.2, which wrote that pair once at 0x080. In a watched
+window the bench requires exactly one run of mid-scale codes on each channel whose weights changed and none on
+any other (verification notes, Per-channel weights). The testbench is the locked testbench of
+release 1.3.
 
-The four analog DAC cores switch with different glitch energy, so release 1.3 sets the
-glitch-correction weights per channel. WEIGHT(c) at 0x080 + 4c holds w_rise and w_fall of
-channel c (interface description, Registers). Each channel loads its own pair at COMMIT and
-compares it in ``change``, so a commit that changes WEIGHT(c) alone restarts channel c alone
-and the others run on without a gap. The ports, the tile, the pipeline and its latency of 16
-cycles, the modes, mute, both resets and the commit handshake are those of 1.2.
+Per-channel weights in release 1.3
+----------------------------------
 
-We make the change as a functional ECO on the routed and signed-off top of release 1.2
-(commit 2e1cc30), so the tile and the top's placement, clock tree and routing stay as signed
-off.
-
-RTL change
-~~~~~~~~~~
-
-The change is a patch that make applies to a copy of the sources. The frozen RTL and scripts
-are not touched.
-
-.. list-table::
-   :header-rows: 1
-
-   * - channel
-     - staged registers in ``u_register_file``
-     - clock gate
-   * - 0
-     - ``weight_rise``, ``weight_fall``, the register of 1.2
-     - ``u_weight_gate``
-   * - 1 to 3
-     - ``chan_weight[c].rise``, ``chan_weight[c].fall``, 16 bits each channel
-     - ``chan_weight[c].u_gate``
-
-Channel 0 keeps the 1.2 names, so its flops and gate are the ones already in the layout. The
-decode gains ``select_weight[3:0]``, which joins the other staged selects in the error and
-mapped terms, and the read mux gains three entries. ``staged_weight_rise`` and
-``staged_weight_fall`` widen to 32 bits, and the top gives slice c bits ``[8c +: 8]``. The slice
-itself is unchanged, since it already loads and compares the 8-bit weights at its inputs.
-
-ECO flow
-~~~~~~~~
-
-The ECO is a make stage that starts from the 1.2 top's final database (``6_1_eco``) of the
-same make run.
-
-1. The patched RTL is synthesized with the synthesis script and settings of 1.2.
-2. A script compares the patched netlist with the 1.2 database and copies in the logic of the
-   changed points. These are the 48 new flops, the 3 new clock gates and the outputs
-   ``apb_prdata`` and ``apb_pslverr``, whose cones change. Every existing gate whose function
-   and inputs match is reused.
-3. Channels 1 to 3 keep their own 1.2 gates, and only their staged weight inputs are
-   reconnected to the new registers. A ``dac_clk`` gate that must be replaced is placed at the
-   old one's site.
-4. The script sweeps only the cells that the change leaves dead. These are the old read and
-   error cones where they were replaced, and the 1.2 repeaters on the shared weight nets to
-   channels 1 to 3.
-5. The new flops are scan flops stitched into chain 40, the ``apb_clk`` chain. The new gates
-   take ``scan_en`` on their test pin and hang on the ``apb_clk`` tree beside the existing
-   gates.
-6. Only new cells are placed and legalized. Every start cell is held, neither moved nor
-   resized, in every repair.
-7. The changed nets are routed incrementally, and setup and hold are repaired on extracted
-   wires at SS and FF.
-8. Fill, GDS and the hand-off views of 1.3 follow as for 1.2.
-
-Placement from budgets
-~~~~~~~~~~~~~~~~~~~~~~
-
-Each WEIGHT(c) group, 16 flops and their gate, sits between two budgets.
-
-.. list-table::
-   :header-rows: 1
-
-   * - side
-     - path
-     - budget (ps)
-   * - APB
-     - ``apb_pwdata`` and ``apb_paddr`` pins on the west edge to the flops and the gate enable
-     - 10,000 - 4,500 - 30 uncertainty - 30 setup = 5,440
-   * - crossing
-     - flops to channel c's shadow weight registers, and through ``change`` to its
-       ``restart_q``
-     - 800 (set_max_delay, clock latency ignored) less about 70 of clock to output and
-       setup = 730
-
-Buffered wire costs about 340 ps for 150 um, the rate behind the tile's input budget (see Port
-budgets), so the whole 770 um width of the die costs about 1.75 ns. The APB side can take that
-from anywhere on the die and keep 3.7 ns. On the crossing side every 100 um of wire costs about
-230 ps of the 800, on top of clock to output and the comparator. The group is therefore placed
-at the end of the tighter budget, beside channel c's shadow registers, and the long wire goes
-on the APB side, where it is only checked. With wire delay growing with length, both budgets
-are spent in the same proportion where the group sits a share 730 / (730 + 5,440) = 0.12 of
-the way from the mean of channel c's loads to the mean of its write data drivers, and the edit
-stage places it there.
-
-.. list-table:: Positions in the 1.2 layout
-   :header-rows: 1
-
-   * - cells
-     - x (um)
-   * - register file, but for the APB reset synchronizer
-     - 319 to 388
-   * - WEIGHT register of 1.2, which becomes WEIGHT(0)
-     - 329 to 385
-   * - shadow weights and ``restart_q``, channels 0 and 1
-     - 318 to 339
-   * - shadow weights and ``restart_q``, channels 2 and 3
-     - 440 to 450
-
-WEIGHT(1) is thus placed beside the register file, at x = 323 um, and WEIGHT(2) and WEIGHT(3)
-at x = 422 um, east of it (run record "Per-channel weights ECO"). WEIGHT(0) stays where 1.2
-placed it.
-
-Read path
-~~~~~~~~~
-
-``apb_prdata`` and ``apb_pslverr`` are combinational from ``apb_paddr``, with
-10,000 - 2 x 4,500 - 30 = 970 ps between the two port budgets. It was the worst path of the top
-after its first synthesis, and setup repair in placement fixed 33 failing ends, all on the read
-data. The ECO adds three read mux entries and three decoded addresses to it. The path must
-close at SS, and its worst path is shown in the ECO's run record.
-
-Sign-off of the ECO
-~~~~~~~~~~~~~~~~~~~
-
-The ECO has a sign-off configuration of its own. It includes the top's locked limits
-unchanged and adds a frozen table and goals.
-
-- The frozen table starts from the routed 1.2 top database of the same make run and keeps the
-  ports, pins, pin order, outline, placement and clock tree. The removed start cells and the
-  clock tree's new sinks are listed as exceptions, each with its reason.
-- The goals are 0 cells moved and 0 cells resized. Cells added and cells removed must stay
-  within figures counted before the ECO runs. Added cells are the patch's cones plus a counted
-  allowance for repeaters and repair. Removed cells are counted from the 1.2 database's old
-  cones, their repair buffers included.
-- Equivalence is checked against the resynthesized patched RTL, and the RTL check reads the
-  patched Verilog.
-- The new registers are in the qualified crossing scheme with the other staged registers.
-- Scan is listed as inserted in layout, as for 1.2.
-
-The bench runs on the patched copy, with a reference model that gives each channel its own
-weights. Its error cases must reach 0x084 to 0x08C, now mapped, and 0x090, still an error. A
-commit that changes one WEIGHT(c) alone must restart that channel while the others run on.
-
-The patched bench adds two runs to the table of runs above: ``test=workload_weights``, the full
-load with a weight pair of its own in each channel, and ``test=weights``, which holds the
-restart, register and reset tests. Bit 3 of the F field marks a watched window around a
-commit, in which the bench requires exactly one run of mid-scale codes on each channel whose
-weights changed and none on any other (verification notes, Per-channel weights).
-
-Power and targets
-~~~~~~~~~~~~~~~~~
-
-The 1.2 figures come from workloads that write one weight pair, rise 6 and fall 5 (power
-report, Workloads). On 1.3 a write of 0x080 alone would leave channels 1 to 3 at weight 0 with
-their correction bits at 0, which would flatter the power. The 1.3 full-load workload
-therefore writes that pair into every WEIGHT(c), and we compare it with 1.2 like for like. A
-workload with a different pair in each channel is reported beside it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - target
-   * - top's own full-load power, steady window
-     - at most 1% over 1.2's 17.10 mW, that is 17.27 mW
-   * - each tile's full-load power
-     - within 0.5% of 1.2 (eight tiles 98.35 mW)
-   * - setup at SS, top and flat timing
-     - positive
-   * - hold at FF in func and shift, top and flat timing
-     - at least +5 ps
-   * - gated-flop share, SLVT share, IR drop, idle and partial ratios
-     - the limits of 1.2
-   * - latency, codes per cycle
-     - 16 cycles, 32 codes a cycle
-   * - channels between tiles, outline, LEF
-     - at most 10 um, outline and LEF equal to 1.2's
-
-Slacks on paths through the SRAMs rest on the kit's typical-only view, read at every corner,
-and are estimates, as in 1.2.
-
-What integration sees
-~~~~~~~~~~~~~~~~~~~~~
-
-- A new register map, with WEIGHT(1) to WEIGHT(3) at 0x084 to 0x08C. Software must write all
-  four WEIGHT registers.
-- New timing views (Liberty) and a new GDS of the top.
-- The LEF, the pins, the outline and the tile of 1.2, unchanged.
+Release 1.3 added the per-channel weights as a functional ECO on the routed and signed-off top
+of release 1.2 (commit 2e1cc30), with the RTL, model, cases and testbench changed by patches on
+a copy of the sources. Channel 0 kept the 1.2 register names so that its flops stayed in the
+layout. The new registers, gates and read logic were placed from their budgets and routed
+incrementally, and the ECO had a sign-off configuration of its own. The release notes (Release
+1.3) and the run record "Per-channel weights ECO" describe it. Release 1.4 builds the same
+function from the sources, and the ECO's stages, configuration and patches have left main.
