@@ -131,10 +131,10 @@ layouts of commit 555397c.
 Per-channel weight change
 -------------------------
 
-The plan of release 1.3 (design plan, Release 1.3: per-channel glitch weights) was reviewed
-before the ECO ran, by working concrete cases through its ECO flow, placement and power
-comparison. The fixes are in that section of the plan, and the states below are those of the
-release 1.3 runs.
+The plan of release 1.3 was reviewed before the ECO ran, by working concrete cases through its
+ECO flow, placement and power comparison. The fixes went into the plan's section on the ECO,
+which stands at the release commit 7c924e7 (the current plan sums it up in Per-channel weights
+in release 1.3). The states below are those of the release 1.3 runs.
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +222,87 @@ release 1.3 runs.
 
 Rows E5 and E6 came from a second review of the change's plan, made by working its cases
 through the plan, the interface and the RTL patch.
+
+Release 1.4 build
+-----------------
+
+Release 1.4 builds both levels anew, with the per-channel weights in the sources, the feeder's
+new input stage, the outlines of 1.3 held fixed and spare cells in both levels. The review of
+its plan found the six faults below. Their ids belong to this table, and R1 to R11 of the first
+review are those above. The fixes are in the design plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 18 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - R1
+     - The top's outline would grow by a row, because the core was sized from the synthesized
+       area. The 1.3 core of 769.99 x 115.29 um holds about 2,239 um2 of top cells at 52%, and
+       the change adds about 22 um2. One more row gives a die of 89,396 um2, over the locked
+       89,200 um2, and moves the north pins and SRAMs. The tile rounds to its 1,534 sites with
+       about 1.4 um2 to spare.
+     - high
+     - Both floorplans hold the 1.3 outlines as fixed rows and sites. They report the
+       utilization with and without spare cells, and fail rather than grow when it would exceed
+       the plan by more than a point.
+     - the floorplan stages of both levels; sign-off goals on die area
+     - covered by the release run
+   * - R2
+     - Spare flops would stop the project's own flow checks. They would fail the check of
+       unconstrained endpoints at the tile's placement in CI, the chain checks fail on a scan
+       flop off a chain, and a dont_touch spare flop stops the tree builder.
+     - high
+     - One prefix (``spare_``) for every spare cell. Spare flops are never dont_touch, and their
+       clock is one that a metal fix can use without a new buffer. Every check treats the prefix
+       and checks the count against the plan.
+     - CI's tile placement, the chain checks, scan shift, the gated share
+     - covered by the release run
+   * - R3
+     - The top's crossings would fail once the ECO's configuration leaves, because
+       ``signoff/denc_top.toml`` lists only ``weight_rise`` and ``weight_fall`` in the qualified
+       scheme.
+     - high
+     - The qualified crossing lists ``u_register_file.chan_weight[*].rise`` and ``.fall``,
+       which cover every WEIGHT(c) under the folded names.
+     - sign-off's crossings of the top
+     - covered by the release run
+   * - R4
+     - An extra stage of raw input registers would break the top's power allowance. Its 512
+       flops at 1.63 uW each take about 0.83 mW and their clock tree about 0.33 mW, 7% of the
+       top's own 17.13 mW against an allowance of 1%.
+     - high
+     - The valid is registered beside the word and the masking moves behind the input
+       register. The latency stays 16 cycles.
+     - the bench's latency figure; the power check
+     - covered by the release run
+   * - R5
+     - The output budget fix as first worded left the layout tool's warning of a minimum
+       output delay over the maximum on the scan outputs.
+     - medium
+     - ``scan_out`` is named with ``code_out`` and the APB outputs, and the ``-add_delay`` form
+       is allowed.
+     - flow, flat timing and report logs free of the warning; output hold compared with
+       sign-off's
+     - covered by the release run
+   * - R6
+     - A port skew of 7.7 ps is not a target that can be reproduced. One tree gave it, and a
+       rebuilt tree with 48 more APB flops can exceed it.
+     - medium
+     - The clock arrival of the WEIGHT(c) flops must lie within the spread of the other APB
+       register groups.
+     - the top's clock report after the tree
+     - covered by the release run
+
+The review also found these sound:
+
+- the latency with the masking moved behind the input register, 16 cycles,
+- the tile's headroom for its spare cells,
+- the gated share with spare flops, about 91% in the worst case if they were ungated,
+- the SLVT share, the IR drop and the channel widths, which the change leaves alone,
+- the time that CI takes.
