@@ -10,49 +10,52 @@ zero delay. It contains eight ``denc_tile`` hard macros in a row along its south
 channel, and above them the feeders, eight SRAMs, channel control and the APB register file.
 Ports and registers are specified in the interface description, behaviour in the design plan.
 
-Figures below are those of release 1.3. The top's come from the sign-off run of the ECO's
-configuration and from the steps that ``make signoff`` runs after it, and the tile's from the
-tile's sign-off in the same run. Every make target named below was run with
-``ECO=channel_weights``, as ``make signoff`` runs it. The release run repeats these figures.
+Release 1.4 is a new layout of both levels with the function of release 1.3. The outline, the
+pins and the tile's abstract are those of 1.3, and nothing changes at the ports. The figures in
+the tables below are those of release 1.3, from the sign-off of its layout and the steps that
+``make signoff`` ran after it, and the release run of 1.4 will replace them.
 
-Release 1.3 keeps the layout of release 1.2 and adds the ECO's cells to it. In that layout the
-tile's ``code_out`` pins are driven by an inverter behind each code register, and each meets the
-top's port buffer straight below it, so every ``code_out`` port of the macro is driven by a
-buffer beside it. The top holds 570 hold cells and 36 buffers sized into delay cells (four of
-them are new in 1.3, three on APB inputs and one on an output), and the SRAMs of each feeder
-are clocked from a branch of their own. The abstract, the pins and the supply grid are those of
-release 1.0.
+In the 1.3 layout the tile's ``code_out`` pins are driven by an inverter behind each code
+register, and each meets the top's port buffer straight below it, so every ``code_out`` port of
+the macro is driven by a buffer beside it. The SRAMs of each feeder are clocked from a branch of
+their own. The supply grid is that of release 1.0.
 
-Changes in release 1.3
+Changes in release 1.4
 ----------------------
 
-Release 1.3 gives each channel its own glitch-correction weights, WEIGHT(c) at 0x080 + 4c for
-c = 0 to 3. Up to release 1.2 one WEIGHT register at 0x080 served all four channels. The
-change was made as a functional ECO on the routed top of 1.2. It added 48 flops, 3 clock gates
-and the new read and error logic, removed 60 cells that the change left dead, and neither moved
-nor resized any other cell. The ECO is
-described in the run record "Per-channel weights ECO".
+Release 1.4 changes nothing at the ports or in the register map. It is a new base-layer build
+of both levels:
 
-.. table:: Hand-off of release 1.3 against 1.2
+- The per-channel weights are built from the sources. The WEIGHT(c) registers, their clock
+  gates and their read logic are placed, clocked and repaired like the other registers.
+- Each feeder registers its channel's ``smp_valid`` beside the sample word and masks the word
+  one stage later. The latency stays 16 cycles, and the ports behave as before.
+- Both levels carry spare cells for metal fixes (Spare cells below).
+- The scan chains are stitched again on the new layout and hold the spare flops, so test
+  patterns must be generated again from the 1.4 netlists.
+- ``make handoff`` writes the set to ``build/handoff/``.
+
+.. table:: Hand-off of release 1.4 against 1.3
 
    ==========================================  ================================================
-   item                                        in 1.3
+   item                                        in 1.4
    ==========================================  ================================================
-   register map                                new, WEIGHT(1) to WEIGHT(3) at 0x084 to 0x08C
+   register map                                unchanged, WEIGHT(c) at 0x080 + 4c
    Liberty of the top, SS, TT and FF           new
-   netlists of the top                         new
+   netlists of the top                         new, with the spare cells
    SPEF of the top                             new
-   GDS of the top                              new
-   ``_resolved`` constraints                   new ``apb_clk`` reference register
-   LEF, pins, outline, supply straps           unchanged, the LEF equal to 1.2's
+   GDS of the top                              new, every layer
+   ``_resolved`` constraints                   new, reference registers of the new layout
+   LEF, pins, outline, supply straps           those of 1.3
    ``denc_top.sdc``, ``denc_top_shift.sdc``    unchanged
-   tile and its hand-off set                   unchanged, every file equal to 1.2's
+   tile and its hand-off set                   new layout, with the abstract of 1.3
    ==========================================  ================================================
 
-For the chip this means four WEIGHT writes at bring-up where 1.2 had one, a slower APB read
-path, a wider spread of the ``apb_clk`` insertion delay, and 48 more flops on scan chain 40.
-Each is given in its section below. The chip's floorplan and supply connections need no
-change.
+Release 1.3 gave each channel its own glitch-correction weights, WEIGHT(c) at 0x080 + 4c for
+c = 0 to 3, where releases up to 1.2 have one WEIGHT register at 0x080 for all four channels.
+It was made as a functional ECO on the routed top of 1.2 (run record "Per-channel weights
+ECO"). For the chip it meant four WEIGHT writes at bring-up where 1.2 had one, and 1.4 keeps
+that.
 
 Outline and pins
 ----------------
@@ -62,7 +65,7 @@ corner. The tiles are placed at y = 7.056 um, tile t at x = 10.032 + 94.992·t u
 pin lies on the die edge, as a 0.024 x 0.084 um shape on M5 on the north and south edges and
 as a 0.084 x 0.024 um shape on M4 on the west edge. The east edge has no signal pin.
 
-.. table:: Signal pins (abstract of release 1.3, equal to that of 1.2)
+.. table:: Signal pins (abstract of release 1.3, equal to that of 1.2 and kept in 1.4)
 
    ===========  ========================================  ==================================
    edge, layer  pins                                      position (um)
@@ -167,11 +170,12 @@ Liberty), so the tiles' flops and the top's registers are clocked together. The 
 feeder have a branch of their own from the feeder's clock gate, with a root buffer beside the
 gate and a buffer beside each SRAM's clock pins. This branch is faster than the registers'
 own, so the SRAMs are clocked ahead of the feeder's registers, and their inputs meet the
-SRAM's hold with 7 hold cells and 7 buffers sized into delay cells (``make top-hold-cells``).
+SRAM's hold with hold cells (7 hold cells and 7 buffers sized into delay cells in 1.3,
+``make top-hold-cells``).
 The tree of each clock is balanced without skew on purpose. The pins load the chip's clock with
 6.6 fF (``dac_clk``) and 2.9 fF (``apb_clk``) at SS.
 
-.. table:: Clock insertion delay (ps)
+.. table:: Clock insertion delay (ps), release 1.3
 
    ===========  ======  ========  ======  ======  ===========================
    clock        corner  earliest  latest  spread  mean at the top's registers
@@ -188,17 +192,19 @@ The earliest and latest arrivals are the Liberty's clock tree tables (release 1.
 for the rising edge at zero input slew, without derate. They grow with the slew at the pin, by
 10.8 to 11.5 ps at 40 ps at SS, and the falling edge arrives later (up to 403.9 ps at SS).
 ``make check-handoff-timing`` finds them equal to flat timing within 0.01 ps. The mean is
-sign-off's and is the reference of every port budget. The top's sign-off reads 25.7 ps of skew
-at SS (23.8 ps in 1.2), with every ``smp_data`` register within 7.0 ps of the mean.
+sign-off's and is the reference of every port budget. The top's sign-off of 1.3 reads 25.7 ps
+of skew at SS (23.8 ps in 1.2), with every ``smp_data`` register within 7.0 ps of the mean.
 
-The ECO hung each of its three new clock gates on the nearest leaf net of the ``apb_clk`` tree,
-WEIGHT(1)'s 10 um from its leaf buffer and those of WEIGHT(2) and WEIGHT(3) 77 um from theirs.
-Every other gate of the tree drives its flops through a buffer after its GCLK. Each new gate
-drives its 16 flops without one, so they are clocked late. The port register furthest
-from the mean is ``u_register_file.chan_weight[1].fall[0]`` of WEIGHT(1), clocked 16.3 ps after
-the mean at SS (272.4 ps against 256.1 ps), so the port skew that sign-off reports rose from
-7.7 ps in 1.2 to 16.3 ps. The ``apb_clk`` spread at SS has grown from 21.9 to 38.1 ps with them.
-Sign-off's limit on the ``apb_clk`` port skew is 500 ps.
+In 1.4 the WEIGHT(c) registers have ordinary clock gates, which the tree builder treats like
+every other gate. The top's timing report checks that each WEIGHT(c) group's mean clock arrival
+lies within the spread of the other APB register groups' means. On a trial layout the WEIGHT(c)
+groups were clocked at 310.6 to 312.4 ps against 307.5 to 315.2 ps for the others. Sign-off's
+limit on the ``apb_clk`` port skew is 500 ps.
+
+In 1.3 the ECO had hung its three new gates on leaf nets of the ``apb_clk`` tree, each driving
+its 16 flops without the buffer that every other gate drives through. WEIGHT(1) was clocked
+16.3 ps after the mean at SS, so the port skew that sign-off reports rose from 7.7 ps in 1.2 to
+16.3 ps, and the ``apb_clk`` spread at SS in the table above grew from 21.9 to 38.1 ps.
 
 Resets:
 
@@ -279,13 +285,15 @@ APB inputs are ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr`` and
 ``apb_pwdata[15:0]``. The outputs ``apb_prdata`` and ``apb_pslverr`` are also combinational
 from the inputs, which the last two rows time.
 
-The APB read path has the least setup margin of the ports in 1.3. The ECO added three entries
-to the read mux, and cells placed between the register file and the west APB pins. The
-Liberty's longest path from the APB inputs to the outputs grew from 722.8 to 894.6 ps at SS.
-The top's sign-off, with the SDC's derates and uncertainty, reads ``apb_paddr[7]`` to
+In 1.3 the APB read path had the least setup margin of the ports. The ECO had added three
+entries to the read mux and placed cells between the register file and the west APB pins, and
+the Liberty's longest path from the APB inputs to the outputs grew from 722.8 to 894.6 ps at
+SS. The top's sign-off, with the SDC's derates and uncertainty, read ``apb_paddr[7]`` to
 ``apb_prdata[0]`` at +70.1 ps at SS (+242.6 ps in 1.2), against the 970 ps that the two APB
-budgets leave between them. Note that sign-off's worst func setup at SS, +69.8 ps on an
-``smp_valid[3]`` input path, is 0.3 ps below it.
+budgets leave between them. Sign-off's worst func setup at SS, +69.8 ps, was on an
+``smp_valid[3]`` input path. In 1.4 each sample port drives its input register alone, which
+takes the masking gates off that path, and the read path is placed and repaired with the rest
+of the top.
 
 A few pins have fewer arcs. ``apb_pwdata[31:16]`` and ``scan_en`` have none. ``scan_en`` is held
 by case analysis in both modes and is not timed, so the chip must change it only while both
@@ -296,17 +304,19 @@ SDC bounds the path from each reset pin to its synchronizer at 800 ps.
 
 There is no Liberty of shift mode. Shift is constrained by ``denc_top_shift.sdc``, which runs
 ``dac_clk`` at 10 ns, holds ``scan_en`` high and leaves 4 ns of the period outside the macro on
-``scan_in`` and ``scan_out``. The top's sign-off meets it with setup +70.1 ps at SS on the APB
-read path (+88.9 ps between registers) and hold +6.5 ps at FF.
+``scan_in`` and ``scan_out``. The top's sign-off of 1.3 meets it with setup +70.1 ps at SS on
+the APB read path (+88.9 ps between registers) and hold +6.5 ps at FF.
 
 Scan
 ----
 
-The macro has 41 chains of 31,265 flops in all, none inverted, each from ``scan_in[n]`` to
+The macro has 41 chains (31,265 flops in all in 1.3), none inverted, each from ``scan_in[n]`` to
 ``scan_out[n]``. Shift runs at 100 MHz on both clocks with ``scan_en`` high, which also opens
 every clock gate. Chain 40 shifts on ``apb_clk`` and all others on ``dac_clk``. The four flops
-of the reset synchronizers are on no chain. The ECO stitched its 48 new WEIGHT flops into
-chain 40, which is 48 flops longer than in 1.2, so test patterns of 1.2 do not fit 1.3.
+of the reset synchronizers are on no chain. In 1.4 the chains are stitched again on the new
+layout and hold the spare flops, 16 in each tile and 40 on the top's own chains, so their
+lengths differ from those below and test patterns of 1.3 do not fit 1.4. The table gives the
+chains of 1.3, where the ECO had stitched its 48 WEIGHT flops into chain 40.
 
 .. table:: Scan chains (``make check-scan-top``, release 1.3)
 
@@ -319,8 +329,61 @@ chain 40, which is 48 flops longer than in 1.2, so test patterns of 1.2 do not f
    ========  ===========  =========================================  ============================
 
 ``make check-scan-top`` shifts a pattern through every chain on the routed netlists of both
-levels in 1,650 cycles and finds all 41 intact. The tile's own four chains (823, 823, 823 and
-824 flops) are checked by ``make check-scan``.
+levels. In 1.3 it took 1,650 cycles and found all 41 intact. The tile's own four chains (823,
+823, 823 and 824 flops in 1.3) are checked by ``make check-scan``.
+
+Spare cells
+-----------
+
+Both levels hold clusters of spare cells for metal fixes. A cluster contains a clock gate, two
+scan flops behind it, 15 logic gates with their inputs tied low, four tie-low cells and one
+tie-high cell, 24 cells in all and about 2.8 um2. The design plan (Spare cells) gives the
+cluster cell by cell and derives its mix and count from the fixes we foresee.
+
+.. table:: Spare clusters
+
+   =====  ======================  =====================  ==========================================
+   level  clusters                cells                  where
+   =====  ======================  =====================  ==========================================
+   tile   8 in each tile          192 a tile, 1,536 in   at the centres of the tile's logic, the
+                                  the eight tiles        same in every tile
+   top    20                      480                    at the centres of the top's own logic
+   =====  ======================  =====================  ==========================================
+
+Every spare cell is named ``spare_cNN_*`` for cluster NN, in the tile's netlist and in the
+top's. ``make check-spare-distance`` reads each level's final DEF and lists the centre of every
+cluster, the spare share of the cells and of their area, and the largest distance from a logic
+cell to a spare cell. On trial layouts that distance was 21.4 um in the tile and about 80 um at
+the top, where logic also sits in the channels between tiles and in the ``code_out`` strip
+south of the tile row. The release run gives the figures of 1.4.
+
+A cluster can build the usual small fixes of control logic:
+
+- a new register bit, from a spare flop, its gate and a decode term (AND2 or NOR2),
+- a compare, from XOR2 or XNOR2,
+- a select or read-back mux, from AO221 or AO21,
+- a changed condition, from AO21, OA21, AOI21 and the two-input gates,
+- a polarity fix with an inverter, or a load fix with the buffer.
+
+A metal fix may change M1 to M7 at the top. In the tile it may change M1 to M6, but not the M6
+bands that are reserved for the top's east-west buses, the middle third of each fifth of the
+tile height (y = 4.086 to 8.172, 16.344 to 20.430, 28.602 to 32.688, 40.860 to 44.946 and
+53.118 to 57.204 um). The tile is one layout, so a fix inside it changes all eight tiles.
+
+The cluster's clock gate takes the clock of the nearest clock gate of the design, ``dac_clk`` in
+the tile and ``dac_clk`` or ``apb_clk`` at the top, whichever gate is nearer. It is a leaf of
+the tree, so a spare flop taken into use needs no new clock buffer. The gate's enable is tied
+high by the cluster's tie-high cell, and a fix may retie it to a functional enable. The library
+has no flop with an asynchronous reset. A spare flop that needs a reset gets a synchronous one
+through a spare AND2 or NOR2 from the registered reset of its level, as the design's own
+registers do. The spare flops' D is tied low, and they sit on the scan chains with SE on the
+scan enable, so a flop taken into use is already shift-tested.
+
+The logic and tie cells are dont_touch in the layout database. The flops and the gate are not,
+because the tree builder and the chain stitch connect them.
+
+The spare cells change neither the outline, nor the pins, nor the tile's abstract, which are
+those of 1.3.
 
 SRAM
 ----
@@ -395,10 +458,10 @@ and 17.09 mW for the top's own cells. Details are in the Power report (Release 1
 Hand-off files
 --------------
 
-``make ECO=channel_weights handoff``, the last step of ``make signoff``, writes the set of
-release 1.3 to ``build/handoff-channel_weights/denc_top/`` with a ``MANIFEST.txt`` that gives
-each file's source, make target and sha256. Note that ``build/handoff/`` holds views of the 1.2
-top where it exists, and must not be taken for the 1.3 set.
+``make handoff``, the last step of ``make signoff``, writes the set to
+``build/handoff/denc_top/`` with a ``MANIFEST.txt`` that gives each file's source, make target
+and sha256. The set of release 1.3 was written to ``build/handoff-channel_weights/`` by its own
+commit.
 
 .. table:: Hand-off set of the top
 
@@ -417,9 +480,9 @@ top where it exists, and must not be taken for the 1.3 set.
    ``denc_top_shift_resolved.sdc``         constraints of shift, reference registers named
    ======================================  =====================================================
 
-``build/handoff-channel_weights/denc_tile/`` holds the same set for the tile, which the top's
-netlist and SPEF instantiate. Its files are those of 1.2, with equal sha256. It is needed for
-flat timing or simulation of the netlists. The tile's Liberty, like the top's, is written from
+``build/handoff/denc_tile/`` holds the same set for the tile, which the top's netlist and SPEF
+instantiate. In 1.4 the tile is laid out anew, so its files are new, with the abstract of 1.3.
+It is needed for flat timing or simulation of the netlists. The tile's Liberty, like the top's, is written from
 its sign-off parasitics. The SRAM's views are the PDK's and are
 not part of either set.
 
@@ -433,8 +496,8 @@ left out.
 
 The two ``_resolved`` files are what the chip's tools should read. Each holds the same text
 with its mode set and every ``at_mean_arrival`` call replaced by the register that it chose
-at SS on the final layout (``dac_clk`` from channel 0's ``ctl_hold`` register, ``apb_clk`` from
-coefficient register COEF(2, 2) in the register file), and needs no helper. The ``apb_clk``
-register differs from 1.2's, which was channel 3's delay register. On the layout of release
+at SS on the final layout, and needs no helper. On the 1.3 layout these were channel 0's
+``ctl_hold`` register for ``dac_clk`` and coefficient register COEF(2, 2) for ``apb_clk``
+(channel 3's delay register in 1.2). The 1.4 layout chooses its own. On the layout of release
 1.0, flat timing with them gave the same worst setup and hold at SS as with the source files,
 in func and shift. This comparison has not been repeated since.
