@@ -256,10 +256,10 @@ and the three coefficient sets. A running channel restarts when the commit chang
 its delay, either of its weights or any coefficient. A commit that changes WEIGHT(c) alone
 restarts channel c alone, and the other channels run on without a gap.
 
-The table is that of release 1.3. Releases up to 1.2 have a single WEIGHT register at 0x080,
-with the same fields, whose weights every channel takes, and there 0x084 to 0x08C are unmapped
-and give an error. Software written for 1.2 that writes 0x080 alone sets only channel 0's
-weights on 1.3, and channels 1 to 3 keep their reset value of 0.
+The table is that of releases 1.3 and 1.4. Releases up to 1.2 have a single WEIGHT register at
+0x080, with the same fields, whose weights every channel takes, and there 0x084 to 0x08C are
+unmapped and give an error. Software written for 1.2 that writes 0x080 alone sets only channel
+0's weights, and channels 1 to 3 keep their reset value of 0.
 
 Transfers
 ---------
