@@ -15,6 +15,11 @@ also checks on its own that every driven code is a legal thermometer code, that 
 in every access phase once the internal APB reset has ended, and that a channel whose MUTE bit
 is set drives mid-scale once the synchronizer delay has passed.
 
+The testbench of release 1.4 is the locked testbench of release 1.3. It holds the ten runs
+below and the two weight runs, ``test=workload_weights`` and ``test=weights``, with the watched
+windows of the per-channel weights (Per-channel weights below). The sign-off command's lock
+step checks that ``tb/`` equals it.
+
 .. list-table:: Runs at commit cc9542f, all ending BENCH PASS
    :header-rows: 1
 
@@ -59,6 +64,11 @@ is set drives mid-scale once the synchronizer delay has passed.
 The workload run gives 32 code words per cycle and a latency of 16 cycles. All ten runs
 together take under a second of simulation.
 
+Release 1.4 changes the feeder's input stage. Each sample port drives its input register alone,
+and the registered valid masks the word one stage later. Every bit-exact run covers the change,
+and the workload run's latency figure checks that the latency stays 16 cycles. The release run
+gives their results on the 1.4 RTL.
+
 Netlists
 --------
 
@@ -83,6 +93,10 @@ Coverage and mutants
 The sign-off command's coverage run reached 100% of lines (222 of 222) and of branches (90 of
 90), in the whole sign-off runs in ``make signoff`` from a clean clone of release 1.0 (commit
 2d0d50f).
+
+In release 1.4 sign-off's mutant draw runs over the whole RTL with the weight logic in it, and
+its results will be added from the release run. The figures below are those of the RTL up to
+release 1.2.
 
 Top
 ~~~
@@ -288,8 +302,10 @@ Per-channel weights
 Release 1.3 gives each channel its own glitch weights. WEIGHT(c) at 0x080 + 4c holds w_rise
 in [7:0] and w_fall in [15:8] of channel c and is staged like the other configuration
 registers. Each channel takes its own pair at COMMIT and compares it in its change term, so a
-commit that changes WEIGHT(c) alone restarts channel c alone. The change stands as patches on
-release 1.2, and everything below ran on the patched copy that ``make cw-source`` builds.
+commit that changes WEIGHT(c) alone restarts channel c alone. In release 1.3 the change stood as
+patches on release 1.2, and everything below ran on the patched copy that ``make cw-source``
+built at that time. Since release 1.4 the model, the cases and the testbench of the sources are
+those of the patched copy.
 
 Model and cases
 ~~~~~~~~~~~~~~~
@@ -326,8 +342,8 @@ case generator writes two new cases.
        and every staged register nonzero, then three parts in turn: restarts by weight, register
        access, resets
 
-The power of ``test=workload_weights`` is to be reported beside the full load once the
-change's layout has its power run. It is not measured here.
+The power check reports ``test=workload_weights`` beside the full load (integration notes,
+Power).
 
 Testbench
 ~~~~~~~~~
@@ -382,8 +398,8 @@ reset tests share ``test=weights``. A mismatch names its edge, and the edge give
 Results
 ~~~~~~~
 
-All figures are from commit 30b7198 with the patches of the change applied by ``make
-cw-source``, in a clean clone.
+All figures are from release 1.3, commit 30b7198 with the patches of the change applied by
+``make cw-source``, in a clean clone.
 
 .. list-table::
    :header-rows: 1
@@ -432,10 +448,14 @@ back, and the second draw in the table above catches the mutant there.
 Hand mutants
 ~~~~~~~~~~~~
 
-Because neither draw reaches the new logic, we made thirteen mutants by hand, each a one-line
-edit of the patched RTL in a scratch copy. Ten lie in the new logic, two in the channel's
-change term and one is of the kind above. We ran the
-whole bench on each, and every one was caught.
+For release 1.3 neither draw reached the new logic, so we made thirteen mutants by hand, each a
+one-line edit of the patched RTL in a scratch copy. Ten lie in the new logic, two in the
+channel's change term and one is of the kind above. We ran the whole bench on each, and every
+one was caught. A script of the project (``tests/weight_mutants.sh``, ``make cw-mutants``) reran
+the twelve of the change in every ``make signoff`` of 1.3.
+
+The hand mutants are retired with release 1.4, and so is the script. The weight logic is now part
+of the RTL that sign-off's mutant draw covers, and that draw stands for it.
 
 .. list-table::
    :header-rows: 1
@@ -477,11 +497,8 @@ the first window, and without the weights, channel 2 passed through no mid-scale
 Open items
 ~~~~~~~~~~
 
-- No sign-off mutant of either draw lies in the new logic. The hand mutants above stand in for
-  it, and no make target reruns them.
-- The power of ``test=workload_weights`` is not measured.
-- Only lock, design, bench, coverage and mutants ran on the change. The gate-level runs and
-  the project's reset and scan runs did not.
+- The results of sign-off's mutant draw over the whole RTL of 1.4, weight logic included, are
+  still to be added.
 - The watched rule sees a restart only as mid-scale on all eight phases of a channel. A
   restart of another channel that never reaches mid-scale would show only in the bit-exact
   comparison.
