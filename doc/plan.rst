@@ -695,7 +695,7 @@ The metal fixes we foresee are in the control logic, of these kinds:
 - A load fix needs a buffer.
 
 A typical fix is a handful of gates and one or two flops with their gating. One cluster holds
-that, with two of each common two-input gate and two inverters, so a fix can usually be made
+that, with two each of NAND2, NOR2 and AND2 and two inverters, so a fix can usually be made
 from the nearest cluster alone.
 
 .. list-table:: One cluster, about 2.8 um2
@@ -747,11 +747,13 @@ Count and placement
 The count follows from the distance a fix may span. We want most logic of the tile within
 about 20 um of a cluster. Eight clusters in four columns and two rows split the tile's
 82.836 x 59.130 um core into regions of 20.7 x 29.6 um, whose corners lie 18.0 um from their
-centre. At the top the logic lies mostly in the north strip over the whole 770 um width. One cluster
+centre.
+
+At the top the logic lies mostly in the north strip over the whole 770 um width. One cluster
 for about every 40 um of width keeps that logic within about 20 um along the strip, and
-rounding up gives 20 clusters, 38.5 um apart. The top's logic also sits in the channels between tiles and in the ``code_out``
-strip south of the tile row, far from any centre in the strip, so its largest distance is much
-longer.
+rounding up gives 20 clusters, 38.5 um apart. The top's logic also sits in the channels
+between tiles and in the ``code_out`` strip south of the tile row, far from any centre in the
+strip, so its largest distance is much longer.
 
 .. list-table:: Spare cells by level
    :header-rows: 1
