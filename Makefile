@@ -218,7 +218,7 @@ $(TILE_HOLD_CELLS)/func_%.rpt: flow/denc_tile/hold_cells.tcl flow/denc_tile/open
 
 .PHONY: tile-synth tile-equivalence tile-equivalence-placed tile-floorplan tile-gpl tile-place tile-check tile-early tile-image versions ci
 .PHONY: tile-stitch tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-views tile-scan-check tile-signoff
-.PHONY: tile-signoff-timing tile-route-image tile-hold-cells
+.PHONY: tile-signoff-timing tile-route-image tile-spare-image tile-hold-cells
 
 tile-synth: $(TILE)/synth/denc_tile.v
 tile-equivalence: $(TILE)/equivalence/pass
@@ -264,6 +264,13 @@ tile-route-image: $(TILE_FINAL).odb
 	  openroad -no_splash -exit -threads $(THREADS) flow/common/image.tcl
 	@mkdir -p doc/images
 	convert $(TILE)/denc_tile_route.png -colors 64 PNG8:doc/images/denc_tile_route.png
+
+# Spare clusters in red among the tile's cells.
+tile-spare-image: $(TILE_FINAL).odb flow/common/spare_picture.py
+	python3 flow/common/spare_picture.py --def $(TILE_FINAL).def --lef $(TECH_LEF) $(SC_LEF) --scale 8 \
+	  --svg $(TILE)/denc_tile_spares.svg
+	@mkdir -p doc/images
+	convert $(TILE)/denc_tile_spares.svg -colors 32 PNG8:doc/images/denc_tile_spares.png
 
 versions:
 	@$(SYNTHESIS_VERSION); $(LAYOUT_VERSION); $(EQUIVALENCE_VERSION)

@@ -237,7 +237,7 @@ $(TOP_HOLD_CELLS)/func_%.rpt: flow/denc_top/hold_cells.tcl flow/denc_top/open_si
 # TARGETS
 
 .PHONY: top-synth top-tile-views top-floorplan top-gpl top-place top-hold top-stitch top-cts top-image
-.PHONY: top-grt top-route top-fill top-final top-gds top-views top-flat top-signoff top-route-image
+.PHONY: top-grt top-route top-fill top-final top-gds top-views top-flat top-signoff top-route-image top-spare-image
 .PHONY: top-sram-timing top-hold-cells
 
 top-synth: $(TOP)/synth/denc_top.v
@@ -271,6 +271,14 @@ top-route-image: $(TOP_FINAL).odb flow/denc_top/image.tcl
 	  TOP_TILE_LEF=$(TOP_TILE_LEF) openroad -no_splash -exit -threads $(THREADS) flow/denc_top/image.tcl
 	@mkdir -p doc/images
 	convert $(TOP)/denc_top_route.png -colors 32 PNG8:doc/images/denc_top_route.png
+
+# Spare clusters in red among the top's cells, with the tiles and SRAMs in grey.
+top-spare-image: $(TOP_FINAL).odb flow/common/spare_picture.py
+	python3 flow/common/spare_picture.py --def $(TOP_FINAL).def \
+	  --lef $(TECH_LEF) $(SC_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TOP_TILE_LEF) \
+	  --scale 2 --svg $(TOP)/denc_top_spares.svg
+	@mkdir -p doc/images
+	convert $(TOP)/denc_top_spares.svg -colors 32 PNG8:doc/images/denc_top_spares.png
 
 # The picture is drawn by the open OpenROAD from the layout tool's DEF, then cut to a palette
 # of 32 colors to keep it small.
