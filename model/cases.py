@@ -595,6 +595,14 @@ def saturation():
     bench.step(60)
     bench.sources[1] = extremes(bench.random)
     bench.step(80)
+
+    # every lane just past both limits, where only the top bits of the 19-bit sum tell it from a
+    # value in range
+    bench.sources = [constant(32767)] * CHANNELS
+    bench.commit([(chan_addr(c), chan_value(NRZ, 0)) for c in range(CHANNELS)] + nrz_writes((460,) * 5))
+    bench.step(60)
+    bench.sources = [constant(-32768)] * CHANNELS
+    bench.step(60)
     return bench
 
 
