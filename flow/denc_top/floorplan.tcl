@@ -194,28 +194,38 @@ dict for {tile inst} $tiles {
 # OTHER PINS
 
 place_pin -pin_name dac_clk -layer M5 -location [list [expr {$width / 2}] $core_top] -force_to_die_boundary
-set_io_pin_constraint -pin_names [get_ports dac_rst_n] \
-    -region top:[expr {$width / 2 - 20}]-[expr {$width / 2 + 20}]
 
-dict for {channel_index center} $pair_centers {
-    set names [list "smp_valid\[$channel_index\]"]
-    for {set bit 0} {$bit < 128} {incr bit} {
-        lappend names "smp_data\[[expr {128 * $channel_index + $bit}]\]"
+# Release 1.3 placed the other pins with the I/O placer: dac_rst_n within 20 um of the clock,
+# each channel's smp_* within 60 um of its SRAM pair, APB and scan on the west edge, and the
+# north pins clear of the M5 strap pairs of the grid. From 1.4 they keep those places, so that
+# the abstract stays that of 1.3 however the netlist behind the pins changes.
+set table [open [file join [file dirname [info script]] pins_1_3.txt]]
+set placed {}
+foreach line [split [read $table] "\n"] {
+    if {$line eq "" || [string match "#*" $line]} continue
+    if {[llength $line] != 6} {
+        error "pin table: cannot read '$line'"
     }
-    set_io_pin_constraint -pin_names [get_ports $names] \
-        -region top:[expr {$center - 60}]-[expr {$center + 60}]
+    lassign $line name layer x y pin_width pin_height
+    if {[get_ports -quiet $name] eq ""} {
+        error "pin table: $name is no port of the design"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $pin_width $pin_height]
+    lappend placed $name
 }
+close $table
 
-set_io_pin_constraint -pin_names [get_ports {apb_* scan_*}] -region left:*
-
-# Pins on the north edge keep clear of the M5 strap pairs of the power grid, which reach the
-# die's edge and would crowd the wire into a pin beside them.
-set strap_offset 2.0                                     ;# as in the power grid
-set strap_pitch 10.8
-set excluded {}
-for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
-    lappend excluded -exclude [format "top:%.3f-%.3f" [expr {$x - 0.3}] [expr {$x + 0.6}]]
+set unplaced {}
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {[$term getSigType] ne "SIGNAL" || [regexp {^code_out\[|^dac_clk$} $name]} continue
+    if {[lsearch -exact $placed $name] < 0} {
+        lappend unplaced $name
+    }
 }
-place_pins -hor_layers M4 -ver_layers M5 {*}$excluded
+if {[llength $unplaced]} {
+    error "pin table: [llength $unplaced] ports have no place, such as [lindex $unplaced 0]"
+}
+puts "pins        [llength $placed] placed as in release 1.3"
 
 save_stage
