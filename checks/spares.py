@@ -65,7 +65,7 @@ class Plan:
 
         path = root / "flow" / level / "settings.tcl"
         settings = read_tcl(path)
-        known = {"spare_clusters", "spare_cluster_cells"}
+        known = {"spare_clusters", "spare_cluster_cells", "spare_clock"}
         unknown = sorted(set(re.findall(r"^[ \t]*set[ \t]+(spare_\w*)", settings, re.M)) - known)
         if unknown:
             fail(f"{path}: spare setting {', '.join(unknown)} is not understood by the checks")

@@ -217,8 +217,9 @@ proc spare_add_cell {block master_name name center} {
 }
 
 # Places the clusters at the centers of the level's logic, after global placement. Detailed
-# placement then legalizes them beside the logic that they serve.
-proc place_spare_clusters {clusters cells} {
+# placement then legalizes them beside the logic that they serve. Each cluster's gate takes the
+# clock of the nearest design gate, or of the nearest gate on the clock net named.
+proc place_spare_clusters {clusters cells {clock_net ""}} {
   set block [ord::get_db_block]
   set logic [spare_logic_cells]
   set gates {}
@@ -226,13 +227,16 @@ proc place_spare_clusters {clusters cells} {
   foreach inst $logic {
     set name [[$inst getMaster] getName]
     if {[string match ICG* $name]} {
-      lappend gates $inst
+      set net [[$inst findITerm CLK] getNet]
+      if {$clock_net eq "" || ($net ne "NULL" && [$net getName] eq $clock_net)} {
+        lappend gates $inst
+      }
     } elseif {[string match SDFH* $name]} {
       lappend flops $inst
     }
   }
   if {![llength $gates] || ![llength $flops]} {
-    error "spare cells: the level has [llength $gates] clock gates and [llength $flops] scan flops"
+    error "spare cells: the level has [llength $gates] clock gates $clock_net and [llength $flops] scan flops"
   }
 
   set index 0

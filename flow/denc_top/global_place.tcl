@@ -12,7 +12,7 @@ global_placement -density 0.60 -timing_driven -pad_left 1 -pad_right 1
 
 # SPARE CELLS
 
-place_spare_clusters $spare_clusters $spare_cluster_cells
+place_spare_clusters $spare_clusters $spare_cluster_cells $spare_clock
 check_spare_cells $spare_clusters $spare_cluster_cells
 
 save_stage

@@ -54,6 +54,11 @@ foreach vt {L R SL} {
 # The cluster and its count follow from the metal fixes that the plan foresees.
 
 set spare_clusters 20
+
+# Every spare gate hangs on the APB tree, where its gate and flops switch at a tenth of the rate
+# of dac_clk. A fix in the dac_clk domain moves the gate's clock pin to the nearest dac_clk leaf
+# net, in metal.
+set spare_clock apb_clk
 set spare_cluster_cells {
   ICGx2_ASAP7_75t_L
   SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
