@@ -370,9 +370,11 @@ bands that are reserved for the top's east-west buses, the middle third of each 
 tile height (y = 4.086 to 8.172, 16.344 to 20.430, 28.602 to 32.688, 40.860 to 44.946 and
 53.118 to 57.204 um). The tile is one layout, so a fix inside it changes all eight tiles.
 
-The cluster's clock gate takes the clock of the nearest clock gate of the design, ``dac_clk`` in
-the tile and ``dac_clk`` or ``apb_clk`` at the top, whichever gate is nearer. It is a leaf of
-the tree, so a spare flop taken into use needs no new clock buffer. The gate's enable is tied
+In the tile the cluster's clock gate takes ``dac_clk`` from the nearest clock gate of the
+design. At the top every spare gate hangs on the ``apb_clk`` tree, where it costs a tenth of
+the power. The gate is a leaf of the tree, so a spare flop taken into use needs no new clock
+buffer. A top fix in the ``dac_clk`` domain moves the gate's clock pin to the nearest ``dac_clk``
+leaf net. The gate's enable is tied
 high by the cluster's tie-high cell, and a fix may retie it to a functional enable. The library
 has no flop with an asynchronous reset. A spare flop that needs a reset gets a synchronous one
 through a spare AND2 or NOR2 from the registered reset of its level, as the design's own

@@ -792,9 +792,13 @@ Every spare cell is named ``spare_cNN_*`` for cluster NN.
 Clock, reset and test
 ~~~~~~~~~~~~~~~~~~~~~
 
-The cluster's clock gate takes the clock of the nearest clock gate of the design, ``dac_clk``
-in the tile and ``dac_clk`` or ``apb_clk`` at the top, whichever gate is nearer. The gate thus
-becomes a leaf of the tree, so a spare flop taken into use needs no new clock buffer.
+In the tile the cluster's clock gate takes ``dac_clk`` from the nearest clock gate of the
+design. At the top every spare gate hangs on the ``apb_clk`` tree. With ten of the twenty top
+gates on ``dac_clk`` the spare cells drew 0.044 mW, and the top's own cells went 1.1% over
+release 1.3 (run record "Spare cells of release 1.4"); on ``apb_clk`` they draw 0.009 mW. A top
+fix in the ``dac_clk`` domain moves the gate's clock pin to the nearest ``dac_clk`` leaf net in
+metal. Either way the gate is a leaf of the tree, so a spare flop taken into use needs no new
+clock buffer.
 
 The gate's enable is tied high by the cluster's tie-high cell. We first tied it low, and
 sign-off's equivalence check then left half the spare flops undecided, because a register that
