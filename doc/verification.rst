@@ -94,9 +94,35 @@ The sign-off command's coverage run reached 100% of lines (222 of 222) and of br
 90), in the whole sign-off runs in ``make signoff`` from a clean clone of release 1.0 (commit
 2d0d50f).
 
-In release 1.4 sign-off's mutant draw runs over the whole RTL with the weight logic in it, and
-its results will be added from the release run. The figures below are those of the RTL up to
-release 1.2.
+In release 1.4 sign-off's mutant draw runs over the whole RTL with the weight logic in it. The
+default draw of the top caught 30 of 30 mutants over all modules and 19 of 20 in control logic,
+the survivor being the known ``fetch_live`` below, but it placed no mutant in the weight logic.
+We therefore ran the top's mutants check twice more, each into a folder of its own
+(``signoff run signoff/denc_top.toml --only mutants --seed N``):
+
+.. list-table:: Further draws of the top's mutants, release 1.4
+   :header-rows: 1
+
+   * - seed
+     - in the weight logic
+     - caught
+     - survivor and answer
+   * - 2
+     - none
+     - 29 of 30, 20 of 20
+     - an SRAM's read enable stuck at 1. The feeder then reads the SRAM at D = 0 too, and the
+       read register takes the bypass word there, so no output changes. No test can catch it.
+   * - 3
+     - two, ``write`` stuck at 0 in the enable of ``chan_weight[3]``'s gate and
+       ``select_weight[3]`` stuck at 0, both caught
+     - 29 of 30, 20 of 20; with the better test 30 of 30, 20 of 20
+     - ``result[17]`` stuck at 0 in the positive saturation test of a tile lane. No case had a
+       lane sum between 2^17 and 2^17 + 2^13, where only that bit shows the overflow. The
+       saturation case now ends with every coefficient of NRZ at 460 and the samples held at
+       +32767 and then -32768, so every lane's sum lies just past each limit, and the rerun
+       of seed 3 catches it.
+
+The figures below are those of the RTL up to release 1.2 unless they name 1.4.
 
 Top
 ~~~

@@ -100,3 +100,10 @@ eco-weights-trial-5,61d1df8,denc_top_channel_weights,signoff,0.070,0.000,0.007,,
 release-1.3-signoff,61d1df8,all,signoff,0.070,0.000,0.007,,0,3365.9,"make signoff in a clean clone, 56 minutes, exit 0: tile, 1.2 top and ECO SIGNOFF PASS; flat +26.1/+6.9 ps; every project check and 12 of 12 hand mutants pass; top's own 17.13 mW, tiles 98.35 mW like for like"
 release-1.3-tile,61d1df8,denc_tile,release,0.039,0.000,0.007,,0,2962.3,"signoff run --release in the clean clone: SIGNOFF PASS, 28 passed; mutants by the main testbench 30/30 and 15/20"
 release-1.3-eco,61d1df8,denc_top_channel_weights,release,0.070,0.000,0.007,,0,3365.9,"signoff run --release in the clean clone: SIGNOFF PASS, 31 passed incl. frozen, levels, goals and record; mutants 30/30 and 19/20"
+top-1.4-trial,e5953e7,denc_top,6_1_eco,0.096,0.000,0.010,,0,3366,"first layout of the 1.4 RTL with spare cells and 1.3's tile views, flow's reading: worst SS path cfg_coef into tile 0, the sample valid no longer among the worst; no STA-3438 in any log"
+tile-1.4-enable-low,7c82643,denc_tile,signoff,0.027,0.000,0.006,,0,2970.0,"spare gates' enable tied low (not committed): equiv ERROR, 8 of 3301 registers undecided (spare flops); the placement check listed 16 unclocked spare flops"
+tile-1.4-first,ffdc48a,denc_tile,signoff,0.027,0.000,0.006,,0,2970.0,"SIGNOFF PASS, 27 passed; 192 spare cells, enable tied high; floorplan 57.05% without and 57.50% with spare cells; hold and sized cells 437 (134 and 303)"
+top-1.4-first,ffdc48a,denc_top,signoff,0.146,0.000,0.008,,0,3432.5,"SIGNOFF PASS; worst SS path apb_paddr to apb_prdata; top's own 17.324 mW, 1.13% over 1.3, spare gates on the nearest gate's clock; the I/O placer moved 605 of 3148 pins against 1.3"
+top-mutants-seed2,ffdc48a,denc_top,mutants,,,,,,,"signoff --only mutants --seed 2: 29 of 30 and 20 of 20; no mutant in the weight logic; survivor: an SRAM read enable stuck at 1 (reads during bypass, not seen at the ports)"
+top-mutants-seed3,3d7e259,denc_top,mutants,,,,,,,"--seed 3: two mutants in the weight logic, both caught; at ffdc48a 29 of 30 (survivor result[17] stuck at 0 in the saturation test); with the saturation segment of 3d7e259 30 of 30 and 20 of 20"
+top-1.4-apb-spares,23ca678,denc_top,signoff,0.177,0.000,0.009,,0,3391.4,"SIGNOFF PASS; pins from the 1.3 table; spare gates on apb_clk: top's own 16.829 mW (-1.7%), spare cells 0.009 mW; flat +26.8/+6.3 ps; every project check passes"
