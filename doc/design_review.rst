@@ -252,7 +252,8 @@ review are those above. The fixes are in the design plan.
        utilization with and without spare cells, and fail rather than grow when it would exceed
        the plan by more than a point.
      - the floorplan stages of both levels; sign-off goals on die area
-     - covered by the release run
+     - passes in the release run: floorplans at 57.05% and 51.97% without spare cells, 57.50%
+       and 52.03% with them; die 5,209.4 and 89,187 um2
    * - R2
      - Spare flops would stop the project's own flow checks. They would fail the check of
        unconstrained endpoints at the tile's placement in CI, the chain checks fail on a scan
@@ -262,7 +263,9 @@ review are those above. The fixes are in the design plan.
        clock is one that a metal fix can use without a new buffer. Every check treats the prefix
        and checks the count against the plan.
      - CI's tile placement, the chain checks, scan shift, the gated share
-     - covered by the release run
+     - passes in the release run and in CI: the placement check counts the 16 spare flops among
+       the clocked registers; chains, scan shift and gated share count the spare flops against
+       the plan
    * - R3
      - The top's crossings would fail once the ECO's configuration leaves, because
        ``signoff/denc_top.toml`` lists only ``weight_rise`` and ``weight_fall`` in the qualified
@@ -271,7 +274,7 @@ review are those above. The fixes are in the design plan.
      - The qualified crossing lists ``u_register_file.chan_weight[*].rise`` and ``.fall``,
        which cover every WEIGHT(c) under the folded names.
      - sign-off's crossings of the top
-     - covered by the release run
+     - passes in the release run: the top's crossings, 6 of 6
    * - R4
      - An extra stage of raw input registers would break the top's power allowance. Its 512
        flops at 1.63 uW each take about 0.83 mW and their clock tree about 0.33 mW, 7% of the
@@ -280,7 +283,8 @@ review are those above. The fixes are in the design plan.
      - The valid is registered beside the word and the masking moves behind the input
        register. The latency stays 16 cycles.
      - the bench's latency figure; the power check
-     - covered by the release run
+     - passes in the release run: latency 16 cycles; the top's own cells 16.83 mW, 1.7% under
+       1.3
    * - R5
      - The output budget fix as first worded left the layout tool's warning of a minimum
        output delay over the maximum on the scan outputs.
@@ -289,7 +293,8 @@ review are those above. The fixes are in the design plan.
        is allowed.
      - flow, flat timing and report logs free of the warning; output hold compared with
        sign-off's
-     - covered by the release run
+     - passes: no STA-3438 in 45 logs; output hold of every output port compared (run record
+       "Output hold budgets of the top in release 1.4")
    * - R6
      - A port skew of 7.7 ps is not a target that can be reproduced. One tree gave it, and a
        rebuilt tree with 48 more APB flops can exceed it.
@@ -297,7 +302,9 @@ review are those above. The fixes are in the design plan.
      - The clock arrival of the WEIGHT(c) flops must lie within the spread of the other APB
        register groups.
      - the top's clock report after the tree
-     - covered by the release run
+     - passes in the release run: WEIGHT(c) groups at 230.5 to 231.4 ps against 220.5 to 233.9
+       ps for the other groups on the final layout at FF; on the 1.3 ECO layout WEIGHT(1) lay
+       at 160.4 ps against 141.9 to 152.2 ps at SS
 
 The review also found these sound:
 

@@ -764,25 +764,37 @@ strip, so its largest distance is much longer.
      - spare flops
      - area (um2)
      - share of the core area at the floorplan
-     - largest distance from a logic cell (trial layout)
+     - share of cells and of cell area, routed
+     - largest distance from a logic cell
    * - tile
      - 8
      - 192
      - 16
      - about 22
      - 0.45 points (57.05% to 57.50%)
-     - 21.4 um
+     - 1.02%, 0.75%
+     - 21.9 um
    * - top
      - 20
      - 480
      - 40
      - about 56
      - 0.06 points (51.97% to 52.03%)
-     - about 80 um
+     - 1.94%, 1.63%
+     - 70.3 um
 
 The eight tiles hold 1,536 spare cells more. ``make check-spare-distance`` gives the spare
 share of the cells and of their area on each level's routed DEF, with the cluster centres and
-the largest distance, and the release run gives these figures.
+the largest distance; the figures above are those of the release run. In the tile half of the
+logic lies within 8.3 um of a spare cell. At the top the median is 9.3 um, and the largest
+distance belongs to the scan input buffers on the west edge. One top cluster landed in the
+``code_out`` strip, where it is nearest to only 20 logic cells.
+
+.. image:: images/denc_tile_spares.png
+   :alt: spare clusters of the tile in red
+
+.. image:: images/denc_top_spares.png
+   :alt: spare clusters of the top in red, tiles and SRAMs in grey
 
 The clusters are placed right after global placement, at k-means centres of the level's logic
 cells (port buffers left out). Each centre is then moved to the logic cell nearest it, so that

@@ -434,6 +434,121 @@ against 3.128 mW. The
 per-channel workload moves the tiles' figure by 0.09 mW, the activity of the correction bits
 under other weights.
 
+Release 1.4 against 1.3
+-----------------------
+
+Release 1.4 builds both levels again, with the weights in the sources, the feeder's new input
+stage and spare cells in both levels. Its targets are the eight tiles and the top's own cells
+each at most 1% over 1.3's full-load windows (98.35 and 17.13 mW), on the same like-for-like
+workload as 1.3 (the pair 6, 5 in every WEIGHT(c)), with the spare cells stated. The figures
+come from ``make check-power-ratios`` and ``make power-classes`` in the ``make signoff`` of release 1.4 (a clean clone of commit 23ca678) on its final layouts and sign-off parasitics.
+
+.. list-table:: Standard-cell power over the steady windows, mW at TT
+   :header-rows: 1
+
+   * - workload
+     - level
+     - 1.3
+     - 1.4
+     - 1.4 without spare cells
+     - change with spare cells
+   * - full load
+     - eight tiles
+     - 98.35
+     - 98.84
+     - 98.56
+     - +0.5%
+   * - full load
+     - top's own
+     - 17.13
+     - 16.83
+     - 16.82
+     - -1.7%
+   * - full load
+     - standard cells
+     - 115.48
+     - 115.67
+     - 115.38
+     - +0.2%
+   * - partial
+     - standard cells
+     - 60.50 (52.4%)
+     - 60.77 (52.5%)
+     -
+     -
+   * - idle
+     - standard cells
+     - 2.38 (2.1%)
+     - 2.64 (2.3%)
+     -
+     -
+   * - per-channel weights, full load
+     - tiles, top's own, all
+     - 98.44, 17.09, 115.53
+     - 98.92, 16.79, 115.71
+     -
+     -
+
+Both targets are met. The spare cells draw 0.035 mW in each tile and 0.009 mW at the top, almost
+all of it the clock of their gates and flops, which load their tied-low D on every edge (design
+plan, Spare cells). Their leakage at TT is under 0.001 mW at either level.
+
+.. list-table:: Full-load window by cell class, mW (cells)
+   :header-rows: 1
+
+   * - class
+     - tile, 1.3
+     - tile, 1.4
+     - top, 1.3
+     - top, 1.4
+   * - flops
+     - 6.557
+     - 6.547
+     - 7.942 (4,925)
+     - 7.968 (4,929)
+   * - clock tree buffers
+     - 1.424
+     - 1.436
+     - 3.130 (270)
+     - 2.861 (240)
+   * - datapath logic
+     - 3.862
+     - 3.889
+     - 3.783 (10,167)
+     - 3.695 (9,605)
+   * - repair buffers
+     - 0.223
+     - 0.216
+     - 0.495 (4,159)
+     - 0.440 (4,048)
+   * - hold and delay cells
+     - 0.062
+     - 0.071
+     - 0.132 (606)
+     - 0.190 (1,023)
+   * - port buffers
+     - 0.159
+     - 0.153
+     - 1.626
+     - 1.647
+   * - spare cells
+     -
+     - 0.035
+     -
+     - 0.009 (480)
+   * - total
+     - 12.294
+     - 12.355
+     - 17.127
+     - 16.829
+
+At the top the feeder's input stage moves 512 masking ANDs behind the registers and adds four
+valid flops, and hold repair puts about 400 more delay cells on the sample inputs (+0.058 mW).
+The tree builder built 30 fewer buffers than in 1.3 (-0.269 mW). With ten of the top's spare
+gates on ``dac_clk`` a first build drew 17.32 mW, 1.1% over 1.3, and the spare gates now hang on
+the APB tree (run record "Spare cells of release 1.4"). Each tile draws 0.06 mW more than in 1.3,
+0.035 mW of it in its spare cells.
+
 Comparison with sign-off
 ------------------------
 

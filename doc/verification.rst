@@ -523,8 +523,8 @@ the first window, and without the weights, channel 2 passed through no mid-scale
 Open items
 ~~~~~~~~~~
 
-- The results of sign-off's mutant draw over the whole RTL of 1.4, weight logic included, are
-  still to be added.
+- Sign-off's default mutant draw places no mutant in the weight logic; the draw at seed 3
+  reaches it (Coverage and mutants).
 - The watched rule sees a restart only as mid-scale on all eight phases of a channel. A
   restart of another channel that never reaches mid-scale would show only in the bit-exact
   comparison.
