@@ -107,3 +107,7 @@ top-1.4-first,ffdc48a,denc_top,signoff,0.146,0.000,0.008,,0,3432.5,"SIGNOFF PASS
 top-mutants-seed2,ffdc48a,denc_top,mutants,,,,,,,"signoff --only mutants --seed 2: 29 of 30 and 20 of 20; no mutant in the weight logic; survivor: an SRAM read enable stuck at 1 (reads during bypass, not seen at the ports)"
 top-mutants-seed3,3d7e259,denc_top,mutants,,,,,,,"--seed 3: two mutants in the weight logic, both caught; at ffdc48a 29 of 30 (survivor result[17] stuck at 0 in the saturation test); with the saturation segment of 3d7e259 30 of 30 and 20 of 20"
 top-1.4-apb-spares,23ca678,denc_top,signoff,0.177,0.000,0.009,,0,3391.4,"SIGNOFF PASS; pins from the 1.3 table; spare gates on apb_clk: top's own 16.829 mW (-1.7%), spare cells 0.009 mW; flat +26.8/+6.3 ps; every project check passes"
+release-1.4-signoff,23ca678,all,signoff,0.177,0.000,0.009,,0,3391.4,"make signoff in a clean clone, 36 minutes, exit 0: tile and top SIGNOFF PASS; flat +26.8/+6.3 ps; every project check passes; top's own 16.83 mW, tiles 98.84 mW like for like; final DEFs equal to the working build's"
+release-1.4-tile,23ca678,denc_tile,release,0.027,0.000,0.006,,0,2970.0,"signoff run --release in the clean clone: SIGNOFF PASS, 28 passed; mutants by the main testbench 30/30 and 15/20"
+release-1.4-top,23ca678,denc_top,release,0.177,0.000,0.009,,0,3391.4,"signoff run --release in the clean clone: SIGNOFF PASS, 30 passed incl. levels, goals and record; mutants 30/30 and 19/20"
+ci-1.4,23ca678,all,ci,,,,,,,"CI from a clean clone with an empty HOME, beside make signoff: exit 0 in 495 s"

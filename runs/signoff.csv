@@ -1,33 +1,33 @@
 name,figure,value
 denc_tile,bench_codes_per_cycle,32
 denc_tile,bench_latency_cycles,16
-denc_tile,cell_area_um2,2962.32
+denc_tile,cell_area_um2,2969.99
 denc_tile,core_area_um2,4898.09
 denc_tile,die_area_um2,5209.4
 denc_tile,excepted_endpoints,0
 denc_tile,exceptions,2
-denc_tile,hold_slack_ns,0.006924
+denc_tile,hold_slack_ns,0.006309
 denc_tile,period_ns,1
-denc_tile,power_mw,9.52578
-denc_tile,setup_slack_ns,0.038952
+denc_tile,power_mw,9.00048
+denc_tile,setup_slack_ns,0.026716
 denc_tile,synth_cells,16956
-denc_tile,timed_endpoints,14054
-denc_tile,wire_length_um,94142
+denc_tile,timed_endpoints,14086
+denc_tile,wire_length_um,92038.8
 denc_top,bench_codes_per_cycle,32
 denc_top,bench_latency_cycles,16
-denc_top,cell_area_um2,3311.91
+denc_top,cell_area_um2,3391.44
 denc_top,core_area_um2,88771.7
 denc_top,die_area_um2,89187.5
 denc_top,excepted_endpoints,2942
 denc_top,exceptions,9
-denc_top,hold_slack_ns,0.006438
+denc_top,hold_slack_ns,0.008641
 denc_top,max_delays_ns,0.8
 denc_top,period_ns,1
-denc_top,power_mw,113.284
-denc_top,setup_slack_ns,0.070123
-denc_top,synth_cells,15065
-denc_top,timed_endpoints,32702
-denc_top,wire_length_um,473759
+denc_top,power_mw,108.142
+denc_top,setup_slack_ns,0.176749
+denc_top,synth_cells,14708
+denc_top,timed_endpoints,32996
+denc_top,wire_length_um,474035
 denc_top-channel_weights,bench_codes_per_cycle,32
 denc_top-channel_weights,bench_latency_cycles,16
 denc_top-channel_weights,cell_area_um2,3365.92
