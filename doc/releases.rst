@@ -3,10 +3,70 @@ Release notes
 
 The DENC is released as a commit of the repository whose two levels, ``denc_tile`` and
 ``denc_top``, pass their whole sign-off from a clean clone. Releases 1.0 to 1.2 keep the function
-and RTL as frozen at commit bcdae81 and the testbench of release 1.0. Every release is rebuilt
-the same way. We clone the repository into an empty folder, check out the release's commit, put
-the specification's locked limits beside the clone and run ``make signoff``, then
-``signoff run signoff/denc_tile.toml --release`` and the same for ``denc_top``, tile first.
+and RTL as frozen at commit bcdae81 and the testbench of release 1.0. Release 1.3 adds the
+per-channel weights as an ECO on 1.2, and release 1.4 builds both levels again with the weights
+in the sources. Every release is rebuilt the same way. We clone the repository into an empty
+folder, check out the release's commit, put the specification's locked limits beside the clone
+and run ``make signoff``, then ``signoff run signoff/denc_tile.toml --release`` and the same for
+``denc_top``, tile first. For 1.3 the top's release run takes
+``signoff/denc_top_channel_weights.toml``, the ECO's configuration at that commit.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit f553936. It was signed off at both levels with every target met.
+It is a new base-layer build of ``denc_tile`` and ``denc_top`` with the function of 1.3, and
+its outlines, pins and the tile's abstract are those of 1.3. The release comes from one
+``make signoff`` from a clean clone of commit 23ca678, whose every input equals the
+release's, and from ``signoff run --release`` of both levels in the same clone (run record
+"Release 1.4").
+
+What changed:
+
+- The per-channel weights are in the sources: RTL, model, case generator and cases, and the
+  testbench, which is the locked testbench of 1.3. The four WEIGHT(c) registers are one
+  generate block, ``chan_weight[c]``, and the top's qualified crossing lists them. The 1.3 ECO's
+  stages, configuration and patches left main.
+- Each sample port drives its input register alone. The valid is registered beside the word
+  and masks it one stage later, at the SRAM write data and the bypass register, so placement no
+  longer buffers a 45-load valid net, and the latency stays 16 cycles (run record "Input stage
+  of the feeder in release 1.4").
+- Both floorplans hold the 1.3 outlines as fixed rows and sites and fail rather than grow. The
+  top's pins other than ``code_out`` and ``dac_clk`` are placed from a table of the 1.3 layout,
+  since the I/O placer moved 605 of them with the new netlist.
+- Spare cells in both levels, 8 clusters in the tile and 20 at the top, each with a clock gate,
+  two scan flops on the chains and 15 logic gates (design plan, Spare cells; run record "Spare
+  cells of release 1.4"). Every project check treats them by their prefix and counts them.
+- The output hold budgets keep the SDC's pair and add the early-arrival minimum, so the layout
+  tool's warning is gone from every log (run record "Output hold budgets of the top in release
+  1.4").
+- The WEIGHT(c) gates are ordinary RTL gates, which the tree builds like the others. The top's
+  clock report checks their arrival against the other APB register groups.
+- The project's own mutant script is retired. Sign-off's draw covers the whole RTL; at seed 3 it
+  reaches the weight logic, and its one survivor there got a better saturation test
+  (verification notes, Coverage and mutants).
+
+The figures come from the release run.
+
+.. csv-table::
+   :header: target of 1.4, limit, 1.4, 1.3
+   :delim: |
+
+   sign-off, tile and top | SIGNOFF PASS, release too | SIGNOFF PASS, release too | SIGNOFF PASS (top as an ECO)
+   outlines, pins, tile abstract | those of 1.3 | 5,209.4 and 89,187 um2, both LEFs equal to 1.3's | 
+   setup at SS, tile, top and flat | positive | +26.7, +176.7, +26.8 ps | +39.0, +69.8, +26.1 ps
+   top's worst path at SS | not the sample-valid fan-out | ``chan[1]`` mode into tile 2 | ``smp_valid[3]``
+   hold at FF, tile, top and flat, func and shift | at least +5 ps | +6.3, +8.6, +6.3 ps | +6.9, +6.5, +6.9 ps
+   eight tiles and top's own, full-load window | each at most 1% over 98.35 and 17.13 mW | 98.84 mW (+0.5%), 16.83 mW (-1.7%) | 98.35 mW, 17.13 mW
+   idle and partial against full load | at most 15% and 60% | 2.3% and 52.5% | 2.1% and 52.4%
+   hold cells, tile and top | not above 371 and 570, or explained | 437 (134 and 303 sized); 989 and 34 sized | 371; 570 and 36 sized
+   utilization at the floorplan, without and with spare cells | about 57% and 52% | 57.05% and 57.50%; 51.97% and 52.03% | 
+   IR, tile and top (VDD, VSS), added | 3% | 0.63%, 1.56%, 1.31%, 2.19% | 0.62%, 1.54%, 1.14%, 2.17%
+   STA-3438 in the flow's logs | none | none | every stage from the tree on
+
+What stays open at 1.4 is listed in the README. Run records: "Input stage of the feeder in
+release 1.4", "Spare cells of release 1.4", "Output hold budgets of the top in release 1.4" and
+"Release 1.4".
 
 Release 1.3
 -----------

@@ -1,7 +1,7 @@
 Release 1.4
 ===========
 
-Release 1.4 is the commit that adds this record. We cloned commit 23ca678 into an empty folder
+Release 1.4 is commit f553936, the commit that adds this record. We cloned commit 23ca678 into an empty folder
 beside a copy of the locked limits, with an empty ``build/``, and ran ``make signoff`` once,
 without a stop, to exit 0. Commit 23ca678 holds every input of the layouts, sign-off and checks
 of 1.4; the commits after it up to the release commit change documents, run records, pictures
