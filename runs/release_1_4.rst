@@ -6,7 +6,12 @@ beside a copy of the locked limits, with an empty ``build/``, and ran ``make sig
 without a stop, to exit 0. Commit 23ca678 holds every input of the layouts, sign-off and checks
 of 1.4; the commits after it up to the release commit change documents, run records, pictures
 and ``runs/signoff.csv`` as the sign-off runs recorded it. In the same clone we then ran the
-release run of the tile and of the top, each into a folder of its own.
+release run of the tile and of the top, each into a folder of its own, moved the clone to the
+release commit and ran ``make handoff`` again, so that the manifests name it::
+
+    Hand-off of denc_top at commit f553936
+    denc_top.gds     top-gds    build/denc_top/denc_top.gds          e2410f74b80d866f...
+    denc_top.lef     top-views  build/denc_top/views/denc_top.lef    551515ef49d7f68d...
 
 .. list-table:: Runs
    :header-rows: 1
@@ -148,6 +153,27 @@ Verdicts of the release runs::
 
     SIGNOFF PASS denc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS denc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Checks of 1.4 seen to fail
+--------------------------
+
+Each check that 1.4 adds to the flow was run once on a bad input, in scratch copies outside the
+build:
+
+- The tile's floorplan with a planned utilization of 55% stops: ``the cells need 57.50% of the
+  frozen core, over a point above the planned 55%``.
+- The top's floorplan with one line (``apb_paddr[3]``) taken out of the pin table stops:
+  ``pin table: 1 ports have no place, such as apb_paddr[3]``.
+- The APB register group check of the top's timing report, run on the final layout of release
+  1.3 at SS, stops on the group count (three ``chan_weight`` groups there, channel 0 under its
+  1.2 names). Its table shows the fault that it is meant to find: ``chan_weight[1]`` at
+  160.4 ps and ``chan_weight[2]`` and ``[3]`` at 138.3 ps, against 141.9 to 152.2 ps for the
+  other groups.
+- The placement check counted 24 spare flops against 16 planned while it took the clock gates
+  for flops, and listed the 16 unclocked spare flops while the enable was tied low.
+- The spare cell checks (chains, scan shift, gated share, Vt, floorplan, power classes and the
+  spare distance) each fail on the layouts of release 1.3, which have no spare cells, and the
+  spare distance on a DEF with one cluster removed.
 
 Not run
 -------
