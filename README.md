@@ -43,7 +43,7 @@ release's, then `signoff run --release` at both levels); the 1.3 column from "Re
 | idle against full load, steady windows | at most 15% | 2.3% | 2.1% | `make check-power-ratios` |
 | two of four channels against full load, steady windows | at most 60% | 52.5% | 52.4% | `make check-power-ratios` |
 | flops behind clock gates | at least 90% | tile 99.7%, top 98.8%, with and without spare flops | tile 99.7%, top 98.8% | `make check-gated` |
-| SLVT share of cells | at most 35% | tile 11.2% (11.3% without spare cells), top 1.3% | tile 9.7%, top 1.9% | `make check-vt` |
+| SLVT share of cells | at most 35% | tile 11.2% (11.3% without spare cells), top 1.3% (1.3% without) | tile 9.7%, top 1.9% | `make check-vt` |
 | utilization at the floorplan, fixed outlines | about 57% and 52% | tile 57.05% without and 57.50% with spare cells; top 51.97% and 52.03% | 57%, 52% (sized to them) | floorplan stages |
 | spare cells | | tile 8 clusters, 192 cells (1.0% of cells, 0.75% of area); top 20 clusters, 480 cells (1.9%, 1.6%) | | `make check-spare-distance` |
 | largest distance from a logic cell to a spare cell | reported | tile 21.9 um, top 70.3 um | | `make check-spare-distance` |
