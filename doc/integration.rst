@@ -11,14 +11,14 @@ channel, and above them the feeders, eight SRAMs, channel control and the APB re
 Ports and registers are specified in the interface description, behaviour in the design plan.
 
 Release 1.4 is a new layout of both levels with the function of release 1.3. The outline, the
-pins and the tile's abstract are those of 1.3, and nothing changes at the ports. The figures in
-the tables below are those of release 1.3, from the sign-off of its layout and the steps that
-``make signoff`` ran after it, and the release run of 1.4 will replace them.
+pins and the tile's abstract are those of 1.3, and nothing changes at the ports. The figures
+below are those of release 1.4's release build, the ``make signoff`` from a clean clone of commit
+23ca678, in which both levels passed sign-off. A figure of an earlier release names it.
 
-In the 1.3 layout the tile's ``code_out`` pins are driven by an inverter behind each code
-register, and each meets the top's port buffer straight below it, so every ``code_out`` port of
-the macro is driven by a buffer beside it. The SRAMs of each feeder are clocked from a branch of
-their own. The supply grid is that of release 1.0.
+The tile's ``code_out`` pins are driven by an inverter behind each code register, and each
+meets the top's port buffer straight below it, so every ``code_out`` port of the macro is driven
+by a buffer beside it. The SRAMs of each feeder are clocked from a branch of their own. The
+supply grid is that of release 1.0.
 
 Changes in release 1.4
 ----------------------
@@ -65,7 +65,7 @@ corner. The tiles are placed at y = 7.056 um, tile t at x = 10.032 + 94.992·t u
 pin lies on the die edge, as a 0.024 x 0.084 um shape on M5 on the north and south edges and
 as a 0.084 x 0.024 um shape on M4 on the west edge. The east edge has no signal pin.
 
-.. table:: Signal pins (abstract of release 1.3, equal to that of 1.2 and kept in 1.4)
+.. table:: Signal pins (abstract of release 1.4, equal to 1.3's)
 
    ===========  ========================================  ==================================
    edge, layer  pins                                      position (um)
@@ -89,8 +89,9 @@ as a 0.084 x 0.024 um shape on M4 on the west edge. The east edge has no signal 
                 inside                                    113.772 to 115.020
    ===========  ========================================  ==================================
 
-Within a group the pins sit at a pitch of 0.096 um in the order the placer chose, so the
-position of a single bit must be taken from the LEF. The ``code_out`` pins are the exception.
+Within a group the pins sit at a pitch of 0.096 um in the order of the 1.3 layout, which the
+floorplan of 1.4 takes from a pin table, so the position of a single bit must be taken from the
+LEF. The ``code_out`` pins are the exception.
 Each lies straight under the tile pin that drives it, in bit order from west to east, at a
 pitch of 0.24 or 0.288 um. Tile t drives ``code_out[308t +: 308]``, phase p of its channel in
 ``[308t+77p +: 77]``.
@@ -147,14 +148,15 @@ rerun the drop with its own supply network.
    =======================  ================  =====  ==========================================
    where                    drop              limit  run
    =======================  ================  =====  ==========================================
-   top, VDD                 1.54% (10.8 mV)   2%     top sign-off, ``ir``
-   top, VSS                 1.14%             2%     top sign-off, ``ir``
-   tile, worst rail (VSS)   0.62%             1%     tile sign-off, ``ir``
-   both levels added        2.17%             3%     ``make check-ir-sum`` on both reports
+   top, VDD                 1.56% (10.9 mV)   2%     top sign-off, ``ir``
+   top, VSS                 1.31%             2%     top sign-off, ``ir``
+   tile, worst rail (VSS)   0.63%             1%     tile sign-off, ``ir``
+   both levels added        2.19%             3%     ``make check-ir-sum`` on both reports
    =======================  ================  =====  ==========================================
 
 The worst VDD point of the top lies in channel 0's feeder, between its two SRAMs, at
-(90.8, 85.6) um, as in 1.2 (1.63% and 1.20%).
+(90.8, 82.9) um, and the worst VSS point lies beside it. The drop was worst there in 1.3 as
+well (1.54% and 1.14%).
 
 Clocks and resets
 -----------------
@@ -165,46 +167,47 @@ Clocks and resets
 - In scan shift both clocks run at 100 MHz with ``scan_en`` high.
 
 Each clock has one tree from its pin. The tree reaches the tiles' clock pins earlier than the
-top's registers by the tiles' own insertion delay (145.3 to 164.6 ps at SS in the tile's
+top's registers by the tiles' own insertion delay (143.3 to 162.5 ps at SS in the tile's
 Liberty), so the tiles' flops and the top's registers are clocked together. The SRAMs of each
 feeder have a branch of their own from the feeder's clock gate, with a root buffer beside the
 gate and a buffer beside each SRAM's clock pins. This branch is faster than the registers'
 own, so the SRAMs are clocked ahead of the feeder's registers, and their inputs meet the
-SRAM's hold with hold cells (7 hold cells and 7 buffers sized into delay cells in 1.3,
-``make top-hold-cells``).
-The tree of each clock is balanced without skew on purpose. The pins load the chip's clock with
-6.6 fF (``dac_clk``) and 2.9 fF (``apb_clk``) at SS.
+SRAM's hold with delay cells (seven buffers sized into delay cells and no added hold cell,
+``make top-hold-cells``). The tree of each clock is balanced without skew on purpose. The pins
+load the chip's clock with 7.2 fF (``dac_clk``) and 2.5 fF (``apb_clk``) at SS.
 
-.. table:: Clock insertion delay (ps), release 1.3
+.. table:: Clock insertion delay (ps), release 1.4
 
    ===========  ======  ========  ======  ======  ===========================
    clock        corner  earliest  latest  spread  mean at the top's registers
    ===========  ======  ========  ======  ======  ===========================
-   ``dac_clk``  SS      312.1     365.3   53.2    361.7
-   ``dac_clk``  TT      240.8     284.8   44.0    277.5
-   ``dac_clk``  FF      200.2     239.8   39.6    229.6
-   ``apb_clk``  SS      233.2     271.3   38.1    256.1
-   ``apb_clk``  TT      185.4     214.5   29.1    202.6
-   ``apb_clk``  FF      158.3     182.5   24.2    172.2
+   ``dac_clk``  SS      275.2     358.8   83.6    347.7
+   ``dac_clk``  TT      213.0     277.5   64.5    265.2
+   ``dac_clk``  FF      178.0     231.7   53.7    218.7
+   ``apb_clk``  SS      319.9     344.2   24.4    338.8
+   ``apb_clk``  TT      249.2     270.7   21.5    263.9
+   ``apb_clk``  FF      208.3     232.0   23.7    221.2
    ===========  ======  ========  ======  ======  ===========================
 
-The earliest and latest arrivals are the Liberty's clock tree tables (release 1.3 hand-off set)
+The earliest and latest arrivals are the Liberty's clock tree tables (release 1.4 hand-off set)
 for the rising edge at zero input slew, without derate. They grow with the slew at the pin, by
-10.8 to 11.5 ps at 40 ps at SS, and the falling edge arrives later (up to 403.9 ps at SS).
+11.0 to 11.6 ps at 40 ps at SS, and the falling edge arrives later (up to 388.7 ps at SS).
 ``make check-handoff-timing`` finds them equal to flat timing within 0.01 ps. The mean is
-sign-off's and is the reference of every port budget. The top's sign-off of 1.3 reads 25.7 ps
-of skew at SS (23.8 ps in 1.2), with every ``smp_data`` register within 7.0 ps of the mean.
+sign-off's and is the reference of every port budget. The top's sign-off reads 41.4 ps of skew
+at SS (25.7 ps in 1.3), the spread of the ``dac_clk`` registers from 331.4 to 372.8 ps, with
+every sample input register within 8.1 ps of the mean.
 
-In 1.4 the WEIGHT(c) registers have ordinary clock gates, which the tree builder treats like
+The WEIGHT(c) registers of 1.4 have ordinary clock gates, which the tree builder treats like
 every other gate. The top's timing report checks that each WEIGHT(c) group's mean clock arrival
-lies within the spread of the other APB register groups' means. On a trial layout the WEIGHT(c)
-groups were clocked at 310.6 to 312.4 ps against 307.5 to 315.2 ps for the others. Sign-off's
-limit on the ``apb_clk`` port skew is 500 ps.
+lies within the spread of the other APB register groups' means. On the final layout at FF the
+WEIGHT(c) groups are clocked at 230.5 to 231.4 ps, within the 220.5 to 233.9 ps of the others.
+Sign-off reads the port skew at SS as 6.1 ps on ``apb_clk`` and 8.1 ps on ``dac_clk``, against
+limits of 500 and 50 ps.
 
 In 1.3 the ECO had hung its three new gates on leaf nets of the ``apb_clk`` tree, each driving
 its 16 flops without the buffer that every other gate drives through. WEIGHT(1) was clocked
-16.3 ps after the mean at SS, so the port skew that sign-off reports rose from 7.7 ps in 1.2 to
-16.3 ps, and the ``apb_clk`` spread at SS in the table above grew from 21.9 to 38.1 ps.
+16.3 ps after the mean at SS, so the port skew that sign-off reported rose from 7.7 ps in 1.2 to
+16.3 ps, and the ``apb_clk`` spread at SS in the Liberty grew from 21.9 to 38.1 ps.
 
 Resets:
 
@@ -257,29 +260,29 @@ table a setup figure is how long before the capturing edge at the clock pin data
 (negative when it may come after it), and a hold figure how long after the edge it must stay.
 The margin is the worst figure against the budget, before clock uncertainty, at zero input
 slew and the SDC's loads (4 fF on ``code_out``, 5 fF on the APB outputs). The figures come from
-``make check-handoff-timing`` (release 1.3), which compares the Liberty with flat timing of both
+``make check-handoff-timing`` (release 1.4), which compares the Liberty with flat timing of both
 levels' netlists and allows 5% of each figure or 0.5% of its clock's period, whichever is
-larger. The largest difference, +38.8 ps at SS against an allowance of 50.0 ps, is on the
-latest clock to output of ``apb_prdata[3]``, where the Liberty is the later. On the earliest
-clock to output of ``apb_prdata`` it reaches -29.4 ps (``apb_prdata[14]``), with the Liberty the
-earlier, so both err on the safe side.
+larger. The largest difference, -29.0 ps at SS against an allowance of 50.0 ps, is on the
+earliest clock to output of ``apb_prdata[13]``, where the Liberty is the earlier. On the latest
+clock to output of ``apb_prdata`` it reaches +27.1 ps (``apb_prdata[4]``), with the Liberty the
+later, so both err on the safe side.
 
 .. table:: Port timing from the Liberty (ps)
 
-   ============================  =============  ================  =======  ===============  =======
-   ports, figure                 budget         SS                margin   FF               margin
-   ============================  =============  ================  =======  ===============  =======
-   ``smp_*`` setup               input 500      -174.2 to 20.0    118.2    -132.5 to -40.6  311.0
-   ``smp_*`` hold                input 0, min   166.1 to 261.6    100.1    136.2 to 189.5   40.1
-   ``code_out`` clock to output  output 350     460.5 to 536.5    475.3    283.3 to 328.3   551.3
-   ``code_out`` clock to output  output 0, min  398.4 to 465.7    36.6     246.3 to 286.2   16.7
-   APB inputs setup              input 4,500    271.5 to 1,063.8  4,180.1  101.8 to 566.3   4,761.5
-   APB inputs hold               input 0, min   -218.8 to 11.0    245.1    -54.7 to 44.3    127.9
-   APB outputs clock to output   output 4,500   402.8 to 1,110.6  4,645.6  244.5 to 657.2   5,015.1
-   APB outputs clock to output   output 0, min  354.1 to 633.9    98.0     215.3 to 399.1   43.1
-   APB inputs to outputs         4,500 each     646.1 to 894.6    105.4    373.9 to 587.2   412.8
-   APB inputs to outputs         0 each, min    117.4 to 358.3    117.4    67.3 to 225.1    67.3
-   ============================  =============  ================  =======  ===============  =======
+   ============================  =============  ================  =======  ================  =======
+   ports, figure                 budget         SS                margin   FF                margin
+   ============================  =============  ================  =======  ================  =======
+   ``smp_*`` setup               input 500      -173.3 to -115.9  268.2    -125.4 to -108.7  390.0
+   ``smp_*`` hold                input 0, min   214.8 to 252.9    94.8     158.8 to 178.1    40.6
+   ``code_out`` clock to output  output 350     450.9 to 515.1    482.5    271.5 to 312.8    555.9
+   ``code_out`` clock to output  output 0, min  389.8 to 446.6    42.1     236.2 to 272.2    17.5
+   APB inputs setup              input 4,500    134.6 to 694.6    4,466.6  31.4 to 349.2     4,929.6
+   APB inputs hold               input 0, min   -216.0 to 102.4   236.4    -56.0 to 82.7     138.5
+   APB outputs clock to output   output 4,500   651.4 to 988.3    4,850.5  378.9 to 574.2    5,147.0
+   APB outputs clock to output   output 0, min  562.3 to 672.5    223.5    328.8 to 410.2    107.6
+   APB inputs to outputs         4,500 each     634.0 to 717.0    283.0    408.1 to 456.9    543.1
+   APB inputs to outputs         0 each, min    353.6 to 443.3    353.6    205.1 to 265.2    205.1
+   ============================  =============  ================  =======  ================  =======
 
 APB inputs are ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr`` and
 ``apb_pwdata[15:0]``. The outputs ``apb_prdata`` and ``apb_pslverr`` are also combinational
@@ -293,44 +296,45 @@ SS. The top's sign-off, with the SDC's derates and uncertainty, read ``apb_paddr
 budgets leave between them. Sign-off's worst func setup at SS, +69.8 ps, was on an
 ``smp_valid[3]`` input path. In 1.4 each sample port drives its input register alone, which
 takes the masking gates off that path, and the read path is placed and repaired with the rest
-of the top.
+of the top. The Liberty's longest APB path is now 717.0 ps at SS, and sign-off reads
+``apb_paddr[4]`` to ``apb_prdata[0]`` at +247.7 ps. Its worst func setup at SS, +176.7 ps, lies
+between registers, from channel 1's mode register into the ``ctl_mode`` pin of tile 2.
 
 A few pins have fewer arcs. ``apb_pwdata[31:16]`` and ``scan_en`` have none. ``scan_en`` is held
 by case analysis in both modes and is not timed, so the chip must change it only while both
 clocks are stopped. ``scan_in`` has hold arcs only, because no flop captures it in func, and
 ``scan_out`` has clock to output arcs. The resets have a setup arc only (``dac_rst_n``
--314.6 ps, ``apb_rst_n`` -221.1 ps at SS), because their release is synchronized inside. The
+-297.4 ps, ``apb_rst_n`` -290.1 ps at SS), because their release is synchronized inside. The
 SDC bounds the path from each reset pin to its synchronizer at 800 ps.
 
 There is no Liberty of shift mode. Shift is constrained by ``denc_top_shift.sdc``, which runs
 ``dac_clk`` at 10 ns, holds ``scan_en`` high and leaves 4 ns of the period outside the macro on
-``scan_in`` and ``scan_out``. The top's sign-off of 1.3 meets it with setup +70.1 ps at SS on
-the APB read path (+88.9 ps between registers) and hold +6.5 ps at FF.
+``scan_in`` and ``scan_out``. The top's sign-off meets it with setup +188.7 ps at SS between
+registers (+247.7 ps on the APB read path) and hold +8.6 ps at FF.
 
 Scan
 ----
 
-The macro has 41 chains (31,265 flops in all in 1.3), none inverted, each from ``scan_in[n]`` to
+The macro has 41 chains (31,437 flops in all), none inverted, each from ``scan_in[n]`` to
 ``scan_out[n]``. Shift runs at 100 MHz on both clocks with ``scan_en`` high, which also opens
 every clock gate. Chain 40 shifts on ``apb_clk`` and all others on ``dac_clk``. The four flops
-of the reset synchronizers are on no chain. In 1.4 the chains are stitched again on the new
+of the reset synchronizers are on no chain. The chains of 1.4 were stitched again on the new
 layout and hold the spare flops, 16 in each tile and 40 on the top's own chains, so their
-lengths differ from those below and test patterns of 1.3 do not fit 1.4. The table gives the
-chains of 1.3, where the ECO had stitched its 48 WEIGHT flops into chain 40.
+lengths differ from those of 1.3 and test patterns of 1.3 do not fit 1.4.
 
-.. table:: Scan chains (``make check-scan-top``, release 1.3)
+.. table:: Scan chains (``make check-scan-top``, release 1.4)
 
    ========  ===========  =========================================  ============================
    chains    clock        flops                                      length
    ========  ===========  =========================================  ============================
-   0 to 31   ``dac_clk``  chain 4t+j is tile t's chain j             823 (j = 0 to 2), 824 (j = 3)
-   32 to 39  ``dac_clk``  the top's own, by clock leaf                581 to 584, 4,659 in all
-   40        ``apb_clk``  the top's own                              262 (214 in 1.2)
+   0 to 31   ``dac_clk``  chain 4t+j is tile t's chain j             827 (j = 0 to 2), 828 (j = 3)
+   32 to 39  ``dac_clk``  the top's own, by clock leaf                582 to 585, 4,663 in all
+   40        ``apb_clk``  the top's own                              302 (262 in 1.3)
    ========  ===========  =========================================  ============================
 
 ``make check-scan-top`` shifts a pattern through every chain on the routed netlists of both
-levels. In 1.3 it took 1,650 cycles and found all 41 intact. The tile's own four chains (823,
-823, 823 and 824 flops in 1.3) are checked by ``make check-scan``.
+levels. In 1.4 it took 1,658 cycles and found all 41 intact. The tile's own four chains (827,
+827, 827 and 828 flops) are checked by ``make check-scan``.
 
 Spare cells
 -----------
@@ -352,10 +356,22 @@ cluster cell by cell and derives its mix and count from the fixes we foresee.
 
 Every spare cell is named ``spare_cNN_*`` for cluster NN, in the tile's netlist and in the
 top's. ``make check-spare-distance`` reads each level's final DEF and lists the centre of every
-cluster, the spare share of the cells and of their area, and the largest distance from a logic
-cell to a spare cell. On trial layouts that distance was 21.4 um in the tile and about 80 um at
-the top, where logic also sits in the channels between tiles and in the ``code_out`` strip
-south of the tile row. The release run gives the figures of 1.4.
+cluster, the spare share of the cells and of their area, and the distance from each logic
+cell to the nearest spare cell.
+
+.. table:: Spare cells in the release build (``make check-spare-distance``)
+
+   =====  ============================  ====================  =====================
+   level  spare cells (share of area)   median distance (um)  largest distance (um)
+   =====  ============================  ====================  =====================
+   tile   192 of 18,869, 1.02% (0.75%)  8.3                   21.9
+   top    480 of 24,801, 1.94% (1.63%)  9.3                   70.3
+   =====  ============================  ====================  =====================
+
+At the top logic also sits in the channels between tiles and in the ``code_out`` strip south of
+the tile row. The largest distance there is that of a scan input buffer on the west edge to the
+nearest cluster, and one cluster (``spare_c16``) lies in the ``code_out`` strip, where it is
+the nearest cluster of only 20 logic cells.
 
 A cluster can build the usual small fixes of control logic:
 
@@ -401,20 +417,26 @@ The SDC derates its delays by 10% early and late at every corner, and its power 
    ==============================================  ========  =======
    group                                           setup SS  hold FF
    ==============================================  ========  =======
-   read data, ``rdata_out`` to the read registers  609.4     161.2
-   read address, to ``raddr_in`` and ``ren_in``    207.1     24.7
-   write address, to ``waddr_in``                  584.8     11.3
-   write data, to ``wdata_in``                     639.0     8.2
+   read data, ``rdata_out`` to the read registers  614.7     149.6
+   read address, to ``raddr_in`` and ``ren_in``    221.8     25.2
+   write address, to ``waddr_in``                  646.3     12.3
+   write data, to ``wdata_in``                     264.0     10.2
    ==============================================  ========  =======
 
-These come from ``make top-sram-timing`` (release 1.3), which times the final layout on
+These come from ``make top-sram-timing`` (release 1.4), which times the final layout on
 sign-off's parasitics with sign-off's reference registers. In release 1.1 sign-off's own
 timing of the same layout gave the worst slack of every SRAM input group within 0.9 ps of
-these. That comparison was not repeated for 1.2 or 1.3, but the worst hold of the 1.3 sign-off
-at FF, +6.5 ps, is a write data path into channel 0's SRAM, 1.7 ps below the figure here. The
-smallest margin is the write data hold at FF. The view's 50 ps setup and hold are taken as they
-stand, and the read address slew at SS (371 ps in release 1.1) lies beyond the view's tables,
-which end at 227 ps.
+these. In 1.4 sign-off's own slacks at the SRAM inputs give the same write address and write
+data figures, and read address setup and hold 0.2 and 2.4 ps above the table's. The smallest
+margin is the write data hold at FF, on channel 2's west SRAM. Sign-off's worst hold at FF,
++8.6 ps, is not an SRAM path but a scan path between two coefficient registers. The worst
+write data setup now starts at the feeder's registered valid (``input_valid``), which masks the
+word on its way to the SRAMs.
+
+The view's 50 ps setup and hold are taken as they stand. Its tables end at 227 ps of input
+slew, and in release 1.1 the read address slew at SS reached 371 ps, beyond them. In 1.4 the
+worst read address path reaches the SRAM with a slew of 101.3 ps at SS. No report of the build
+gives the slew at every SRAM input.
 
 At integration the real array's layout, timing views at every corner and power view must
 replace the PDK's. Its abstract must match the PDK's LEF of ``fakeregfile_128x64``, or the top
@@ -431,15 +453,15 @@ the cells' pins without extracting devices, because the PDK has no LVS deck.
 Power
 -----
 
-.. table:: Standard-cell power at TT in mW (``make check-power-ratios``, release 1.3)
+.. table:: Standard-cell power at TT in mW (``make check-power-ratios``, release 1.4)
 
    =========================  ===========================  ======  =====  =========  =====  =====
    run                        channels                     window  share  whole run  share  limit
    =========================  ===========================  ======  =====  =========  =====  =====
-   ``test=workload``          four live, NRZ               115.48  100%   83.47      100%
-   ``test=partial``           0 and 1 live, 2 and 3 muted  60.50   52.4%  38.33      45.9%  60%
-   ``test=idle``              all four muted               2.38    2.1%   4.97       6.0%   15%
-   ``test=workload_weights``  four live, a pair each       115.53         83.50
+   ``test=workload``          four live, NRZ               115.67  100%   83.70      100%
+   ``test=partial``           0 and 1 live, 2 and 3 muted  60.77   52.5%  38.61      46.1%  60%
+   ``test=idle``              all four muted               2.64    2.3%   5.25       6.3%   15%
+   ``test=workload_weights``  four live, a pair each       115.71         83.72
    =========================  ===========================  ======  =====  =========  =====  =====
 
 The limits apply to the steady window of each run, which begins once the last configuration
@@ -448,22 +470,23 @@ resets and configuration writes ahead of it, and are shown for comparison with s
 averages its workload over the whole run. The figures count the standard cells of both levels
 on sign-off's routed parasitics, with every net annotated and the activity of the testbench's
 gate-level runs on the final netlists. The SRAMs add 8 x 3 mW = 24 mW in each run, an estimate
-on their typical-only view.
+on their typical-only view. The check judges the first three runs, and the row of
+``test=workload_weights`` adds up the power log that it writes for that run.
 
 The first three runs write release 1.2's weight pair (rise 6, fall 5) into every WEIGHT(c), so
-they compare with 1.2 like for like. At full load the eight tiles draw 98.35 mW and the top's
-own cells 17.13 mW over the window, against 98.35 and 17.10 mW in 1.2. ``test=workload_weights``
-runs the same full load with a different pair in each channel and gives 98.44 mW for the tiles
-and 17.09 mW for the top's own cells. Details are in the Power report (Release 1.3 against
-1.2).
+they compare with 1.2 and 1.3 like for like. At full load the eight tiles draw 98.84 mW and the
+top's own cells 16.83 mW over the window, against 98.35 and 17.13 mW in 1.3. The spare cells
+take 0.035 mW of each tile's share and 0.009 mW of the top's. ``test=workload_weights`` runs the
+same full load with a different pair in each channel and gives 98.92 mW for the tiles and
+16.79 mW for the top's own cells. Details are in the power report.
 
 Hand-off files
 --------------
 
 ``make handoff``, the last step of ``make signoff``, writes the set to
 ``build/handoff/denc_top/`` with a ``MANIFEST.txt`` that gives each file's source, make target
-and sha256. The set of release 1.3 was written to ``build/handoff-channel_weights/`` by its own
-commit.
+and sha256. Both LEFs of the set are equal to 1.3's. The set of release 1.3 was written to
+``build/handoff-channel_weights/`` by its own commit.
 
 .. table:: Hand-off set of the top
 
@@ -484,9 +507,9 @@ commit.
 
 ``build/handoff/denc_tile/`` holds the same set for the tile, which the top's netlist and SPEF
 instantiate. In 1.4 the tile is laid out anew, so its files are new, with the abstract of 1.3.
-It is needed for flat timing or simulation of the netlists. The tile's Liberty, like the top's, is written from
-its sign-off parasitics. The SRAM's views are the PDK's and are
-not part of either set.
+It is needed for flat timing or simulation of the netlists. The tile's Liberty, like the top's,
+is written from its sign-off parasitics. The SRAM's views are the PDK's and are not part of
+either set.
 
 ``denc_top_shift.sdc`` selects shift and sources ``denc_top.sdc`` from its own folder, so the two
 files must stay together. Both take ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``, which
@@ -498,8 +521,15 @@ left out.
 
 The two ``_resolved`` files are what the chip's tools should read. Each holds the same text
 with its mode set and every ``at_mean_arrival`` call replaced by the register that it chose
-at SS on the final layout, and needs no helper. On the 1.3 layout these were channel 0's
-``ctl_hold`` register for ``dac_clk`` and coefficient register COEF(2, 2) for ``apb_clk``
-(channel 3's delay register in 1.2). The 1.4 layout chooses its own. On the layout of release
-1.0, flat timing with them gave the same worst setup and hold at SS as with the source files,
-in func and shift. This comparison has not been repeated since.
+at SS on the final layout, and needs no helper. On the 1.4 layout these are channel 0's
+``ctl_hold`` register for ``dac_clk``, as in 1.3, and coefficient register COEF(0, 3) for
+``apb_clk`` (COEF(2, 2) in 1.3).
+
+Note that sign-off, on its extracted parasitics, picks other registers. It clocks ``ctl_hold``
+23.3 ps after the mean of the ``dac_clk`` registers at SS (19.2 ps at TT, 16.9 ps at FF), and
+COEF(0, 3) within 3 ps of the ``apb_clk`` mean. Timing with the ``_resolved`` files on sign-off's
+parasitics therefore counts the ``dac_clk`` port budgets from a clock that much later than the
+mean of the tables above. On the 1.3 layout ``ctl_hold`` was 4.3 ps after the mean at SS. On
+the layout of release 1.0, flat timing with the ``_resolved`` files gave the same worst setup
+and hold at SS as with the source files, in func and shift. This comparison has not been
+repeated since.
