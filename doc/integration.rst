@@ -195,7 +195,9 @@ for the rising edge at zero input slew, without derate. They grow with the slew 
 ``make check-handoff-timing`` finds them equal to flat timing within 0.01 ps. The mean is
 sign-off's and is the reference of every port budget. The top's sign-off reads 41.4 ps of skew
 at SS (25.7 ps in 1.3), the spread of the ``dac_clk`` registers from 331.4 to 372.8 ps, with
-every sample input register within 8.1 ps of the mean.
+every sample input register within 8.1 ps of the mean. The ``apb_clk`` mean at SS rose from
+256.1 ps in 1.3 to 338.8 ps, because the twenty spare gates of the top hang on the APB tree
+across the whole width of the macro.
 
 The WEIGHT(c) registers of 1.4 have ordinary clock gates, which the tree builder treats like
 every other gate. The top's timing report checks that each WEIGHT(c) group's mean clock arrival

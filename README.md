@@ -75,6 +75,10 @@ the SRAM's typical-only view are estimates.
 - The flow reads some `scan_out` ports up to 27.6 ps better in hold than sign-off, through the
   router's extraction; every such port keeps 108.5 ps or more at sign-off. The same extraction
   gap stays on `scan_in`.
+- The hand-off's `_resolved` constraints name the `dac_clk` reference register that the
+  hand-off step picks on the layout without parasitics. On sign-off's parasitics it is clocked
+  23.3 ps after the mean at SS (4.3 ps in 1.3), so chip-level timing with those files counts the
+  `dac_clk` port budgets from a later clock than sign-off does (integration notes, Hand-off files).
 - A survivor of the mutant draw at seed 2, an SRAM read enable stuck at 1, changes no output.
 - Unchanged: bump positions, the SRAM's typical-only view (its figures are estimates), the
   `fetch_live` mutant, the tile's control mutants at 75% by the main testbench, and the
