@@ -9,6 +9,7 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_STAMPS := $(HANDOFF)/stamps
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_REFERENCE_CORNER := SS
 
 # $(call handoff_copy,LEVEL,NAME,SOURCE,TARGET)
 define handoff_copy
@@ -39,17 +40,19 @@ $(1)_HANDOFF_FILES += $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v
 $(1)_HANDOFF_LIST += --file $(1).v handoff $(2) --file $(1)_physical.v handoff $(2)
 endef
 
-# $(call handoff_resolved_sdc,LEVEL,DATABASE,TARGET,MODE,SDC,LEF,LIBERTY) writes the constraints of
-# one mode with the mode set and each port budget's reference register named.
+# $(call handoff_resolved_sdc,LEVEL,DATABASE,TARGET,MODE,SDC,LEF,LIBERTY,SPEF,SPEF TARGET) writes the
+# constraints of one mode with the mode set and each port budget's reference register named, as
+# picked on the Liberty and sign-off's parasitics of one corner.
 define handoff_resolved_sdc
 $(HANDOFF_STAMPS)/$(1)/$(4)_resolved.sum: FORCE
 	@test -f $(2) || { echo "handoff: $(2) is missing, make $(3) writes it"; exit 1; }
-	$$(call stamp,$(2) $(5) flow/handoff/sdc.tcl,$(6) $(7))
+	@test -f $(8) || { echo "handoff: $(8) is missing, make $(9) writes it"; exit 1; }
+	$$(call stamp,$(2) $(5) $(8) flow/handoff/sdc.tcl,$(6) $(7))
 
 $(HANDOFF)/$(1)/$(1)_$(4)_resolved.sdc: $(HANDOFF_STAMPS)/$(1)/$(4)_resolved.sum
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_LOGS)
 	HANDOFF_DB=$(2) HANDOFF_MODE=$(4) HANDOFF_SDC=$(5) HANDOFF_RESOLVED_SDC=$$@ \
-	  HANDOFF_LEF='$(6)' HANDOFF_LIBERTY='$(7)' \
+	  HANDOFF_LEF='$(6)' HANDOFF_LIBERTY='$(7)' HANDOFF_SPEF=$(8) \
 	  $$(LAYOUT) -log $(HANDOFF_LOGS)/$(1)_$(4)_sdc.log flow/handoff/sdc.tcl
 
 $(1)_HANDOFF_FILES += $(HANDOFF)/$(1)/$(1)_$(4)_resolved.sdc
@@ -63,12 +66,12 @@ $(HANDOFF)/$(1)/MANIFEST.txt: $$($(1)_HANDOFF_FILES) flow/handoff/manifest.py FO
 	  --same $(HANDOFF_CORNERS:%=$(1)_%.spef) \
 	  --note "$(1).v leaves out the physical-only cells (fill, tap, decap), which $(1)_physical.v holds with their supply pins." \
 	  --note "The Liberty models the func mode, from $(1).sdc without its set_driving_cell lines, one corner a session." \
-	  --note "$(1).sdc and $(1)_shift.sdc source the sign-off command's sdc.tcl for at_mean_arrival; $(1)_func_resolved.sdc and $(1)_shift_resolved.sdc hold the same constraints with each reference register named, and need no helper."
+	  --note "$(1).sdc and $(1)_shift.sdc source the sign-off command's sdc.tcl for at_mean_arrival; $(1)_func_resolved.sdc and $(1)_shift_resolved.sdc hold the same constraints with each reference register named, as picked at $(HANDOFF_REFERENCE_CORNER) on $(1)_$(HANDOFF_REFERENCE_CORNER).spef, and need no helper."
 	@cat $$@
 endef
 
 # $(call handoff_level,LEVEL,GDS,VIEWS FOLDER,DATABASE,GDS TARGET,VIEWS TARGET,DATABASE TARGET,SIGN-OFF TARGET,
-#   LEF,LIBERTY,SIGN-OFF FOLDER)
+#   LEF,LIBERTY AT THE REFERENCE CORNER,SIGN-OFF FOLDER)
 define handoff_level
 $(eval $(call handoff_copy,$(1),$(1).gds,$(2),$(5)))
 $(eval $(call handoff_copy,$(1),$(1).lef,$(3)/$(1).lef,$(6)))
@@ -77,17 +80,18 @@ $(eval $(call handoff_netlists,$(1),$(4),$(7)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(1),$(1)_$(corner).spef,$(11)/parasitics/$(corner).spef,$(8))))
 $(eval $(call handoff_copy,$(1),$(1).sdc,sdc/$(1).sdc,handoff))
 $(eval $(call handoff_copy,$(1),$(1)_shift.sdc,sdc/$(1)_shift.sdc,handoff))
-$(foreach mode,func shift,$(eval $(call handoff_resolved_sdc,$(1),$(4),$(7),$(mode),sdc/$(1).sdc,$(9),$(10))))
+$(foreach mode,func shift,$(eval $(call handoff_resolved_sdc,$(1),$(4),$(7),$(mode),sdc/$(1).sdc,$(9),$(10),$(11)/parasitics/$(HANDOFF_REFERENCE_CORNER).spef,$(8))))
 $(eval $(call handoff_manifest,$(1)))
 endef
 
 $(call handoff_level,denc_tile,$(TILE)/denc_tile.gds,$(TILE_VIEWS),$(TILE_FINAL).odb,tile-gds,tile-views,tile-final,tile-signoff,\
-	$(SC_LEF),$(LIB_FILES_SS),$(BUILD)/signoff/denc_tile)
+	$(SC_LEF),$(LIB_FILES_$(HANDOFF_REFERENCE_CORNER)),$(BUILD)/signoff/denc_tile)
 $(call handoff_level,denc_top,$(TOP_RELEASED_GDS),$(TOP_VIEWS),$(TOP_RELEASED).odb,$(TOP_GDS_TARGET),top-views,$(TOP_FINAL_TARGET),$(TOP_SIGNOFF_TARGET),\
-	$(SC_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TOP_TILE_LEF),$(LIB_FILES_SS) $(TOP_SRAM_LIB) $(TOP)/tile/denc_tile_SS.lib,$(TOP_SIGNOFF))
+	$(SC_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TOP_TILE_LEF),\
+	$(LIB_FILES_$(HANDOFF_REFERENCE_CORNER)) $(TOP_SRAM_LIB) $(TOP)/tile/denc_tile_$(HANDOFF_REFERENCE_CORNER).lib,$(TOP_SIGNOFF))
 
 .PHONY: handoff
-handoff: $(HANDOFF)/denc_tile/MANIFEST.txt $(HANDOFF)/denc_top/MANIFEST.txt
+handoff: $(HANDOFF)/denc_tile/MANIFEST.txt $(HANDOFF)/denc_top/MANIFEST.txt check-handoff-references
 
 # LIBERTY AGAINST FLAT TIMING
 # The top's Liberty at SS and FF against the flat layout, figure by figure at the ports. The flat
@@ -174,3 +178,25 @@ check-handoff-lef: $(HANDOFF_TILE_LEF) $(HANDOFF_TOP_LEF)
 	    --report $(HANDOFF_LEF_OUT)/lef_$$name.rpt || status=1; \
 	done; \
 	exit $$status
+
+# REFERENCE REGISTERS AGAINST SIGN-OFF
+# The register that each resolved SDC names for a clock, against the mean clock arrival of the
+# registers in sign-off's timing record of the same mode, at every corner. An offset moves every
+# port budget of its clock by as much, so it is held to the 5 ps that a Liberty figure may differ
+# from flat timing at dac_clk. Resolved files from elsewhere are checked with, for example,
+#   make check-handoff-references HANDOFF_RESOLVED=FOLDER HANDOFF_REFERENCE_OUT=build/handoff-scratch/FOLDER
+
+HANDOFF_REFERENCE_PS := 5
+HANDOFF_RESOLVED ?= $(HANDOFF)
+HANDOFF_REFERENCE_OUT ?= $(HANDOFF_CHECKS)
+handoff_resolved_files = $(foreach level,denc_tile denc_top,$(foreach mode,func shift,\
+	$(HANDOFF_RESOLVED)/$(level)/$(level)_$(mode)_resolved.sdc))
+
+.PHONY: check-handoff-references
+check-handoff-references: $(handoff_resolved_files)
+	@mkdir -p $(HANDOFF_REFERENCE_OUT)
+	$(CHECKS_PYTHON) flow/handoff/check_references.py --corner $(HANDOFF_REFERENCE_CORNER) \
+	  --limit $(HANDOFF_REFERENCE_PS) --corners $(HANDOFF_CORNERS) --report $(HANDOFF_REFERENCE_OUT)/references.rpt \
+	  $(foreach mode,func shift,\
+	    --check denc_tile $(mode) $(HANDOFF_RESOLVED)/denc_tile/denc_tile_$(mode)_resolved.sdc $(BUILD)/signoff/denc_tile/timing/$(mode) \
+	    --check denc_top $(mode) $(HANDOFF_RESOLVED)/denc_top/denc_top_$(mode)_resolved.sdc $(TOP_SIGNOFF)/timing/$(mode))

@@ -9,6 +9,52 @@ foreach liberty $::env(HANDOFF_LIBERTY) {
 }
 read_db $::env(HANDOFF_DB)
 
+# PARASITICS
+# Sign-off's extraction at the corner of the Liberty, read before the constraints, so that each
+# reference register is picked on the wires that sign-off times. Without it at_mean_arrival still
+# picks a register, with no warning, on the layout tool's own view of the clock tree.
+
+set spef $::env(HANDOFF_SPEF)
+read_spef $spef
+
+# A driver with no load has no wire and is let pass. An output port counts as a load.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+    error "handoff: cannot read the annotation report:\n$annotation"
+}
+set bare {}
+set listed 0
+foreach line [split $annotation "\n"] {
+    if {[regexp {unannotated drivers} $line]} {
+        set listed [expr {![regexp {partially} $line]}]
+        continue
+    }
+    set name [string trim $line]
+    if {!$listed || $name eq ""} continue
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+        set driver [get_ports -quiet $name]
+    }
+    if {$driver eq ""} {
+        lappend bare $name
+        continue
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net in {"" NULL}} continue
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+        [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {[llength $loads]} {
+        lappend bare $name
+    }
+}
+if {[llength $bare]} {
+    error "handoff: [llength $bare] loaded nets without parasitics in $spef, such as [lrange $bare 0 4]"
+}
+if {![regexp {Found 0 partially unannotated} $annotation]} {
+    error "handoff: nets only partly annotated by $spef"
+}
+puts "every loaded net is annotated by $spef"
+
 # CONSTRAINTS OF ONE MODE
 # Read with the clock tree built, as sign-off reads them, so that every port budget counts from
 # the register nearest the mean clock arrival.
