@@ -389,10 +389,14 @@ tile height (y = 4.086 to 8.172, 16.344 to 20.430, 28.602 to 32.688, 40.860 to 4
 53.118 to 57.204 um). The tile is one layout, so a fix inside it changes all eight tiles.
 
 In the tile the cluster's clock gate takes ``dac_clk`` from the nearest clock gate of the
-design. At the top every spare gate hangs on the ``apb_clk`` tree, where it costs a tenth of
-the power. The gate is a leaf of the tree, so a spare flop taken into use needs no new clock
-buffer. A top fix in the ``dac_clk`` domain moves the gate's clock pin to the nearest ``dac_clk``
-leaf net. The gate's enable is tied
+design. At the top every spare gate hangs on the ``apb_clk`` tree, where it costs a tenth of the
+power. The gate is a leaf of the tree, so a spare flop taken into use needs no new clock buffer.
+A top fix in the ``dac_clk`` domain can use a spare gate by moving its clock pin to the nearest
+``dac_clk`` leaf net in metal. No run has done that yet. The gate's clock pin and its new wire
+load the leaf and delay the clock of every register on it, so such a fix must check the leaf's
+added load against its driver's limits, and the clock arrival of the leaf's registers and of the
+spare flops behind the gate against sign-off's mean. The hand-off must then be written again,
+because the reference register of the ``_resolved`` files may change. The gate's enable is tied
 high by the cluster's tie-high cell, and a fix may retie it to a functional enable. The library
 has no flop with an asynchronous reset. A spare flop that needs a reset gets a synchronous one
 through a spare AND2 or NOR2 from the registered reset of its level, as the design's own
@@ -522,16 +526,33 @@ registers. Each arrival is taken midway between early and late, and macros and c
 left out.
 
 The two ``_resolved`` files are what the chip's tools should read. Each holds the same text
-with its mode set and every ``at_mean_arrival`` call replaced by the register that it chose
-at SS on the final layout, and needs no helper. On the 1.4 layout these are channel 0's
-``ctl_hold`` register for ``dac_clk``, as in 1.3, and coefficient register COEF(0, 3) for
-``apb_clk`` (COEF(2, 2) in 1.3).
+with its mode set and every ``at_mean_arrival`` call replaced by a named register, and needs no
+helper. The hand-off step picks that register at SS on the final layout, with sign-off's
+parasitics (the set's ``_SS.spef``) read before the constraints, as in sign-off's own timing.
+``make handoff`` then compares every named register with the mean clock arrival in sign-off's
+timing of the same mode and fails if it lies more than 5 ps from that mean at any corner.
 
-Note that sign-off, on its extracted parasitics, picks other registers. It clocks ``ctl_hold``
-23.3 ps after the mean of the ``dac_clk`` registers at SS (19.2 ps at TT, 16.9 ps at FF), and
-COEF(0, 3) within 3 ps of the ``apb_clk`` mean. Timing with the ``_resolved`` files on sign-off's
-parasitics therefore counts the ``dac_clk`` port budgets from a clock that much later than the
-mean of the tables above. On the 1.3 layout ``ctl_hold`` was 4.3 ps after the mean at SS. On
-the layout of release 1.0, flat timing with the ``_resolved`` files gave the same worst setup
-and hold at SS as with the source files, in func and shift. This comparison has not been
-repeated since.
+.. table:: Reference registers on the 1.4 layout, clock arrival against sign-off's mean (ps)
+
+   =========  =====  ==================================================  ======  ======  ======
+   clock      level  register                                            SS      TT      FF
+   =========  =====  ==================================================  ======  ======  ======
+   dac_clk    top    ``chan[2].u_channel.u_feeder.read_word[113]``       -0.1    +2.2    +3.3
+   apb_clk    top    COEF(2, 0), ``u_register_file.coef[10].value[3]``   0.0     -0.3    -0.8
+   dac_clk    tile   ``lane[0].lower.u_lane.low_q[67]``                  0.0     +0.1    +0.1
+   =========  =====  ==================================================  ======  ======  ======
+
+Sign-off picks a register of its own at each corner, which lies within 0.1 ps of its mean. At TT
+and FF the files therefore count the ``dac_clk`` port budgets from a clock up to 3.3 ps later
+than sign-off does.
+
+The ``_resolved`` files of the 1.4 release build were written before the hand-off step read
+parasitics, so their registers were picked on the layout alone. They name channel 0's
+``ctl_hold`` register for ``dac_clk``, which sign-off's parasitics clock 23.3 ps after the mean at
+SS (19.2 ps at TT and 16.9 ps at FF, against 4.3 ps at SS on the 1.3 layout), and COEF(0, 3) for
+``apb_clk``, 2.8 ps before its mean. Timing with those files counts the ``dac_clk`` port budgets
+from a clock 23.3 ps later than sign-off does. The chip must take instead the ``_resolved`` files
+that ``make handoff`` writes from the same layout at commit b8ee782 or later, which name the
+registers of the table. On the layout of release 1.0, flat timing with the ``_resolved`` files
+gave the same worst setup and hold at SS as with the source files, in func and shift. This
+comparison has not been repeated since.

@@ -75,3 +75,106 @@ Not checked
 
 - The tile's Liberty is not compared with flat timing; the top's sign-off reads it as given.
 - No Liberty of shift mode is written, so shift is compared only through flat timing.
+
+Reference registers on sign-off's parasitics
+--------------------------------------------
+
+The ``_resolved`` constraints of release 1.4 named channel 0's ``ctl_hold`` register as the
+``dac_clk`` reference of the top, which sign-off's parasitics clock 23.3 ps after the mean at
+SS (4.3 ps in 1.3). ``flow/handoff/sdc.tcl`` read the final database and the SS Liberty and then
+the SDC, whose ``at_mean_arrival`` measured the clock tree without any SPEF. Sign-off reads its
+SPEF before the SDC, so the two picked on different wires. None of the checks above saw it,
+because ``check-handoff-timing`` takes the port delays off.
+
+The step now reads the level's sign-off SPEF (``build/signoff/LEVEL/parasitics/SS.spef``)
+before the SDC and stops if a loaded net is left without parasitics. The corner is
+``HANDOFF_REFERENCE_CORNER`` and sets the Liberty and the SPEF together. ``make handoff`` ends
+with ``make check-handoff-references``, which looks up every named register in sign-off's
+timing record of the same mode (``timing/MODE/CORNER/sta.tsv``) and fails if it is clocked more
+than 5 ps from the mean of sign-off's registers at SS, TT or FF.
+
+``make handoff HANDOFF=/var/cache/denc/hh/ref15`` at commit b8ee782 on the 1.4 release build
+took 10 s. Every file of the set equals that of ``build/handoff`` except the reference lines of
+the ``_resolved`` files and the manifests. From the logs and the check's report::
+
+    every loaded net is annotated by build/signoff/denc_top/parasitics/SS.spef
+    dac_clk counts from chan[2].u_channel.u_feeder.read_word[113]$_SDFF_PP0_/CLK
+    apb_clk counts from u_register_file.coef[10].value[3]$_SDFF_PP0_/CLK
+    PASS reference registers
+
+Clock arrival of each named register against sign-off's mean, in ps, for the release build's
+files (picked on the layout alone) and the new ones (on sign-off's SPEF). Func and shift name
+the same registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, level
+     - pick
+     - register
+     - SS
+     - TT
+     - FF
+   * - ``dac_clk``, top
+     - layout alone
+     - ``chan[0].u_channel.ctl_hold``
+     - +23.3
+     - +19.2
+     - +16.9
+   * - ``dac_clk``, top
+     - sign-off's SPEF
+     - ``chan[2].u_channel.u_feeder.read_word[113]``
+     - -0.1
+     - +2.2
+     - +3.3
+   * - ``apb_clk``, top
+     - layout alone
+     - ``u_register_file.coef[3].value[0]``
+     - -2.8
+     - -1.6
+     - -0.7
+   * - ``apb_clk``, top
+     - sign-off's SPEF
+     - ``u_register_file.coef[10].value[3]``
+     - 0.0
+     - -0.3
+     - -0.8
+   * - ``dac_clk``, tile
+     - layout alone
+     - ``encoder_unary_q[185]``
+     - -0.3
+     - -0.4
+     - -0.6
+   * - ``dac_clk``, tile
+     - sign-off's SPEF
+     - ``lane[0].lower.u_lane.low_q[67]``
+     - 0.0
+     - +0.1
+     - +0.1
+
+The new ``apb_clk`` register is the one that sign-off picks at SS. Sign-off's own picks lie
+within 0.1 ps of its mean at every corner. ``make check-handoff-lef check-handoff-timing`` on the
+new folder passed (both LEFs, port timing at SS and FF) in 20 s.
+
+With ``HANDOFF_REFERENCE_CORNER=TT`` or ``FF`` each level's pick lies within 0.1 ps of sign-off's
+mean at that corner, and the TT pick within 0.8 ps at all three. SS stays the default, as the
+integration notes have it. A pick on all three corners in one session gave 0.5 ps at most at the
+top, but the layout tool's annotation report covers the first corner only, and a tile SPEF with
+holes at TT passed unseen, so that was not taken. Sign-off's copies of the SEQ Liberty, with the
+clock gates' arcs mended, gave the same picks as the kit's at the top at SS.
+
+Both new checks were seen to fail once on a bad input:
+
+- ``check-handoff-references`` on the release build's files (``HANDOFF_RESOLVED=build/handoff``)::
+
+    denc_top func dac_clk: chan[0].u_channel.ctl_hold$_SDFF_PP1_/CLK is clocked +23.3 ps from sign-off's mean at SS, 5 ps allowed
+    FAIL reference registers
+
+- the tile's pick with a copy of its SS SPEF that lacks 200 nets::
+
+    Error: sdc.tcl, 52 handoff: 200 loaded nets without parasitics in
+    /var/cache/denc/hh/ref15-bad/denc_tile_SS_holes.spef, such as {cfg_coef[0]} {cfg_coef[100]} ...
+
+Not checked: flat timing of the ports with the new ``_resolved`` files, and a clean ``make
+signoff`` with this change. ``make checks`` does not list ``check-handoff-references``, which runs
+with ``make handoff``.
