@@ -313,3 +313,100 @@ The review also found these sound:
 - the gated share with spare flops, about 91% in the worst case if they were ungated,
 - the SLVT share, the IR drop and the channel widths, which the change leaves alone,
 - the time that CI takes.
+
+Release 1.5 configuration lock
+------------------------------
+
+Release 1.5 adds LOCK at 0x00C as a metal-only ECO on the routed top of release 1.4, built from
+13 spare cells of cluster ``spare_c18``. The review of its plan found the four faults M1 to M4
+below, whose ids belong to this table. Rows P1 to P3 were added by the project's own review. The
+fixes are in the design plan (Configuration lock in release 1.5). The ECO's release run has not
+been made, so no row has a result yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 18 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - M1
+     - Opening the cluster's clock gate only on the edges that change LOCK leaves the cluster's
+       second flop holding its state. The equivalence check cannot decide a register that
+       holds, and an undecided point fails. The run record "Spare cells of release 1.4" shows
+       such a held spare register left undecided.
+     - high
+     - The gate's enable stays tied high and the hold goes into the flop's D path, with the next
+       state ``!apb_reset & (set | lock)`` and LOCK taken back from QN through an inverter.
+       Making the second flop a clone of LOCK would also do.
+     - sign-off's ``equiv`` on the ECO layout, with no point undecided
+     - to be run
+   * - M2
+     - The frozen table's ``layers`` names the layers that must not change. Listing M1 to M7 and
+       their vias would fail on the first wire of the fix and leave the power layers unchecked.
+     - high
+     - ``layers`` names M8 and M9 with the vias V7 and V8, which signal routing never uses.
+       ``placement`` and ``base_layers`` in ``keep`` hold the change to metal.
+     - sign-off's ``frozen`` on the ECO layout
+     - to be run
+   * - M3
+     - A bound on rerouted nets equal to the fix's own nets is too low. ``nets_rerouted`` counts
+       every net whose wires differ on any layer. The fix also changes the tie nets whose pins it
+       frees, and detailed routing rips up neighbours. The 1.3 ECO changed the pins of 743 nets
+       and rerouted 1,432.
+     - medium
+     - The bound is the fix's nets plus the tie nets it changes plus a stated allowance for
+       rip-up, derived before the ECO runs. That gives 53.
+     - sign-off's goals, and the run record's comparison of the figure with the mapping's net
+       list
+     - to be run
+   * - M4
+     - The four-state reset check cannot see LOCK. It reads a fixed list of addresses without
+       0x00C and writes nothing. A mapping that leaves the APB reset out of LOCK's next state
+       leaves LOCK unknown after reset, and the check still passes.
+     - high
+     - The ECO's patch of the check reads 0x00C and writes one CHAN register after reset, with
+       PSLVERR judged, and the check runs on the ECO netlist. It must be seen to fail once on a
+       mapping without the reset term.
+     - the four-state check on the ECO layout
+     - to be run
+   * - P1
+     - Once 0x00C counts as mapped, the 1.4 read logic of bit 0 is no longer 0 there. The
+       mapping's own check failed on the first table with one differing point,
+       ``apb_prdata[0]`` at 0x00C with LOCK at 0.
+     - high
+     - The 1.4 read logic of bit 0 is masked with the decode of 0x00C in the spare AO221, which
+       also gives LOCK there.
+     - the mapping's own check; sign-off's ``equiv``
+     - to be run
+   * - P2
+     - The tile and its views, the top's LEF and its pins must stay those of 1.4, which
+       integration already holds.
+     - medium
+     - No cell is added, moved or resized, and only signal wires change.
+     - sign-off's ``frozen`` (``pins``, ``pin_order``, ``outline``); the hand-off's comparison of
+       the LEF with 1.4's
+     - to be run
+   * - P3
+     - The spare flop that becomes LOCK must stay on its chain with its scan enable, or the
+       chain breaks and the lock goes untested.
+     - medium
+     - The fix moves only the flop's D. Its SI, SE and QN keep their chain nets.
+     - the scan shift check on the ECO layout, 41 of 41 chains
+     - to be run
+
+The review also found these sound:
+
+- the lock's function across an APB reset alone, across a dac reset while locked followed by a
+  COMMIT, for a staged write while both locked and pending, and for a write of 0,
+- the spare flop's polarity, with QN alone,
+- the LOCK flop staying on chain 40 with its scan enable,
+- the project's spare counts by prefix and master, which taking cells into use leaves unchanged,
+- the frozen clock tree, with the gate's enable unchanged,
+- the APB read path, +247.7 ps at SS in 1.4, with a spare cluster about 10 um from the APB logic,
+- hold at FF on the APB paths,
+- the crossings, which gain no signal,
+- the power of the spare cells.

@@ -223,6 +223,11 @@ ignored on write. Staged registers are loaded into the dac domain by COMMIT.
      - read only
      - 0x00000002
      - [0] PENDING, [1] STALE, [2] LOADED
+   * - 0x00C
+     - LOCK
+     - read/write, not staged
+     - 0
+     - [0] LOCK, set by a write with bit 0 set, cleared only by the APB reset
    * - 0x010 + 4c
      - CHAN0..CHAN3
      - read/write, staged
@@ -251,15 +256,31 @@ STATUS fields:
 
 COEF registers read back sign-extended to 32 bits. A write takes bits [9:0].
 
+LOCK guards the staged configuration. A write with bit 0 set sets it, and a write with bit 0
+clear has no effect and gives no error, so software cannot clear it. Only ``apb_rst_n`` clears
+it, and a dac reset leaves it as it is. While LOCK is 1 every write to CHAN, COEF or any
+WEIGHT(c) gives an error and changes nothing. Reads, and writes of MUTE, COMMIT and LOCK, act as
+they do while LOCK is 0. COMMIT stays open, because a dac reset mutes every channel until a commit
+completes, and software must then be able to load the locked configuration again.
+
 At COMMIT every channel loads at the same ``dac_clk`` edge. Channel c takes CHANc, WEIGHT(c)
 and the three coefficient sets. A running channel restarts when the commit changes its mode,
 its delay, either of its weights or any coefficient. A commit that changes WEIGHT(c) alone
 restarts channel c alone, and the other channels run on without a gap.
 
-The table is that of releases 1.3 and 1.4. Releases up to 1.2 have a single WEIGHT register at
+The table is that of release 1.5. Releases 1.3 and 1.4 have the same table without LOCK. There
+0x00C is unmapped, so a read or a write of it gives an error like any other unmapped address,
+and nothing locks the staged registers. Releases up to 1.2 also have a single WEIGHT register at
 0x080, with the same fields, whose weights every channel takes, and there 0x084 to 0x08C are
 unmapped and give an error. Software written for 1.2 that writes 0x080 alone sets only channel
 0's weights, and channels 1 to 3 keep their reset value of 0.
+
+Release 1.5 adds LOCK to the routed top of release 1.4 as a metal-only change. At integration
+the register map, the netlists, the timing views (Liberty and SPEF) and the GDS change. The
+LEF, the pins, the outline and the base layers are those of 1.4, and so are every port, its
+budget, the tile and its views. The lock's flop was already a spare flop on chain 40, so the
+chains keep their lengths, but test patterns must be generated again from the 1.5 netlists,
+because that flop and its logic now have a function.
 
 Transfers
 ---------
@@ -282,6 +303,10 @@ synchronizers have no reset, and an APB reset takes priority over the clearing o
      - error
    * - write to a staged register (CHAN, COEF, any WEIGHT(c)) or to COMMIT while PENDING
      - error
+   * - write to a staged register while LOCK is 1 (from release 1.5)
+     - error
+   * - write to LOCK with bit 0 clear
+     - no error, no effect
    * - write of mode 3 to a CHAN register
      - error
    * - write to COMMIT with bit 0 clear while no commit is pending
@@ -320,3 +345,16 @@ Where requests meet
        completes
    * - order of APB writes to several staged registers
      - free; only their values at COMMIT count
+   * - LOCK and PENDING both set
+     - a write to a staged register gives an error for either reason, and COMMIT gives the
+       error of a pending commit as before
+   * - COMMIT while locked and not pending
+     - accepted, loads the locked configuration
+   * - write to LOCK while a commit is pending
+     - accepted, since LOCK is not staged
+   * - APB reset while locked
+     - LOCK is cleared with the rest of the register file, and the first transfer after the
+       reset follows the PREADY rule above
+   * - dac reset while locked
+     - LOCK stays set, and every channel is muted until a COMMIT completes, which loads the
+       locked configuration

@@ -13,9 +13,11 @@ channel control, the APB register file and the tile row. This document is the sp
 Port and register tables are in the interface description, integration notes in the
 integration document.
 
-It describes release 1.4, a new build of both levels. The per-channel glitch weights of release
-1.3 are in the sources, the feeder's input stage is changed, both outlines are fixed at those of
-1.3, and both levels carry spare cells for metal fixes.
+It describes release 1.5, which adds a configuration lock to the routed top of release 1.4 in
+metal alone, with the top's spare cells (Configuration lock in release 1.5). All else is release
+1.4, a new build of both levels. The per-channel glitch weights of release 1.3 are in its
+sources, the feeder's input stage is changed, both outlines are fixed at those of 1.3, and both
+levels carry spare cells for metal fixes.
 
 Parameters
 ----------
@@ -299,7 +301,8 @@ apb domain, per channel c (staged weights in ``u_register_file``):
        write to 0x080 + 4c, else hold (clock gate ``chan_weight[c].u_gate``)
 
 The other staged registers (``chan[c]``, ``coef[i]``) follow the same pattern, each with its own
-gate. Slice c takes ``staged_weight_rise[8c +: 8]`` and ``staged_weight_fall[8c +: 8]``.
+gate. Slice c takes ``staged_weight_rise[8c +: 8]`` and ``staged_weight_fall[8c +: 8]``. The lock
+of release 1.5 is given in its own section.
 
 dac domain, common:
 
@@ -823,7 +826,9 @@ The spare flops' D is tied low, and they sit on the scan chains like every other
 the scan enable, SI and QN stitched), so a flop taken into use is already shift-tested. No
 flop of the library has an asynchronous reset. A fix that needs a reset builds a synchronous
 one with a spare AND2 or NOR2 from the level's registered reset, as the design's own registers
-do, and may retie the gate's enable from the tie-high cell to a functional enable.
+do. A register that must hold its state takes the hold in its D path, and the gate's enable
+stays tied high. A gate opened only on some edges would leave the cluster's second flop holding,
+which the equivalence check cannot decide (design review, Release 1.5 configuration lock, M1).
 
 Logic and tie cells are dont_touch. The flops and the gate are not, because the tree builder
 and the chain stitch must connect them, and a dont_touch flop stops the tree builder.
@@ -873,7 +878,8 @@ Release 1.4 changes the RTL twice, each for a written reason:
 - The feeder's input stage (``rtl/top_feeder.v``, see Input stage), because of the worst setup
   path of the 1.2 top.
 
-Release 1.3 stays buildable from its own commit, 7c924e7.
+Release 1.3 stays buildable from its own commit, 7c924e7. Release 1.5 keeps the RTL of 1.4
+frozen and changes the function by patches on a copy of it (Configuration lock in release 1.5).
 
 Port budgets
 ------------
@@ -1071,3 +1077,208 @@ layout. The new registers, gates and read logic were placed from their budgets a
 incrementally, and the ECO had a sign-off configuration of its own. The release notes (Release
 1.3) and the run record "Per-channel weights ECO" describe it. Release 1.4 builds the same
 function from the sources, and the ECO's stages, configuration and patches have left main.
+
+Configuration lock in release 1.5
+---------------------------------
+
+Release 1.5 adds LOCK at 0x00C (interface description, Registers). Once software sets it, every
+write to CHAN, COEF or any WEIGHT(c) gives an error and changes nothing, until an APB reset
+clears it. COMMIT stays allowed, so that after a dac reset, which mutes every channel until a
+commit completes, software can load the locked configuration again. The ports and their
+budgets, the tile, the pipeline and its latency of 16 cycles, the modes, mute, both resets, the
+commit handshake and the crossings are those of 1.4.
+
+The base layers of 1.4 are out, so the lock is a metal-only functional ECO on the routed and
+signed-off top of release 1.4 (commit f553936), built from the top's spare cells. No cell is
+added, removed, moved or resized. The RTL and scripts of 1.4 stay frozen, and ``make`` still
+rebuilds and signs off both 1.4 databases. The ECO's stages start from the 1.4 top's final
+database of the same make run.
+
+Patches and reference netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change stands as patches in ``eco/config_lock``, which make applies to a copy of the
+sources under ``build/``:
+
+- the register file (``rtl/top_register_file.v``), with ``lock``, its decode, the refused
+  write and the read of bit 0,
+- the model and its tests,
+- the case generator and the cases, where ``test=apb_errors``, ``test=apb_reset`` and
+  ``test=dac_reset`` gain the lock's sequences,
+- the four-state reset check, which reads 0x00C and writes and reads back a CHAN register after
+  reset, with PSLVERR judged (design review, Release 1.5 configuration lock, M4).
+
+In the patched RTL ``lock`` has a clock gate of its own, like every register of the file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - next value
+   * - ``lock``
+     - 0 when ``apb_reset``, else 1 on an accepted write to 0x00C with ``apb_pwdata[0]`` set,
+       else hold (clock gate ``u_lock_gate``)
+
+A write to a staged register is refused while ``lock`` is set, as it is while a commit is
+pending.
+
+The patched RTL is synthesized with the 1.4 script and settings. That netlist is the reference
+of sign-off's equivalence check and of the mapping's own check, and none of its cells is placed.
+The bench runs on the patched copy, in CI as well.
+
+Mapping onto the spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lock uses 13 of the 24 cells of cluster ``spare_c18``, at (325.4, 96.1) um. The decode cells
+it joins lie 4 to 8 um from it, and the nearest ``apb_pwrite`` net about 65 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare cell
+     - master
+     - builds
+   * - ``spare_c18_02``
+     - SDFHx1
+     - the LOCK register, its QN giving ``!lock``
+   * - ``spare_c18_16``
+     - INV
+     - ``lock`` from QN
+   * - ``spare_c18_17``
+     - INV
+     - ``apb_paddr[7:4] == 0``
+   * - ``spare_c18_07``, ``spare_c18_04``
+     - AND2, NAND2
+     - the select of 0x00C and its inverse
+   * - ``spare_c18_09``
+     - OR2
+     - ``mapped`` with 0x00C
+   * - ``spare_c18_03``
+     - NAND2
+     - a write while locked
+   * - ``spare_c18_13``
+     - OA21
+     - the no-error term with the locked write refused
+   * - ``spare_c18_08``
+     - AND2
+     - a write to 0x00C
+   * - ``spare_c18_06``
+     - NOR2
+     - ``lock`` held outside the APB reset
+   * - ``spare_c18_12``
+     - AO21
+     - the next state of LOCK
+   * - ``spare_c18_05``
+     - NOR2
+     - a read of LOCK while set
+   * - ``spare_c18_15``
+     - AO221
+     - read data bit 0
+
+That is INV x2, AND2 x2, NAND2 x2, NOR2 x2, OR2, OA21, AO21 and AO221 beside the flop. Left in the
+cluster are XOR2, XNOR2, AOI21, BUF and the second flop ``spare_c18_01``, whose D stays tied low.
+The other 19 clusters are not touched.
+
+The LOCK flop stays on scan chain 40 with its scan enable, and its QN still feeds the next flop's
+SI. Its clock gate ``spare_c18_00`` hangs on the ``apb_clk`` tree like every top spare gate, so
+the lock needs no clock change.
+
+Function as built
+~~~~~~~~~~~~~~~~~
+
+The gate's enable stays tied high, and LOCK holds through its D path:
+
+    lock_next = lock & !apb_reset | write & select_lock & apb_pwdata[0]
+
+``write`` is the register file's strobe of a taken write, which is low while ``apb_reset`` is
+asserted, so this is the RTL's function. A gate opened only on the edges that change LOCK would
+leave the cluster's second flop holding, which the equivalence check cannot decide (design
+review, Release 1.5 configuration lock, M1).
+
+- 0x00C is decoded from the 1.4 nets of ``apb_paddr[11:8] == 0 & apb_paddr[3:0] == 0xC`` and
+  ``apb_paddr[7:4] != 0``, the latter inverted.
+- ``mapped`` and the 1.4 no-error net each get a spare gate in series. Their loads move to the
+  gate's output, so the 1.4 logic behind them, the write strobe and the read select included,
+  takes 0x00C as mapped. The no-error term is cleared for a write with ``apb_paddr[7:4] != 0``
+  while LOCK is set, which covers CHAN, COEF and WEIGHT(c) and leaves 0x000 to 0x00C open.
+- The 1.4 read logic of bit 0 is masked at 0x00C. Once 0x00C counts as mapped, that logic is no
+  longer 0 there (design review, Release 1.5 configuration lock, P1).
+- Read data bit 0 takes LOCK at 0x00C.
+
+How nets are chosen
+~~~~~~~~~~~~~~~~~~~
+
+The mapping is a table (``flow/denc_top_config_lock/mapping.txt``) that names each spare cell,
+its function and its pins. A pin that joins a 1.4 net names a query, a function of the 1.4
+register map written in the mapping script. The script simulates the 1.4 netlist and takes the
+nets whose vectors equal the query's. Where a row moves a net's loads, the net is the root of
+its repeater tree, so that every load moves. Where a row only reads a net, the copy nearest the
+cluster is taken. The resolved table lists each net with its distance and the number of nets
+that matched.
+
+The mapping's own check
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The script simulates the edited 1.4 netlist against the patched RTL's netlist on 65,536 random
+lanes from the same states, 12,556 points in all. These are the next state of every register,
+every output port and every macro input. It fails on any difference, and on a point that only
+the patched netlist has. The check is not a proof. Sign-off's equivalence check proves the
+result.
+
+Route
+~~~~~
+
+Only the 27 touched nets lose their wires: the 12 new nets, 11 nets of 1.4 and the cluster's 4
+tie nets, whose pins the fix frees. The router then routes them again on the 1.4 database. No
+hold repair is planned. If one is needed, it uses spare buffers and inverters or a detour of a
+wire, and never a new cell.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO has a sign-off configuration of its own. It includes the top's locked limits
+unchanged, reads the patched copy's design, and checks equivalence against the resynthesized
+patched RTL.
+
+The frozen table starts from the 1.4 top's final layout. It keeps the ports, pins, pin order,
+outline, placement, base layers and clock tree, and it compares layers M8, M9, V7 and V8 wire
+by wire. Signals route on M2 to M7, so these layers hold only the supply mesh, and the fix
+never reaches them. ``placement`` and ``base_layers`` hold the change to metal. The supply
+straps below M8 share their layers with signal wires and are not compared.
+
+.. list-table:: Goals of the ECO
+   :header-rows: 1
+
+   * - figure
+     - at most
+   * - ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``
+     - 0 each
+   * - ``nets_rerouted``
+     - 53
+
+``nets_rerouted`` counts every net whose wires differ on any layer, so the detailed router's
+rip-up of neighbours counts too. The 1.3 ECO rerouted 1,432 nets for 743 nets with changed pins,
+which is 0.93 ripped-up neighbours for each changed net. The bound is the 27 touched nets plus
+that allowance, 27 x 1.93 = 52.1, rounded up to 53. It is fixed before the ECO runs, and the run
+record compares the figure with the mapping's net list.
+
+Targets of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+   * - setup at SS, top and flat with the eight tiles, func and shift
+     - positive
+   * - hold at FF, top and flat with the eight tiles, func and shift
+     - at least +5 ps
+   * - top's own full-load power, like-for-like workload
+     - at most 0.5% over 1.4's 16.83 mW
+   * - tile
+     - that of 1.4, unchanged
+   * - every other target of 1.4
+     - unchanged
+
+The release run gives the figures.
