@@ -31,7 +31,8 @@ $(CHECKS)/cells/lvt_slvt_cells.v: checks/cell_models.py checks/netlist.py checks
 RESET4_DESIGN ?= $(sort $(wildcard rtl/*.v))
 RESET4_SEEDS ?= 1 2
 RESET4_DIR ?= $(CHECKS)/reset4
-RESET4_FILES := $(RESET4_DESIGN) $(CELL_MODELS) sim/fakeregfile_128x64.v checks/reset4_tb.sv
+RESET4_TB ?= checks/reset4_tb.sv
+RESET4_FILES := $(RESET4_DESIGN) $(CELL_MODELS) sim/fakeregfile_128x64.v $(RESET4_TB)
 
 check-reset4: $(CHECKS)/cells/lvt_slvt_cells.v
 	$(call write_netlists,$(RESET4_FILES))
