@@ -338,10 +338,13 @@ top-early-run: $(TOP)/synth/denc_top.v $(TOP_TILE_LEF) $(TOP_TILE_VIEWS)
 CI_TARGETS += top-early
 
 # WHOLE SIGN-OFF
-# Every level from a clean checkout to GDS and its whole sign-off, tile first, with the project's
-# own checks and the hand-off set. Each level is a make call of its own, so that the top reads the
-# views of the tile just built. The tile's views take the parasitics of its sign-off run, which
-# therefore comes before them.
+# Every level from a clean checkout to GDS and its whole sign-off, tile first, then the 1.4 top,
+# which stays signed off, then the configuration lock as a metal-only ECO on it, with the
+# project's own checks and the hand-off set of the released layout. Each level is a make call of
+# its own, so that the top reads the views of the tile just built. The tile's views take the
+# parasitics of its sign-off run, which therefore comes before them.
+
+RELEASED_ECO := config_lock
 
 .PHONY: signoff
 signoff:
@@ -350,8 +353,10 @@ signoff:
 	$(MAKE) tile-views tile-hold-cells
 	$(MAKE) top-gds
 	$(MAKE) top-signoff
-	$(MAKE) top-views top-flat top-hold-cells top-sram-timing
-	$(MAKE) checks
-	$(MAKE) handoff
+	$(MAKE) ECO=$(RELEASED_ECO) cl-gds
+	$(MAKE) ECO=$(RELEASED_ECO) cl-signoff
+	$(MAKE) ECO=$(RELEASED_ECO) top-views top-flat top-hold-cells top-sram-timing cl-check-lef
+	$(MAKE) ECO=$(RELEASED_ECO) checks cl-reset4 cl-reset4-fault cl-mutants
+	$(MAKE) ECO=$(RELEASED_ECO) handoff
 
 ci: $(CI_TARGETS)

@@ -134,14 +134,16 @@ $(TOP)/%_FF.rpt: $(TOP)/%.odb flow/denc_top/report.tcl
 # The ECO stage mends what sign-off found on the filled layout, and its database is the final one.
 TOP_FINAL := $(TOP)/6_1_eco
 
-# Views, timing reports, checks and hand-off follow the released layout.
-TOP_LEVEL := denc_top
-TOP_RELEASED := $(TOP_FINAL)
+# Views, timing reports, checks and hand-off follow the released layout: the top above, or with
+# ECO=config_lock the metal-only ECO on it (flow/denc_top_config_lock.mk).
+ECO ?=
+TOP_LEVEL := denc_top$(if $(ECO),_$(ECO))
+TOP_RELEASED := $(if $(ECO),$(BUILD)/$(TOP_LEVEL)/6_2_lock,$(TOP_FINAL))
 TOP_RELEASED_GDS := $(BUILD)/$(TOP_LEVEL)/denc_top.gds
 TOP_SIGNOFF := $(BUILD)/signoff/$(TOP_LEVEL)
-TOP_GDS_TARGET := top-gds
-TOP_FINAL_TARGET := top-final
-TOP_SIGNOFF_TARGET := top-signoff
+TOP_GDS_TARGET := $(if $(ECO),cl-gds,top-gds)
+TOP_FINAL_TARGET := $(if $(ECO),cl-final,top-final)
+TOP_SIGNOFF_TARGET := $(if $(ECO),cl-signoff,top-signoff)
 TOP_GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TILE_GDS := $(TILE)/denc_tile.gds
 

@@ -138,3 +138,65 @@ cl-gds: $(CL)/denc_top.gds
 .PHONY: cl-signoff
 cl-signoff: $(CL)/denc_top.gds $(CL_SRC)/applied
 	signoff run signoff/denc_top_config_lock.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/denc_top_config_lock
+
+# ABSTRACT AGAINST 1.4
+# The ECO keeps the outline and every pin, so its abstract equals that of the 1.4 top, written
+# here from the start database by the same script.
+
+$(CL)/start_views/denc_top.lef: $(CL)/start.sum flow/denc_top/views.tcl
+	@mkdir -p $(@D)
+	STAGE=views VIEW=abstract TOP_VIEW=$@ PREVIOUS=$(CL_START) $(call top_environment,SS) \
+	  $(LAYOUT) -log $(@D)/abstract.log flow/denc_top/views.tcl
+
+.PHONY: cl-check-lef
+cl-check-lef: $(CL)/start_views/denc_top.lef $(CL)/views/denc_top.lef
+	diff <(grep -v '^#' $(CL)/start_views/denc_top.lef) <(grep -v '^#' $(CL)/views/denc_top.lef) > $(CL)/lef.diff \
+	  && echo "PASS: the ECO's abstract equals that of the 1.4 top" \
+	  || { head -20 $(CL)/lef.diff; echo "FAIL: the ECO's abstract differs from that of the 1.4 top"; exit 1; }
+
+# FOUR-STATE RESET CHECK
+# On the ECO's netlist with the tile's, by the patched check, which reads LOCK and writes a CHAN
+# register after reset. The second target edits the 1.4 netlist by a table whose LOCK ignores
+# the APB reset, and passes only if the check fails on it.
+
+CL_RESET4_TB = $(CL_SRC)/checks/reset4_tb.sv
+
+.PHONY: cl-reset4 cl-reset4-fault
+cl-reset4: $(CL_SRC)/applied
+	$(MAKE) check-reset4 RESET4_DESIGN='$(call netlist_of_db,$(CL_FINAL).odb) $(TILE_CHECK_NETLIST)' \
+	  RESET4_TB=$(CL_RESET4_TB) RESET4_DIR=$(CHECKS)/reset4_config_lock
+
+$(CL)/fault_no_reset/edited.v: tests/cases/config_lock_no_reset.txt $(CL)/edit_commands.tcl
+	@mkdir -p $(@D)
+	$(CHECKS_PYTHON) flow/denc_top_config_lock/mapping.py --table $< \
+	  --start $(CL)/start.v --start-def $(TOP_FINAL).def --synth $(CL_SYNTH)/denc_top.v \
+	  --liberty $(CL_LIBERTY_FUNCTIONS) --macro-lef $(CL_MACRO_LEF) --resolved $(@D)/mapping.txt \
+	  --tcl $(@D)/edit_commands.tcl --summary $(@D)/mapping.json --netlist $@.new > $(@D)/mapping.log \
+	  && { echo "the mapping check passed a table without the reset term"; exit 1; } \
+	  || { tail -4 $(@D)/mapping.log; echo "the mapping check failed on the table without the reset term, as it must"; }
+	mv $@.new $@
+
+cl-reset4-fault: $(CL)/fault_no_reset/edited.v $(CL_SRC)/applied
+	! $(MAKE) check-reset4 RESET4_DESIGN='$< $(TILE_CHECK_NETLIST)' \
+	  RESET4_TB=$(CL_RESET4_TB) RESET4_DIR=$(CHECKS)/reset4_config_lock_fault
+	@echo "PASS: the four-state check failed on the mapping without the reset term"
+
+# PICTURE
+# Where the used spare cells sit: the cluster's cells in use in blue among the 1.4 cells, the
+# cells whose pins moved in orange, the other spare cells in red.
+
+.PHONY: cl-image
+cl-image: $(CL_FINAL).odb flow/common/spare_picture.py
+	python3 flow/common/spare_picture.py --def $(CL_FINAL).def \
+	  --lef $(TECH_LEF) $(SC_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TOP_TILE_LEF) \
+	  --used $(CL)/mapping.json --window 250 70 345 110 --scale 12 --svg $(CL)/denc_top_lock.svg
+	@mkdir -p doc/images
+	convert $(CL)/denc_top_lock.svg -colors 32 PNG8:doc/images/denc_top_lock.png
+
+# HAND MUTANTS
+# Sign-off draws its mutants over the whole design. Each of these edits the lock's logic in a
+# copy of the patched sources, and the bench must fail on every one.
+
+.PHONY: cl-mutants
+cl-mutants: $(CL_SRC)/applied tests/lock_mutants.sh
+	bash tests/lock_mutants.sh $(abspath $(CL)/mutants)
