@@ -107,6 +107,51 @@ for cluster, names in sorted(clusters.items()):
 print(f"design {design['name']}: {len(spares)} spare cells in {len(clusters)} clusters found by prefix "
       f"{plan.prefix}; planned {plan.cells} in {plan.summary()}")
 
+# CELLS IN USE
+# A spare cell is in use once one of its inputs, other than a clock, scan input or scan enable,
+# is on a net that no spare tie cell drives, or once a gate's output is connected. A clock gate
+# is in use once a flop that it clocks is.
+
+SPARE_TIE = re.compile(r"^TIE(HI|LO)")
+CLOCK_GATE_CELL = re.compile(r"^ICG")
+OUTPUTS = ("Y", "GCLK", "QN")
+FREE_PINS = ("CLK", "SI", "SE")
+tie_nets = set()
+pin_net = {}
+for net, connections in design["nets"].items():
+    for instance, pin in connections:
+        if instance in spares:
+            pin_net[(instance, pin)] = net
+            if SPARE_TIE.match(spares[instance]["master"]):
+                tie_nets.add(net)
+in_use = []
+for name, component in sorted(spares.items()):
+    master = component["master"]
+    if SPARE_TIE.match(master):
+        continue
+    pins = {pin: net for (instance, pin), net in pin_net.items() if instance == name}
+    inputs = [pin for pin in pins if pin not in OUTPUTS and pin not in FREE_PINS]
+    driving = "Y" in pins
+    if driving or any(pins[pin] not in tie_nets for pin in inputs):
+        in_use.append(name)
+gated = {pin_net.get((name, "CLK")) for name in in_use}
+in_use += [name for name in spares if CLOCK_GATE_CELL.match(spares[name]["master"])
+           and pin_net.get((name, "GCLK")) in gated and name not in in_use]
+in_use.sort()
+if in_use:
+    by_cluster = collections.defaultdict(list)
+    for name in in_use:
+        by_cluster[plan.cluster_of(name)].append(name)
+    print(f"spare cells in use: {len(in_use)} in {len(by_cluster)} "
+          f"{'cluster' if len(by_cluster) == 1 else 'clusters'}")
+    for cluster, names in sorted(by_cluster.items()):
+        free = [name for name in clusters[cluster] if name not in in_use
+                and not SPARE_TIE.match(spares[name]["master"])]
+        print(f"  {cluster}: " + ", ".join(f"{name} ({spares[name]['master']})" for name in names))
+        print(f"  {cluster} left free: " + ", ".join(f"{name} ({spares[name]['master']})" for name in free))
+else:
+    print("spare cells in use: none")
+
 # NEAREST SPARE CELL
 # Clusters are searched nearest box first, and a cluster whose box lies farther than the best
 # distance so far is skipped.
