@@ -397,7 +397,11 @@ load the leaf and delay the clock of every register on it, so such a fix must ch
 added load against its driver's limits, and the clock arrival of the leaf's registers and of the
 spare flops behind the gate against sign-off's mean. The hand-off must then be written again,
 because the reference register of the ``_resolved`` files may change. The gate's enable is tied
-high by the cluster's tie-high cell, and a fix may retie it to a functional enable. The library
+high by the cluster's tie-high cell, and it stays there. Tied to a functional enable, the gate
+would open only on some edges and leave the cluster's second flop holding its state, which
+sign-off's equivalence check cannot decide. A spare flop therefore holds its value through its
+D path (next state = held value and the hold condition, or the new value and the load
+condition), as the LOCK register of release 1.5 does. The library
 has no flop with an asynchronous reset. A spare flop that needs a reset gets a synchronous one
 through a spare AND2 or NOR2 from the registered reset of its level, as the design's own
 registers do. The spare flops' D is tied low, and they sit on the scan chains with SE on the
