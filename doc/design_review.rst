@@ -378,8 +378,9 @@ been made, so no row has a result yet.
        mapping's own check failed on the first table with one differing point,
        ``apb_prdata[0]`` at 0x00C with LOCK at 0.
      - high
-     - The 1.4 read logic of bit 0 is masked with the decode of 0x00C in the spare AO221, which
-       also gives LOCK there.
+     - The 1.4 read select and error logic are left with 0x00C unmapped, so the read logic of
+       bit 0 stays 0 there, and the spare AO221 adds LOCK on a read of 0x00C. Leaving the read
+       select alone also saves every read path the OR2's 50 ps at SS.
      - the mapping's own check; sign-off's ``equiv``
      - to be run
    * - P2

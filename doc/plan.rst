@@ -1129,8 +1129,9 @@ The bench runs on the patched copy, in CI as well.
 Mapping onto the spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lock uses 13 of the 24 cells of cluster ``spare_c18``, at (325.4, 96.1) um. The decode cells
-it joins lie 4 to 8 um from it, and the nearest ``apb_pwrite`` net about 65 um.
+The lock uses 14 of the 24 cells of cluster ``spare_c18``, at (325.4, 96.1) um, and the
+cluster's clock gate. The register file's decode and error cells that it joins lie 4 to 9 um
+from it.
 
 .. list-table::
    :header-rows: 1
@@ -1141,43 +1142,42 @@ it joins lie 4 to 8 um from it, and the nearest ``apb_pwrite`` net about 65 um.
    * - ``spare_c18_02``
      - SDFHx1
      - the LOCK register, its QN giving ``!lock``
-   * - ``spare_c18_16``
-     - INV
-     - ``lock`` from QN
    * - ``spare_c18_17``
      - INV
      - ``apb_paddr[7:4] == 0``
    * - ``spare_c18_07``, ``spare_c18_04``
      - AND2, NAND2
      - the select of 0x00C and its inverse
-   * - ``spare_c18_09``
-     - OR2
-     - ``mapped`` with 0x00C
+   * - ``spare_c18_05``
+     - NOR2
+     - a write while LOCK is set
    * - ``spare_c18_03``
      - NAND2
-     - a write while locked
+     - no locked write to an address with ``apb_paddr[7:4] != 0``
    * - ``spare_c18_13``
      - OA21
-     - the no-error term with the locked write refused
+     - the 1.4 no-error term, or 0x00C, and no locked write
    * - ``spare_c18_08``
      - AND2
      - a write to 0x00C
-   * - ``spare_c18_06``
-     - NOR2
-     - ``lock`` held outside the APB reset
+   * - ``spare_c18_14``
+     - AOI21
+     - LOCK held outside the APB reset
    * - ``spare_c18_12``
      - AO21
      - the next state of LOCK
-   * - ``spare_c18_05``
-     - NOR2
-     - a read of LOCK while set
+   * - ``spare_c18_09``, ``spare_c18_06``
+     - OR2, NOR2
+     - a read of 0x00C while LOCK is set
    * - ``spare_c18_15``
      - AO221
      - read data bit 0
+   * - ``spare_c18_18``
+     - BUF
+     - drives bit 0 over the 65 um wire to the port's repeaters
 
-That is INV x2, AND2 x2, NAND2 x2, NOR2 x2, OR2, OA21, AO21 and AO221 beside the flop. Left in the
-cluster are XOR2, XNOR2, AOI21, BUF and the second flop ``spare_c18_01``, whose D stays tied low.
-The other 19 clusters are not touched.
+Left in the cluster are XOR2, XNOR2, one INV and the second flop ``spare_c18_01``, whose D stays
+tied low. The other 19 clusters are not touched.
 
 The LOCK flop stays on scan chain 40 with its scan enable, and its QN still feeds the next flop's
 SI. Its clock gate ``spare_c18_00`` hangs on the ``apb_clk`` tree like every top spare gate, so
@@ -1197,13 +1197,19 @@ review, Release 1.5 configuration lock, M1).
 
 - 0x00C is decoded from the 1.4 nets of ``apb_paddr[11:8] == 0 & apb_paddr[3:0] == 0xC`` and
   ``apb_paddr[7:4] != 0``, the latter inverted.
-- ``mapped`` and the 1.4 no-error net each get a spare gate in series. Their loads move to the
-  gate's output, so the 1.4 logic behind them, the write strobe and the read select included,
-  takes 0x00C as mapped. The no-error term is cleared for a write with ``apb_paddr[7:4] != 0``
-  while LOCK is set, which covers CHAN, COEF and WEIGHT(c) and leaves 0x000 to 0x00C open.
-- The 1.4 read logic of bit 0 is masked at 0x00C. Once 0x00C counts as mapped, that logic is no
-  longer 0 there (design review, Release 1.5 configuration lock, P1).
-- Read data bit 0 takes LOCK at 0x00C.
+- The 1.4 read and error logic is left as it is, with 0x00C unmapped. Only the no-error net
+  gets a spare gate in series, which sets it at 0x00C and clears it for a write while LOCK is
+  set to an address with ``apb_paddr[7:4] != 0``. Within the map that is exactly CHAN, COEF
+  and WEIGHT(c), and 0x000 to 0x00C stay open. The write strobe and PSLVERR both follow that
+  net, so a refused write changes nothing.
+- Read data bit 0 takes LOCK on a read of 0x00C through an AO221 in series with the 1.4 read
+  logic of that bit, which is 0 at 0x00C since the address is unmapped there. The spare buffer
+  after it drives the wire that the 1.4 gate drove.
+
+A first table put a spare OR2 on ``mapped``, so that the 1.4 read select took 0x00C as mapped.
+The 1.4 read logic of bit 0 is not 0 at 0x00C then, which the mapping's check found (design
+review, Release 1.5 configuration lock, P1), and the OR2 cost every read path about 50 ps at SS.
+The table above leaves ``mapped`` alone.
 
 How nets are chosen
 ~~~~~~~~~~~~~~~~~~~
@@ -1228,7 +1234,7 @@ result.
 Route
 ~~~~~
 
-Only the 27 touched nets lose their wires: the 12 new nets, 11 nets of 1.4 and the cluster's 4
+Only the 27 touched nets lose their wires: the 13 new nets, 10 nets of 1.4 and the cluster's 4
 tie nets, whose pins the fix frees. The router then routes them again on the 1.4 database. No
 hold repair is planned. If one is needed, it uses spare buffers and inverters or a detour of a
 wire, and never a new cell.
