@@ -43,3 +43,18 @@ denc_top-channel_weights,setup_slack_ns,0.069756
 denc_top-channel_weights,synth_cells,14806
 denc_top-channel_weights,timed_endpoints,32900
 denc_top-channel_weights,wire_length_um,490859
+denc_top-config_lock,bench_codes_per_cycle,32
+denc_top-config_lock,bench_latency_cycles,16
+denc_top-config_lock,cell_area_um2,3391.44
+denc_top-config_lock,core_area_um2,88771.7
+denc_top-config_lock,die_area_um2,89187.5
+denc_top-config_lock,excepted_endpoints,2942
+denc_top-config_lock,exceptions,9
+denc_top-config_lock,hold_slack_ns,0.008688
+denc_top-config_lock,max_delays_ns,0.8
+denc_top-config_lock,period_ns,1
+denc_top-config_lock,power_mw,108.143
+denc_top-config_lock,setup_slack_ns,0.153743
+denc_top-config_lock,synth_cells,14770
+denc_top-config_lock,timed_endpoints,32998
+denc_top-config_lock,wire_length_um,474025
