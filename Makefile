@@ -287,11 +287,12 @@ SIGNOFF_CORES := 8
 model-check:
 	cd model && PYTHONDONTWRITEBYTECODE=1 python3 -m unittest -q test_model
 
+# The lock's fault tables (config_lock_*) are written by hand, not by the model.
 cases-check:
 	rm -rf $(BUILD)/cases
 	PYTHONDONTWRITEBYTECODE=1 python3 model/cases.py $(BUILD)/cases > /dev/null
 	PYTHONDONTWRITEBYTECODE=1 python3 model/tile_vectors.py $(BUILD)/cases > /dev/null
-	diff -rq $(BUILD)/cases tests/cases
+	diff -rq -x 'config_lock_*' $(BUILD)/cases tests/cases
 
 bench:
 	signoff run signoff/denc_top.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/denc_top-bench
