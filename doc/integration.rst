@@ -10,10 +10,32 @@ zero delay. It contains eight ``denc_tile`` hard macros in a row along its south
 channel, and above them the feeders, eight SRAMs, channel control and the APB register file.
 Ports and registers are specified in the interface description, behaviour in the design plan.
 
-Release 1.4 is a new layout of both levels with the function of release 1.3. The outline, the
-pins and the tile's abstract are those of 1.3, and nothing changes at the ports. The figures
-below are those of release 1.4's release build, the ``make signoff`` from a clean clone of commit
-23ca678, in which both levels passed sign-off. A figure of an earlier release names it.
+Release 1.5 adds the configuration lock (LOCK at 0x00C) as a metal-only ECO on the routed top
+of release 1.4. The outline, the pins, both abstracts, the tile and every base layer are those of
+1.4. The figures below are those of release 1.4's release build, the ``make signoff`` from a
+clean clone of commit 23ca678, unless they name 1.5 or an earlier release.
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 changes the register map and nothing at the ports:
+
+- LOCK at 0x00C (interface description, Registers). Software that sets it can no longer change
+  CHAN, COEF or WEIGHT(c) until an APB reset; COMMIT, MUTE and reads are open. Up to 1.4 an
+  access to 0x00C gives an error.
+- The GDS, the netlists, the timing views and the SPEF of the top are new. The LEF, the pin
+  shapes and order, the outline and the placement are those of 1.4, line for line, and every
+  base layer and M8, M9, V7 and V8 are unchanged, as sign-off's frozen check compares them. Only
+  signal wires on M2 to M7 and their vias changed, on 27 nets around spare cluster 18
+  (run record "Configuration lock ECO").
+- The tile's hand-off files are those of 1.4.
+- The LOCK register is the spare scan flop ``spare_c18_02``, on chain 40 as before, so chain
+  lengths are unchanged. Test patterns must be generated again from the 1.5 netlist, because
+  that flop and 13 spare gates now have a function.
+- The top's worst setup path at SS is now the APB read of bit 0, +153.7 ps (1.4: +176.7 ps on a
+  ``dac_clk`` path); hold at FF is +8.7 ps. The top's own power on the full-load workload is
+  16.83 mW, as in 1.4.
+- The ``_resolved`` constraints are picked on sign-off's parasitics (Hand-off files below).
 
 The tile's ``code_out`` pins are driven by an inverter behind each code register, and each
 meets the top's port buffer straight below it, so every ``code_out`` port of the macro is driven
@@ -488,14 +510,17 @@ they compare with 1.2 and 1.3 like for like. At full load the eight tiles draw 9
 top's own cells 16.83 mW over the window, against 98.35 and 17.13 mW in 1.3. The spare cells
 take 0.035 mW of each tile's share and 0.009 mW of the top's. ``test=workload_weights`` runs the
 same full load with a different pair in each channel and gives 98.92 mW for the tiles and
-16.79 mW for the top's own cells. Details are in the power report.
+16.79 mW for the top's own cells. On the 1.5 ECO layout the same run gives 98.84 and 16.83 mW
+(16.829, against 16.829 on 1.4): the lock's cells switch only on APB transfers. Details are in
+the power report.
 
 Hand-off files
 --------------
 
 ``make handoff``, the last step of ``make signoff``, writes the set to
 ``build/handoff/denc_top/`` with a ``MANIFEST.txt`` that gives each file's source, make target
-and sha256. Both LEFs of the set are equal to 1.3's. The set of release 1.3 was written to
+and sha256. In 1.5 the top's set comes from the ECO's layout and sign-off
+(``build/denc_top_config_lock``). Both LEFs of the set are equal to 1.4's, which equal 1.3's. The set of release 1.3 was written to
 ``build/handoff-channel_weights/`` by its own commit.
 
 .. table:: Hand-off set of the top
@@ -535,6 +560,11 @@ helper. The hand-off step picks that register at SS on the final layout, with si
 parasitics (the set's ``_SS.spef``) read before the constraints, as in sign-off's own timing.
 ``make handoff`` then compares every named register with the mean clock arrival in sign-off's
 timing of the same mode and fails if it lies more than 5 ps from that mean at any corner.
+
+On the 1.5 ECO layout ``make handoff`` names ``chan[2].u_channel.u_feeder.bypass_word[76]`` for
+``dac_clk`` (-0.1 ps at SS, +2.2 at TT, +3.3 at FF against sign-off's mean) and COEF(2, 1),
+``u_register_file.coef[11].value[9]``, for ``apb_clk`` (0.0, -0.2, -0.7 ps). The table below gives
+the picks on the 1.4 layout.
 
 .. table:: Reference registers on the 1.4 layout, clock arrival against sign-off's mean (ps)
 

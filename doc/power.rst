@@ -594,6 +594,35 @@ tile's ``code_out`` pins have no buffer of their own, so the top's port buffers 
 are driven through more of that wire. Sequential and
 clock-tree power agree within 0.01 mW a tile.
 
+Release 1.5 against 1.4
+-----------------------
+
+Release 1.5 adds the configuration lock with 14 spare cells of the top and changes only signal
+wires. ``make ECO=config_lock checks`` on the ECO's final layout (``6_2_lock``) and its
+sign-off parasitics, with the same workloads, the 1.4 tile and the same window, gives:
+
+.. list-table:: Standard-cell power at TT over the full-load window, mW
+   :header-rows: 1
+
+   * - level
+     - 1.4
+     - 1.5
+   * - eight tiles
+     - 98.838
+     - 98.838
+   * - top's own cells
+     - 16.829
+     - 16.829
+   * - standard cells
+     - 115.668
+     - 115.668
+
+The target was at most 0.5% over 1.4's 16.83 mW for the top's own cells; the change is under
+0.001 mW. The testbench's full load writes no LOCK, and the lock's gates see only the APB
+address, data and strobes, which change on APB transfers alone. Partial and idle stay at 52.5%
+and 2.3% of the full load. Sign-off's own power of the top on its workload moved from 108.142
+to 108.143 mW.
+
 What is not covered
 -------------------
 

@@ -87,6 +87,74 @@ The project's four-state reset run (``make check-reset4``) found no unknown cont
 both resets, on the RTL and on the routed netlists. The scan shift run (``make check-scan``)
 flushed all 41 chains of the routed top, 31,217 flops, with no fault.
 
+Configuration lock in release 1.5
+---------------------------------
+
+The lock's tests live in the patches of ``eco/config_lock``, which ``make cl-source`` applies to
+a copy of the sources, so ``tb/`` stays the locked testbench. The testbench itself needs no
+change: the lock's sequences are segments of three existing runs, written by the patched case
+generator from the patched model, and the bench keeps its twelve runs.
+
+.. list-table:: The lock's segments
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``test=apb_errors``
+     - LOCK reads 0 after reset with no error; a write of 0xFFFFFFFE leaves it clear, a write
+       of 1 sets it and it reads back, later writes of 0 and 0xFFFFFFFE leave it set; while
+       locked, writes to all four CHAN, all 15 COEF and all four WEIGHT(c) give an error and
+       every register reads back unchanged; MUTE writes act; STATUS writes and 0x090 still
+       give errors; COMMIT loads a change staged before the lock; while pending and locked a
+       COEF write and a COMMIT are refused and a LOCK and a MUTE write are taken
+   * - ``test=dac_reset``
+     - locked, a dac reset in traffic and a CHAN write in the first cycle after it (refused),
+       then a COMMIT reloads the locked configuration and all four channels run bit-exact
+   * - ``test=apb_reset``
+     - a LOCK write while a commit is pending is taken; an APB reset in traffic while locked,
+       with a CHAN write as the first transfer after it (taken), then LOCK reads 0; a second
+       APB reset at another phase with a LOCK read as the first transfer
+
+All twelve runs pass on the patched RTL, in CI too (``make cl-bench``). On the 1.4 RTL the three
+runs above fail and the other nine pass, which shows that the segments see the change. The
+patched four-state reset check reads 0x00C and writes and reads back CHAN1 after reset, with
+PSLVERR judged. It passes on the ECO's routed netlist with the tile's (``make cl-reset4``) and
+fails on a netlist edited by a mapping whose LOCK ignores the APB reset, where LOCK reads X
+(``make cl-reset4-fault``).
+
+Sign-off's default draw on the patched RTL places no mutant in the lock's logic: 30 of 30 over
+all modules and 19 of 20 in control logic, the survivor being ``fetch_live`` as in 1.4. Further
+draws, each into a folder of its own:
+
+.. list-table:: Draws of the ECO configuration's mutants
+   :header-rows: 1
+
+   * - seed
+     - in the lock's logic
+     - caught
+     - survivor
+   * - 1
+     - none
+     - 29 of 30, 20 of 20
+     - an SRAM read enable stuck at 1, which changes no output (as at seed 2 of 1.4)
+   * - 2
+     - ``select_lock`` inverted, caught
+     - 29 of 30, 20 of 20
+     - an SRAM read enable stuck at 1, as above
+   * - 3
+     - ``select_lock`` inverted, caught
+     - 30 of 30, 20 of 20
+     - none
+
+``tests/lock_mutants.sh`` (``make cl-mutants``) edits the lock's logic of the patched RTL one
+change at a time: LOCK never set, set by bit 1, set by any write, cleared by a write of 0, each
+refusal missing (CHAN, COEF, WEIGHT), a refusal only while pending, refusals of MUTE and COMMIT,
+read bit 0 missing, 0x00C still an error and the reset term missing, 17 in all. The bench
+catches all 17. It fails when a mutant survives, as a run with a comment-only edit showed. The
+missing reset term and a LOCK write refused while pending are each caught by one run alone
+(``test=apb_reset``), as are the COEF and WEIGHT refusals and the two wrong set conditions
+(``test=apb_errors``).
+
 Coverage and mutants
 --------------------
 
