@@ -124,7 +124,8 @@ fails on a netlist edited by a mapping whose LOCK ignores the APB reset, where L
 
 Sign-off's default draw on the patched RTL places no mutant in the lock's logic: 30 of 30 over
 all modules and 19 of 20 in control logic, the survivor being ``fetch_live`` as in 1.4. Further
-draws, each into a folder of its own:
+draws, each into a folder of its own
+(``signoff run signoff/denc_top_config_lock.toml --only mutants --seed N``):
 
 .. list-table:: Draws of the ECO configuration's mutants
    :header-rows: 1
@@ -143,6 +144,11 @@ draws, each into a folder of its own:
      - an SRAM read enable stuck at 1, as above
    * - 3
      - ``select_lock`` inverted, caught
+     - 30 of 30, 20 of 20
+     - none
+   * - 4
+     - three, all caught: the enable of ``u_lock_gate`` stuck at 0, ``select_staged & lock``
+       stuck at 1 in the refusal, and ``lock`` inverted
      - 30 of 30, 20 of 20
      - none
 
