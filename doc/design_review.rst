@@ -318,10 +318,10 @@ Release 1.5 configuration lock
 ------------------------------
 
 Release 1.5 adds LOCK at 0x00C as a metal-only ECO on the routed top of release 1.4, built from
-13 spare cells of cluster ``spare_c18``. The review of its plan found the four faults M1 to M4
+14 spare cells of cluster ``spare_c18``. The review of its plan found the four faults M1 to M4
 below, whose ids belong to this table. Rows P1 to P3 were added by the project's own review. The
-fixes are in the design plan (Configuration lock in release 1.5). The ECO's release run has not
-been made, so no row has a result yet.
+fixes are in the design plan (Configuration lock in release 1.5), and the states come from the
+release run (run record "Release 1.5").
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +343,7 @@ been made, so no row has a result yet.
        state ``!apb_reset & (set | lock)`` and LOCK taken back from QN through an inverter.
        Making the second flop a clone of LOCK would also do.
      - sign-off's ``equiv`` on the ECO layout, with no point undecided
-     - to be run
+     - passes in the release run: ``equiv`` 6 of 6 items, nothing undecided; the gate ``spare_c18_00`` keeps its enable on its tie-high net
    * - M2
      - The frozen table's ``layers`` names the layers that must not change. Listing M1 to M7 and
        their vias would fail on the first wire of the fix and leave the power layers unchecked.
@@ -351,7 +351,7 @@ been made, so no row has a result yet.
      - ``layers`` names M8 and M9 with the vias V7 and V8, which signal routing never uses.
        ``placement`` and ``base_layers`` in ``keep`` hold the change to metal.
      - sign-off's ``frozen`` on the ECO layout
-     - to be run
+     - passes in the release run: ``frozen`` 11 of 11 items, M8, M9, V7 and V8 and the base layers unchanged
    * - M3
      - A bound on rerouted nets equal to the fix's own nets is too low. ``nets_rerouted`` counts
        every net whose wires differ on any layer. The fix also changes the tie nets whose pins it
@@ -362,7 +362,7 @@ been made, so no row has a result yet.
        rip-up, derived before the ECO runs. That gives 53.
      - sign-off's goals, and the run record's comparison of the figure with the mapping's net
        list
-     - to be run
+     - passes in the release run after one failed route: ``nets_rerouted`` 27 against the bound of 53, exactly the mapping's touched nets. The first route gave 90, because the router moved 69 untouched nets; the route now holds the neighbouring nets (run record "Configuration lock ECO")
    * - M4
      - The four-state reset check cannot see LOCK. It reads a fixed list of addresses without
        0x00C and writes nothing. A mapping that leaves the APB reset out of LOCK's next state
@@ -372,7 +372,7 @@ been made, so no row has a result yet.
        PSLVERR judged, and the check runs on the ECO netlist. It must be seen to fail once on a
        mapping without the reset term.
      - the four-state check on the ECO layout
-     - to be run
+     - passes in the release run: on the ECO netlist LOCK reads 0 after reset and the CHAN1 write gives no error; on the mapping without the reset term LOCK reads X and the check fails
    * - P1
      - Once 0x00C counts as mapped, the 1.4 read logic of bit 0 is no longer 0 there. The
        mapping's own check failed on the first table with one differing point,
@@ -382,7 +382,7 @@ been made, so no row has a result yet.
        bit 0 stays 0 there, and the spare AO221 adds LOCK on a read of 0x00C. Leaving the read
        select alone also saves every read path the OR2's 50 ps at SS.
      - the mapping's own check; sign-off's ``equiv``
-     - to be run
+     - passes: the mapping's check finds no differing point of 12,556, and sign-off's ``equiv`` passes
    * - P2
      - The tile and its views, the top's LEF and its pins must stay those of 1.4, which
        integration already holds.
@@ -390,14 +390,14 @@ been made, so no row has a result yet.
      - No cell is added, moved or resized, and only signal wires change.
      - sign-off's ``frozen`` (``pins``, ``pin_order``, ``outline``); the hand-off's comparison of
        the LEF with 1.4's
-     - to be run
+     - passes in the release run: ``frozen`` (pins, pin order, outline) and both hand-off LEFs equal to 1.4's
    * - P3
      - The spare flop that becomes LOCK must stay on its chain with its scan enable, or the
        chain breaks and the lock goes untested.
      - medium
      - The fix moves only the flop's D. Its SI, SE and QN keep their chain nets.
      - the scan shift check on the ECO layout, 41 of 41 chains
-     - to be run
+     - passes in the release run: scan shift through 41 of 41 chains with the LOCK flop on chain 40
 
 The review also found these sound:
 

@@ -143,7 +143,7 @@ and project checks as ``make signoff`` runs them.
      - +26.8, +6.3 ps
    * - flat timing, shift: setup SS, hold FF
      - +188.0, +6.3 ps
-     - +115.6, +6.3 ps
+     - +104.0, +6.3 ps
    * - port skew at SS, sign-off's figure
      - 11.1 ps
      - 10.8 ps
@@ -167,7 +167,7 @@ and project checks as ``make signoff`` runs them.
      - 989, 34 sized
    * - SRAM read address setup at SS, write data hold at FF (estimates)
      - +221.8, +10.2 ps
-     - +221.7, +10.2 ps
+     - +221.6, +10.2 ps
    * - wire length, vias
      - 474,035 um, 261,702
      - 474,025 um, 261,777

@@ -111,3 +111,9 @@ release-1.4-signoff,23ca678,all,signoff,0.177,0.000,0.009,,0,3391.4,"make signof
 release-1.4-tile,23ca678,denc_tile,release,0.027,0.000,0.006,,0,2970.0,"signoff run --release in the clean clone: SIGNOFF PASS, 28 passed; mutants by the main testbench 30/30 and 15/20"
 release-1.4-top,23ca678,denc_top,release,0.177,0.000,0.009,,0,3391.4,"signoff run --release in the clean clone: SIGNOFF PASS, 30 passed incl. levels, goals and record; mutants 30/30 and 19/20"
 ci-1.4,23ca678,all,ci,,,,,,,"CI from a clean clone with an empty HOME, beside make signoff: exit 0 in 495 s"
+eco-1.5-first-route,e110f41,denc_top,signoff,0.154,0.000,0.009,,0,3391.4,"configuration lock ECO, first route with neighbours free: SIGNOFF FAIL: goals, nets_rerouted 90 against 53 (69 untouched nets moved), and record (no row yet); 29 passed"
+eco-1.5-held-route,188da8d,denc_top,signoff,0.154,0.000,0.009,,0,3391.4,"neighbouring nets held during the route: SIGNOFF PASS, 30 passed; 0 cells changed, 27 nets rerouted; worst setup apb_prdata[0]; top's own 16.829 mW"
+release-1.5-signoff,2175ffe,all,signoff,0.154,0.000,0.009,,0,3391.4,"make signoff in a clean clone, 66 minutes, exit 0: tile, 1.4 top and ECO SIGNOFF PASS; flat +26.8/+104.0/+6.3 ps; every project check passes; DEFs equal to the working build's"
+ci-1.5,2175ffe,all,ci,,,,,,,"CI from a clean clone with an empty HOME, with the patched bench: exit 0 in 513 s"
+release-1.5-tile,2175ffe,denc_tile,release,0.027,0.000,0.006,,0,2970.0,"signoff run --release in the clean clone: SIGNOFF PASS, 28 passed"
+release-1.5-eco,2175ffe,denc_top,release,0.154,0.000,0.009,,0,3391.4,"signoff run signoff/denc_top_config_lock.toml --release in the clean clone: SIGNOFF PASS, 31 passed incl. levels, goals and record; 0 cells changed, 27 nets rerouted"
