@@ -4,12 +4,65 @@ Release notes
 The DENC is released as a commit of the repository whose two levels, ``denc_tile`` and
 ``denc_top``, pass their whole sign-off from a clean clone. Releases 1.0 to 1.2 keep the function
 and RTL as frozen at commit bcdae81 and the testbench of release 1.0. Release 1.3 adds the
-per-channel weights as an ECO on 1.2, and release 1.4 builds both levels again with the weights
-in the sources. Every release is rebuilt the same way. We clone the repository into an empty
+per-channel weights as an ECO on 1.2, release 1.4 builds both levels again with the weights
+in the sources, and release 1.5 adds the configuration lock as a metal-only ECO on the 1.4 top.
+Every release is rebuilt the same way. We clone the repository into an empty
 folder, check out the release's commit, put the specification's locked limits beside the clone
 and run ``make signoff``, then ``signoff run signoff/denc_tile.toml --release`` and the same for
 ``denc_top``, tile first. For 1.3 the top's release run takes
-``signoff/denc_top_channel_weights.toml``, the ECO's configuration at that commit.
+``signoff/denc_top_channel_weights.toml``, and for 1.5 ``signoff/denc_top_config_lock.toml``,
+the ECO's configuration at that commit.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit ed6fcb5. It was signed off with every target met. It adds LOCK at
+0x00C, which once set refuses every write to CHAN, COEF and WEIGHT(c) until an APB reset
+(interface description, Registers). Up to 1.4 an access to 0x00C gives an error. The change is
+a metal-only functional ECO on the routed and signed-off top of release 1.4, built from 14 of
+the top's spare cells in cluster ``spare_c18``. No cell is added, removed, moved or resized, and
+only signal metal and vias change. The RTL, testbench and scripts of 1.4 stay frozen, ``make``
+rebuilds and signs off the 1.4 databases, and the change stands as patches in
+``eco/config_lock`` that make applies to a copy of the sources. The tile is that of 1.4. The
+release comes from one ``make signoff`` from a clean clone of commit 2175ffe, whose every
+input equals the release's, and from ``signoff run --release`` of the tile and of the ECO's
+configuration in the same clone (run record "Release 1.5").
+
+What changed:
+
+- The register file gains LOCK: patches of the RTL, model, case generator and cases, and of the
+  four-state reset check, which now reads 0x00C and writes CHAN1 after reset. The patched RTL is
+  synthesized with the 1.4 script as the reference of the ECO's equivalence.
+- The ECO's stages: a mapping table whose 1.4 nets are found by a query on their function, a
+  simulation check of the edited netlist against the patched one, an edit that takes the spare
+  pins off their ties, and a route of the 27 touched nets with every neighbouring net held
+  (run record "Configuration lock ECO").
+- The ECO's own sign-off configuration includes the top's locked limits, with a frozen table
+  against the 1.4 top's final layout and goals of no cell changed and at most 53 nets rerouted.
+- The hand-off picks each reference register on sign-off's parasitics: the top's ``dac_clk``
+  register in the ``_resolved`` files now lies 0.1 ps before sign-off's mean at SS, where 1.4's
+  lay 23.3 ps after it (integration notes, Hand-off files).
+- The spare checks name the spare cells in use, and the cases check leaves out the lock's
+  hand-written fault table.
+
+.. csv-table::
+   :header: target of 1.5, limit, 1.5, 1.4
+   :delim: |
+
+   sign-off | tile, 1.4 top and ECO SIGNOFF PASS; release for the tile and the ECO | all pass | SIGNOFF PASS, release too
+   frozen | 0 cells added, removed, resized, moved; M8, M9, V7, V8 and base layers unchanged | 0, 0, 0, 0; unchanged |
+   nets rerouted | at most 53 | 27 |
+   outline, pins, both LEFs | those of 1.4 | equal | those of 1.3
+   setup at SS, tile, top and flat | positive | +26.7, +153.7, +26.8 ps | +26.7, +176.7, +26.8 ps
+   hold at FF, tile, top and flat, func and shift | at least +5 ps | +6.3, +8.7, +6.3 ps | +6.3, +8.6, +6.3 ps
+   top's own cells, full-load window | at most 0.5% over 16.83 mW | 16.83 mW | 16.83 mW
+   eight tiles, idle and partial | unchanged; at most 15% and 60% | 98.84 mW; 2.3% and 52.5% | 98.84 mW; 2.3% and 52.5%
+   IR, tile and top (VDD, VSS), added | 3% | 0.63%, 1.56%, 1.31%, 2.19% | the same
+   gated share, SLVT | at least 90%, at most 35% | 99.7% and 98.8%; 11.2% and 1.3% | the same
+   scan, four-state reset | every chain; LOCK known after reset | 4 of 4, 41 of 41; pass on the ECO netlist | 4 of 4, 41 of 41; pass
+
+What stays open at 1.5 is listed in the README. Run records: "Configuration lock ECO" and
+"Release 1.5".
 
 Release 1.4
 -----------
