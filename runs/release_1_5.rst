@@ -45,7 +45,14 @@ into a folder of its own.
      - 513 s
      - exit 0
 
-The final DEFs of the tile, the 1.4 top and the ECO are equal, line for line past their
+After the release commit was made we moved the clone to it and ran ``make ECO=config_lock
+handoff`` again, which rebuilt nothing and wrote the manifests with its name::
+
+    Hand-off of denc_top at commit ed6fcb5
+    denc_top.gds     cl-gds     build/denc_top_config_lock/denc_top.gds        cff3e710345c0c39...
+    denc_top.lef     top-views  build/denc_top_config_lock/views/denc_top.lef  551515ef49d7f68d...
+
+The top's LEF has the hash of the 1.4 release's. The final DEFs of the tile, the 1.4 top and the ECO are equal, line for line past their
 headers, to those of our working build, and the recorded sign-off figures
 (``runs/signoff.csv``) came out the same, so the working build's run record "Configuration
 lock ECO" stands for the release.
