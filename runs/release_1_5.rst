@@ -44,6 +44,10 @@ into a folder of its own.
      - ``HOME=(empty) CI=true .ci/run`` at 2175ffe
      - 513 s
      - exit 0
+   * - CI again, after the release records
+     - ``HOME=(empty) CI=true .ci/run`` at a45ebdf
+     - 502 s
+     - exit 0
 
 After the release commit was made we moved the clone to it and ran ``make ECO=config_lock
 handoff`` again, which rebuilt nothing and wrote the manifests with its name::

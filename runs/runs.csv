@@ -117,3 +117,4 @@ release-1.5-signoff,2175ffe,all,signoff,0.154,0.000,0.009,,0,3391.4,"make signof
 ci-1.5,2175ffe,all,ci,,,,,,,"CI from a clean clone with an empty HOME, with the patched bench: exit 0 in 513 s"
 release-1.5-tile,2175ffe,denc_tile,release,0.027,0.000,0.006,,0,2970.0,"signoff run --release in the clean clone: SIGNOFF PASS, 28 passed"
 release-1.5-eco,2175ffe,denc_top,release,0.154,0.000,0.009,,0,3391.4,"signoff run signoff/denc_top_config_lock.toml --release in the clean clone: SIGNOFF PASS, 31 passed incl. levels, goals and record; 0 cells changed, 27 nets rerouted"
+ci-1.5-final,a45ebdf,all,ci,,,,,,,"CI from a clean clone with an empty HOME after the release records: exit 0 in 502 s"
