@@ -1,4 +1,4 @@
-# Atitlanis-DENC tile: the specification's limits
+# Atitlanis-DENC tile: the specification's limits, speed grade 1.25 GHz
 kind = "block"
 kit = "asap7"
 cells = 52000                       # twice the estimate of 26,000 cells a tile
@@ -9,7 +9,7 @@ cells = 52000                       # twice the estimate of 26,000 cells a tile
 [[timing.clock]]
 name = "dac_clk"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.8
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]
@@ -25,7 +25,4 @@ ir_drop_pct = 1.0                   # of the 3% per rail; the top holds the othe
 top_layer = "M6"
 top_supply_layer = "M6"
 
-# Outline at RTL freeze: 57% utilization at about 1.4:1, 85.00 x 61.29 um = 5,210 um2
-[[goal]]
-figure = "die_area_um2"
-max = 5215
+# The outline of this grade joins as a goal at its RTL freeze, from 57% utilization.

@@ -1,4 +1,4 @@
-# Atitlanis-DENC top level: the specification's limits
+# Atitlanis-DENC top level: the specification's limits, speed grade 1.25 GHz
 kind = "block"
 kit = "asap7"
 cells = 24000                       # twice the top's own estimate of 12,000 cells
@@ -9,7 +9,7 @@ cells = 24000                       # twice the top's own estimate of 12,000 cel
 [[timing.clock]]
 name = "dac_clk"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.8
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]
@@ -66,7 +66,7 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-macro_mw.fakeregfile_128x64 = 3.0
+macro_mw.fakeregfile_128x64 = 3.75     # 3 mW at 1.0 GHz, scaled to 1.25 GHz
 
 # Latency at zero alignment delay and sustained code rate, from the bench's workload run
 [[goal]]
@@ -77,8 +77,4 @@ max = 22
 figure = "bench_codes_per_cycle"
 min = 32
 
-# Outline at RTL freeze: core sized for 52% utilization, 769.99 x 115.29 um, with two rows
-# below it, 769.99 x 115.83 um = 89,188 um2
-[[goal]]
-figure = "die_area_um2"
-max = 89200
+# The outline of this grade joins as a goal at its RTL freeze, from 52% utilization.
