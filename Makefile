@@ -287,12 +287,11 @@ SIGNOFF_CORES := 8
 model-check:
 	cd model && PYTHONDONTWRITEBYTECODE=1 python3 -m unittest -q test_model
 
-# The lock's fault tables (config_lock_*) are written by hand, not by the model.
 cases-check:
 	rm -rf $(BUILD)/cases
 	PYTHONDONTWRITEBYTECODE=1 python3 model/cases.py $(BUILD)/cases > /dev/null
 	PYTHONDONTWRITEBYTECODE=1 python3 model/tile_vectors.py $(BUILD)/cases > /dev/null
-	diff -rq -x 'config_lock_*' $(BUILD)/cases tests/cases
+	diff -rq $(BUILD)/cases tests/cases
 
 bench:
 	signoff run signoff/denc_top.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/denc_top-bench
@@ -339,13 +338,10 @@ top-early-run: $(TOP)/synth/denc_top.v $(TOP_TILE_LEF) $(TOP_TILE_VIEWS)
 CI_TARGETS += top-early
 
 # WHOLE SIGN-OFF
-# Every level from a clean checkout to GDS and its whole sign-off, tile first, then the 1.4 top,
-# which stays signed off, then the configuration lock as a metal-only ECO on it, with the
-# project's own checks and the hand-off set of the released layout. Each level is a make call of
-# its own, so that the top reads the views of the tile just built. The tile's views take the
-# parasitics of its sign-off run, which therefore comes before them.
-
-RELEASED_ECO := config_lock
+# Every level from a clean checkout to GDS and its whole sign-off, tile first, then the top, with
+# the project's own checks and the hand-off set. Each level is a make call of its own, so that the
+# top reads the views of the tile just built. The tile's views take the parasitics of its
+# sign-off run, which therefore comes before them.
 
 .PHONY: signoff
 signoff:
@@ -354,10 +350,8 @@ signoff:
 	$(MAKE) tile-views tile-hold-cells
 	$(MAKE) top-gds
 	$(MAKE) top-signoff
-	$(MAKE) ECO=$(RELEASED_ECO) cl-gds
-	$(MAKE) ECO=$(RELEASED_ECO) cl-signoff
-	$(MAKE) ECO=$(RELEASED_ECO) top-views top-flat top-hold-cells top-sram-timing cl-check-lef
-	$(MAKE) ECO=$(RELEASED_ECO) checks cl-reset4 cl-reset4-fault cl-mutants
-	$(MAKE) ECO=$(RELEASED_ECO) handoff
+	$(MAKE) top-views top-flat top-hold-cells top-sram-timing
+	$(MAKE) checks
+	$(MAKE) handoff
 
 ci: $(CI_TARGETS)

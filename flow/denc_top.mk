@@ -134,8 +134,8 @@ $(TOP)/%_FF.rpt: $(TOP)/%.odb flow/denc_top/report.tcl
 # The ECO stage mends what sign-off found on the filled layout, and its database is the final one.
 TOP_FINAL := $(TOP)/6_1_eco
 
-# Views, timing reports, checks and hand-off follow the released layout: the top above, or with
-# ECO=config_lock the metal-only ECO on it (flow/denc_top_config_lock.mk).
+# Views, timing reports, checks and hand-off follow the released layout, the top above. ECO names
+# a metal-only ECO on it, whose make include gives the cl-* stages; this grade has none.
 ECO ?=
 TOP_LEVEL := denc_top$(if $(ECO),_$(ECO))
 TOP_RELEASED := $(if $(ECO),$(BUILD)/$(TOP_LEVEL)/6_2_lock,$(TOP_FINAL))
