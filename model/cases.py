@@ -7,8 +7,8 @@ from collections import deque
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from denc_model import (CHANNELS, COMMIT_ADDR, LANES, MIX, DOUBLED, MUTE_ADDR, NRZ, STATUS_ADDR,
-                        DencModel, chan_addr, coef_addr, pack_lanes, weight_addr)
+from denc_model import (CHANNELS, COMMIT_ADDR, HALO, LANES, LOCK_ADDR, MIX, DOUBLED, MUTE_ADDR, NRZ,
+                        STATUS_ADDR, DencModel, chan_addr, coef_addr, pack_lanes, weight_addr)
 
 CASE_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -68,6 +68,14 @@ def weight_writes(pairs):
 def same_weights(rise, fall):
     """One pair in every WEIGHT register, as the single register of release 1.2 gave."""
     return weight_writes([(rise, fall)] * CHANNELS)
+
+
+def every_address():
+    """Each mapped register once, staged ones last."""
+    return ([MUTE_ADDR, COMMIT_ADDR, STATUS_ADDR, LOCK_ADDR]
+            + [chan_addr(c) for c in range(CHANNELS)]
+            + [coef_addr(mode, tap) for mode in (NRZ, MIX, DOUBLED) for tap in range(HALO + 1)]
+            + [weight_addr(c) for c in range(CHANNELS)])
 
 
 # BENCH
@@ -462,6 +470,28 @@ def dac_reset():
     bench.read(STATUS_ADDR)
     bench.settle()
     bench.step(100)
+
+    # locked, a dac reset in traffic, and COMMIT loads the locked set again
+    bench.commit(weight_writes(OWN_WEIGHTS) + [(coef_addr(DOUBLED, 1), -12), (coef_addr(NRZ, 4), 5)])
+    bench.wait_commit()
+    bench.write(LOCK_ADDR, 0x1)
+    bench.settle()
+    bench.step(60)
+    begin = bench.line - bench.line % 10 + 13
+    bench.at(begin, dac=0)
+    bench.at(begin + 17, dac=1)
+    bench.until(begin + 17)
+    bench.write(chan_addr(2), chan_value(MIX, 4), error=True, start=begin + 17)
+    bench.read(STATUS_ADDR)
+    bench.read(LOCK_ADDR)
+    bench.settle()
+    bench.step(30)
+    bench.commit()
+    bench.wait_commit()
+    bench.read(STATUS_ADDR)
+    bench.read(chan_addr(2))
+    bench.settle()
+    bench.step(120)
     return bench
 
 
@@ -511,6 +541,51 @@ def apb_reset():
     bench.read(STATUS_ADDR)
     bench.settle()
     bench.step(60)
+
+    # LOCK is not staged, so a write of it while a commit is pending is taken
+    bench.commit([(chan_addr(1), chan_value(MIX, 1)), (chan_addr(3), chan_value(DOUBLED, 2)),
+                  (coef_addr(MIX, 1), -22)] + weight_writes(OWN_WEIGHTS))
+    bench.write(LOCK_ADDR, 0x1)
+    bench.write(chan_addr(0), chan_value(NRZ, 3), error=True)
+    bench.settle()
+    bench.wait_commit()
+    bench.read(LOCK_ADDR)
+    bench.settle()
+    bench.step(40)
+
+    # locked, an APB reset in traffic, a CHAN write in the first cycle after it
+    begin = bench.line - bench.line % 10 + 17
+    bench.at(begin, apb=0)
+    bench.at(begin + 30, apb=1)
+    bench.until(begin + 30)
+    bench.write(chan_addr(2), chan_value(DOUBLED, 1), start=begin + 30)
+    bench.read(LOCK_ADDR)
+    bench.read(chan_addr(2))
+    bench.write(MUTE_ADDR, 0x0)
+    bench.settle()
+    bench.step(30)
+    bench.commit()
+    bench.step(60)
+
+    # locked again, an APB reset, a LOCK read in the first cycle after it
+    bench.write(LOCK_ADDR, 0x1)
+    bench.settle()
+    bench.step(20)
+    begin = bench.line - bench.line % 10 + 12
+    bench.at(begin, apb=0)
+    bench.at(begin + 40, apb=1)
+    bench.until(begin + 40)
+    bench.read(LOCK_ADDR, start=begin + 40)
+    bench.write(chan_addr(1), chan_value(NRZ, 2))
+    bench.write(LOCK_ADDR, 0x1)
+    bench.write(chan_addr(3), chan_value(MIX, 0), error=True)
+    bench.read(chan_addr(1))
+    bench.read(chan_addr(3))
+    bench.write(MUTE_ADDR, 0x0)
+    bench.settle()
+    bench.step(30)
+    bench.commit()
+    bench.step(60)
     return bench
 
 
@@ -521,8 +596,8 @@ def apb_errors():
                  (coef_addr(NRZ, 1), -18)] + same_weights(12, 10), mute=0x8)
     bench.step(20)
 
-    # unmapped and misaligned addresses
-    bench.read(0x00C, error=True)
+    # LOCK after reset, unmapped and misaligned addresses
+    bench.read(LOCK_ADDR)
     bench.write(0x05C, 0x1, error=True)
     bench.read(0xFFC, error=True)
     bench.write(0x800, 0x0, error=True)
@@ -572,6 +647,55 @@ def apb_errors():
     bench.read(STATUS_ADDR)
     bench.settle()
     bench.step(20)
+
+    # LOCK set by bit 0 alone and cleared by no write; a change staged before it
+    bench.write(LOCK_ADDR, 0xFFFFFFFE)
+    bench.read(LOCK_ADDR)
+    bench.write(chan_addr(3), chan_value(DOUBLED, 3))
+    bench.write(weight_addr(1), weight_value(40, 3))
+    bench.write(LOCK_ADDR, 0x1)
+    bench.read(LOCK_ADDR)
+    bench.write(LOCK_ADDR, 0x0)
+    bench.read(LOCK_ADDR)
+    bench.write(LOCK_ADDR, 0xFFFFFFFE)
+    bench.read(LOCK_ADDR)
+    bench.settle()
+
+    # every staged register refused while locked, MUTE still acts
+    for c in range(CHANNELS):
+        bench.write(chan_addr(c), chan_value(NRZ, 20 + c), error=True)
+    for mode in (NRZ, MIX, DOUBLED):
+        for tap in range(HALO + 1):
+            bench.write(coef_addr(mode, tap), 100 + 10 * mode + tap, error=True)
+    for c in range(CHANNELS):
+        bench.write(weight_addr(c), weight_value(200 + c, 100 + c), error=True)
+    bench.write(MUTE_ADDR, 0x5)
+    bench.write(STATUS_ADDR, 0x0, error=True)
+    bench.read(0x090, error=True)
+    bench.write(0x090, 0x1, error=True)
+    bench.settle()
+    bench.step(30)
+    bench.write(MUTE_ADDR, 0x0)
+    for address in every_address():
+        bench.read(address)
+    bench.settle()
+
+    # COMMIT loads the change staged before the lock; refusals while pending and locked
+    bench.commit()
+    bench.write(coef_addr(MIX, 2), 55, error=True)
+    bench.write(COMMIT_ADDR, 1, error=True)
+    bench.write(LOCK_ADDR, 0x1)
+    bench.write(MUTE_ADDR, 0x2)
+    bench.settle()
+    bench.wait_commit()
+    bench.read(STATUS_ADDR)
+    bench.write(weight_addr(1), weight_value(1, 1), error=True)
+    bench.step(40)
+    bench.write(MUTE_ADDR, 0x0)
+    for address in (LOCK_ADDR, STATUS_ADDR, chan_addr(3), coef_addr(MIX, 2), weight_addr(1)):
+        bench.read(address)
+    bench.settle()
+    bench.step(60)
     return bench
 
 

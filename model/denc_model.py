@@ -10,6 +10,7 @@ CODE_BITS = 77
 CHANNEL_BITS = PHASES * CODE_BITS
 UNARY_MASK = (1 << 63) - 1
 MIDSCALE = ((1 << 32) - 1) << 8
+LATENCY = 19                           # block input to code_out at D = 0, in dac_clk cycles
 Y_MIN, Y_MAX = -8192, 8191
 
 NRZ, MIX, DOUBLED = 0, 1, 2
@@ -18,6 +19,7 @@ NRZ, MIX, DOUBLED = 0, 1, 2
 MUTE_ADDR = 0x000
 COMMIT_ADDR = 0x004
 STATUS_ADDR = 0x008
+LOCK_ADDR = 0x00C
 CHAN_BASE = 0x010
 COEF_BASE = 0x020
 WEIGHT_BASE = 0x080
@@ -162,6 +164,8 @@ def decode(address):
         return ("COMMIT",)
     if address == STATUS_ADDR:
         return ("STATUS",)
+    if address == LOCK_ADDR:
+        return ("LOCK",)
     if CHAN_BASE <= address < CHAN_BASE + 4 * CHANNELS:
         return ("CHAN", (address - CHAN_BASE) // 4)
     if COEF_BASE <= address < COEF_BASE + 32 * 3:
@@ -204,6 +208,7 @@ class RegisterFile:
         self.mute = None
         self.commit_req = None
         self.stale = None
+        self.lock = None
         self.modes = [None] * CHANNELS
         self.delays = [None] * CHANNELS
         self.coefs = [[None] * (HALO + 1) for _ in range(3)]
@@ -218,6 +223,7 @@ class RegisterFile:
         self.mute = 0xF
         self.commit_req = 0
         self.stale = 1
+        self.lock = 0
         self.modes = [DEFAULT_CONFIG.modes[c] for c in range(CHANNELS)]
         self.delays = [DEFAULT_CONFIG.delays[c] for c in range(CHANNELS)]
         self.coefs = [list(s) for s in DEFAULT_CONFIG.coefs]
@@ -228,6 +234,7 @@ class RegisterFile:
         self.mute = None
         self.commit_req = None
         self.stale = None
+        self.lock = None
         self.modes = [None] * CHANNELS
         self.delays = [None] * CHANNELS
         self.coefs = [[None] * (HALO + 1) for _ in range(3)]
@@ -258,7 +265,9 @@ class RegisterFile:
             return 1
         if name == "CHAN" and wdata & 3 == 3:
             return 1
-        if name in ("CHAN", "COEF", "WEIGHT", "COMMIT"):
+        if name in ("CHAN", "COEF", "WEIGHT"):
+            return OR(self.pending(), self.lock)
+        if name == "COMMIT":
             return self.pending()
         return 0
 
@@ -271,6 +280,8 @@ class RegisterFile:
             return self.mute
         if name == "COMMIT":
             return self.pending()
+        if name == "LOCK":
+            return self.lock
         if name == "STATUS":
             bits = (self.pending(), self.stale, self.loaded_sync)
             if any(b is None for b in bits):
@@ -300,6 +311,9 @@ class RegisterFile:
         name, *index = decode(address)
         if name == "MUTE":
             self.mute = wdata & 0xF
+        elif name == "LOCK":
+            if wdata & 1:
+                self.lock = 1
         elif name == "CHAN":
             self.modes[index[0]] = wdata & 3
             self.delays[index[0]] = (wdata >> 8) & 0x7F
@@ -353,11 +367,11 @@ class Channel:
         self.hold = None                      # ctl_hold
         self.last_restart = "X"               # edge r of the last restart, None when none since reset
         self.window = "X"                     # capture edge of the word in the window register
-        self.stages = ["X"] * 6               # tile stages 6..11, capture edges
-        self.encoder = "X"                    # stage 12: capture edge or "MID"
+        self.stages = ["X"] * 7               # tile stages 6..12, capture edges
+        self.encoder = "X"                    # stage 13: capture edge or "MID"
         self.partner = "X"                    # phase-3 code register beside lane 0
-        self.counts = ["X"] * 3               # stages 13..15: (encoder word, predecessor)
-        self.flags = [None] * 10              # hold6 .. hold15
+        self.counts = ["X"] * 5               # stages 14..18: (encoder word, predecessor)
+        self.flags = [None] * 13              # hold6 .. hold18
         self.code = None                      # code register: list of 8 codes, "MID" or None
         self.words = {}                       # capture edge -> (samples, config)
         self.levels = {}
@@ -498,33 +512,33 @@ class DencModel:
         channel.hold = OR(reset, mute_q, restart_q, NOT(live))
 
         # tile: code register
-        held = OR(tile_reset, mute_q, ctl_hold, flags[9])
+        held = OR(tile_reset, mute_q, ctl_hold, flags[12])
         if held == 1:
             channel.code = "MID"
         elif held == 0:
-            assert isinstance(channel.counts[2], tuple), "driven code of an unknown word"
-            channel.code = self._codes(c, *channel.counts[2])
+            assert isinstance(channel.counts[4], tuple), "driven code of an unknown word"
+            channel.code = self._codes(c, *channel.counts[4])
         else:
             channel.code = None
 
         # tile: pipeline, clock stopped while muted
         datapath_enable = OR(NOT(mute_q), tile_reset)
         if datapath_enable == 1:
-            encoder_hold = OR(flags[5], ctl_hold)
-            word = channel.stages[5]
-            channel.counts = [(channel.encoder, channel.partner)] + channel.counts[:2]
+            encoder_hold = OR(flags[6], ctl_hold)
+            word = channel.stages[6]
+            channel.counts = [(channel.encoder, channel.partner)] + channel.counts[:4]
             channel.partner = channel.encoder
             channel.encoder = "MID" if encoder_hold == 1 else word if encoder_hold == 0 else "X"
-            channel.stages = [window] + channel.stages[:5]
+            channel.stages = [window] + channel.stages[:6]
         elif datapath_enable is None:
-            channel.stages = ["X"] * 6
+            channel.stages = ["X"] * 7
             channel.encoder = "X"
             channel.partner = "X"
-            channel.counts = ["X"] * 3
+            channel.counts = ["X"] * 5
 
         # hold flags, set while muted or in reset
         forced = OR(mute_q, tile_reset)
-        channel.flags = [OR(forced, ctl_hold)] + [OR(forced, f, ctl_hold) for f in flags[:9]]
+        channel.flags = [OR(forced, ctl_hold)] + [OR(forced, f, ctl_hold) for f in flags[:12]]
 
     def _levels(self, c, word):
         channel = self.channels[c]

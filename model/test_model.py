@@ -6,9 +6,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import cases
 from cases import Bench, chan_value, constant, noise, same_weights, weight_value, weight_writes
-from denc_model import (CHANNEL_BITS, CHANNELS, CODE_BITS, DOUBLED, HALO, LANES, MIDSCALE, MIX,
-                        MUTE_ADDR, NRZ, RegisterFile, chan_addr, code_fields, code_word, decode,
-                        equalize, negate, phase_values, replay, unary_code, weight_addr)
+from denc_model import (LATENCY, CHANNEL_BITS, CHANNELS, CODE_BITS, COMMIT_ADDR, DOUBLED, HALO, LANES, LOCK_ADDR,
+                        MIDSCALE, MIX, MUTE_ADDR, NRZ, STATUS_ADDR, RegisterFile, chan_addr, code_fields,
+                        code_word, coef_addr, decode, equalize, negate, phase_values, replay, unary_code,
+                        weight_addr)
 
 MID_UNARY = MIDSCALE >> 8
 ALL_MIDSCALE = sum(MIDSCALE << (CODE_BITS * p) for p in range(32))
@@ -237,6 +238,90 @@ class Weights(unittest.TestCase):
         self.assertEqual(read.rdata, weight_value(160, 230))
 
 
+STAGED_ADDRESSES = ([chan_addr(c) for c in range(CHANNELS)]
+                    + [coef_addr(mode, tap) for mode in (NRZ, MIX, DOUBLED) for tap in range(HALO + 1)]
+                    + [weight_addr(c) for c in range(CHANNELS)])
+
+
+class Lock(unittest.TestCase):
+    def registers(self, lock=0, pending=0):
+        registers = RegisterFile()
+        registers.set_defaults()
+        registers.lock = lock
+        registers.commit_req = pending
+        registers.ack_sync = 0
+        return registers
+
+    def test_decode(self):
+        self.assertEqual(decode(0x00C), ("LOCK",))
+        for address in (0x00D, 0x00E, 0x090):
+            self.assertIsNone(decode(address))
+
+    def test_set_by_bit_0_alone(self):
+        registers = self.registers()
+        self.assertEqual(registers.read(LOCK_ADDR), 0)
+        for value in (0x0, 0xFFFFFFFE):
+            self.assertEqual(registers.error(1, LOCK_ADDR, value), 0)
+            registers.write(LOCK_ADDR, value)
+            self.assertEqual(registers.read(LOCK_ADDR), 0)
+        registers.write(LOCK_ADDR, 0x1)
+        self.assertEqual(registers.read(LOCK_ADDR), 1)
+        for value in (0x0, 0xFFFFFFFE):
+            registers.write(LOCK_ADDR, value)
+            self.assertEqual(registers.read(LOCK_ADDR), 1)
+
+    def test_errors(self):
+        for lock, pending in ((0, 0), (1, 0), (0, 1), (1, 1)):
+            registers = self.registers(lock, pending)
+            for address in STAGED_ADDRESSES:
+                self.assertEqual(registers.error(1, address, 0), int(lock or pending))
+                self.assertEqual(registers.error(0, address, 0), 0)
+            for address in (MUTE_ADDR, LOCK_ADDR):
+                self.assertEqual(registers.error(1, address, 0x1), 0)
+            self.assertEqual(registers.error(1, COMMIT_ADDR, 0x1), pending)
+            self.assertEqual(registers.error(1, STATUS_ADDR, 0), 1)
+            for address in (0x090, 0x00E):
+                self.assertEqual(registers.error(0, address, 0), 1)
+                self.assertEqual(registers.error(1, address, 0), 1)
+
+    def test_commit_loads_while_locked(self):
+        bench, recorder = running_bench(3)
+        bench.step(40)
+        bench.write(chan_addr(0), chan_value(NRZ, 2))
+        bench.write(LOCK_ADDR, 0x1)
+        bench.write(chan_addr(0), chan_value(MIX, 5), error=True)
+        bench.write(coef_addr(NRZ, 1), 40, error=True)
+        before = len(bench.model.loads)
+        bench.commit()
+        bench.wait_commit()
+        read = bench.read(chan_addr(0))
+        bench.step(40)
+        self.assertEqual(read.rdata, chan_value(NRZ, 2))
+        self.assertEqual(len(bench.model.loads), before + 1)
+        self.assertEqual(bench.model.shadow.delays[0], 2)
+        self.assertEqual(bench.model.shadow.coefs[NRZ][1], 0)
+        self.assertEqual(bench.model.channels[0].last_restart, bench.model.loads[-1] + 1)
+
+    def test_cleared_by_apb_reset_alone(self):
+        bench, recorder = running_bench(0)
+        bench.write(LOCK_ADDR, 0x1)
+        bench.settle()
+        bench.at(bench.line + 2, dac=0)
+        bench.at(bench.line + 8, dac=1)
+        bench.step(30)
+        self.assertEqual(bench.model.apb.lock, 1)
+        low = bench.line - bench.line % 10 + 17
+        release = low + 20
+        bench.at(low, apb=0)
+        bench.at(release, apb=1)
+        bench.until(release)
+        transfer = bench.write(chan_addr(1), chan_value(MIX, 1), start=release)
+        bench.settle()
+        self.assertEqual(transfer.edge, (release + 5) // 10 + 4)
+        self.assertEqual(bench.model.apb.lock, 0)
+        self.assertEqual(bench.model.apb.modes[1], MIX)
+
+
 class Restart(unittest.TestCase):
     def stream(self, delay):
         bench, recorder = running_bench(delay, (255, 0), constant(30000))
@@ -249,7 +334,7 @@ class Restart(unittest.TestCase):
     def test_corr_31_after_restart(self):
         for delay in (0, 1):
             restart, first, codes = self.stream(delay)
-            self.assertEqual(first, restart + 16 + delay)
+            self.assertEqual(first, restart + LATENCY + delay)
             self.assertEqual(code_fields(codes[0][0]), (31, 61, (7500 + 8192) & 0xFF))
             for p in range(1, 8):
                 self.assertEqual(code_fields(codes[0][p])[0], 0)
@@ -274,9 +359,9 @@ class Buffer(unittest.TestCase):
         bench.step(5)
         restart = bench.model.channels[0].last_restart
         first_word = restart + 1
-        bench.until(first_word + 131 + 15 + 5 + 2)
+        bench.until(first_word + 131 + LATENCY - 1 + 5 + 2)
         for word, binary in ((3, 64), (131, 128)):
-            edge = first_word + word + 15 + 5
+            edge = first_word + word + LATENCY - 1 + 5
             self.assertEqual(code_fields(phase_codes(bench.dac_lines[edge], 0)[0]), (0, 32, binary))
 
 
@@ -300,8 +385,8 @@ class Timing(unittest.TestCase):
         m = recorder.falls("mute_q", 0, start=k - 5)[0]
         self.assertEqual(m, k + 2)
         self.assertEqual(bench.model.channels[0].last_restart, m + 1)
-        self.assertEqual(recorder.code(m + 16 + 3, 0), "MID")
-        self.assertEqual(recorder.code(m + 17 + 3, 0), "LIVE")
+        self.assertEqual(recorder.code(m + LATENCY + 3, 0), "MID")
+        self.assertEqual(recorder.code(m + LATENCY + 1 + 3, 0), "LIVE")
 
     def test_load_with_change(self):
         bench, recorder = running_bench(3)
@@ -313,8 +398,8 @@ class Timing(unittest.TestCase):
         self.assertEqual(load, k + 4)
         self.assertEqual(recorder.code(load + 1, 0), "LIVE")
         self.assertEqual(recorder.code(load + 2, 0), "MID")
-        self.assertEqual(recorder.code(load + 16 + 2, 0), "MID")
-        self.assertEqual(recorder.code(load + 17 + 2, 0), "LIVE")
+        self.assertEqual(recorder.code(load + LATENCY + 2, 0), "MID")
+        self.assertEqual(recorder.code(load + LATENCY + 1 + 2, 0), "LIVE")
         self.assertEqual(bench.model.channels[0].last_restart, load + 1)
         self.assertEqual(recorder.code(load + 2, 1), "LIVE")
 
@@ -366,9 +451,18 @@ class Cases(unittest.TestCase):
         marker = next(k for k, line in enumerate(lines) if int(line.split()[3], 16) & 4)
         first = next(k for k, line in enumerate(lines)
                      if int(line.split()[3], 16) & 1 and int(line.split()[4], 16) != ALL_MIDSCALE)
-        self.assertEqual(first - marker + 1, 16)
+        self.assertEqual(first - marker + 1, LATENCY)
         sustained = [k for k, line in enumerate(lines) if int(line.split()[3], 16) & 2]
         self.assertEqual(len(sustained), 600)
+
+    def test_locked_dac_reset(self):
+        bench = cases.dac_reset()
+        self.assertEqual(bench.model.apb.lock, 1)
+        load = bench.model.loads[-1]
+        for c in range(CHANNELS):
+            self.assertEqual(bench.model.restarts[c][-1], load + 2)
+            self.assertTrue(bench.live(c))
+        self.assertGreater(bench.line, load + 100)
 
     def test_files_replay(self):
         for run in cases.RUNS:

@@ -37,26 +37,36 @@ module denc_tile #(
   // RESET AND HOLD FLAGS
 
   wire reset = ~dac_rst_n;
-  wire nrz = ctl_mode == 2'd0;
-  wire mix = ctl_mode == 2'd1;
 
-  reg [15:6] hold_q;                                    // one flag per stage, with its word
+  reg [18:6] hold_q;                                    // one flag per stage, with its word
 
   always @(posedge dac_clk) begin
     if (reset | ctl_mute) begin
-      hold_q <= {10{1'b1}};
+      hold_q <= {13{1'b1}};
     end
     else begin
       hold_q[6] <= ctl_hold;
-      hold_q[15:7] <= hold_q[14:6] | {9{ctl_hold}};
+      hold_q[18:7] <= hold_q[17:6] | {12{ctl_hold}};
     end
   end
 
-  wire code_hold = reset | ctl_mute | ctl_hold | hold_q[15];
+  wire code_hold = reset | ctl_mute | ctl_hold | hold_q[18];
   reg code_hold_last;
 
   always @(posedge dac_clk) begin
     code_hold_last <= code_hold;
+  end
+
+  // MODE
+  // The mode changes only at a restart, which holds every word in flight, so the tile reads it
+  // from a register of its own and the port has a single load.
+
+  reg [1:0] mode_q;
+  wire nrz = mode_q == 2'd0;
+  wire mix = mode_q == 2'd1;
+
+  always @(posedge dac_clk) begin
+    mode_q <= ctl_mode;
   end
 
   // CLOCK GATES
@@ -93,25 +103,33 @@ module denc_tile #(
 
   // TILE INPUT REGISTER
   // Coefficients and weights are registered here as well. They change only with a restart,
-  // which holds every word in flight, so the extra cycle is never seen at the outputs.
+  // which holds every word in flight, so the extra cycle is never seen at the outputs. Each lane
+  // has its own copy of the coefficients, which its multipliers read.
 
   reg [16*(TAPS+3)-1:0] window_q;
-  reg [10*TERMS-1:0]    coefficient_q;
+  reg [40*TERMS-1:0]    coefficient_q;
   reg                   upper_lanes_active;
   reg [7:0]             weight_rise_q;
   reg [7:0]             weight_fall_q;
 
-  wire [10*TERMS-1:0] coefficient_set = ctl_mode[1] ? cfg_coef[20*TERMS +: 10*TERMS]
-                                      : ctl_mode[0] ? cfg_coef[10*TERMS +: 10*TERMS]
+  wire [10*TERMS-1:0] coefficient_set = mode_q[1] ? cfg_coef[20*TERMS +: 10*TERMS]
+                                      : mode_q[0] ? cfg_coef[10*TERMS +: 10*TERMS]
                                       : cfg_coef[0 +: 10*TERMS];
 
   always @(posedge datapath_clk) begin
     window_q <= feed_window;
-    coefficient_q <= coefficient_set;
     upper_lanes_active <= nrz;
     weight_rise_q <= cfg_weight_rise;
     weight_fall_q <= cfg_weight_fall;
   end
+
+  generate
+    for (j = 0; j < 4; j = j+1) begin : coefficient_copy
+      always @(posedge datapath_clk) begin
+        coefficient_q[10*TERMS*j +: 10*TERMS] <= coefficient_set;
+      end
+    end
+  endgenerate
 
   // EQUALIZER LANES
   // Lanes 2 and 3 run on their own gate and see zero operands in the half-rate modes.
@@ -126,7 +144,7 @@ module denc_tile #(
         ) u_lane (
           .clk            (datapath_clk),
           .samples        (window_q[16*j +: 16*TAPS]),
-          .coefficients   (coefficient_q),
+          .coefficients   (coefficient_q[10*TERMS*j +: 10*TERMS]),
           .operand_enable (1'b1),
           .result         (lane_result[j])
         );
@@ -137,7 +155,7 @@ module denc_tile #(
         ) u_lane (
           .clk            (upper_lanes_clk),
           .samples        (window_q[16*j +: 16*TAPS]),
-          .coefficients   (coefficient_q),
+          .coefficients   (coefficient_q[10*TERMS*j +: 10*TERMS]),
           .operand_enable (upper_lanes_active),
           .result         (lane_result[j])
         );
@@ -190,7 +208,7 @@ module denc_tile #(
   // A held word is replaced by y = 0 ahead of the decode, so the hold fans out to the six-bit
   // levels and not to the unary bits.
 
-  wire encoder_hold = hold_q[11] | ctl_hold;
+  wire encoder_hold = hold_q[12] | ctl_hold;
   wire [4*14-1:0] encoder_value_next = encoder_hold ? {4{MID_VALUE}} : offset_q;
   wire [4*63-1:0] encoder_unary_next;
   reg  [4*63-1:0] encoder_unary_q;

@@ -83,9 +83,9 @@ module denc_top #(
   wire [4*COEF_BITS-1:0]   cfg_coef;
   wire [31:0]              cfg_weight_rise;
   wire [31:0]              cfg_weight_fall;
-  wire [3:0]               ctl_mute;
-  wire [7:0]               ctl_mode;
-  wire [3:0]               ctl_hold;
+  wire [7:0]               ctl_mute;                 // one copy per tile
+  wire [15:0]              ctl_mode;
+  wire [7:0]               ctl_hold;
   wire [7:0]               tile_rst_n;
 
   genvar channel;
@@ -113,9 +113,9 @@ module denc_top #(
         .cfg_weight_rise    (cfg_weight_rise[8*channel +: 8]),
         .cfg_weight_fall    (cfg_weight_fall[8*channel +: 8]),
         .cfg_valid          (cfg_valid[channel]),
-        .ctl_mute           (ctl_mute[channel]),
-        .ctl_mode           (ctl_mode[2*channel +: 2]),
-        .ctl_hold           (ctl_hold[channel]),
+        .ctl_mute           (ctl_mute[2*channel +: 2]),
+        .ctl_mode           (ctl_mode[4*channel +: 4]),
+        .ctl_hold           (ctl_hold[2*channel +: 2]),
         .tile_rst_n         (tile_rst_n[2*channel +: 2])
       );
     end
@@ -150,9 +150,9 @@ module denc_top #(
         .cfg_weight_rise (cfg_weight_rise[8*CHANNEL +: 8]),
         .cfg_weight_fall (cfg_weight_fall[8*CHANNEL +: 8]),
         .cfg_odd         (tile % 2 == 1),
-        .ctl_mute        (ctl_mute[CHANNEL]),
-        .ctl_mode        (ctl_mode[2*CHANNEL +: 2]),
-        .ctl_hold        (ctl_hold[CHANNEL]),
+        .ctl_mute        (ctl_mute[tile]),
+        .ctl_mode        (ctl_mode[2*tile +: 2]),
+        .ctl_hold        (ctl_hold[tile]),
         .scan_en         (scan_en),
         .scan_in         (scan_in[4*tile +: 4]),
         .scan_out        (scan_out[4*tile +: 4]),

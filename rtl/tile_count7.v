@@ -1,20 +1,19 @@
-// Population count of seven bits in three full-adder levels.
+// Population count of seven bits, completed from the sums and carries of its first level.
 module tile_count7 (
-  input  wire [6:0] bits,
+  input  wire [4:0] first_level,                       // {carry 2, sum 2, carry 1, sum 1, bit 6}
   output wire [2:0] count
 );
 
-  // FIRST LEVEL
-
-  wire first_sum = bits[0] ^ bits[1] ^ bits[2];
-  wire first_carry = (bits[0] & bits[1]) | (bits[2] & (bits[0] ^ bits[1]));
-  wire second_sum = bits[3] ^ bits[4] ^ bits[5];
-  wire second_carry = (bits[3] & bits[4]) | (bits[5] & (bits[3] ^ bits[4]));
+  wire last_bit = first_level[0];
+  wire first_sum = first_level[1];
+  wire first_carry = first_level[2];
+  wire second_sum = first_level[3];
+  wire second_carry = first_level[4];
 
   // SECOND LEVEL
 
-  wire third_sum = first_sum ^ second_sum ^ bits[6];
-  wire third_carry = (first_sum & second_sum) | (bits[6] & (first_sum ^ second_sum));
+  wire third_sum = first_sum ^ second_sum ^ last_bit;
+  wire third_carry = (first_sum & second_sum) | (last_bit & (first_sum ^ second_sum));
 
   // THIRD LEVEL
 

@@ -23,9 +23,9 @@ module top_channel #(
   output reg  [7:0]                  cfg_weight_rise,
   output reg  [7:0]                  cfg_weight_fall,
   output reg                         cfg_valid,
-  output wire                        ctl_mute,
-  output wire [1:0]                  ctl_mode,
-  output reg                         ctl_hold,
+  output reg  [1:0]                  ctl_mute,         // even tile first
+  output reg  [3:0]                  ctl_mode,
+  output reg  [1:0]                  ctl_hold,
   output reg  [1:0]                  tile_rst_n
 );
 
@@ -85,8 +85,10 @@ module top_channel #(
       cfg_coef <= default_coef;
       cfg_weight_rise <= 8'd0;
       cfg_weight_fall <= 8'd0;
+      ctl_mode <= 4'd0;
     end else begin
       mode <= staged_mode;
+      ctl_mode <= {2{staged_mode}};
       delay <= staged_delay;
       cfg_coef <= staged_coef;
       cfg_weight_rise <= staged_weight_rise;
@@ -98,6 +100,8 @@ module top_channel #(
              != {mode, delay, cfg_coef, cfg_weight_rise, cfg_weight_fall};
 
   // MUTE AND RESTART
+  // Each tile takes mute, mode and hold from a copy of its own with the same next state, placed
+  // at its pins, so that a mute reaches both tiles' gates in the next cycle.
   wire mute_sync;
   reg  mute_q;
   reg  restart_q;
@@ -112,11 +116,9 @@ module top_channel #(
 
   always @(posedge dac_clk) begin
     mute_q <= mute_next;
+    ctl_mute <= {2{mute_next}};
     restart_q <= !mute_next & (mute_q | (load & change));
   end
-
-  assign ctl_mute = mute_q;
-  assign ctl_mode = mode;
 
   // FEEDER
   wire current_live;
@@ -139,7 +141,7 @@ module top_channel #(
 
   // HOLD
   always @(posedge dac_clk) begin
-    ctl_hold <= dac_reset | mute_q | restart_q | !current_live;
+    ctl_hold <= {2{dac_reset | mute_q | restart_q | !current_live}};
   end
 
 endmodule

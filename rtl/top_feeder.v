@@ -44,20 +44,22 @@ module top_feeder #(
   // BUFFER POINTERS
   // The fill count restarts at the clear and saturates at 128. A word fetched
   // D entries back is live once the count exceeds D, and older entries read as zero.
+  // The read address is registered a cycle early from the next write address. D changes only
+  // with a restart, which holds every word in flight, so the cycle after a change of D that
+  // reads with the old D is never seen at the outputs.
   reg  [6:0] write_address;
+  reg  [6:0] read_address;
   reg  [7:0] fill;
-  wire [6:0] read_address = write_address - delay;
+  wire [6:0] write_address_next = clear ? 7'd0 : write_address + 7'd1;
   wire       bypass = delay == 7'd0;
 
   always @(posedge feeder_clk) begin
-    if (clear) begin
-      write_address <= 7'd0;
+    write_address <= write_address_next;
+    read_address <= write_address_next - delay;
+    if (clear)
       fill <= 8'd0;
-    end else begin
-      write_address <= write_address + 7'd1;
-      if (!fill[7])
-        fill <= fill + 8'd1;
-    end
+    else if (!fill[7])
+      fill <= fill + 8'd1;
   end
 
   // ALIGNMENT BUFFER

@@ -8,13 +8,13 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 switch -- $mode {
-  func    { set period 1000.0 }
+  func    { set period 800.0 }
   shift   { set period 10000.0 }
   default { error "denc_tile.sdc: unknown mode $mode" }
 }
 
-# Port budgets are written for 1 GHz and keep their share of the period in shift.
-set scale [expr {$period / 1000.0}]
+# Port budgets are written for 1.25 GHz and keep their share of the period in shift.
+set scale [expr {$period / 800.0}]
 
 # DAC_CLK
 # Times are in ps and loads in fF, the units of the kit's Liberty.
@@ -50,34 +50,41 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival dac_clk]
 
-# Feeder and channel control
-set feeder_inputs [get_ports {feed_window[*] ctl_mute ctl_mode[*] ctl_hold dac_rst_n}]
-set_input_delay {*}$outside -max [expr {400 * $scale}] $feeder_inputs
+# Feeder
+set feeder_inputs [get_ports {feed_window[*] dac_rst_n}]
+set_input_delay {*}$outside -max [expr {300 * $scale}] $feeder_inputs
 set_input_delay {*}$outside -min 0 $feeder_inputs
+
+# Channel control
+# The top drives these from a register copy at the tile's north pins. The rest of the cycle
+# goes to the enables of the datapath gates, which sit at the first level of the tree.
+set control_inputs [get_ports {ctl_mute ctl_mode[*] ctl_hold}]
+set_input_delay {*}$outside -max [expr {150 * $scale}] $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
 
 # Configuration
 # cfg_coef and the weights are loaded together at a commit and cfg_odd is tied at the top. All
 # are still timed as ordinary inputs, because a commit loads the tile in the next cycle.
 set configuration_inputs [get_ports {cfg_coef[*] cfg_weight_rise[*] cfg_weight_fall[*] cfg_odd}]
-set_input_delay {*}$outside -max [expr {400 * $scale}] $configuration_inputs
+set_input_delay {*}$outside -max [expr {300 * $scale}] $configuration_inputs
 set_input_delay {*}$outside -min 0 $configuration_inputs
 
 # Code words to the analog cores
-set_output_delay {*}$outside -max [expr {600 * $scale}] [get_ports {code_out[*]}]
+set_output_delay {*}$outside -max [expr {520 * $scale}] [get_ports {code_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {code_out[*]}]
 
 # Partner exchange
 set exchange_inputs [get_ports {xe_code_in[*] xw_code_in[*]}]
 set exchange_outputs [get_ports {xe_code_out[*] xw_code_out[*]}]
-set_input_delay {*}$outside -max [expr {400 * $scale}] $exchange_inputs
+set_input_delay {*}$outside -max [expr {260 * $scale}] $exchange_inputs
 set_input_delay {*}$outside -min 0 $exchange_inputs
-set_output_delay {*}$outside -max [expr {700 * $scale}] $exchange_outputs
+set_output_delay {*}$outside -max [expr {570 * $scale}] $exchange_outputs
 set_output_delay {*}$outside -min 0 $exchange_outputs
 
 # Scan
 # Chain ends take the budgets of the north inputs and of code_out. scan_en is under case
 # analysis above and has no delay.
-set_input_delay {*}$outside -max [expr {400 * $scale}] [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max [expr {300 * $scale}] [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max [expr {600 * $scale}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max [expr {520 * $scale}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

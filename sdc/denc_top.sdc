@@ -5,7 +5,7 @@ set shift [expr {$::SIGNOFF_MODE eq "shift"}]
 
 # CLOCKS
 
-create_clock -name dac_clk -period [expr {$shift ? 10000 : 1000}] [get_ports dac_clk]
+create_clock -name dac_clk -period [expr {$shift ? 10000 : 800}] [get_ports dac_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -89,7 +89,7 @@ if {!$shift} {
 # synchronized there.
 set_input_delay {*}$dac_outside 0 [get_ports dac_rst_n]
 set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
-set_max_delay 800 -ignore_clock_latency -from [get_ports {dac_rst_n apb_rst_n}]
+set_max_delay 640 -ignore_clock_latency -from [get_ports {dac_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {dac_rst_n apb_rst_n}]
 
 # CLOCK DOMAIN CROSSINGS
@@ -98,10 +98,10 @@ set_false_path -hold -from [get_ports {dac_rst_n apb_rst_n}]
 # staged configuration into the shadow registers, which is held stable while the commit is
 # pending and sampled only by load. Bounded below one dac_clk period, under the two-cycle
 # latency of the synchronizers, and with no hold check between the unrelated clocks.
-set_max_delay 800 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks dac_clk]
+set_max_delay 640 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks dac_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks dac_clk]
 
 # dac_clk to apb_clk: commit_ack into ack_sync and cfg_valid into loaded_sync, both two-flop
 # synchronizers. Bounded likewise, with no hold check.
-set_max_delay 800 -ignore_clock_latency -from [get_clocks dac_clk] -to [get_clocks apb_clk]
+set_max_delay 640 -ignore_clock_latency -from [get_clocks dac_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks dac_clk] -to [get_clocks apb_clk]
