@@ -118,3 +118,5 @@ ci-1.5,2175ffe,all,ci,,,,,,,"CI from a clean clone with an empty HOME, with the 
 release-1.5-tile,2175ffe,denc_tile,release,0.027,0.000,0.006,,0,2970.0,"signoff run --release in the clean clone: SIGNOFF PASS, 28 passed"
 release-1.5-eco,2175ffe,denc_top,release,0.154,0.000,0.009,,0,3391.4,"signoff run signoff/denc_top_config_lock.toml --release in the clean clone: SIGNOFF PASS, 31 passed incl. levels, goals and record; 0 cells changed, 27 nets rerouted"
 ci-1.5-final,a45ebdf,all,ci,,,,,,,"CI from a clean clone with an empty HOME after the release records: exit 0 in 502 s"
+tile-synth-0p8-1p5rtl,3dd1471,denc_tile,synth,-0.151,-15.258,,,,2682.3,"1.5 RTL at 0.8 ns: 18224 cells, 3293 flops; estimate +1.2 ps on low_q; worst dac_rst_n to code_q"
+tile-synth-0p8,a34b706,denc_tile,synth,-0.113,-20.143,,,,3267.6,"re-pipelined RTL at 0.8 ns: 21033 cells, 4720 flops; estimate +4.4 ps; worst dac_rst_n to code_q"
