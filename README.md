@@ -19,6 +19,15 @@ rebuilds and signs off both 1.4 databases. The 1.5 column comes from the run rec
 then `signoff run --release` for the tile and the ECO's configuration); the 1.4 column from
 "Release 1.4".
 
+**Speed grade 1.25 GHz (release 2.0), in progress.** Main now holds the 0.8 ns grade and no
+longer builds release 1.5: 1.5 is rebuilt from its own commit (ed6fcb5), as 1.3 and 1.4 are.
+The lock is folded into the RTL, the RTL is re-pipelined to 19 cycles, the constraints are at
+0.8 ns, and the top bench passes every run at latency 19 with 32 codes a cycle (commit a34b706).
+The tile's own benches still model the 1.5 pipeline and fail. Trial synthesis of the tile gives
+21,033 cells and 3,267.6 um2 (run record "Trial synthesis of the tile at 0.8 ns"). No layout has
+been run at 0.8 ns. The figures below are those of release 1.5, and `signoff/pending` lists what
+is open.
+
 ## Targets and results
 
 | target | limit | 1.5 | 1.4 | run |
