@@ -11,7 +11,9 @@ CASE_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__
 
 POSITIONS = 4 + 2 * HALO
 TILE_PHASES = 4
-STAGES = 10                                   # hold6 .. hold15
+STAGES = 13                                   # hold6 .. hold18
+WORD_STAGES = 7                               # stages 6 .. 12
+COUNT_STAGES = 5                              # stages 14 .. 18
 MID_UNARY = MIDSCALE >> 8
 FULL_UNARY = UNARY_MASK
 MARKER = 0xA
@@ -105,15 +107,17 @@ class TileModel:
     def __init__(self):
         self.edge = 0
         self.flags = [None] * STAGES
-        self.stages = [None] * 6               # stages 6 .. 11
+        self.stages = [None] * WORD_STAGES
         self.encoder = None
         self.partner = None
-        self.counts = [None] * 3               # stages 13 .. 15: (Encoded, phase 0 predecessor)
+        self.counts = [None] * COUNT_STAGES    # (Encoded, phase 0 predecessor)
         self.code = None
         self.configs = []                      # configuration before each edge
 
     def stable(self, word, edge):
-        return all(self.configs[k] == word.config for k in range(word.edge, edge + 1))
+        # The tile reads the mode from a register of its own, one edge ahead of the word.
+        first = max(word.edge - 1, 0)
+        return all(self.configs[k] == word.config for k in range(first, edge + 1))
 
     def codes(self, content):
         if content is None or content[0] is None or content[1] is None:
@@ -138,21 +142,21 @@ class TileModel:
                              inputs["rise"], inputs["fall"]))
 
         # code register
-        held = OR(reset, mute, hold, flags[9])
+        held = OR(reset, mute, hold, flags[STAGES - 1])
         if held == 1:
             self.code = sum(MIDSCALE << (77 * p) for p in range(TILE_PHASES))
         elif held == 0:
-            self.code = self.codes(self.counts[2])
+            self.code = self.codes(self.counts[-1])
         else:
             self.code = None
 
         # datapath, clock stopped while muted
         if OR(NOT(mute), reset) == 1:
             previous = inputs["xw_in"] if inputs["odd"] else self.partner
-            self.counts = [(self.encoder, previous)] + self.counts[:2]
+            self.counts = [(self.encoder, previous)] + self.counts[:-1]
             self.partner = inputs["xe_in"]
-            encoder_hold = OR(flags[5], hold)
-            word = self.stages[5]
+            encoder_hold = OR(flags[WORD_STAGES - 1], hold)
+            word = self.stages[-1]
             if word is not None:
                 assert encoder_hold != 0 or self.stable(word, k), \
                     f"configuration changed under live word of edge {word.edge}"
@@ -162,11 +166,11 @@ class TileModel:
             self.encoder = MUX(encoder_hold, MID_ENCODED, computed)
             mode = inputs["mode"]
             self.stages = [Word(k, inputs["window"], mode, inputs["coefs"][mode],
-                                inputs["rise"], inputs["fall"])] + self.stages[:5]
+                                inputs["rise"], inputs["fall"])] + self.stages[:-1]
 
         # hold flags
         forced = OR(mute, reset)
-        self.flags = [OR(forced, hold)] + [OR(forced, f, hold) for f in flags[:9]]
+        self.flags = [OR(forced, hold)] + [OR(forced, f, hold) for f in flags[:-1]]
         self.edge += 1
 
     def exchange(self):

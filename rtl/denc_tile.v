@@ -274,22 +274,30 @@ module denc_tile #(
   endgenerate
 
   // CODE REGISTER
+  // The hold selects between the decoded word and the mid-scale code at the register's inputs,
+  // after the decode, so that the reset and control ports reach the register through one gate
+  // and the hold's buffer tree.
 
+  wire [62:0]  mid_unary;
   wire [307:0] code_next;
   reg  [307:0] code_q;
 
+  tile_unary u_mid_unary (
+    .level (MID_VALUE[13:8]),
+    .unary (mid_unary)
+  );
+
   generate
     for (p = 0; p < 4; p = p+1) begin : code_word
-      wire [13:0] value = code_hold ? MID_VALUE : glitch_value[p];
-      wire [5:0]  correction_next = code_hold ? 6'd0 : correction[p];
       wire [62:0] unary;
 
       tile_unary u_unary (
-        .level (value[13:8]),
+        .level (glitch_value[p][13:8]),
         .unary (unary)
       );
 
-      assign code_next[77*p +: 77] = {correction_next, unary, value[7:0]};
+      assign code_next[77*p +: 77] = code_hold ? {6'd0, mid_unary, MID_VALUE[7:0]}
+                                   : {correction[p], unary, glitch_value[p][7:0]};
     end
   endgenerate
 
