@@ -20,8 +20,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -off
 # At a pitch of 21.6 um the drop reached 3.2% at the tiles' pins, so both are four and two
 # times as dense.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 4.0
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 8.0
+# At 1.25 GHz the drop scales from 1.56% to about 2.3% of VDD, over the 2% of the top, so the M8
+# and M9 straps, which carry no signal wires in the top, are denser than at 1.0 GHz (10.8 and
+# 43.2 um): the current reaches the tiles' M7 straps over shorter runs of M8 and M9.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 8.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
