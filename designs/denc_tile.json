@@ -12,8 +12,8 @@
   "clocks": [
     {
       "port": "dac_clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.8,
+      "target_ns": 0.8
     }
   ],
   "reset": {
@@ -50,7 +50,7 @@
       "+test=mute",
       "+test=dac_reset",
       "+test=apb_reset",
-      "+test=apb_errors",
+      "+test=apb_errors +period_ns=1.0",
       "+test=saturation"
     ],
     "timescale": "1ns/1ps"

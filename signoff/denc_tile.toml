@@ -9,21 +9,47 @@ sdc = ["sdc/denc_tile.sdc"]
 name = "shift"
 sdc = ["sdc/denc_tile_shift.sdc"]
 
-# Port budgets split from the top's, as shares of the period so that shift keeps them
+# Port budgets split from the top's, as shares of the 0.8 ns period so that shift keeps them:
+# ctl_* 150 ps from the copy registers at the tile's pins; feed_window, cfg_*, dac_rst_n and
+# scan_in 300 ps; code_out 520 ps; the partner exchange 260 ps in and 570 ps out
 [[timing.port]]
 name = "*"
-input_pct = [0, 40]
-output_pct = [0, 60]
+input_pct = [0, 18.75]
+output_pct = [0, 65]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
+name = "feed_window*"
+input_pct = [0, 37.5]
+
+[[timing.port]]
+name = "cfg_*"
+input_pct = [0, 37.5]
+
+[[timing.port]]
+name = "dac_rst_n"
+input_pct = [0, 37.5]
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0, 37.5]
+
+[[timing.port]]
+name = "xe_code_in*"
+input_pct = [0, 32.5]
+
+[[timing.port]]
+name = "xw_code_in*"
+input_pct = [0, 32.5]
+
+[[timing.port]]
 name = "xe_code_out*"
-output_pct = [0, 70]
+output_pct = [0, 71.25]
 
 [[timing.port]]
 name = "xw_code_out*"
-output_pct = [0, 70]
+output_pct = [0, 71.25]
 
 [files]
 synth = "build/denc_tile/synth/denc_tile.v"
