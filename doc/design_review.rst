@@ -411,3 +411,103 @@ The review also found these sound:
 - hold at FF on the APB paths,
 - the crossings, which gain no signal,
 - the power of the spare cells.
+
+Release 2.0 speed grade
+-----------------------
+
+Release 2.0 runs ``dac_clk`` at 1.25 GHz as a new build of both levels from re-pipelined
+sources. The review of its plan, which recomputed the budgets at 0.8 ns, found the fault S1
+below. Rows G1 to G3 are the grade's own findings from its first runs. The ids belong to this
+table, and the fixes are in the design plan (Speed grade 1.25 GHz). No full pass of either level
+has run at 0.8 ns yet, so no state below comes from sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 18 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - S1
+     - The tile's outline and the power rise were derived too small. The plan added the new
+       cells' area to the 1.5 core (5,210 + 445 = 5,655 um2) instead of dividing it by 0.57. At
+       15% more cell area the core is 2,970 x 1.15 / 0.57 = 5,991 um2, so the planned
+       90 x 64 um outline would sit at 59.3% and fail the utilization check at the first
+       placement. The added stages come to about 2,100 flops a tile, about 21% more cell area,
+       a core near 6,300 um2 (94 x 67 um) and a row near 820 um. The same count puts the
+       full-load power rise near 40 to 45%, not 35%, and the top's drop near 2.3% of VDD
+       against its 2%.
+     - high
+     - The tile's floorplan derives the outline from the netlist at 57% and 1.4:1 in whole
+       sites and rows, and the top's height follows from its tiles, SRAMs and cells at 52%,
+       until the RTL freeze. The top's M8 and M9 straps go from pitches of 10.8 and 43.2 um to
+       7.2 and 21.6 um, to cut its drop by at least 15%. The tile's grid is checked against its
+       1% at the first full pass.
+     - the floorplan check at the first 0.8 ns placement; sign-off's ``ir`` of both levels and
+       the project's IR-sum check at the first full pass
+     - floorplan check passes at the first 0.8 ns placement: 57.00% with spare cells against
+       the planned 57%, core 94.5 x 67.5 um against the estimate of 94 x 67 um (first 0.8 ns
+       floorplan). ``ir`` and the IR-sum check not yet run
+   * - G1
+     - The locked tile testbench ``denc_tile_tb`` holds a reference of the 1.5 tile's sixteen
+       stages, with the code register after hold flag 15 and the exchange taken from the
+       stage-11 word. It fails on the 19-stage tile (``traffic odd=0``: MISMATCH edge 18
+       exchange). The tile's mutants check runs that bench with no mutant first, so it stops
+       before it draws any mutant.
+     - high
+     - The locked bench is not changed. ``tile_unit_tb`` takes its vectors from a 19-stage
+       model of the tile (``model/tile_vectors.py``), and the top bench checks the tile at
+       latency 19. The failing bench and the stopped mutants check are listed in
+       ``signoff/pending`` under the tile's coverage and mutants, and the tile's logic is
+       mutated only through the top's mutants run.
+     - ``tile_unit_tb`` and the top bench, every run; sign-off's coverage and mutants of the
+       tile
+     - open: ``denc_tile_tb`` fails and the tile's mutants are not judged. ``tile_unit_tb``
+       passes every run with the 19-stage vectors, and the top bench every run at latency 19
+   * - G2
+     - The bench clocks ``apb_clk`` at ten ``dac_clk`` periods. At ``+period_ns=0.8`` that is
+       8 ns, not the 10 ns of the specification.
+     - medium
+     - ``test=apb_errors`` carries ``+period_ns=1.0``, so that ``apb_clk`` runs at 10 ns. The
+       power workloads run at 0.8 ns, with ``apb_clk`` at 125 MHz in the simulation.
+     - the APB error run; the power report of the first full pass
+     - open: the APB error run passes at ``+period_ns=1.0``. The effect of ``apb_clk`` at
+       125 MHz on the power figures is not yet stated
+   * - G3
+     - Trial synthesis of the tile at 0.8 ns put the worst path on unestimated wires at
+       ``dac_rst_n`` into the code register, through the hold select ahead of the six-bit
+       decode (-113.3 ps; -150.5 ps on the 1.5 RTL). The select fans out to all 308 code bits
+       behind a 300 ps input budget.
+     - high
+     - The hold selects after the decode, between the decoded word and the mid-scale code at
+       the register's inputs, so that the reset and control ports reach the code register
+       through one gate and the hold's buffer tree (commit 981727d).
+     - placed timing of the tile at SS at 0.8 ns, from ``dac_rst_n`` and ``ctl_*`` into the
+       code register; ``tile_unit_tb`` for the function
+     - open: ``tile_unit_tb`` passes every run on commit 981727d. The placed result is not yet
+       recorded here
+
+Computing rise and fall from the 6-bit levels was considered and not taken. It is exact for
+thermometer codes and would save a stage, but the specification names the 63-bit transition
+counts and the exchange of each channel's last code, so the counts stay as R5 of the first
+review set them.
+
+The review also found these sound:
+
+- the period and port budgets, 770 ps after the uncertainty, 270 ps after the sample input
+  delay, and 420 ps from the tile's code register to the top's pin, split 250 and 170,
+- the exchange split of 200 + 60 + 510 ps, which takes the flat margin of +323 ps at 1.0 GHz to
+  about +123 ps,
+- the registered exchange into the even tile,
+- the per-tile copies of ``ctl_*`` and their one-cycle path,
+- ``feed_window`` and ``cfg_*``,
+- the SRAM read path, and the read address registered a cycle early, which is exact because a
+  change of D restarts the channel,
+- a latency of at most 20 cycles against 22,
+- the crossings, whose data is frozen while a commit is pending,
+- resets and mode changes,
+- the power ratios and the gated share,
+- scan and hold.

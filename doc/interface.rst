@@ -5,6 +5,10 @@ The DENC is seen by chip integration as the hard macro ``denc_top``. Its tile ``
 is a hard macro inside it. This document gives what is seen at the ports and registers of
 both. Behaviour behind the ports is in the design plan.
 
+It describes release 2.0, the speed grade of 1.25 GHz. Its ports, registers and their behaviour
+are those of release 1.5, which remains the 1.0 GHz macro. The clock, the latency, the budgets
+and the outline change (Speed grade 1.25 GHz).
+
 Top ports
 ---------
 
@@ -22,7 +26,7 @@ Top ports
      - 1
      -
      - north, middle
-     - sample clock, 1.0 GHz
+     - sample clock, 1.25 GHz (1.0 GHz in release 1.5)
    * - ``dac_rst_n``
      - in
      - 1
@@ -194,6 +198,117 @@ Tile ports
 The tile's ports follow ``TAPS``: ``feed_window`` is 16·(4+2·HALO) bits and ``cfg_coef``
 30·(HALO+1) bits. The widths above are for TAPS = 9.
 
+Speed grade 1.25 GHz
+--------------------
+
+Release 2.0 runs ``dac_clk`` at 0.800 ns (1.25 GHz), so each channel takes 10 GS/s and the macro
+drives 32 code words a cycle as before, 40 GS/s in all. ``apb_clk`` stays at 100 MHz and scan
+shift at 100 MHz on both clock ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - release 1.5
+   * - ``dac_clk`` period
+     - 0.800 ns
+     - 1.000 ns
+   * - latency at D = 0, capture of a word to the load of its code, both counted
+     - 19 cycles
+     - 16 cycles
+   * - code words per cycle
+     - 32
+     - 32
+   * - die of ``denc_top``
+     - 863.298 x 130.680 um at the first pass, not frozen
+     - 769.986 x 115.830 um
+   * - die of ``denc_tile``
+     - 96.660 x 69.660 um at the first pass, not frozen
+     - 84.996 x 61.290 um
+
+A word captured at edge n gives its code at edge n+18+D (n+15+D in release 1.5). The events of
+the design plan (Timing of the events) move with it: after an unmute at edge m the outputs are
+mid-scale until edge m+19+D, and the first new code appears at edge m+20+D. The upper bound of
+22 cycles at D = 0 is the same in both releases.
+
+Budgets
+~~~~~~~
+
+Budgets count from the mean clock arrival at the registers. The top's are the specification's
+and have not changed in ns, so the part of the cycle left inside the macro is 200 ps shorter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - release 2.0
+     - release 1.5
+   * - ``smp_data``, ``smp_valid``
+     - input 500 ps
+     - input 500 ps
+   * - ``code_out``
+     - output 350 ps
+     - output 350 ps
+   * - ``apb_p*``
+     - input and output 4.5 ns at 10 ns
+     - the same
+   * - ``dac_rst_n``, ``apb_rst_n`` to their synchronizers, inside the macro
+     - at most 640 ps
+     - at most 800 ps
+   * - tile ``ctl_mute``, ``ctl_mode``, ``ctl_hold``
+     - input 150 ps
+     - input 400 ps
+   * - tile ``feed_window``, ``cfg_*``, ``dac_rst_n``, ``scan_in``
+     - input 300 ps
+     - input 400 ps
+   * - tile ``code_out``, ``scan_out``
+     - output 520 ps
+     - output 600 ps
+   * - tile ``xe_code_out``, ``xw_code_out``
+     - output 570 ps
+     - output 700 ps
+   * - tile ``xe_code_in``, ``xw_code_in``
+     - input 260 ps
+     - input 400 ps
+
+The design plan (Speed grade 1.25 GHz) derives the tile's budgets.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The macro's outline and pin places change in release 2.0. The die of 863.298 x 130.680 um is that
+of the first 0.8 ns floorplan, derived from the netlist at 52% utilization, and not the frozen
+outline. The outline is derived again until the RTL freeze of release 2.0 fixes it, so the LEF to
+integrate is the release's, not that of a working build.
+
+The pins keep their edges. ``code_out`` lies on the south edge in tile order, each bit under the
+tile pin that drives it, and ``dac_clk`` in the middle of the north edge. The other signal pins
+are placed at each build within regions:
+
+- ``dac_rst_n`` within 20 um of ``dac_clk``,
+- each channel's ``smp_data`` and ``smp_valid`` on the north edge within 60 um of the centre of
+  its SRAM pair, which lies above the channel's two tiles,
+- the APB and scan ports on the west edge.
+
+Release 1.5 keeps the outline and pins of release 1.3.
+
+What stays
+~~~~~~~~~~
+
+The register map, the ports and their widths, the names, the modes and the prefixes are those of
+release 1.5. LOCK at 0x00C is built into the RTL of release 2.0 and acts as Registers describes.
+The scan chains keep their count, 41 at the top and 4 in each tile. Every view of the macro
+(LEF, netlists, Liberty, SPEF and GDS) is new in release 2.0, and test patterns must be
+generated from its netlists.
+
+Full-load power is expected to rise by about 40 to 45% over release 1.5, from the clock ratio
+and the added registers, and each SRAM counts 3.75 mW. No power or IR figure of release 2.0
+exists yet.
+
+Release 1.5 remains the 1.0 GHz macro, rebuilt from its own commit (ed6fcb5), with the figures
+in its column above.
+
 Registers
 ---------
 
@@ -268,7 +383,8 @@ and the three coefficient sets. A running channel restarts when the commit chang
 its delay, either of its weights or any coefficient. A commit that changes WEIGHT(c) alone
 restarts channel c alone, and the other channels run on without a gap.
 
-The table is that of release 1.5. Releases 1.3 and 1.4 have the same table without LOCK. There
+The table is that of releases 1.5 and 2.0. Releases 1.3 and 1.4 have the same table without
+LOCK. There
 0x00C is unmapped, so a read or a write of it gives an error like any other unmapped address,
 and nothing locks the staged registers. Releases up to 1.2 also have a single WEIGHT register at
 0x080, with the same fields, whose weights every channel takes, and there 0x084 to 0x08C are

@@ -2,7 +2,7 @@ Atitlanis-DENC design plan
 ==========================
 
 The DENC is the digital encoder of a four-channel RF-sampling DAC. Each channel takes eight
-16-bit two's-complement samples per ``dac_clk`` cycle (8 GS/s at 1.0 GHz), delays them in an
+16-bit two's-complement samples per ``dac_clk`` cycle (10 GS/s at 1.25 GHz), delays them in an
 alignment buffer, equalizes the DAC's sinc droop with a symmetric polyphase FIR, and encodes
 every sample into a 77-bit segmented code (63 unary, 8 binary, 6 glitch correction bits) for
 the analog DAC cores. Output is 32 code words per cycle, 2,464 bits.
@@ -13,11 +13,17 @@ channel control, the APB register file and the tile row. This document is the sp
 Port and register tables are in the interface description, integration notes in the
 integration document.
 
-It describes release 1.5, which adds a configuration lock to the routed top of release 1.4 in
-metal alone, with the top's spare cells (Configuration lock in release 1.5). All else is release
-1.4, a new build of both levels. The per-channel glitch weights of release 1.3 are in its
-sources, the feeder's input stage is changed, both outlines are fixed at those of 1.3, and both
-levels carry spare cells for metal fixes.
+It describes release 2.0, a faster speed grade of the same block with ``dac_clk`` at 1.25 GHz
+(Speed grade 1.25 GHz). Its function is that of release 1.5, with the configuration lock in the
+RTL, and the pipeline is three stages longer. Both levels are built anew from the sources, and
+their outlines are derived again from the netlists.
+
+Release 1.5 remains the 1.0 GHz part and is rebuilt from its own commit, ed6fcb5. It added the
+lock to the routed top of release 1.4 in metal alone, with the top's spare cells (Configuration
+lock in release 1.5). Release 1.4 was a new build of both levels, with the per-channel glitch
+weights of release 1.3 in its sources, a changed input stage in the feeder, both outlines fixed
+at those of 1.3 and spare cells in both levels for metal fixes. Where a figure below belongs to
+release 1.5 alone, the text says so.
 
 Parameters
 ----------
@@ -59,8 +65,10 @@ The feeder captures each channel's word and its valid in an input register, and 
 word with the registered valid one stage later (Input stage below). Each channel writes the
 masked 128-bit word into two ``fakeregfile_128x64`` SRAMs every cycle, lanes 0-3 into the west
 SRAM and lanes 4-7 into the east one, at a free-running write address. The
-read address is the write address minus the channel's delay D (0 to 127). D = 0 is served by a
-bypass register because the SRAM cannot read an entry in the cycle it is written.
+read address is the write address minus the channel's delay D (0 to 127). It is registered a
+cycle early, from the next write address, so the SRAM's address pins are driven straight from a
+register. D = 0 is served by a bypass register because the SRAM cannot read an entry in the
+cycle it is written.
 
 The feeder keeps the previous, current and next aligned words and gives each tile its window.
 For the current word n with samples s[0..7], s[-1] is lane 7 of word n-1 and s[8] is lane 0
@@ -189,41 +197,61 @@ Stages at D = 0, counted in ``dac_clk`` edges from the capture of a word (edge 1
      - window output register, ``ctl_hold``
      - feeder, channel control
    * - 6
-     - tile input register
+     - tile input register: window, one copy of the mode's coefficients for each lane, weights
      - tile
    * - 7
-     - pre-add
+     - pre-add, where the operands of lanes 2 and 3 are isolated
      - tile
-   * - 8, 9
-     - products
+   * - 8
+     - coefficient parts: products of the low four, middle three and high three coefficient
+       bits
+     - tile
+   * - 9
+     - product, the three parts added
      - tile
    * - 10
-     - sum and round
+     - pair sums, the rounding constant in the last pair
      - tile
    * - 11
-     - saturate and mode stage
+     - result, the sum of the pairs shifted right by 10
      - tile
    * - 12
-     - encoder register (drives ``xe_code_out`` and ``xw_code_out``)
+     - saturate, mode stage and offset register
      - tile
    * - 13
-     - partial counts across the exchange
+     - encoder register (drives ``xe_code_out`` and ``xw_code_out``)
      - tile
    * - 14
-     - counts complete
+     - AND terms and first full-adder level of the rise and fall counts, across the exchange
      - tile
    * - 15
-     - weighting
+     - group counts
      - tile
    * - 16
+     - totals
+     - tile
+   * - 17
+     - weighted counts
+     - tile
+   * - 18
+     - correction and value
+     - tile
+   * - 19
      - code output register
      - tile
 
+The tile also registers ``ctl_mode`` in a mode register of its own, off the word's path. The
+coefficient select ahead of stage 6, the isolation enable of lanes 2 and 3 and the mode stage
+read it. The mode changes only at a restart, which holds every word in flight, so the extra
+cycle is never seen at the outputs. The coefficients and weights are registered at stage 6 for
+the same reason.
+
 A word captured at edge n reaches the read register at edge n+2+D, the window register at
-edge n+4+D and the code output register at edge n+15+D. The latency is 16 cycles against the
-bound of 22, which leaves six stages for timing. The testbench measures it (``FIGURE
-latency_cycles``) as the number of edges from the capture of a word to the load of its code,
-both counted.
+edge n+4+D and the code output register at edge n+18+D. The latency is 19 cycles against the
+bound of 22, three stages more than the 16 of release 1.5, and every added stage is there for
+timing at 0.8 ns (Speed grade 1.25 GHz). The grade was planned at no more than 20 cycles. The
+testbench measures the latency (``FIGURE latency_cycles``) as the number of edges from the
+capture of a word to the load of its code, both counted.
 
 With D >= 1 the word captured at edge n is written at edge n+1, read at edge n+1+D from
 address (write address - D) and loaded into the read register at edge n+2+D, so the read
@@ -243,7 +271,8 @@ and the masking moves behind the register:
 
 ``valid_word`` feeds the SRAM write data and the bypass register. ``clear`` is
 ``restart_q | dac_reset``, so a word captured at a restart edge or in reset reads as zeros, as
-it did when the input register itself loaded zeros. The latency stays 16 cycles.
+it did when the input register itself loaded zeros. This change of release 1.4 left the
+latency at 16 cycles.
 
 Up to release 1.3 the masking sat ahead of the input register. The worst path of the top at SS
 then ran from ``smp_valid[c]`` through an AND per bit to 45 loads, and placement repair
@@ -261,9 +290,10 @@ word. Every tile drives the unary part of its phase-3 encoder register on both
 ``xe_code_out`` and ``xw_code_out``. The strap ``cfg_odd`` (tied at the top, 0 on tile 2c,
 1 on tile 2c+1) selects the source of phase 0's p.
 
-- Odd tile: ``xw_code_in`` is used in the same cycle. Stage 13 holds only the AND terms and
-  the first carry-save levels of both counts, stage 14 completes them and stage 15 weights
-  them. This is the one register-to-register path across the tile boundary.
+- Odd tile: ``xw_code_in`` is used in the same cycle. Stage 14 holds only the AND terms and
+  one full-adder level of both counts. Stage 15 completes the count of each group of seven
+  bits, stage 16 adds the nine groups, stage 17 weights the totals and stage 18 forms the
+  correction. This is the one register-to-register path across the tile boundary.
 - Even tile: ``xe_code_in`` is captured in a register beside lane 0 and used one cycle later,
   for the next word. The path crosses both tiles, so it carries no logic.
 
@@ -299,10 +329,14 @@ apb domain, per channel c (staged weights in ``u_register_file``):
    * - ``chan_weight[c].rise``, ``chan_weight[c].fall``
      - 0 when ``apb_reset``, else ``apb_pwdata[7:0]`` and ``apb_pwdata[15:8]`` on an accepted
        write to 0x080 + 4c, else hold (clock gate ``chan_weight[c].u_gate``)
+   * - ``lock``
+     - 0 when ``apb_reset``, else 1 on an accepted write to 0x00C with ``apb_pwdata[0]`` set,
+       else hold (clock gate ``u_lock_gate``)
 
 The other staged registers (``chan[c]``, ``coef[i]``) follow the same pattern, each with its own
-gate. Slice c takes ``staged_weight_rise[8c +: 8]`` and ``staged_weight_fall[8c +: 8]``. The lock
-of release 1.5 is given in its own section.
+gate. Slice c takes ``staged_weight_rise[8c +: 8]`` and ``staged_weight_fall[8c +: 8]``. A write
+to a staged register is refused while ``lock`` is set, as it is while a commit is pending. In
+release 1.5 the lock was built from spare cells instead (Configuration lock in release 1.5).
 
 dac domain, common:
 
@@ -346,15 +380,30 @@ dac domain, per channel c:
      - ``mute_next = dac_reset | mute_sync | !cfg_valid``
    * - ``restart_q``
      - ``!mute_next & (mute_q | (load & change))``
-   * - ``ctl_hold``
+   * - ``ctl_mute`` (one copy per tile)
+     - ``mute_next``
+   * - ``ctl_mode`` (one copy per tile)
+     - 0 when ``dac_reset``, else the staged mode when ``load``, else hold (the shadow gate)
+   * - ``ctl_hold`` (one copy per tile)
      - ``dac_reset | mute_q | restart_q | !live`` of the word entering the window register
    * - ``input_valid`` (feeder)
      - ``smp_valid[c] & !(restart_q | dac_reset)`` on every edge that the feeder's gate passes
+   * - ``write_address`` (feeder)
+     - ``write_next = (restart_q | dac_reset) ? 0 : write_address + 1``, on every edge that the
+       feeder's gate passes
+   * - ``read_address`` (feeder)
+     - ``write_next - D``, likewise
 
 ``change`` is true when the staged set differs from the shadow set in this channel's mode or
-delay, in any coefficient or in either of this channel's weights. ``ctl_mute`` is ``mute_q``
-and ``ctl_mode`` is the shadow mode. Copies of these registers for each tile are allowed,
-since they load the same values.
+delay, in any coefficient or in either of this channel's weights. Each tile takes
+``ctl_mute``, ``ctl_mode`` and ``ctl_hold`` from copies of its own, placed at its north pins.
+They load the same values as ``mute_q``, the shadow mode and the channel's hold, so a mute
+reaches the clock gates of both tiles in the next cycle. Up to release 1.5 one register of the
+slice drove both tiles.
+
+A change of D loads ``delay`` at the same edge as the read address, which is therefore formed
+once more with the old D. The change restarts the channel, which holds every word in flight, so
+that read is never seen at the outputs.
 
 Only these reset synchronizers are asynchronous. Every synchronous reset and every clock-gate
 enable in a domain is driven from that domain's registered reset (``dac_reset``,
@@ -379,16 +428,19 @@ s[-1], s[-2] and so on, as a stream starting from silence.
 
 The code of a dead word is never driven. Its code register loads mid-scale, and so does its
 encoder register, so the first live word's phase 0 is corrected against the mid-scale code,
-whatever D is. W0's code loads at edge r+16+D. After a restart the output is therefore
-mid-scale up to edge r+15+D and computed from edge r+16+D, and the output stream is the
+whatever D is. W0's code loads at edge r+19+D. After a restart the output is therefore
+mid-scale up to edge r+18+D and computed from edge r+19+D, and the output stream is the
 same for every D but for its delay.
 
-The tile carries a hold flag with each word from its input register to stage 15:
+The tile carries a hold flag with each word from its input register to stage 18:
 
-- ``hold6`` loads ``ctl_hold``, and ``hold(k)`` loads ``hold(k-1) | ctl_hold`` for k = 7..15,
+- ``hold6`` loads ``ctl_hold``, and ``hold(k)`` loads ``hold(k-1) | ctl_hold`` for k = 7..18,
   so a new hold acts at once on every word in the tile and its end follows the words.
-- The encoder register loads mid-scale when ``hold11 | ctl_hold``.
-- The code register loads mid-scale when ``ctl_mute | ctl_hold | hold15``, or in reset.
+- The encoder register loads mid-scale when ``hold12 | ctl_hold``. The held word is replaced
+  by y = 0 ahead of the decode.
+- The code register loads mid-scale when ``ctl_mute | ctl_hold | hold18``, or in reset. This
+  select sits after the decode, at the register's inputs, so that the reset and control ports
+  reach the code register through one gate.
 - The hold flags are set while ``ctl_mute`` is high or the tile is in reset.
 
 Timing of the events
@@ -402,10 +454,10 @@ Timing of the events
    * - ``mute_q`` rises at edge m
      - mid-scale from edge m+1
    * - ``mute_q`` falls at edge m (unmute)
-     - restart at r = m+1; mid-scale until edge m+16+D, W0's code at edge m+17+D
+     - restart at r = m+1; mid-scale until edge m+19+D, W0's code at edge m+20+D
    * - ``load`` sampled at edge L with a change, channel running
      - codes of edges up to L+1 computed as before, mid-scale from L+2, restart at r = L+1,
-       W0's code at edge L+17+D
+       W0's code at edge L+20+D
    * - first commit after a dac reset (``cfg_valid`` rises at L)
      - ``mute_q`` falls at L+1 if the channel's MUTE bit is 0, then as an unmute
    * - ``dac_reset`` sampled high at edge a+2
@@ -462,8 +514,9 @@ register of a domain sees its assertion and its release at the same edge.
 Clocks, gating and test
 -----------------------
 
-``dac_clk`` (1.0 GHz) feeds the feeders, channel slices, SRAMs and tiles. ``apb_clk``
-(100 MHz, asynchronous) feeds only the register file. In scan shift both run at 100 MHz.
+``dac_clk`` (1.25 GHz, 1.0 GHz up to release 1.5) feeds the feeders, channel slices, SRAMs and
+tiles. ``apb_clk`` (100 MHz, asynchronous) feeds only the register file. In scan shift both run
+at 100 MHz.
 
 .. list-table:: Clock gates
    :header-rows: 1
@@ -548,16 +601,21 @@ Floorplan
 ---------
 
 Both outlines were derived in release 1.0 from the cell area of their first synthesis, the
-tile's at TAPS = 9 (see Sizing), as derived below. In release 1.4 the floorplan scripts no
-longer size the core from the synthesized area. They hold the outlines of
-release 1.3 as fixed rows and sites, report the utilization with and without the spare cells,
-and stop when it would exceed the planned 57% (tile) or 52% (top) by more than a point.
+tile's at TAPS = 9 (see Sizing), as derived below. In releases 1.4 and 1.5 the floorplan
+scripts did not size the core from the synthesized area. They held the outlines of release 1.3
+as fixed rows and sites, reported the utilization with and without the spare cells, and stopped
+when it would exceed the planned 57% (tile) or 52% (top) by more than a point. The top's pins
+kept the places of release 1.3 as well.
+
+Release 2.0 derives its own outlines and pin places from its netlists again, at the same
+utilization and aspect ratio, until its RTL freeze fixes them (Speed grade 1.25 GHz). The
+figures in this section are those of releases 1.0 to 1.5.
 
 Sizing from the synthesized area would have added a row to the top. That gives 89,396 um2,
 over the 89,200 um2 of the specification, and moves the top's north pins and SRAMs (design
 review, release 1.4, R1).
 
-.. list-table:: Fixed outlines and floorplan utilization of release 1.4
+.. list-table:: Fixed outlines and floorplan utilization of releases 1.4 and 1.5
    :header-rows: 1
 
    * - level
@@ -624,10 +682,11 @@ encoders, glitch stages and code registers along the south edge.
      - ``xe_code_out``, ``xe_code_in``
      - 126
 
-374 pins on the 85 um north edge is a pitch of 0.23 um, well above the 0.144 um of M5 and M3
-tracks used at three to one. Signal routing is M2 to M6. A third of the M6 tracks, in horizontal
-bands spread over the tile's height, is blocked in the tile and left to the top. Power straps
-are on M5 and M6, pins on M6.
+374 pins on the 85 um north edge of release 1.5 is a pitch of 0.23 um, well above the 0.144 um
+of M5 and M3 tracks used at three to one. The 96.66 um edge of the first 0.8 ns floorplan gives
+0.26 um. Signal routing is M2 to M6. A third of the M6 tracks, in horizontal bands spread over
+the tile's height, is blocked in the tile and left to the top. Power straps are on M5 and M6,
+pins on M6.
 
 Top
 ~~~
@@ -643,7 +702,7 @@ reset synchronizer stayed by the west pins. Signal routing is M2 to M7, the powe
 mesh M8 and M9, joined to the tiles' M6 pins, with a macro grid over each SRAM pair's M4
 supply pins.
 
-The outline follows from the tile row and the area at 52%:
+Up to release 1.5 the outline followed from the tile row and the area at 52%:
 
 .. list-table::
    :header-rows: 1
@@ -670,7 +729,8 @@ The outline follows from the tile row and the area at 52%:
      - 769.99 x 115.83 um = 89,188 um2
 
 The north strip must also hold an SRAM with its row halos and about 10 um for the input
-registers, which needs at least 114.6 um of core height, so the area sets the outline.
+registers. In release 1.5 that needed at least 114.6 um of core height, so the area set the
+outline.
 
 The margin below the core keeps the lowest power rail off the die edge. The ``code_out`` pins
 line that edge on M5 and stop the grid's M5 straps half a micron short of it, so a rail on the
@@ -758,7 +818,12 @@ rounding up gives 20 clusters, 38.5 um apart. The top's logic also sits in the c
 between tiles and in the ``code_out`` strip south of the tile row, far from any centre in the
 strip, so its largest distance is much longer.
 
-.. list-table:: Spare cells by level
+These sizes are those of release 1.5. Release 2.0 keeps both counts. In the 94.500 x 67.500 um
+tile core of its first 0.8 ns floorplan, eight clusters in four columns and two rows give regions
+of 23.6 x 33.8 um, whose corners lie 20.6 um from their centre. At the top the 20 clusters come
+about 43 um apart over the 863 um width.
+
+.. list-table:: Spare cells by level, release 1.5
    :header-rows: 1
 
    * - level
@@ -861,6 +926,9 @@ tile height:
    * - 4
      - 53.118 to 57.204
 
+The table is that of the 61.29 um tile of release 1.5. The bands follow the die height, so in
+release 2.0 they move with the tile's outline until its RTL freeze.
+
 RTL freeze
 ----------
 
@@ -881,14 +949,19 @@ Release 1.4 changes the RTL twice, each for a written reason:
 Release 1.3 stays buildable from its own commit, 7c924e7. Release 1.5 keeps the RTL of 1.4
 frozen and changes the function by patches on a copy of it (Configuration lock in release 1.5).
 
+Release 2.0 changes the RTL for timing at 0.8 ns and folds the lock of 1.5 into the register
+file (Speed grade 1.25 GHz). Its RTL is not frozen yet. The freeze follows the first full pass
+of both levels and fixes the outlines, and neither is recorded in this document so far.
+
 Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the registers. The top's are the
 specification's. The tile's are split from them so that each path across the boundary fits
-one period with the setup uncertainty of 30 ps.
+one period with the setup uncertainty of 30 ps. The budgets of release 2.0 at 0.8 ns are in
+Speed grade 1.25 GHz. Release 1.5 at 1.0 GHz has these:
 
-.. list-table::
+.. list-table:: Port budgets of release 1.5
    :header-rows: 1
 
    * - port
@@ -917,8 +990,8 @@ one period with the setup uncertainty of 30 ps.
      - 130 ps of channel between tiles; 570 ps for the AND terms and first carry-save levels
 
 ``apb_prdata`` and ``apb_pslverr`` are combinational from ``apb_paddr``, with
-10,000 - 2 x 4,500 - 30 = 970 ps between the two APB budgets. The read mux holds the four
-WEIGHT(c) entries, and the path must close at SS.
+10,000 - 2 x 4,500 - 30 = 970 ps between the two APB budgets in every release. The read mux
+holds the four WEIGHT(c) entries, and the path must close at SS.
 
 Output hold budgets are given as a pair against the reference register in the SDC. The flow
 keeps that pair, sets its minimum again to the late less the early arrival there, which never
@@ -968,7 +1041,10 @@ written by the case generator with the model.
 
 Time base: ``dac_clk`` has period P (``+period_ns``, 1.0 by default) and rises at
 (k + 0.5)·P for edge k = 0, 1, 2 and so on. ``apb_clk`` has period 10·P and rises at
-(10j + 5)·P for APB edge j, so APB edge j lies between dac edges 10j+4 and 10j+5.
+(10j + 5)·P for APB edge j, so APB edge j lies between dac edges 10j+4 and 10j+5. At
+P = 0.8 ns the ratio gives ``apb_clk`` an 8 ns period instead of its 10 ns, so
+``test=apb_errors`` carries ``+period_ns=1.0``. The power workloads run at P = 0.8 ns, with
+``apb_clk`` at 125 MHz in the simulation (design review, Release 2.0 speed grade, G2).
 
 ``NAME.dac`` has one line per dac edge k, five hexadecimal fields separated by a space:
 
@@ -1067,6 +1143,214 @@ window the bench requires exactly one run of mid-scale codes on each channel who
 any other (verification notes, Per-channel weights). The testbench is the locked testbench of
 release 1.3.
 
+Speed grade 1.25 GHz
+--------------------
+
+Release 2.0 runs ``dac_clk`` at 1.25 GHz (0.800 ns), so each channel takes 10 GS/s and the block
+drives 40 GS/s of codes. It is a new base, built from the sources through every stage, and a new
+hard macro whose outline and pins move. Release 1.5 stays the 1.0 GHz part and is rebuilt from
+its own commit, ed6fcb5.
+
+What stays
+~~~~~~~~~~
+
+Apart from the clock, every limit holds in the same units:
+
+- ``dac_clk`` is timed at SS 0.63 V 100 C with 5% OCV (10% on the typical-only SRAM), a setup
+  uncertainty of 30 ps and a hold uncertainty of 10 ps, hold also at FF. ``apb_clk`` and scan
+  shift stay at 100 MHz.
+- The latency is at most 22 cycles at D = 0, with 32 codes a cycle.
+- Utilization is 57% in the tile and 52% at the top, the tile about 1.4:1, channels at most
+  10 um. The routing layers, and the third of the tile's M6 tracks left to the top, are those
+  of release 1.5.
+- The static IR drop is at most 3% per rail, 1% in the tile and 2% at the top.
+- SLVT cells are at most 35%, idle power at most 15% and two of four channels at most 60% of
+  full load, and at least 90% of flops are gated, all at 1.25 GHz.
+
+Function, register map, ports, names, modes and prefixes are those of release 1.5. The lock is
+in the RTL, and both levels keep their spare cells. The testbench is the locked one, and the
+model and cases take the latency of 19 cycles.
+
+Changes to the RTL for timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial synthesis of the tile at 0.8 ns on the RTL of release 1.5 left the half-product and product
+registers of the equalizer within 2 ps of the clock on estimated wires, with the isolation AND
+of lanes 2 and 3 (fan-out 25) and three full-adder levels in front of them. Its worst path on
+unestimated wires ran from ``dac_rst_n`` into the code register at -150.5 ps. At the top the
+SRAM read address (+221.6 ps at SS in release 1.5, an estimate on the SRAM's typical view) and
+the ``ctl_*`` paths into the tiles come to about zero once the period loses 200 ps. The RTL
+therefore changes as follows:
+
+- Each coefficient is split into a low part of four unsigned bits, a middle part of three
+  unsigned bits and a signed high part of three bits, so that no multiplier has more than four
+  partial products. A stage of its own adds the three parts.
+- The operands of lanes 2 and 3 are isolated at the pre-add register, one stage ahead of the
+  multipliers, so that the enable adds no gate to the product paths.
+- The five products of a lane are summed in pairs, the rounding constant joining the last pair,
+  and the next stage adds the pairs and drops the ten low bits.
+- The odd tile's same-cycle path from its partner ends after the AND terms and one full-adder
+  level. The group counts and the totals take a stage each. The latency bound leaves no room to
+  register the crossing itself, so the path stays.
+- The weighting takes two stages: the weighted counts, then the difference, rounding and
+  saturation of the correction.
+- Each lane reads its own copy of the coefficients, and the tile reads the mode from a register
+  of its own.
+- At the top, each tile takes ``ctl_mute``, ``ctl_mode`` and ``ctl_hold`` from its own copy with
+  the same next state, placed at its north pins.
+- The SRAM read address is registered a cycle early, from the next write address. D changes
+  only with a restart, so this adds no latency.
+- The code hold selects after the decode, between the decoded word and the mid-scale code, so
+  that the reset and control ports reach the code register through one gate (design review,
+  Release 2.0 speed grade, G3).
+
+The latency rises from 16 to 19 cycles (Pipeline and latency). On the re-pipelined RTL of commit
+a34b706, trial synthesis of the tile at 0.8 ns gave 21,033 cells, 4,720 registers and 3,267.6 um2,
+against 18,224 cells, 3,293 registers and 2,682.3 um2 for the 1.5 RTL (run record "Trial
+synthesis of the tile at 0.8 ns").
+
+Port budgets at 0.8 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's budgets stay those of the specification in ns, counted from the mean clock arrival.
+The tile's are split again so that each path across the boundary fits 800 - 30 = 770 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - budget
+     - release 1.5
+     - derivation
+   * - top ``smp_*``
+     - input 500 ps
+     - 500 ps
+     - specification; 270 ps left to the input register
+   * - top ``code_out``
+     - output 350 ps
+     - 350 ps
+     - specification; 420 ps from the tile's code register to the top's pin
+   * - top ``apb_p*``
+     - input and output 4,500 ps at 10 ns
+     - the same
+     - specification
+   * - top ``dac_rst_n``, ``apb_rst_n``
+     - at most 640 ps to the synchronizers, no hold check
+     - 800 ps
+     - below one ``dac_clk`` period, so that a reset reaches both flops of its synchronizer
+       within a cycle; the release is synchronized there
+   * - top crossings between ``apb_clk`` and ``dac_clk``
+     - at most 640 ps, no hold check
+     - 800 ps
+     - below one ``dac_clk`` period, under the two-cycle latency of the synchronizers; the
+       clocks are unrelated
+   * - tile ``ctl_*``
+     - input 150 ps
+     - 400 ps
+     - driven from the copy register at the tile's pins; 620 ps in the tile, less the insertion
+       delay below the datapath gates, which sit at the first level of the tree
+   * - tile ``feed_window``, ``cfg_*``, ``dac_rst_n``, ``scan_in``
+     - input 300 ps
+     - 400 ps
+     - top register and up to 150 um of buffered wire; 470 ps in the tile
+   * - tile ``code_out``, ``scan_out``
+     - output 520 ps
+     - 600 ps
+     - 250 ps from the register to the pin; the top keeps 800 - 350 - 30 - 250 = 170 ps for
+       port buffers and wire
+   * - tile ``xe_code_out``, ``xw_code_out``
+     - output 570 ps
+     - 700 ps
+     - launch to pin at most 200 ps
+   * - tile ``xe_code_in``, ``xw_code_in``
+     - input 260 ps
+     - 400 ps
+     - 200 ps to the partner's pin and 60 ps of channel and wire between the pins; 510 ps for
+       the strap mux, the AND terms and one full-adder level
+
+The tile's budgets keep their share of the period in scan shift. Flat timing across each tile
+pair judges the real exchange path.
+
+Outline
+~~~~~~~
+
+The outline is no longer frozen. The tile's floorplan counts the cells after the scan swap, each
+plain flop at the area of its scan twin, adds the spare clusters, and takes them at 57% and
+1.4:1 in whole sites and rows. The top's core width follows from the row of tiles, and its
+height takes the tiles, SRAMs, cells and spare clusters at 52%, never less than the north strip
+needs. Both are derived again on every run until the RTL freeze of this grade fixes them. The
+outlines then join the locked limits as goals on die area.
+
+.. list-table:: Outline of the first 0.8 ns floorplan
+   :header-rows: 1
+
+   * - item
+     - tile
+     - top
+   * - cells
+     - 3,269.6 um2 as synthesized, 3,613.7 um2 after the scan swap
+     - 2,233 um2, with eight tiles of 96.660 x 69.660 um and eight SRAMs of 8.360 x 33.600 um
+   * - spare cells
+     - 8 clusters of 2.8 um2
+     - 55.4 um2 in 20 clusters
+   * - core
+     - 94.500 x 67.500 um (250 rows of 1,750 sites), 6,378.8 um2, aspect 1.40
+     - 863.298 x 130.140 um (482 rows), a row of 8 tiles and 9 channels of 10 um
+   * - die
+     - 96.660 x 69.660 um = 6,733.3 um2, 1.08 um around the core
+     - 863.298 x 130.680 um = 112,816 um2, 0.54 um below the core
+   * - utilization without and with spare cells
+     - 56.65%, 57.00%
+     - 51.93%, 51.98%
+
+The tile's core lies close to the 94 x 67 um estimated in the review of this grade's plan
+(design review, Release 2.0 speed grade, S1). At the top the area sets the height, since the
+north strip needs about 123 um of core with this tile.
+
+The top's ``code_out`` pins stay on the south edge under the tile pins that drive them, and
+``dac_clk`` in the middle of the north edge. Because the outline moves, the other signal pins no
+longer take the pin table of release 1.3. The I/O placer places them within regions:
+
+- ``dac_rst_n`` within 20 um of the clock pin,
+- each channel's ``smp_*`` within 60 um of the centre of its SRAM pair, on the north edge,
+- the APB and scan ports on the west edge,
+- every north pin clear of the M5 strap pairs of the grid.
+
+Power grid
+~~~~~~~~~~
+
+At 1.0 GHz the top's static drop was 1.56% of VDD, and the tile's 0.63% (run record "Release
+1.5"). With the power rise below they scale to about 2.3% and 0.9%, and 2.3% lies over the top's
+2% share. The top's M8 straps therefore go from a pitch of 10.8 um to 7.2 um and its M9 straps
+from 43.2 um to 21.6 um, which is meant to cut the top's drop by at least 15%, to about 1.95%.
+M8 and M9 carry no signal wires in the top, so the denser straps cost no routing. The tile's
+grid is unchanged, and its drop is checked against its 1% at the first full pass. No IR figure
+at 0.8 ns exists yet.
+
+Power
+~~~~~
+
+Full-load power is expected to rise by about 40 to 45% over release 1.5, from the clock ratio
+and the added registers. Each SRAM counts 3.75 mW, the 3 mW of the specification at 1.0 GHz
+scaled with the clock. The power workloads run at 0.8 ns (Test plan).
+
+Hold
+~~~~
+
+The 1.0 GHz top needed 973 hold cells on ``smp_*``, where the capture registers of channels 2
+and 3 are clocked up to 31 ps after the reference register (run record "Input stage of the
+feeder in release 1.4"). It also kept a spare cluster in the ``code_out`` strip, near only 20
+logic cells. Both are carried items of this grade. They are to be fixed at their causes in this
+base where that can be done, or else listed as open.
+
+Status
+~~~~~~
+
+The RTL builds 19 stages, and the top bench passes every run at latency 19 with 32 codes a
+cycle. Both levels have their first 0.8 ns floorplan, and the tile its first placement. The
+first full pass of both levels and the RTL freeze of this grade are not yet recorded in this
+document. Layout figures elsewhere in it belong to release 1.5 or earlier.
+
 Per-channel weights in release 1.3
 ----------------------------------
 
@@ -1088,10 +1372,14 @@ commit completes, software can load the locked configuration again. The ports an
 budgets, the tile, the pipeline and its latency of 16 cycles, the modes, mute, both resets, the
 commit handshake and the crossings are those of 1.4.
 
+This section describes release 1.5 as its commit, ed6fcb5, builds it. The ECO's patches, stages,
+mapping and sign-off configuration have since left the sources, which now build the lock into
+the register file's RTL (Register equations).
+
 The base layers of 1.4 are out, so the lock is a metal-only functional ECO on the routed and
 signed-off top of release 1.4 (commit f553936), built from the top's spare cells. No cell is
-added, removed, moved or resized. The RTL and scripts of 1.4 stay frozen, and ``make`` still
-rebuilds and signs off both 1.4 databases. The ECO's stages start from the 1.4 top's final
+added, removed, moved or resized. At that commit the RTL and scripts of 1.4 stay frozen, and
+``make`` rebuilds and signs off both 1.4 databases. The ECO's stages start from the 1.4 top's final
 database of the same make run.
 
 Patches and reference netlist
