@@ -8,6 +8,7 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 read_constraints_on_wires
 report_worst_slack -min -digits 1
 unset_dont_use [get_lib_cells $hold_cells]
+set_max_transition $hold_repair_max_slew [current_design]
 flow_repair_on_routes $setup_margin [expr {$hold_margin + $hold_extraction_margin}]
 set_dont_use [get_lib_cells $hold_cells]
 

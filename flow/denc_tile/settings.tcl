@@ -35,6 +35,12 @@ set hold_extraction_margin 2      ;# ps, for the router's extraction against sig
 # and they are let in for hold repair alone.
 set hold_cells {*/HB*xp67_ASAP7_75t_*}
 
+# The hold repair runs at FF alone, and at 0.8 ns it sized xe_code_in's input buffers, whose
+# wires cross the tile to the partner register, into delay cells that sign-off then read at up
+# to 416 ps of slew at SS against 320. It keeps the slew at FF under the SS limit scaled by the
+# ratio of the two corners, as the top does.
+set hold_repair_max_slew 140      ;# ps at FF
+
 # ROUTING SETTINGS
 
 set global_route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
