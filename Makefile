@@ -214,11 +214,26 @@ $(TILE_HOLD_CELLS)/func_%.rpt: flow/denc_tile/hold_cells.tcl flow/denc_tile/open
 	  TILE_VIEW_SPEF=$(TILE_HOLD_SPEF)/$*.spef HOLD_REPORT=$@ \
 	  $(LAYOUT) -log $(@D)/func_$*.log flow/denc_tile/hold_cells.tcl
 
+# FLOW AGAINST SIGN-OFF
+# Worst setup slack at SS by group of endpoints on the final database, on the flow's own
+# extraction, against the record of the tile's sign-off run.
+
+TILE_GROUPS := $(TILE)/group_slack
+
+$(TILE_GROUPS)/flow_SS.txt: flow/denc_tile/group_slack.tcl FORCE
+	@mkdir -p $(@D)
+	STAGE=group_slack PREVIOUS=$(TILE_FINAL).odb GROUP_REPORT=$@ \
+	  $(LAYOUT) -log $(@D)/flow_SS.log flow/denc_tile/group_slack.tcl
+
+tile-group-slack: $(TILE_GROUPS)/flow_SS.txt flow/common/group_slack.py
+	python3 flow/common/group_slack.py denc_tile $< $(BUILD)/signoff/denc_tile/timing/func/SS/sta.tsv \
+	  | tee $(TILE_GROUPS)/compare_SS.txt
+
 # TARGETS
 
 .PHONY: tile-synth tile-equivalence tile-equivalence-placed tile-floorplan tile-gpl tile-place tile-check tile-early tile-image versions ci
 .PHONY: tile-stitch tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-views tile-scan-check tile-signoff
-.PHONY: tile-signoff-timing tile-route-image tile-spare-image tile-hold-cells
+.PHONY: tile-signoff-timing tile-route-image tile-spare-image tile-hold-cells tile-group-slack
 
 tile-synth: $(TILE)/synth/denc_tile.v
 tile-equivalence: $(TILE)/equivalence/pass
@@ -240,7 +255,7 @@ tile-check: $(TILE)/3_2_detail_place.odb
 	CHECK_DB=$< $(LAYOUT) -log $(TILE)/check_floorplan.log flow/check_floorplan.tcl
 
 tile-early: $(TILE)/3_1_global_place.odb
-	signoff run signoff/denc_tile.toml --early $(TILE)/3_1_global_place.def
+	signoff run signoff/denc_tile.toml --early $(TILE)/3_1_global_place.def --out $(SIGNOFF_OUT)/denc_tile-early
 
 # The picture is drawn by the open OpenROAD, which reads the layout tool's DEF.
 tile-image: $(TILE)/3_2_detail_place.odb

@@ -236,11 +236,27 @@ $(TOP_HOLD_CELLS)/func_%.rpt: flow/denc_top/hold_cells.tcl flow/denc_top/open_si
 	$(call signoff_environment,$*) SIGNOFF_REFERENCE_SDC=$(@D)/func_$*_references.sdc HOLD_REPORT=$@ \
 	  $(LAYOUT) -log $(@D)/func_$*.log flow/denc_top/hold_cells.tcl
 
+# FLOW AGAINST SIGN-OFF
+# Worst setup slack at SS by group of endpoints on the final database, on the flow's own
+# extraction, against the record of the top's sign-off run.
+
+TOP_GROUPS := $(BUILD)/$(TOP_LEVEL)/group_slack
+
+$(TOP_GROUPS)/flow_SS.txt: flow/denc_top/group_slack.tcl FORCE
+	@mkdir -p $(@D)
+	STAGE=group_slack PREVIOUS=$(TOP_RELEASED).odb $(call top_environment,SS) \
+	  SIGNOFF_TIMING=$(TOP_SIGNOFF)/timing/func/SS/sta.tsv SIGNOFF_REFERENCE_SDC=$(@D)/references_SS.sdc \
+	  GROUP_REPORT=$@ $(LAYOUT) -log $(@D)/flow_SS.log flow/denc_top/group_slack.tcl
+
+top-group-slack: $(TOP_GROUPS)/flow_SS.txt flow/common/group_slack.py
+	python3 flow/common/group_slack.py denc_top $< $(TOP_SIGNOFF)/timing/func/SS/sta.tsv \
+	  | tee $(TOP_GROUPS)/compare_SS.txt
+
 # TARGETS
 
 .PHONY: top-synth top-tile-views top-floorplan top-gpl top-place top-hold top-stitch top-cts top-image
 .PHONY: top-grt top-route top-fill top-final top-gds top-views top-flat top-signoff top-route-image top-spare-image
-.PHONY: top-sram-timing top-hold-cells
+.PHONY: top-sram-timing top-hold-cells top-group-slack
 
 top-synth: $(TOP)/synth/denc_top.v
 top-tile-views: $(TOP_TILE_LEF) $(TOP_TILE_VIEWS)
