@@ -192,6 +192,10 @@ POWER_DIR ?= $(CHECKS)/power
 POWER_CASES ?= tests/cases
 POWER_BENCH ?= tb/denc_tb.sv
 
+# The runs take the clock of the speed grade. The bench's fixed ratio then runs apb_clk at
+# 8 ns, ten dac_clk periods, whose share of the power is small.
+POWER_PERIOD_NS := 0.8
+
 # Runs whose power is read and reported beside the ratios: the full load with a weight pair of
 # its own in each channel.
 POWER_EXTRA_RUNS ?= workload_weights
@@ -212,7 +216,7 @@ check-power-ratios: $(CHECKS)/cells/lvt_slvt_cells.v
 	@for run in $(POWER_RUNS) $(POWER_EXTRA_RUNS); do \
 	  echo "run $$run"; \
 	  if [ -z "$(POWER_REUSE_VCD)" ] || [ ! -f $(POWER_DIR)/$$run.vcd ]; then \
-	    $(call simulation,denc_tb,$(POWER_DIR)/files.f,$(SIMULATION_NETLIST) +test=$$run +cases=$(POWER_CASES) \
+	    $(call simulation,denc_tb,$(POWER_DIR)/files.f,$(SIMULATION_NETLIST) +test=$$run +cases=$(POWER_CASES) +period_ns=$(POWER_PERIOD_NS) \
 	      $(SIMULATION_DUMP) $(POWER_DIR)/$$run.vcd) > $(POWER_DIR)/$$run.log 2>&1 \
 	      && tail -1 $(POWER_DIR)/$$run.log | grep -q '^BENCH PASS' \
 	      || { tail -5 $(POWER_DIR)/$$run.log; echo "error: the $$run run failed on the netlist"; echo FAIL; exit 2; }; \
