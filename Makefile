@@ -278,7 +278,7 @@ tile-route-image: $(TILE_FINAL).odb
 	QT_QPA_PLATFORM=offscreen IMAGE=$(TILE)/denc_tile_route.png DEF=$(TILE_FINAL).def \
 	  openroad -no_splash -exit -threads $(THREADS) flow/common/image.tcl
 	@mkdir -p doc/images
-	convert $(TILE)/denc_tile_route.png -colors 64 PNG8:doc/images/denc_tile_route.png
+	convert $(TILE)/denc_tile_route.png -colors 64 PNG8:doc/images/denc_tile_route_2_0.png
 
 # Spare clusters in red among the tile's cells.
 tile-spare-image: $(TILE_FINAL).odb flow/common/spare_picture.py

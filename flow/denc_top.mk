@@ -288,7 +288,7 @@ top-route-image: $(TOP_FINAL).odb flow/denc_top/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE=$(TOP)/denc_top_route.png DEF=$(TOP_FINAL).def \
 	  TOP_TILE_LEF=$(TOP_TILE_LEF) openroad -no_splash -exit -threads $(THREADS) flow/denc_top/image.tcl
 	@mkdir -p doc/images
-	convert $(TOP)/denc_top_route.png -colors 32 PNG8:doc/images/denc_top_route.png
+	convert $(TOP)/denc_top_route.png -colors 32 PNG8:doc/images/denc_top_route_2_0.png
 
 # Spare clusters in red among the top's cells, with the tiles and SRAMs in grey.
 top-spare-image: $(TOP_FINAL).odb flow/common/spare_picture.py

@@ -120,3 +120,10 @@ release-1.5-eco,2175ffe,denc_top,release,0.154,0.000,0.009,,0,3391.4,"signoff ru
 ci-1.5-final,a45ebdf,all,ci,,,,,,,"CI from a clean clone with an empty HOME after the release records: exit 0 in 502 s"
 tile-synth-0p8-1p5rtl,3dd1471,denc_tile,synth,-0.151,-15.258,,,,2682.3,"1.5 RTL at 0.8 ns: 18224 cells, 3293 flops; estimate +1.2 ps on low_q; worst dac_rst_n to code_q"
 tile-synth-0p8,a34b706,denc_tile,synth,-0.113,-20.143,,,,3267.6,"re-pipelined RTL at 0.8 ns: 21033 cells, 4720 flops; estimate +4.4 ps; worst dac_rst_n to code_q"
+tile-place-0p8,981727d,denc_tile,place,0.0026,0.000,0.0030,,,3773,"first 0.8 ns floorplan: core 94.5 x 67.5 um, 57.00% with spare cells; ideal clocks, 10 ps margin"
+top-place-0p8,7d28886,denc_top,place,0.0740,0.000,0.0173,,,,"core 863.298 x 130.140 um, 51.98% with spare cells at the floorplan"
+tile-first-pass-0p8,7d28886,denc_tile,signoff,0.029,0.000,0.004,0,0,3810.8,"SIGNOFF OPEN: coverage and mutants (locked denc_tile_tb); IR 0.82%; 15.13 mW"
+top-first-pass-0p8,7d28886,denc_top,signoff,0.002,0.000,0.007,148,0,3462.2,"26 passed; power and ir not judged (bench's apb_clk at 8 ns); 148 tracks of global route overflow left, none at detailed route"
+top-flat-0p8,7d28886,denc_top,flat,0.0021,,0.0070,,,,"func SS setup, FF hold; shift SS setup +4.636 ns"
+power-0p8,7d28886,all,power,,,,,,,"full-load window 187.79 mW of cells (tiles 165.86, top 21.94) + 30 mW SRAMs; idle 2.1%, two of four 52.3%"
+ci-0p8-first,7d28886,all,ci,,,,,,,"CI from a clean clone with an empty HOME: exit 0 in 498 s"
