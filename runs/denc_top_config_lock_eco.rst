@@ -186,6 +186,11 @@ to it at SS (``6_2_lock_SS.rpt`` against the 1.4 database in the same report), a
 output budget of 4.5 ns a side. Power moves by under 0.01 mW: the lock's cells switch only on
 APB transfers.
 
+.. image:: ../doc/images/denc_top_lock.png
+
+The lock's cells (blue) in spare cluster 18 among the register file's cells, with the two cells
+whose input pins moved (orange) and the other clusters (red).
+
 Not checked
 -----------
 

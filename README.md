@@ -1,7 +1,7 @@
 # Atitlanis-DENC
 
 The DENC is the digital encoder of a four-channel RF-sampling DAC. Each channel takes eight
-16-bit samples per 1.0 GHz cycle, delays them by up to 127 cycles in an SRAM alignment buffer,
+16-bit samples per 1.0 GHz cycle (1.25 GHz in the speed grade of release 2.0), delays them by up to 127 cycles in an SRAM alignment buffer,
 equalizes the DAC's sinc droop with a 9-tap symmetric FIR, and encodes every sample into a 77-bit
 segmented code (63 unary, 8 binary and 6 glitch-correction bits), 32 code words a cycle. Each
 channel has its own glitch-correction weights. It is hardened in ASAP7 as a hard macro of two
@@ -10,25 +10,32 @@ eight SRAMs, channel control and the APB register file.
 
 ![routed top](doc/images/denc_top_route.png)
 
-**Status.** Release 1.5 is commit ed6fcb5. It adds the configuration lock (LOCK at
-0x00C) as a metal-only ECO on the routed, signed-off top of release 1.4, with 14 of the top's
-spare cells: no cell is added, removed, moved or resized, and only signal metal and vias change.
-The tile, the 1.4 top and its outline, pins and abstract are those of 1.4, and `make` still
-rebuilds and signs off both 1.4 databases. The 1.5 column comes from the run record "Release 1.5"
-(one `make signoff` from a clean clone of 2175ffe, whose every input equals the release's,
-then `signoff run --release` for the tile and the ECO's configuration); the 1.4 column from
-"Release 1.4".
+**Status.** The current release is 1.5, commit ed6fcb5, signed off at 1.0 GHz. It adds the
+configuration lock (LOCK at 0x00C) as a metal-only ECO on the routed, signed-off top of release
+1.4. The figures of the first table come from the run record "Release 1.5" (one `make signoff`
+from a clean clone of 2175ffe, whose every input equals the release's). Main no longer builds
+1.5, which is rebuilt from its own commit, as every release is.
 
-**Speed grade 1.25 GHz (release 2.0), in progress.** Main now holds the 0.8 ns grade and no
-longer builds release 1.5: 1.5 is rebuilt from its own commit (ed6fcb5), as 1.3 and 1.4 are.
-The lock is folded into the RTL, the RTL is re-pipelined to 19 cycles, the constraints are at
-0.8 ns, and the top bench passes every run at latency 19 with 32 codes a cycle (commit a34b706).
-The tile's own benches still model the 1.5 pipeline and fail. Trial synthesis of the tile gives
-21,033 cells and 3,267.6 um2 (run record "Trial synthesis of the tile at 0.8 ns"). No layout has
-been run at 0.8 ns. The figures below are those of release 1.5, and `signoff/pending` lists what
-is open.
+**Speed grade 1.25 GHz (release 2.0), first full pass.** Main holds the 0.8 ns grade. The lock is
+folded into the RTL, and the RTL is re-pipelined to 19 cycles. Both levels have been through
+their first full pass at 0.8 ns, at commit 7d28886 (run record "First full pass at 0.8 ns"):
+
+- The tile is SIGNOFF OPEN. Its only open checks are the locked tile testbench `denc_tile_tb`,
+  which models the 1.5 tile's 16 stages, and the tile's mutants, which that bench stops.
+- The top passes every check but power and IR. The locked bench clocks `apb_clk` at ten
+  `dac_clk` periods, which is 8 ns at 0.8 ns, so sign-off cannot judge the top's power and drop.
+- Both levels route without violations, but the top's global route still leaves 148 tracks of
+  overflow north of the tile row.
+- The outlines are the first pass's: tile 96.66 x 69.66 um, top 863.298 x 130.680 um. The RTL
+  is not frozen yet.
+
+`signoff/pending` lists every open item. Closure and release 2.0 come next.
 
 ## Targets and results
+
+### Release 1.5 at 1.0 GHz
+
+The make targets in the last column are those of release 1.5's commit.
 
 | target | limit | 1.5 | 1.4 | run |
 |---|---|---|---|---|
@@ -59,16 +66,44 @@ is open.
 | hand-off reference registers | within 5 ps of sign-off's mean | `dac_clk` -0.1 ps at SS (1.4 release: +23.3 ps) | +23.3 ps | `make check-handoff-references` |
 | hand-off views against the layout | LEF equal to the DEF, Liberty within 5% or 0.5% of the period of flat timing | both pass at SS and FF | both pass | `make check-handoff-lef`, `make check-handoff-timing` |
 
+### Speed grade 1.25 GHz, first full pass (commit 7d28886)
+
+| target | limit | tile | top | run |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | OPEN: coverage, mutants (locked `denc_tile_tb`) | FAIL: power, ir not judged (locked bench's `apb_clk`) | `make signoff` |
+| setup at SS, 0.8 ns, 5% OCV, 30 ps uncertainty | >= 0 | +29.1 ps | +2.2 ps (`smp_data` into its register) | sign-off `slack` |
+| hold at FF, func and shift | >= 0, aim +5 ps | +3.8 ps | +7.1 ps | sign-off `slack` |
+| flat timing, func and shift | >= 0 | | setup +2.1 ps (func SS), +4,636 ps (shift SS); hold +7.0 ps | `make top-flat` |
+| static IR drop | 1% and 2% | 0.82% | not judged | sign-off `ir` |
+| full-load power of the cells, steady window | | 20.73 mW a tile | 187.79 mW (tiles 165.86, top's own 21.94) and 30 mW of SRAMs | `make check-power-ratios` |
+| idle and two of four channels | at most 15% and 60% | | 2.1%, 52.3% | `make check-power-ratios` |
+| flops behind clock gates | at least 90% | 99.7% | 98.6% | `make check-gated` |
+| SLVT share of cells | at most 35% | 16.6% | 7.2% | `make check-vt` |
+| utilization, channels | 57%, 52%; at most 10 um | 57.00% at the floorplan | 53.03%; 9.996 um | floorplan; `make check-floorplan-top` |
+| latency at D = 0, codes a cycle | at most 22, 32 | | 19, 32 | bench; `make check-latency` |
+| hold cells and cells sized for hold | | 224 and 110 | 1,037 and 44 | `make tile-hold-cells`, `make top-hold-cells` |
+
 Power is standard-cell power at TT over each run's steady window, on the routed netlists and
 sign-off's parasitics of both levels (power report). Figures resting on the SRAM's typical-only
 view are estimates.
 
-![spare cells of the lock](doc/images/denc_top_lock.png)
+## What stays open in the 1.25 GHz grade
 
-The lock's cells (blue) in spare cluster 18 among the register file's cells, with the two cells
-whose input pins moved (orange) and the other clusters (red).
+- The locked `denc_tile_tb` holds a reference of the 1.5 tile's 16 stages and fails on the
+  19-stage tile, and with it the tile's coverage and mutants checks. The tile's other locked
+  bench passes every run with vectors of the 19-stage model.
+- The top's power and IR drop are not judged by sign-off (the locked bench's `apb_clk` at
+  8 ns), so the top's drop at 1.25 GHz is unknown and the IR-sum check fails for want of it.
+  The denser M8 and M9 straps are not yet judged against their aim of 15% less drop.
+- The top's global route leaves 148 tracks of overflow north of the tile row.
+- Tile hold is +3.8 ps against the flow's aim of +5 ps. Top setup is +2.2 ps, on the `smp_*`
+  input registers, which need 1,023 hold cells (1.5: 973). The spare cluster in the `code_out`
+  strip was not examined again.
+- Full-load power of the cells rose 62% over 1.5, against the plan's 40 to 45%.
+- The RTL is not frozen, the outlines are not yet goals of the locked limits, and the hand-off
+  set has not been built at 0.8 ns.
 
-## What stays open
+## What stays open in release 1.5
 
 - The worst setup path of the top is now the APB read of bit 0 at +153.7 ps (1.4: +176.7 ps,
   a `dac_clk` path): the spare AO221 and buffer add about 90 ps to it, against an output budget
@@ -101,12 +136,10 @@ testbenches, coverage and mutants at both levels through the sign-off command, c
 latency and four-state reset, takes the tile through placement (spare cells included) with its
 equivalence proofs, floorplan and scan checks, and runs early sign-off at both levels.
 
-`make signoff` rebuilds both levels of 1.4 from a clean checkout to GDS and signs them off,
-then applies the lock's patches (`eco/config_lock/`) to a copy under `build/`, runs the
-metal-only ECO on the 1.4 top's database and its own sign-off
-(`signoff/denc_top_config_lock.toml`), and runs flat timing, the hold-cell and SRAM reports, the
-project's own checks and the hand-off set in `build/handoff/` on the ECO's layout. CI also runs
-the patched bench (`make cl-bench`).
+`make signoff` builds both levels of the 0.8 ns grade from a clean checkout to GDS and signs
+them off, the tile first, then runs flat timing, the hold-cell and SRAM reports, the project's
+own checks and the hand-off set in `build/handoff/`. `make tile-group-slack` and
+`make top-group-slack` compare the flow's setup slack with sign-off's by group of paths.
 
 The installed `signoff` command is the project's sign-off and judges every level. The other tools
 and the step each runs are listed in [Tools](tools/README.rst), and `tools/` holds every file
