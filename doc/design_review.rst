@@ -417,9 +417,9 @@ Release 2.0 speed grade
 
 Release 2.0 runs ``dac_clk`` at 1.25 GHz as a new build of both levels from re-pipelined
 sources. The review of its plan, which recomputed the budgets at 0.8 ns, found the fault S1
-below. Rows G1 to G3 are the grade's own findings from its first runs. The ids belong to this
-table, and the fixes are in the design plan (Speed grade 1.25 GHz). No full pass of either level
-has run at 0.8 ns yet, so no state below comes from sign-off.
+below. Rows G1 to G4 are the grade's own findings from its first runs. The ids belong to this
+table, and the fixes are in the design plan (Speed grade 1.25 GHz). The states below come from the first full pass at 0.8 ns (run record "First full pass at
+0.8 ns").
 
 .. list-table::
    :header-rows: 1
@@ -448,9 +448,10 @@ has run at 0.8 ns yet, so no state below comes from sign-off.
        1% at the first full pass.
      - the floorplan check at the first 0.8 ns placement; sign-off's ``ir`` of both levels and
        the project's IR-sum check at the first full pass
-     - floorplan check passes at the first 0.8 ns placement: 57.00% with spare cells against
-       the planned 57%, core 94.5 x 67.5 um against the estimate of 94 x 67 um (first 0.8 ns
-       floorplan). ``ir`` and the IR-sum check not yet run
+     - open: the floorplan check passes at the first 0.8 ns placement, 57.00% with spare cells
+       against the planned 57%, core 94.5 x 67.5 um against the estimate of 94 x 67 um. At the
+       first full pass the tile's drop is 0.82% against its 1%. The top's drop is not judged
+       (G2), so the IR-sum check fails, and the full-load power rose 62% (G4)
    * - G1
      - The locked tile testbench ``denc_tile_tb`` holds a reference of the 1.5 tile's sixteen
        stages, with the code register after hold flag 15 and the exchange taken from the
@@ -474,8 +475,10 @@ has run at 0.8 ns yet, so no state below comes from sign-off.
      - ``test=apb_errors`` carries ``+period_ns=1.0``, so that ``apb_clk`` runs at 10 ns. The
        power workloads run at 0.8 ns, with ``apb_clk`` at 125 MHz in the simulation.
      - the APB error run; the power report of the first full pass
-     - open: the APB error run passes at ``+period_ns=1.0``. The effect of ``apb_clk`` at
-       125 MHz on the power figures is not yet stated
+     - open: the APB error run passes at ``+period_ns=1.0``. Sign-off's power check allows no
+       clock faster than the SDC's, so at the first full pass it judged neither the top's
+       power nor its drop (``signoff/pending``). The project's power runs at 0.8 ns stand in
+       for the power, and nothing stands in for the top's drop
    * - G3
      - Trial synthesis of the tile at 0.8 ns put the worst path on unestimated wires at
        ``dac_rst_n`` into the code register, through the hold select ahead of the six-bit
@@ -487,8 +490,18 @@ has run at 0.8 ns yet, so no state below comes from sign-off.
        through one gate and the hold's buffer tree (commit 981727d).
      - placed timing of the tile at SS at 0.8 ns, from ``dac_rst_n`` and ``ctl_*`` into the
        code register; ``tile_unit_tb`` for the function
-     - open: ``tile_unit_tb`` passes every run on commit 981727d. The placed result is not yet
-       recorded here
+     - closed: ``tile_unit_tb`` passes every run, and at the first full pass sign-off reads
+       ``dac_rst_n`` into ``code_q[295]`` at +89.1 ps, against +29.1 ps for the tile's worst
+       path
+   * - G4
+     - The plan put the rise of full-load power near 40 to 45%. At the first full pass the
+       cells draw 187.79 mW over the full-load window against 115.67 mW at 1.0 GHz (+62%).
+       The clock gives 25%, and the tile's registers rose from 3,293 to 4,720.
+     - medium
+     - No change yet. Closure looks for registers that need not switch in every cycle of full
+       load, and the power ratios stay within their limits (idle 2.1%, two of four 52.3%).
+     - ``make check-power-ratios`` at ``+period_ns=0.8``
+     - open
 
 Computing rise and fall from the 6-bit levels was considered and not taken. It is exact for
 thermometer codes and would save a stage, but the specification names the 63-bit transition

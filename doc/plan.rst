@@ -1324,15 +1324,16 @@ At 1.0 GHz the top's static drop was 1.56% of VDD, and the tile's 0.63% (run rec
 2% share. The top's M8 straps therefore go from a pitch of 10.8 um to 7.2 um and its M9 straps
 from 43.2 um to 21.6 um, which is meant to cut the top's drop by at least 15%, to about 1.95%.
 M8 and M9 carry no signal wires in the top, so the denser straps cost no routing. The tile's
-grid is unchanged, and its drop is checked against its 1% at the first full pass. No IR figure
-at 0.8 ns exists yet.
+grid is unchanged. At the first full pass the tile's drop was 0.82% against its 1%, and the top's
+was not judged, since sign-off could not take the workload's power (design review, G2).
 
 Power
 ~~~~~
 
 Full-load power is expected to rise by about 40 to 45% over release 1.5, from the clock ratio
 and the added registers. Each SRAM counts 3.75 mW, the 3 mW of the specification at 1.0 GHz
-scaled with the clock. The power workloads run at 0.8 ns (Test plan).
+scaled with the clock. The power workloads run at 0.8 ns (Test plan). The first full pass gave
+187.79 mW of cell power over the full-load window, 62% over release 1.5 (design review, G4).
 
 Hold
 ~~~~
@@ -1347,9 +1348,9 @@ Status
 ~~~~~~
 
 The RTL builds 19 stages, and the top bench passes every run at latency 19 with 32 codes a
-cycle. Both levels have their first 0.8 ns floorplan, and the tile its first placement. The
-first full pass of both levels and the RTL freeze of this grade are not yet recorded in this
-document. Layout figures elsewhere in it belong to release 1.5 or earlier.
+cycle. Both levels have been through a first full pass at 0.8 ns (run record "First full pass at
+0.8 ns"). The RTL freeze of this grade is not yet done. Layout figures elsewhere in this document
+belong to release 1.5 or earlier.
 
 Per-channel weights in release 1.3
 ----------------------------------
