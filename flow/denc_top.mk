@@ -93,7 +93,7 @@ $(TOP)/$(1).odb: $(TOP)/$(1).sum
 	  $$(LAYOUT) -log $(TOP)/$(1).log $(firstword $(3))
 endef
 
-$(eval $(call top_stage,2_1_floorplan,$(TOP_NETLIST),flow/denc_top/floorplan.tcl))
+$(eval $(call top_stage,2_1_floorplan,$(TOP_NETLIST),flow/denc_top/floorplan.tcl flow/denc_top/pins_2_0.txt))
 $(eval $(call top_stage,2_2_pdn,$(TOP)/2_1_floorplan.odb,flow/denc_top/pdn.tcl))
 $(eval $(call top_stage,2_3_scan,$(TOP)/2_2_pdn.odb,flow/denc_top/scan.tcl flow/common/scan_swap.tcl))
 $(eval $(call top_stage,3_1_global_place,$(TOP)/2_3_scan.odb,flow/denc_top/global_place.tcl))

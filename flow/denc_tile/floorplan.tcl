@@ -5,14 +5,21 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech_db [ord::get_db]
 
-# OUTLINE
-# The speed grade of 1.25 GHz derives the outline again from its own netlist, until its RTL
-# freeze fixes it: the cells are counted after the scan swap, each plain flop at the area of its
-# scan twin, with the spare clusters, and the core takes them at the planned utilization and
-# aspect ratio, in whole sites and rows.
+# FROZEN OUTLINE
+# Die, core, rows and sites of the 1.25 GHz grade are fixed at its RTL freeze, as its first full
+# pass derived them: the cells after the scan swap and the spare clusters at 57% and 1.4:1, in
+# whole sites and rows. The cells are counted again, each plain flop at the area of its scan
+# twin, and the floorplan stops when they would need more than a point over the planned
+# utilization, rather than grow.
 
+set sites 1750
+set rows 250
 set site_width 0.054
 set row_height 0.27
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set die_width [expr {$core_width + 2 * $core_space}]
+set die_height [expr {$core_height + 2 * $core_space}]
 
 set synthesized_area 0.0
 set scan_growth 0.0
@@ -29,14 +36,6 @@ foreach inst [$block getInsts] {
 
 set cell_area [expr {$synthesized_area + $scan_growth}]
 set spare_area [spare_plan_area $spare_clusters $spare_cluster_cells]
-set planned_area [expr {($cell_area + $spare_area) / $utilization}]
-set sites [expr {int(ceil(sqrt($planned_area * $aspect_ratio) / $site_width))}]
-set rows [expr {int(ceil($planned_area / ($sites * $site_width) / $row_height))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2 * $core_space}]
-set die_height [expr {$core_height + 2 * $core_space}]
-
 set core_area [expr {$core_width * $core_height}]
 set cell_utilization [expr {$cell_area / $core_area}]
 set spare_utilization [expr {($cell_area + $spare_area) / $core_area}]
@@ -49,6 +48,10 @@ puts [format "Floorplan: die %.3f x %.3f um" $die_width $die_height]
 puts [format "Floorplan: utilization %.2f%% without spare cells, %.2f%% with %d clusters of %.1f um2 (planned %.0f%%)" \
   [expr {100 * $cell_utilization}] [expr {100 * $spare_utilization}] $spare_clusters \
   [expr {$spare_area / $spare_clusters}] [expr {100 * $utilization}]]
+if {$spare_utilization > $utilization + 0.01} {
+  error [format "the cells need %.2f%% of the frozen core, over a point above the planned %.0f%%" \
+    [expr {100 * $spare_utilization}] [expr {100 * $utilization}]]
+}
 
 # ROWS AND TRACKS
 

@@ -67,11 +67,13 @@ set utilization 0.52
 # every strap reaches it.
 set south_margin [expr {2 * $row_height}]
 
-# OUTLINE
-# The core's width follows from the row of tiles. Its height takes the tiles, SRAMs, cells and
-# spare clusters at the planned utilization, in whole rows, and no less than the north strip
-# needs for an SRAM with its halos and the input registers. The speed grade of 1.25 GHz derives
-# it again from its own netlist until its RTL freeze fixes it.
+# FROZEN OUTLINE
+# The core's width follows from the row of tiles. Its height is fixed at the RTL freeze of the
+# 1.25 GHz grade, as its first full pass derived it from the tiles, SRAMs, cells and spare
+# clusters at 52%. The floorplan stops when the cells would need more than a point over the
+# planned utilization, rather than grow.
+set core_rows 482
+
 set tile_area [expr {8 * $tile_width * $tile_height}]
 set sram_area [expr {8 * $sram_width * $sram_height}]
 set spare_area [spare_plan_area $spare_clusters $spare_cluster_cells]
@@ -79,10 +81,11 @@ set width [expr {8 * $tile_width + 9 * $channel}]
 set width [expr {ceil($width / $site_width - 1e-6) * $site_width}]
 set row_top [expr {$south_margin + $strip_height + $halo_y + $tile_height}]
 set least_height [expr {$row_top - $south_margin + 3 * $halo_y + $sram_height + $input_room}]
-set planned_area [expr {($tile_area + $sram_area + $cell_area + $spare_area) / $utilization}]
-set core_rows [expr {int(ceil(max($planned_area / $width, $least_height) / $row_height))}]
 set height [expr {$core_rows * $row_height}]
 set core_area [expr {$width * $height}]
+if {$height < $least_height} {
+    error [format "the frozen core is %.3f um tall, under the %.3f um that the north strip needs" $height $least_height]
+}
 set core_top [expr {$south_margin + $height}]
 
 set fixed_area [expr {$tile_area + $sram_area}]
@@ -98,6 +101,10 @@ puts [format "utilization %.2f%% without spare cells, %.2f%% with them (planned 
     [expr {100 * $cell_utilization}] [expr {100 * $spare_utilization}] [expr {100 * $utilization}]]
 puts [format "die         %.3f x %.3f um = %.0f um2, with %.2f um below the core" $width $core_top \
     [expr {$width * $core_top}] $south_margin]
+if {$spare_utilization > $utilization + 0.01} {
+    error [format "the cells need %.2f%% of the frozen core, over a point above the planned %.0f%%" \
+        [expr {100 * $spare_utilization}] [expr {100 * $utilization}]]
+}
 
 initialize_floorplan -die_area [list 0 0 $width $core_top] \
     -core_area [list 0 $south_margin $width $core_top] -site asap7sc7p5t
@@ -187,30 +194,38 @@ dict for {tile inst} $tiles {
 
 place_pin -pin_name dac_clk -layer M5 -location [list [expr {$width / 2}] $core_top] -force_to_die_boundary
 
-# The other pins take the I/O placer within regions: dac_rst_n within 20 um of the clock, each
-# channel's smp_* within 60 um of its SRAM pair, APB and scan on the west edge.
-set_io_pin_constraint -pin_names [get_ports dac_rst_n] \
-    -region top:[expr {$width / 2 - 20}]-[expr {$width / 2 + 20}]
-
-dict for {channel_index center} $pair_centers {
-    set names [list "smp_valid\[$channel_index\]"]
-    for {set bit 0} {$bit < 128} {incr bit} {
-        lappend names "smp_data\[[expr {128 * $channel_index + $bit}]\]"
+# The first full pass of the 1.25 GHz grade placed the other pins with the I/O placer:
+# dac_rst_n within 20 um of the clock, each channel's smp_* within 60 um of its SRAM pair, APB
+# and scan on the west edge, and the north pins clear of the M5 strap pairs of the grid. From
+# the RTL freeze they keep those places, so that the abstract stays that of the freeze however
+# the netlist behind the pins changes.
+set table [open [file join [file dirname [info script]] pins_2_0.txt]]
+set placed {}
+foreach line [split [read $table] "\n"] {
+    if {$line eq "" || [string match "#*" $line]} continue
+    if {[llength $line] != 6} {
+        error "pin table: cannot read '$line'"
     }
-    set_io_pin_constraint -pin_names [get_ports $names] \
-        -region top:[expr {$center - 60}]-[expr {$center + 60}]
+    lassign $line name layer x y pin_width pin_height
+    if {[get_ports -quiet $name] eq ""} {
+        error "pin table: $name is no port of the design"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $pin_width $pin_height]
+    lappend placed $name
 }
+close $table
 
-set_io_pin_constraint -pin_names [get_ports {apb_* scan_*}] -region left:*
-
-# Pins on the north edge keep clear of the M5 strap pairs of the power grid, which reach the
-# die's edge and would crowd the wire into a pin beside them.
-set strap_offset 2.0                                     ;# as in the power grid
-set strap_pitch 10.8
-set excluded {}
-for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
-    lappend excluded -exclude [format "top:%.3f-%.3f" [expr {$x - 0.3}] [expr {$x + 0.6}]]
+set unplaced {}
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {[$term getSigType] ne "SIGNAL" || [regexp {^code_out\[|^dac_clk$} $name]} continue
+    if {[lsearch -exact $placed $name] < 0} {
+        lappend unplaced $name
+    }
 }
-place_pins -hor_layers M4 -ver_layers M5 {*}$excluded
+if {[llength $unplaced]} {
+    error "pin table: [llength $unplaced] ports have no place, such as [lindex $unplaced 0]"
+}
+puts "pins        [llength $placed] placed as at the RTL freeze"
 
 save_stage
