@@ -221,10 +221,10 @@ shift at 100 MHz on both clock ports.
      - 32
      - 32
    * - die of ``denc_top``
-     - 863.298 x 130.680 um at the first pass, not frozen
+     - 863.298 x 130.680 um, frozen at the RTL freeze
      - 769.986 x 115.830 um
    * - die of ``denc_tile``
-     - 96.660 x 69.660 um at the first pass, not frozen
+     - 96.660 x 69.660 um, frozen at the RTL freeze
      - 84.996 x 61.290 um
 
 A word captured at edge n gives its code at edge n+18+D (n+15+D in release 1.5). The events of
@@ -277,14 +277,14 @@ The design plan (Speed grade 1.25 GHz) derives the tile's budgets.
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The macro's outline and pin places change in release 2.0. The die of 863.298 x 130.680 um is that
-of the first 0.8 ns floorplan, derived from the netlist at 52% utilization, and not the frozen
-outline. The outline is derived again until the RTL freeze of release 2.0 fixes it, so the LEF to
-integrate is the release's, not that of a working build.
+The macro's outline and pin places change in release 2.0. The first full pass at 0.8 ns derived
+the die of 863.298 x 130.680 um from the netlist at 52% utilization, and the RTL freeze of
+release 2.0 fixes it with the pins as that pass placed them. The LEF to integrate is still the
+release's, since closure may move no pin but can change the abstract's obstructions.
 
 The pins keep their edges. ``code_out`` lies on the south edge in tile order, each bit under the
-tile pin that drives it, and ``dac_clk`` in the middle of the north edge. The other signal pins
-are placed at each build within regions:
+tile pin that drives it, and ``dac_clk`` in the middle of the north edge. The first full pass
+placed the other signal pins within regions, and from the freeze they keep those places:
 
 - ``dac_rst_n`` within 20 um of ``dac_clk``,
 - each channel's ``smp_data`` and ``smp_valid`` on the north edge within 60 um of the centre of

@@ -950,8 +950,31 @@ Release 1.3 stays buildable from its own commit, 7c924e7. Release 1.5 keeps the 
 frozen and changes the function by patches on a copy of it (Configuration lock in release 1.5).
 
 Release 2.0 changes the RTL for timing at 0.8 ns and folds the lock of 1.5 into the register
-file (Speed grade 1.25 GHz). Its RTL is not frozen yet. The freeze follows the first full pass
-of both levels and fixes the outlines, and neither is recorded in this document so far.
+file (Speed grade 1.25 GHz). Its RTL is frozen as of commit 981727d, the last RTL change, after
+the first full pass of both levels (run record "First full pass at 0.8 ns"). On that RTL the top
+bench and ``tile_unit_tb`` pass every run, the top's coverage check, whose design holds the
+tile's RTL too, reads 100% of lines and branches, and the top's mutants check passes. The locked ``denc_tile_tb`` still models 16
+stages (design review, G1). The freeze also fixes the outlines and the top's pins as the first
+pass placed them (commit cf54d2f):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - core
+     - goal for ``die_area_um2``
+   * - ``denc_tile``
+     - 96.660 x 69.660 um
+     - 94.500 x 67.500 um, 250 rows of 1,750 sites
+     - 6,733.3 um2
+   * - ``denc_top``
+     - 863.298 x 130.680 um
+     - 863.298 x 130.140 um, 482 rows
+     - 112,815.8 um2
+
+These areas are the goals that the specification's limits take once the freeze is reviewed. A
+floorplan stops when its cells would need more than a point over the planned utilization.
 
 Port budgets
 ------------
