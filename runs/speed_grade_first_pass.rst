@@ -175,6 +175,22 @@ in those two cells and the wire. The slew at the tile pin is then 185 ps against
 lengthens the tile's setup time by 5 ps, and the tile's clock arrives 8 ps earlier in the flow.
 Sign-off's launch clock, 9 ps later, takes back part of the sum. The exchange group reads 5.5 ps better in the flow, within the 10 ps bound.
 
+Carried items
+-------------
+
+The two items that release 1.5 left for a base-layer release were looked at again:
+
+- The 516 ``smp_*`` input registers now sit at the mean clock arrival (242.5 ps against the
+  mean of 242.0 ps at FF, from 235.7 to 251.9 ps), where 1.5 clocked some 31 ps late. Without
+  hold cells their hold slack is still -49.4 to -15.5 ps (mean -37.8 ps): with the
+  specification's least input delay of 0 at the mean arrival, the input buffer alone does not
+  cover the register's hold time, the 10 ps uncertainty and the late derate of the capture clock.
+  The 1,023 hold cells (40.9 to 64.2 ps on a path) follow from that budget. A negative skew on
+  these registers would cut them, but their setup slack is +2.2 ps, so it stays as it is.
+- No top spare cluster lies in the ``code_out`` strip any more: all 20 clusters sit north of
+  the tile row (``make check-spare-distance``). The largest distance from a logic cell to a
+  spare cell is 85.9 um, from a scan input buffer on the west edge, as in 1.5.
+
 Not run or still open
 ---------------------
 
@@ -183,7 +199,7 @@ Not run or still open
   straps are not yet judged against S1's cut of 15%.
 - The global route's overflow at the top (above).
 - Tile hold at +3.8 ps is under the flow's aim of +5 ps. Top setup at +2.2 ps rests on
-  ``smp_data`` into the input registers, whose hold needed 1,023 hold cells (1.5: 973).
+  ``smp_data`` into the input registers behind their hold cells (above).
 - The hand-off set, the test patterns and the tile's mutants (G1).
 - Placement and repair still price power by a full-load run at 1.0 ns. The activity scales by the
   clock alone, so the weights keep their ratios.
