@@ -59,7 +59,7 @@ set halo_x [expr {$channel / 2}]
 set halo_y [expr {4 * $row_height}]
 set strip_height [expr {20 * $row_height}]              ;# code_out buffers under the row
 set feeder_gap 30.0                                      ;# between the SRAMs of a pair
-set input_room 10.0                                      ;# input registers beside and below the SRAMs
+set input_room 10.0                                      ;# input registers above the SRAMs
 set utilization 0.52
 # The code_out pins line the south edge on M5 and keep the grid's M5 straps off its lowest half
 # micron, so a rail on the die's edge would meet the grid only in the channels between tiles
@@ -120,11 +120,9 @@ dict for {tile inst} $tiles {
 
 # SRAM PAIRS
 
-# The west SRAM is mirrored so that both pin edges face the feeder between them. The pairs lie
-# against the north edge: centred in the strip, at 0.8 ns, they left 148 tracks of overflow at
-# global route in the band under them, at their outer edges, and 55 against the north edge.
+# The west SRAM is mirrored so that both pin edges face the feeder between them.
 set north_bottom [expr {$row_top + $halo_y}]
-set sram_y [expr {$north_bottom + floor(($core_top - $halo_y - $north_bottom - $sram_height) / $row_height) * $row_height}]
+set sram_y [expr {$north_bottom + floor(($core_top - $north_bottom - $sram_height) / 2 / $row_height) * $row_height}]
 set pair_centers {}
 dict for {channel_index pair} $srams {
     set west_tile [dict get $tiles [expr {2 * $channel_index}]]

@@ -42,9 +42,7 @@ foreach pattern {*/rclk */dac_clk} {
 # APB REGISTER GROUPS
 # Each register group of the register file has a clock gate of its own, and single flops such as
 # the synchronizers are left out. The WEIGHT(c) groups must be clocked like the others: their
-# mean arrival lies within the spread of the other groups' means, widened by the 10 ps of hold
-# uncertainty. A group on a branch of its own lies tens of ps away. At 0.8 ns the groups spread
-# over 5 ps, and the WEIGHT groups, nearest the channels, lay up to 2.7 ps past the others.
+# mean arrival lies within the spread of the other groups' means.
 
 if {[info exists ::clock_tree_built]} {
     set groups {}
@@ -70,8 +68,8 @@ if {[info exists ::clock_tree_built]} {
     if {[dict size $weights] != 4 || [llength $others] < 4} {
         error "APB groups: [dict size $weights] WEIGHT groups and [llength $others] others found"
     }
-    set low [expr {[tcl::mathfunc::min {*}$others] - 10.0}]
-    set high [expr {[tcl::mathfunc::max {*}$others] + 10.0}]
+    set low [tcl::mathfunc::min {*}$others]
+    set high [tcl::mathfunc::max {*}$others]
     dict for {group mean} $weights {
         if {$mean < $low || $mean > $high} {
             error [format "APB groups: %s clocked at %.1f ps, outside %.1f to %.1f ps of the others" \
