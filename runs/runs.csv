@@ -127,3 +127,5 @@ top-first-pass-0p8,7d28886,denc_top,signoff,0.002,0.000,0.007,148,0,3462.2,"26 p
 top-flat-0p8,7d28886,denc_top,flat,0.0021,,0.0070,,,,"func SS setup, FF hold; shift SS setup +4.636 ns"
 power-0p8,7d28886,all,power,,,,,,,"full-load window 187.79 mW of cells (tiles 165.86, top 21.94) + 30 mW SRAMs; idle 2.1%, two of four 52.3%"
 ci-0p8-first,7d28886,all,ci,,,,,,,"CI from a clean clone with an empty HOME: exit 0 in 498 s"
+freeze-rebuild-0p8,cf54d2f,all,signoff,0.002,0.000,0.004,148,0,,"make signoff from the frozen floorplans: every sign-off figure of the first pass again, both levels"
+top-sram-north-trial,9a846c3,denc_top,signoff,-0.055,,0.005,55,0,3455.8,"SRAM pairs against the north edge: overflow 148 to 55 tracks, smp_data setup -54.9 ps (68 endpoints); reverted at 28e1477"

@@ -175,6 +175,36 @@ in those two cells and the wire. The slew at the tile pin is then 185 ps against
 lengthens the tile's setup time by 5 ps, and the tile's clock arrives 8 ps earlier in the flow.
 Sign-off's launch clock, 9 ps later, takes back part of the sum. The exchange group reads 5.5 ps better in the flow, within the 10 ps bound.
 
+RTL freeze and a trial on the SRAM pairs
+----------------------------------------
+
+At the RTL freeze (commit cf54d2f) both floorplans take the outlines of this pass as fixed
+numbers, and the top's pins come from a table written from this pass's routed DEF. ``make
+signoff`` from the frozen floorplans gave every sign-off figure of this pass again, equal to
+the last digit at both levels.
+
+The global route's overflow lay in the band between the tile row and the SRAM pairs of
+channels 1 and 2, at the pairs' outer edges (y from 70 to 90 um). We placed the pairs against
+the north edge instead of in the middle of the strip (commit 9a846c3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM pairs
+     - overflow after global route
+     - top setup at SS, sign-off
+   * - middle of the north strip
+     - 148 tracks, tightest area 108%
+     - +2.2 ps
+   * - against the north edge
+     - 55 tracks, tightest area 103%
+     - -54.9 ps, ``smp_data[136]`` into ``input_word[8]``, 68 endpoints
+
+The input registers of the samples then lie below the SRAMs, away from the frozen north pins,
+and their paths no longer fit the 270 ps that the input budget leaves. The trial was reverted
+(commit 28e1477). The remaining overflow sits in the band just above the tile row, where the
+channels' registers feed the tiles' north pins, and is left to closure.
+
 Carried items
 -------------
 
@@ -197,7 +227,8 @@ Not run or still open
 - Sign-off's power and IR at the top, and with them the project's IR-sum check, which fails for
   want of the top's figure. The top's drop at 1.25 GHz is not known, so the denser M8 and M9
   straps are not yet judged against S1's cut of 15%.
-- The global route's overflow at the top (above).
+- The global route's overflow at the top (above), which the trial with the SRAM pairs did not
+  clear.
 - Tile hold at +3.8 ps is under the flow's aim of +5 ps. Top setup at +2.2 ps rests on
   ``smp_data`` into the input registers behind their hold cells (above).
 - The hand-off set, the test patterns and the tile's mutants (G1).
