@@ -215,19 +215,24 @@ $(TILE_HOLD_CELLS)/func_%.rpt: flow/denc_tile/hold_cells.tcl flow/denc_tile/open
 	  $(LAYOUT) -log $(@D)/func_$*.log flow/denc_tile/hold_cells.tcl
 
 # FLOW AGAINST SIGN-OFF
-# Worst setup slack at SS by group of endpoints on the final database, on the flow's own
-# extraction, against the record of the tile's sign-off run.
+# Worst slack by group of endpoints on the final database, on the flow's own extraction,
+# against the record of the tile's sign-off run: setup at SS and hold at FF.
 
 TILE_GROUPS := $(TILE)/group_slack
+group_delay = $(if $(filter FF,$(1)),min,max)
 
-$(TILE_GROUPS)/flow_SS.txt: flow/denc_tile/group_slack.tcl FORCE
+$(TILE_GROUPS)/flow_%.txt: flow/denc_tile/group_slack.tcl FORCE
 	@mkdir -p $(@D)
-	STAGE=group_slack PREVIOUS=$(TILE_FINAL).odb GROUP_REPORT=$@ \
-	  $(LAYOUT) -log $(@D)/flow_SS.log flow/denc_tile/group_slack.tcl
+	STAGE=group_slack PREVIOUS=$(TILE_FINAL).odb CORNER=$* DELAY=$(call group_delay,$*) GROUP_REPORT=$@ \
+	  SIGNOFF_TIMING=$(BUILD)/signoff/denc_tile/timing/func/$*/sta.tsv SIGNOFF_REFERENCE_SDC=$(@D)/references_$*.sdc \
+	  $(LAYOUT) -log $(@D)/flow_$*.log flow/denc_tile/group_slack.tcl
 
-tile-group-slack: $(TILE_GROUPS)/flow_SS.txt flow/common/group_slack.py
-	python3 flow/common/group_slack.py denc_tile $< $(BUILD)/signoff/denc_tile/timing/func/SS/sta.tsv \
-	  | tee $(TILE_GROUPS)/compare_SS.txt
+tile-group-slack: $(TILE_GROUPS)/flow_SS.txt $(TILE_GROUPS)/flow_FF.txt flow/common/group_slack.py
+	for corner in SS FF; do \
+	  python3 flow/common/group_slack.py denc_tile $$([ $$corner = FF ] && echo min || echo max) \
+	    $(TILE_GROUPS)/flow_$$corner.txt $(BUILD)/signoff/denc_tile/timing/func/$$corner/sta.tsv \
+	    | tee $(TILE_GROUPS)/compare_$$corner.txt || exit 1; \
+	done
 
 # TARGETS
 

@@ -237,20 +237,23 @@ $(TOP_HOLD_CELLS)/func_%.rpt: flow/denc_top/hold_cells.tcl flow/denc_top/open_si
 	  $(LAYOUT) -log $(@D)/func_$*.log flow/denc_top/hold_cells.tcl
 
 # FLOW AGAINST SIGN-OFF
-# Worst setup slack at SS by group of endpoints on the final database, on the flow's own
-# extraction, against the record of the top's sign-off run.
+# Worst slack by group of endpoints on the final database, on the flow's own extraction,
+# against the record of the top's sign-off run: setup at SS and hold at FF.
 
 TOP_GROUPS := $(BUILD)/$(TOP_LEVEL)/group_slack
 
-$(TOP_GROUPS)/flow_SS.txt: flow/denc_top/group_slack.tcl FORCE
+$(TOP_GROUPS)/flow_%.txt: flow/denc_top/group_slack.tcl FORCE
 	@mkdir -p $(@D)
-	STAGE=group_slack PREVIOUS=$(TOP_RELEASED).odb $(call top_environment,SS) \
-	  SIGNOFF_TIMING=$(TOP_SIGNOFF)/timing/func/SS/sta.tsv SIGNOFF_REFERENCE_SDC=$(@D)/references_SS.sdc \
-	  GROUP_REPORT=$@ $(LAYOUT) -log $(@D)/flow_SS.log flow/denc_top/group_slack.tcl
+	STAGE=group_slack PREVIOUS=$(TOP_RELEASED).odb $(call top_environment,$*) DELAY=$(call group_delay,$*) \
+	  SIGNOFF_TIMING=$(TOP_SIGNOFF)/timing/func/$*/sta.tsv SIGNOFF_REFERENCE_SDC=$(@D)/references_$*.sdc \
+	  GROUP_REPORT=$@ $(LAYOUT) -log $(@D)/flow_$*.log flow/denc_top/group_slack.tcl
 
-top-group-slack: $(TOP_GROUPS)/flow_SS.txt flow/common/group_slack.py
-	python3 flow/common/group_slack.py denc_top $< $(TOP_SIGNOFF)/timing/func/SS/sta.tsv \
-	  | tee $(TOP_GROUPS)/compare_SS.txt
+top-group-slack: $(TOP_GROUPS)/flow_SS.txt $(TOP_GROUPS)/flow_FF.txt flow/common/group_slack.py
+	for corner in SS FF; do \
+	  python3 flow/common/group_slack.py denc_top $$([ $$corner = FF ] && echo min || echo max) \
+	    $(TOP_GROUPS)/flow_$$corner.txt $(TOP_SIGNOFF)/timing/func/$$corner/sta.tsv \
+	    | tee $(TOP_GROUPS)/compare_$$corner.txt || exit 1; \
+	done
 
 # TARGETS
 

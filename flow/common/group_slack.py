@@ -11,6 +11,8 @@ GROUPS = {
         ("counts", r"^glitch\[.*/D$"),
         ("code", r"^code_q.*/D$"),
         ("registers", r"/D$"),
+        ("code_out", r"^code_out\["),
+        ("exchange_out", r"^x[ew]_code_out\["),
     ],
     "denc_top": [
         ("feed_window", r"\.u_tile/feed_window\["),
@@ -20,6 +22,8 @@ GROUPS = {
         ("sram_write", r"\.u_macro/w\w*_in"),
         ("sram_read", r"\.u_macro/r\w*_in"),
         ("registers", r"/D$"),
+        ("code_out", r"^code_out\["),
+        ("apb_out", r"^apb_p\w*(\[|$)"),
     ],
 }
 
@@ -35,14 +39,17 @@ def read_flow(path):
     return groups
 
 
-def read_signoff(path, groups):
-    """Worst setup slack of each group from sign-off's record of every endpoint, in ps."""
+CHECKS = {"max": ("setup", "output setup"), "min": ("hold", "output hold")}
+
+
+def read_signoff(path, groups, delay):
+    """Worst slack of each group from sign-off's record of every endpoint, in ps."""
     worst = {}
     rows = 0
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
-            if fields[0] != "slack" or fields[1:3] != ["max", "setup"]:
+            if fields[0] != "slack" or fields[1] != delay or fields[2] not in CHECKS[delay]:
                 continue
             if len(fields) < 6:
                 sys.exit(f"{path}:{number}: cannot read '{line.rstrip()}'")
@@ -53,13 +60,14 @@ def read_signoff(path, groups):
                 if re.search(pattern, endpoint) and (name not in worst or slack < worst[name][0]):
                     worst[name] = (slack, endpoint)
     if not rows:
-        sys.exit(f"{path}: no setup slack recorded")
+        sys.exit(f"{path}: no {delay} slack recorded")
     return worst
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Worst setup slack by group, flow against sign-off.")
+    parser = argparse.ArgumentParser(description="Worst slack by group, flow against sign-off.")
     parser.add_argument("level", choices=sorted(GROUPS))
+    parser.add_argument("delay", choices=sorted(CHECKS), help="max for setup, min for hold")
     parser.add_argument("flow")
     parser.add_argument("signoff", help="sign-off's timing record of the same mode and corner")
     parser.add_argument("--gap", type=float, default=10.0, help="ps; larger gaps are marked")
@@ -67,7 +75,7 @@ def main():
 
     groups = GROUPS[arguments.level]
     flow = read_flow(arguments.flow)
-    signoff = read_signoff(arguments.signoff, groups)
+    signoff = read_signoff(arguments.signoff, groups, arguments.delay)
     names = [name for name, _ in groups]
     for source, found in (("flow", flow), ("sign-off", signoff)):
         missing = [name for name in names if name not in found]

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] signoff_references.tcl]
 
 # WIRES AND CONSTRAINTS
-# The flow's own extraction at SS, with the port budgets counted from sign-off's reference
+# The flow's own extraction at one corner, with the port budgets counted from sign-off's reference
 # registers, so that the groups differ by the wires alone.
 
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -31,11 +31,13 @@ set groups [list \
     exchange [concat [pins_of $tiles xe_code_in*] [pins_of $tiles xw_code_in*]] \
     sram_write [pins_of $srams w*_in*] \
     sram_read [pins_of $srams r*_in*] \
-    registers [all_registers -data_pins]]
+    registers [all_registers -data_pins] \
+    code_out [get_ports {code_out[*]}] \
+    apb_out [get_ports -filter "direction == output" apb_p*]]
 
 set report [open $::env(GROUP_REPORT) w]
 foreach {group pins} $groups {
-    set path [lindex [find_timing_paths -path_delay max -sort_by_slack -to $pins] 0]
+    set path [lindex [find_timing_paths -path_delay $::env(DELAY) -sort_by_slack -to $pins] 0]
     if {$path eq ""} {
         error "no path in group $group"
     }
