@@ -478,7 +478,8 @@ table, and the fixes are in the design plan (Speed grade 1.25 GHz). The states b
      - open: the APB error run passes at ``+period_ns=1.0``. Sign-off's power check allows no
        clock faster than the SDC's, so at the first full pass it judged neither the top's
        power nor its drop (``signoff/pending``). The project's power runs at 0.8 ns stand in
-       for the power, and nothing stands in for the top's drop
+       for the power, and nothing stands in for the top's drop. The faster ``apb_clk`` adds at
+       most 0.25 mW to them (0.14% of full load), since the APB is idle over the windows
    * - G3
      - Trial synthesis of the tile at 0.8 ns put the worst path on unestimated wires at
        ``dac_rst_n`` into the code register, through the hold select ahead of the six-bit

@@ -191,6 +191,38 @@ APB transfers.
 The lock's cells (blue) in spare cluster 18 among the register file's cells, with the two cells
 whose input pins moved (orange) and the other clusters (red).
 
+Flat timing in shift
+--------------------
+
+The worst setup of flat timing in shift falls from +188.0 to +104.0 ps with the ECO. We rebuilt
+release 1.5 from a clean clone of a015d56 (every input equal to 2175ffe), which signed off the
+tile, the 1.4 top and the ECO again, and read both flat reports in shift at SS
+(``build/denc_top/flat/shift_SS.rpt`` and ``build/denc_top_config_lock/flat/shift_SS.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - 1.4 top
+     - ECO
+   * - ``u_register_file.coef[6].value[9]`` to ``chan[2].u_channel.restart_q``, under the
+       640 ps ``set_max_delay`` of the crossing
+     - +188.0 ps
+     - +188.0 ps
+   * - ``apb_paddr[4]`` to ``apb_prdata[0]``, the APB read of bit 0
+     - +198.0 ps
+     - +104.0 ps
+
+In 1.4 the worst path in shift is the crossing into ``restart_q``, since the ``dac_clk`` paths
+have 10 ns there. The ECO routes bit 0 of the read data through the spare AO221
+(``spare_c18_15``, 52.8 ps) and the spare buffer behind it (``spare_c18_18``, 73.9 ps), which
+takes the APB read from +198.0 to +104.0 ps, below the crossing. The same path is the ECO top's
+worst in sign-off's shift timing, at +153.7 ps. Flat timing counts the APB budgets from
+sign-off's reference register, ``u_register_file.coef[11].value[9]``, with the late derate on
+its launch clock (364.1 ps) and the early derate on its capture clock (314.6 ps) and no credit
+for their common path. Those 49.5 ps are the gap to sign-off's +153.7 ps, where the budgets
+count from the mean clock arrival.
+
 Not checked
 -----------
 

@@ -134,6 +134,12 @@ parasitics (``make check-power-ratios``, runs at ``+period_ns=0.8``):
      - 52.3%
      - 52.5%
 
+The bench's fixed ratio runs ``apb_clk`` at 8 ns in these runs, 25% faster than its 10 ns. Over
+the windows the APB is idle and the register groups' clock gates are closed, so the faster clock
+reaches only the ungated part of the ``apb_clk`` tree and the synchronizers. Both lie within the
+top's own clock and sequential power of the idle window (1.01 and 0.26 mW), so the faster clock
+adds at most a fifth of that, 0.25 mW: 0.14% of full load, and 0.1 point on the idle ratio.
+
 The standard-cell power rises by 62%, not the 40 to 45% of the plan. The clock alone gives 25%,
 and the tile's registers rose from 3,293 to 4,720 (43%), most of them clocked in every cycle of
 full load. The SRAMs add 30 mW (eight at 3.75 mW).
