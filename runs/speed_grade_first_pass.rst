@@ -88,6 +88,11 @@ Results
      -
      - setup +181.0 ps (write data, SS), hold +13.2 ps (write data, FF)
      - +221.6, +10.2 ps
+   * - ``dac_rst_n`` of the eight tiles, from the channels' ``tile_rst_n`` registers, against
+       the tile's 300 ps budget
+     -
+     - setup +205.4 ps (``tiles[7]``), hold +70.2 ps (``tiles[6]``)
+     -
    * - static IR drop
      - 0.82% (limit 1%)
      - not judged
@@ -147,39 +152,86 @@ full load. The SRAMs add 30 mW (eight at 3.75 mW).
 Flow against sign-off
 ---------------------
 
-Worst setup slack at SS by group of endpoints, on the flow's own extraction of the final
-database and in sign-off's timing record (``make tile-group-slack``, ``make top-group-slack``).
-The top's flow session takes sign-off's reference registers, so the groups differ by wires and
-delay calculation alone.
-
-::
+Worst slack by group of endpoints, setup at SS and hold at FF, on the flow's own extraction of
+the final database against sign-off's timing record of every endpoint (``make
+tile-group-slack``, ``make top-group-slack``, run again on the freeze rebuild). The flow's
+sessions take sign-off's reference registers, so that the port budgets count from the same
+register. Tile, setup then hold::
 
     group          flow  sign-off     gap  endpoint at sign-off
     equalizer      24.8      29.1    -4.3  lane[1].lower.u_lane.middle_q[99]$_DFF_P_/D
     offset         31.2      36.3    -5.1  offset_q[53]$_DFF_P_/D
-    encoder       172.6     177.8    -5.2  encoder_unary_q[50]$_SDFF_PP0_/D
+    encoder       172.2     177.8    -5.6  encoder_unary_q[50]$_SDFF_PP0_/D
     counts         29.8      35.4    -5.6  glitch[2].u_glitch.correction[0]$_DFF_P_/D
-    code           85.4      89.1    -3.7  code_q[295]$_SDFF_PP0_/D
+    code           84.9      89.1    -4.2  code_q[295]$_SDFF_PP0_/D
+    registers      24.8      29.1    -4.3  lane[1].lower.u_lane.middle_q[99]$_DFF_P_/D
+    code_out       97.8     123.0   -25.2  code_out[6]  over
+    exchange_out     32.4      48.5   -16.1  xe_code_out[36]  over
 
     group          flow  sign-off     gap  endpoint at sign-off
-    feed_window   249.6     251.8    -2.2  tiles[3].u_tile/feed_window[138]
+    equalizer      17.9      17.3     0.6  lane[3].upper.u_lane.product_q[82]$_DFF_P_/D
+    offset         25.8      25.1     0.7  offset_q[37]$_DFF_P_/D
+    encoder        22.7      22.3     0.4  encoder_value_q[2]$_SDFF_PP0_/D
+    counts          8.1       7.9     0.2  glitch[0].u_glitch.rise_level_q[40]$_DFF_P_/D
+    code           18.9      18.2     0.7  code_q[161]$_SDFF_PP0_/D
+    registers       7.2       3.8     3.4  partner_q[37]$_DFF_P_/D
+    code_out       16.6      31.4   -14.8  code_out[235]  over
+    exchange_out     43.6      52.9    -9.3  xe_code_out[54]
+
+Top, setup then hold::
+
+    group          flow  sign-off     gap  endpoint at sign-off
+    feed_window    249.6     251.8    -2.2  tiles[3].u_tile/feed_window[138]
     ctl            93.6     100.4    -6.8  tiles[2].u_tile/ctl_hold
     cfg            65.8     103.0   -37.2  tiles[7].u_tile/cfg_coef[140]  over
     exchange      324.5     319.0     5.5  tiles[5].u_tile/xw_code_in[16]
     sram_write    176.3     180.9    -4.6  chan[1].u_channel.u_feeder.u_sram_west.u_macro/wdata_in[21]
     sram_read     196.9     200.5    -3.6  chan[0].u_channel.u_feeder.u_sram_east.u_macro/ren_in
     registers       5.4       2.2     3.2  chan[2].u_channel.u_feeder.input_word[58]$_DFF_P_/D
+    code_out      210.6     262.0   -51.4  code_out[2230]  over
+    apb_out       161.2     200.4   -39.2  apb_prdata[0]  over
 
-The flow reads every group 2 to 7 ps worse than sign-off, except the top's ``cfg`` group. Its
-worst path in the flow ends at ``tiles[0].u_tile/cfg_coef[51]`` at +65.8 ps, where sign-off
-reads +107.8 ps. We timed that path again in the project's own session on sign-off's SPEF
-(``flow/denc_top/open_signoff.tcl``), which gave +107.6 ps, so the gap lies in the wires. The
-path runs through a delay cell from the hold repair and a buffer driving the wire over the tile
-(``load_slew13299``). The flow extracts 19.3 fF on that wire where sign-off has 15.5 fF, and
-9.4 fF where it has 8.0 fF ahead of it, so the data path is 37 ps slower in the flow, most of it
-in those two cells and the wire. The slew at the tile pin is then 185 ps against 152 ps, which
-lengthens the tile's setup time by 5 ps, and the tile's clock arrives 8 ps earlier in the flow.
-Sign-off's launch clock, 9 ps later, takes back part of the sum. The exchange group reads 5.5 ps better in the flow, within the 10 ps bound.
+    group          flow  sign-off     gap  endpoint at sign-off
+    feed_window     45.8      43.5     2.3  tiles[7].u_tile/feed_window[35]
+    ctl            62.1      64.4    -2.3  tiles[1].u_tile/ctl_mode[1]
+    cfg            57.6      56.6     1.0  tiles[3].u_tile/cfg_coef[88]
+    exchange       49.6      52.4    -2.8  tiles[3].u_tile/xw_code_in[62]
+    sram_write     14.4      13.2     1.2  chan[1].u_channel.u_feeder.u_sram_east.u_macro/wdata_in[15]
+    sram_read      13.6      12.6     1.0  chan[2].u_channel.u_feeder.u_sram_west.u_macro/raddr_in[3]
+    registers       9.2       7.2     2.0  chan[0].u_channel.u_feeder.input_word[82]$_DFF_P_/D
+    code_out       17.9      21.7    -3.8  code_out[851]
+    apb_out        93.6      89.2     4.4  apb_pready
+
+Inside both levels the flow reads setup 2 to 7 ps worse than sign-off, and hold within 3.4 ps,
+in either direction. Four gaps pass 10 ps:
+
+- The top's ``cfg`` group, setup, -37.2 ps. Its worst path in the flow ends at
+  ``tiles[0].u_tile/cfg_coef[51]`` at +65.8 ps, where sign-off reads +107.8 ps. Timed again in
+  the project's own session on sign-off's SPEF (``flow/denc_top/open_signoff.tcl``) it reads
+  +107.6 ps, so the gap lies in the wires. The path runs through a delay cell from the hold
+  repair and a buffer driving the wire over the tile (``load_slew13299``). The flow extracts
+  19.3 fF on that wire where sign-off has 15.5 fF, and 9.4 fF where it has 8.0 fF ahead of it,
+  so the data path is 37 ps slower in the flow, most of it in those two cells and the wire. The
+  slew at the tile pin is then 185 ps against 152 ps, which lengthens the tile's setup time by
+  5 ps, and the tile's clock arrives 8 ps earlier in the flow. Sign-off's launch clock, 9 ps
+  later, takes back part of the sum.
+- The output ports in setup: the tile's ``code_out`` (-25.2 ps) and exchange outputs
+  (-16.1 ps), the top's ``code_out`` (-51.4 ps) and APB outputs (-39.2 ps), and the tile's
+  ``code_out`` in hold (-14.8 ps). The wires are not the cause. On sign-off's SPEF, in the
+  project's session with the same reference register, the top's ``code_out[2230]`` reads
+  +213.0 ps against the flow's +210.6 ps and sign-off's +262.0 ps, and the tile's
+  ``code_out[6]`` arrives within 1 ps on both sets of wires. The gap lies in where the budget is
+  anchored. The flow counts it from the reference register's own clock path, derated early at
+  capture, with only that register's common path as credit (7 ps for ``code_out[2230]``).
+  Sign-off counts it from the mean clock arrival. The lock ECO's run record found the same
+  49.5 ps on the APB read of release 1.5.
+
+Every gap above 10 ps leaves the flow pessimistic, so the flow's aims stay as they are until
+closure: setup 10 ps in the tile and 30 ps at the top, hold 5 ps with 2 ps (tile) and 4 ps (top)
+for the extraction. One gap runs the other way: the tile's hold at ``partner_q`` from
+``xe_code_in`` reads 3.4 ps better in the flow than at sign-off, over the tile's 2 ps
+extraction margin, which is why the tile's hold ended at +3.8 ps. Closure raises that margin to
+4 ps.
 
 RTL freeze and a trial on the SRAM pairs
 ----------------------------------------

@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] signoff_references.tcl]
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 read_sdc_with_signoff_references $::env(TOP_SDC) $::env(SIGNOFF_TIMING) $::env(SIGNOFF_REFERENCE_SDC)
 set_propagated_clock [all_clocks]
+count_output_hold_from_early_arrival
 
 # GROUPS
 # By endpoint, as flow/common/group_slack.py groups sign-off's record.
