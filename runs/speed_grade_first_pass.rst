@@ -4,7 +4,7 @@ First full pass at 0.8 ns
 We took both levels from the sources through synthesis, floorplan, placement, scan, clock
 trees, route, fill, GDS and the whole sign-off at 0.8 ns, then ran the views, flat timing, the
 hold-cell and SRAM reports and the project's checks. Every figure below comes from these runs on
-the inputs of commit 7d28886, at four threads. The hand-off set was not built.
+the inputs of commit 7d28886, at four threads.
 
 Tile
 ----
@@ -289,7 +289,8 @@ Not run or still open
   clear.
 - Tile hold at +3.8 ps is under the flow's aim of +5 ps. Top setup at +2.2 ps rests on
   ``smp_data`` into the input registers behind their hold cells (above).
-- The hand-off set, the test patterns and the tile's mutants (G1).
+- The test patterns and the tile's mutants (G1). The hand-off set was built on the freeze
+  rebuild (``make handoff``), and its LEF, port timing and reference register checks pass.
 - Placement and repair still price power by a full-load run at 1.0 ns. The activity scales by the
   clock alone, so the weights keep their ratios.
 

@@ -26,8 +26,13 @@ their first full pass at 0.8 ns, at commit 7d28886 (run record "First full pass 
   `dac_clk` periods, which is 8 ns at 0.8 ns, so sign-off cannot judge the top's power and drop.
 - Both levels route without violations, but the top's global route still leaves 148 tracks of
   overflow north of the tile row.
-- The outlines are the first pass's: tile 96.66 x 69.66 um, top 863.298 x 130.680 um. The RTL
-  is not frozen yet.
+- The RTL is frozen, with the outlines and pins of the first pass (commit cf54d2f): tile
+  96.66 x 69.66 um (6,733.3 um2), top 863.298 x 130.680 um (112,815.8 um2). `make signoff`
+  from the frozen floorplans gave every sign-off figure of the first pass again, and the
+  hand-off set in `build/handoff/` passes its checks.
+- The flow reads register paths within 7 ps of sign-off. Every gap over 10 ps leaves the flow
+  pessimistic: one wire at the top, and the output ports, where the budget is anchored
+  differently.
 
 `signoff/pending` lists every open item. Closure and release 2.0 come next.
 
@@ -66,7 +71,7 @@ The make targets in the last column are those of release 1.5's commit.
 | hand-off reference registers | within 5 ps of sign-off's mean | `dac_clk` -0.1 ps at SS (1.4 release: +23.3 ps) | +23.3 ps | `make check-handoff-references` |
 | hand-off views against the layout | LEF equal to the DEF, Liberty within 5% or 0.5% of the period of flat timing | both pass at SS and FF | both pass | `make check-handoff-lef`, `make check-handoff-timing` |
 
-### Speed grade 1.25 GHz, first full pass (commit 7d28886)
+### Speed grade 1.25 GHz, first full pass (commit 7d28886, again at the freeze, cf54d2f)
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
@@ -95,13 +100,16 @@ view are estimates.
 - The top's power and IR drop are not judged by sign-off (the locked bench's `apb_clk` at
   8 ns), so the top's drop at 1.25 GHz is unknown and the IR-sum check fails for want of it.
   The denser M8 and M9 straps are not yet judged against their aim of 15% less drop.
-- The top's global route leaves 148 tracks of overflow north of the tile row.
-- Tile hold is +3.8 ps against the flow's aim of +5 ps. Top setup is +2.2 ps, on the `smp_*`
+- The top's global route leaves 148 tracks of overflow just above the tile row. Moving the SRAM
+  pairs against the north edge cut it to 55 but failed `smp_*` setup, and was reverted.
+- Tile hold is +3.8 ps against the flow's aim of +5 ps: the flow reads the input hold at
+  `partner_q` 3.4 ps better than sign-off, over its 2 ps margin for extraction. Top setup is +2.2 ps, on the `smp_*`
   input registers, which need 1,023 hold cells (1.5: 973). The spare cluster in the `code_out`
   strip was not examined again.
 - Full-load power of the cells rose 62% over 1.5, against the plan's 40 to 45%.
-- The RTL is not frozen, the outlines are not yet goals of the locked limits, and the hand-off
-  set has not been built at 0.8 ns.
+- The frozen outlines are not yet goals of the specification's limits.
+- `make signoff` stops at the IR-sum check (above), after which `make handoff` builds the
+  hand-off set.
 
 ## What stays open in release 1.5
 
