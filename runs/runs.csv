@@ -130,3 +130,4 @@ ci-0p8-first,7d28886,all,ci,,,,,,,"CI from a clean clone with an empty HOME: exi
 freeze-rebuild-0p8,cf54d2f,all,signoff,0.002,0.000,0.004,148,0,,"make signoff from the frozen floorplans: every sign-off figure of the first pass again, both levels"
 top-sram-north-trial,9a846c3,denc_top,signoff,-0.055,,0.005,55,0,3455.8,"SRAM pairs against the north edge: overflow 148 to 55 tracks, smp_data setup -54.9 ps (68 endpoints); reverted at 28e1477"
 release-1.5-rebuild-flat,a015d56,denc_top,flat,0.104,,0.0063,,,,"rebuild of 1.5 for the ECO's flat shift path: tile, 1.4 top and ECO SIGNOFF PASS again; flat shift SS +188.0 (1.4, restart_q crossing) and +104.0 (ECO, apb_paddr[4] to apb_prdata[0])"
+ci-0p8-freeze,8b6cc1b,all,ci,,,,,,,"CI from a clean clone with an empty HOME after the RTL freeze and the records: exit 0 in 464 s"
