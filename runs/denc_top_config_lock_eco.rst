@@ -206,7 +206,7 @@ tile, the 1.4 top and the ECO again, and read both flat reports in shift at SS
      - 1.4 top
      - ECO
    * - ``u_register_file.coef[6].value[9]`` to ``chan[2].u_channel.restart_q``, under the
-       640 ps ``set_max_delay`` of the crossing
+       800 ps ``set_max_delay`` of the crossing
      - +188.0 ps
      - +188.0 ps
    * - ``apb_paddr[4]`` to ``apb_prdata[0]``, the APB read of bit 0
