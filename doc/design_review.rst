@@ -417,7 +417,7 @@ Release 2.0 speed grade
 
 Release 2.0 runs ``dac_clk`` at 1.25 GHz as a new build of both levels from re-pipelined
 sources. The review of its plan, which recomputed the budgets at 0.8 ns, found the fault S1
-below. Rows G1 to G4 are the grade's own findings from its first runs. The ids belong to this
+below. Rows G1 to G6 are the grade's own findings from its runs. The ids belong to this
 table, and the fixes are in the design plan (Speed grade 1.25 GHz). The states below come from the first full pass at 0.8 ns (run record "First full pass at
 0.8 ns").
 
@@ -502,6 +502,32 @@ table, and the fixes are in the design plan (Speed grade 1.25 GHz). The states b
      - No change yet. Closure looks for registers that need not switch in every cycle of full
        load, and the power ratios stay within their limits (idle 2.1%, two of four 52.3%).
      - ``make check-power-ratios`` at ``+period_ns=0.8``
+     - open
+
+   * - G5
+     - A COMMIT that is pending when ``dac_rst_n`` falls can be lost. The APB side ends the
+       handshake on ``ack_sync`` alone, while the dac reset clears ``commit_ack``, the shadow set
+       and ``cfg_valid``. A reset that falls after the acknowledge has reached ``ack_sync``
+       leaves the set at its defaults with ``commit_req`` already low, so STATUS reads 0x0 and
+       every channel stays muted. The same reset cuts ``commit_ack`` and ``cfg_valid`` to pulses
+       of one to three ``dac_clk`` cycles, which the 100 MHz synchronizers catch or miss by
+       where the edges fall.
+     - high
+     - The dac reset no longer clears the handshake (Commit). A commit that has loaded, or that
+       ended fewer than 32 ``dac_clk`` edges before, is kept through the reset (``cfg_keep``),
+       and one that has not loaded loads after it. LOADED comes from ``cfg_loaded``, which
+       changes only as the handshake moves. The APB reset reaches the dac domain through a
+       synchronizer and ends the handshake there.
+     - segments of ``test=dac_reset`` and ``test=apb_reset`` that fail on the old RTL; the
+       four-state reset check
+     - open
+   * - G6
+     - Flat timing in shift was recorded at +4,636 ps at SS, which the shift constraints cannot
+       give: the APB path from ``apb_paddr`` to ``apb_prdata`` has at most 970 ps, and the
+       crossings at most 640 ps.
+     - medium
+     - to be found from the shift report of flat timing
+     - ``make top-flat``, shift at SS
      - open
 
 Computing rise and fall from the 6-bit levels was considered and not taken. It is exact for

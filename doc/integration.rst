@@ -2,18 +2,19 @@ Integration notes
 =================
 
 ``denc_top`` is the digital encoder of a four-channel RF-sampling DAC, hardened in ASAP7 for a
-1.0 GHz ``dac_clk`` and delivered as a hard macro. Each channel takes eight 16-bit samples a
+1.25 GHz ``dac_clk`` and delivered as a hard macro. Each channel takes eight 16-bit samples a
 cycle, delays them by 0 to 127 cycles in an SRAM alignment buffer, equalizes the DAC's sinc
 droop with a 9-tap FIR and encodes every sample into a 77-bit segmented code for the analog DAC
-cores. The macro drives 32 code words (2,464 bits) a cycle, 16 cycles after their samples at
+cores. The macro drives 32 code words (2,464 bits) a cycle, 19 cycles after their samples at
 zero delay. It contains eight ``denc_tile`` hard macros in a row along its south edge, two per
 channel, and above them the feeders, eight SRAMs, channel control and the APB register file.
 Ports and registers are specified in the interface description, behaviour in the design plan.
 
 Release 1.5 adds the configuration lock (LOCK at 0x00C) as a metal-only ECO on the routed top
 of release 1.4. The outline, the pins, both abstracts, the tile and every base layer are those of
-1.4. The figures below are those of release 1.4's release build, the ``make signoff`` from a
-clean clone of commit 23ca678, unless they name 1.5 or an earlier release.
+1.4. The clock, the latency and the reset bound in these notes are those of release 2.0. The other
+figures below are those of release 1.4's release build, the ``make signoff`` from a clean clone
+of commit 23ca678, unless they name 1.5 or an earlier release.
 
 Changes in release 1.5
 ----------------------
@@ -183,7 +184,7 @@ well (1.54% and 1.14%).
 Clocks and resets
 -----------------
 
-- ``dac_clk`` is the 1.0 GHz sample clock. It clocks the feeders, channel control, SRAMs and
+- ``dac_clk`` is the 1.25 GHz sample clock. It clocks the feeders, channel control, SRAMs and
   tiles.
 - ``apb_clk`` is the 100 MHz register clock, asynchronous to ``dac_clk``.
 - In scan shift both clocks run at 100 MHz with ``scan_en`` high.
@@ -235,28 +236,38 @@ its 16 flops without the buffer that every other gate drives through. WEIGHT(1) 
 
 Resets:
 
-- ``dac_rst_n`` and ``apb_rst_n`` are active low and may be asserted at any time.
+- ``dac_rst_n`` and ``apb_rst_n`` are active low. At power-up both must be asserted together
+  and overlap for at least four APB cycles, with both clocks running, because the dac domain's
+  handshake registers have no dac reset and are cleared only by the APB reset. After bring-up
+  either may be asserted at any time.
 - Each is asserted asynchronously at its synchronizer and then registered twice, so every
-  register of its domain sees the reset from the third edge after the pin falls and leaves it
-  at the fifth edge after the pin rises. If ``dac_rst_n`` rises between edges b-1 and b, sample
-  words captured up to edge b+3 are taken as zero.
-- A dac reset returns the loaded configuration to its defaults and mutes every channel until
-  the next commit completes.
-- An APB reset returns the register file to its defaults. The MUTE bits reset to 1, so every
-  channel is muted within a few ``dac_clk`` cycles, while the loaded configuration is kept and
-  STATUS.STALE is set. A transfer started just after ``apb_rst_n`` rises waits with
-  ``apb_pready`` low and completes at the fifth APB edge at the earliest.
+  register of the APB domain and of the top's own dac domain sees its reset at the same edge,
+  and the tiles one edge later, because they take ``dac_rst_n`` from one more register in the
+  slice. The top's registers see the reset from the third edge after the pin falls and leave
+  it at the fifth edge after the pin rises. If ``dac_rst_n`` rises between edges b-1 and b,
+  sample words captured up to edge b+3 are taken as zero.
+- A dac reset mutes every channel while it lasts. If it meets a pending commit, or one that
+  has just ended, that commit completes and the channels resume with it after the reset.
+  Otherwise the reset returns the loaded configuration to its defaults and clears LOADED, and
+  every channel stays muted until the next commit completes. The interface description (Where
+  requests meet) gives the cases.
+- An APB reset returns the register file to its defaults and ends the commit handshake. The
+  MUTE bits reset to 1, so every channel is muted within a few ``dac_clk`` cycles. The loaded
+  configuration is kept, but STALE is set and, with ``dac_clk`` running, LOADED reads 0. A
+  transfer started just after ``apb_rst_n`` rises waits with ``apb_pready`` low and completes
+  at the fifth APB edge at the earliest.
 
 Bring-up sequence
 -----------------
 
 With both clocks running:
 
-1. Release both resets. All channels are muted and drive mid-scale.
+1. Assert both resets together for the overlap given above, then release them. All channels
+   are muted and drive mid-scale.
 2. Write CHAN, COEF and WEIGHT(0) to WEIGHT(3), then COMMIT. Poll STATUS until PENDING is 0
    and LOADED is 1.
 3. Clear the MUTE bits of the channels in use. Each channel's first code words are mid-scale
-   for 16 + D cycles (D being the channel's delay), then the stream starts from silence.
+   for 19 + D cycles (D being the channel's delay), then the stream starts from silence.
 
 Note that the weights now take four writes (0x080, 0x084, 0x088, 0x08C) where release 1.2 took
 one at 0x080. Software written for 1.2 sets only channel 0's weights, and channels 1 to 3 keep
@@ -268,6 +279,10 @@ WEIGHT(c) restarts channel c alone. All channels load a commit at the same edge,
 relative alignment is kept. Staged registers and COMMIT refuse writes while a commit is
 pending. The registers, their fields and error responses are given in the
 interface description (Registers, Transfers).
+
+A dac reset after bring-up that leaves LOADED at 0 needs a new COMMIT. The register file keeps
+the staged set and the MUTE bits, so a write of COMMIT alone loads the configuration again, and
+each channel whose MUTE bit is 0 restarts as the commit completes.
 
 Port timing
 -----------
@@ -329,7 +344,7 @@ by case analysis in both modes and is not timed, so the chip must change it only
 clocks are stopped. ``scan_in`` has hold arcs only, because no flop captures it in func, and
 ``scan_out`` has clock to output arcs. The resets have a setup arc only (``dac_rst_n``
 -297.4 ps, ``apb_rst_n`` -290.1 ps at SS), because their release is synchronized inside. The
-SDC bounds the path from each reset pin to its synchronizer at 800 ps.
+SDC bounds the path from each reset pin to its synchronizer at 640 ps.
 
 There is no Liberty of shift mode. Shift is constrained by ``denc_top_shift.sdc``, which runs
 ``dac_clk`` at 10 ns, holds ``scan_en`` high and leaves 4 ns of the period outside the macro on

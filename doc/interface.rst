@@ -5,9 +5,9 @@ The DENC is seen by chip integration as the hard macro ``denc_top``. Its tile ``
 is a hard macro inside it. This document gives what is seen at the ports and registers of
 both. Behaviour behind the ports is in the design plan.
 
-It describes release 2.0, the speed grade of 1.25 GHz. Its ports, registers and their behaviour
-are those of release 1.5, which remains the 1.0 GHz macro. The clock, the latency, the budgets
-and the outline change (Speed grade 1.25 GHz).
+It describes release 2.0, the speed grade of 1.25 GHz. Its ports and registers are those of
+release 1.5, which remains the 1.0 GHz macro. The clock, the latency, the budgets and the outline
+change (Speed grade 1.25 GHz), and so does what a reset does to a commit (Where requests meet).
 
 Top ports
 ---------
@@ -98,7 +98,7 @@ Top ports
      - 1
      - ``apb_clk``
      - west
-     - error response, valid in the access phase
+     - error response, valid when the transfer completes
    * - ``scan_en``
      - in
      - 1
@@ -143,7 +143,7 @@ Tile ports
      - in
      - 150
      - north
-     - set m (0 NRZ, 1 mix, 2 doubled), coefficient k (0..4) in ``[10(5m+k) +: 10]``
+     - set m (0 NRZ, 1 mix, 2 doubled), coefficient k (0..HALO) in ``[10((HALO+1)m+k) +: 10]``
    * - ``cfg_weight_rise``, ``cfg_weight_fall``
      - in
      - 8 each
@@ -336,7 +336,7 @@ ignored on write. Staged registers are loaded into the dac domain by COMMIT.
    * - 0x008
      - STATUS
      - read only
-     - 0x00000002
+     - 0x00000002 after both resets, and after an APB reset alone while ``dac_clk`` runs
      - [0] PENDING, [1] STALE, [2] LOADED
    * - 0x00C
      - LOCK
@@ -366,8 +366,9 @@ STATUS fields:
 - STALE is set by an APB reset and cleared when a commit completes, that is at the APB edge at
   which ``commit_req`` falls. While set, the staged registers may differ from the configuration
   in use.
-- LOADED is ``cfg_valid`` through a synchronizer: the dac domain holds a committed
-  configuration. It is 0 after a dac reset until the next commit loads.
+- LOADED is ``cfg_loaded`` through a synchronizer. It rises when a commit ends in the dac
+  domain, one dac edge before ``commit_ack`` falls, so a read that shows PENDING 0 after a
+  commit shows LOADED 1. It is cleared by an APB reset and by a dac reset that keeps no commit.
 
 COEF registers read back sign-extended to 32 bits. A write takes bits [9:0].
 
@@ -375,8 +376,9 @@ LOCK guards the staged configuration. A write with bit 0 set sets it, and a writ
 clear has no effect and gives no error, so software cannot clear it. Only ``apb_rst_n`` clears
 it, and a dac reset leaves it as it is. While LOCK is 1 every write to CHAN, COEF or any
 WEIGHT(c) gives an error and changes nothing. Reads, and writes of MUTE, COMMIT and LOCK, act as
-they do while LOCK is 0. COMMIT stays open, because a dac reset mutes every channel until a commit
-completes, and software must then be able to load the locked configuration again.
+they do while LOCK is 0. COMMIT stays open, because a dac reset that keeps no commit mutes every
+channel until a commit completes, and software must then be able to load the locked
+configuration again.
 
 At COMMIT every channel loads at the same ``dac_clk`` edge. Channel c takes CHANc, WEIGHT(c)
 and the three coefficient sets. A running channel restarts when the commit changes its mode,
@@ -402,9 +404,10 @@ Transfers
 ---------
 
 A transfer completes at the APB edge at which ``apb_psel``, ``apb_penable`` and ``apb_pready``
-are high. A write takes effect at that edge. ``apb_prdata`` and ``apb_pslverr`` are
-combinational from the address and the registers, whatever ``apb_pready`` is, and are valid
-in the access phase. A read that ends with an error returns 0. The acknowledge and LOADED
+are high. A write takes effect at that edge. ``apb_prdata`` is combinational from the address
+and the registers, whatever ``apb_pready`` is, and is valid in the access phase.
+``apb_pslverr`` is high only in an access phase with ``apb_pready`` high, when the transfer is
+an error. A read that ends with an error returns 0. The acknowledge and LOADED
 synchronizers have no reset, and an APB reset takes priority over the clearing of STALE.
 
 .. list-table:: Error responses; PSLVERR is high and nothing changes
@@ -443,10 +446,20 @@ Where requests meet
    * - COMMIT that changes only WEIGHT(c)
      - loads in every channel, restarts channel c alone
    * - COMMIT against a dac reset
-     - a request accepted before or during the reset loads after the reset ends
-   * - APB reset just after an accepted COMMIT
-     - the commit loads; the register file returns to defaults, all channels are muted and
-       STALE is set
+     - a commit pending when ``dac_rst_n`` falls, or accepted during the reset, completes. If
+       it had loaded, the reset keeps it and the channels resume with it after the reset, and
+       if not, it loads once the reset ends. PENDING stays 1 until it has loaded, and LOADED
+       then reads 1.
+   * - dac reset with no commit pending, and none ended in the 32 ``dac_clk`` edges before
+     - the loaded set returns to its defaults and LOADED reads 0. Every channel is muted until
+       a commit completes.
+   * - APB reset just after an accepted COMMIT, ``dac_clk`` running
+     - the commit has loaded. The register file returns to its defaults, every channel is
+       muted, STALE is set and LOADED reads 0 after the reset.
+   * - COMMIT that a dac reset keeps or that waits for its end, then an APB reset before the
+       dac reset ends
+     - the commit is abandoned and every channel stays muted. After both resets STATUS reads
+       0x2 (STALE set, LOADED 0), and software must configure and commit again.
    * - MUTE write while a commit is pending
      - accepted; mute is not staged and acts on its own
    * - MUTE and a changing commit in the same few cycles
@@ -457,8 +470,7 @@ Where requests meet
    * - first APB transfer after ``apb_rst_n`` rises between APB edges j-1 and j
      - waits with PREADY low and completes at edge j+4 at the earliest
    * - first sample word after ``dac_rst_n`` rises between dac edges b-1 and b
-     - words captured up to edge b+3 are zero; every channel stays muted until a commit
-       completes
+     - words captured up to edge b+3 are zero
    * - order of APB writes to several staged registers
      - free; only their values at COMMIT count
    * - LOCK and PENDING both set
@@ -472,5 +484,5 @@ Where requests meet
      - LOCK is cleared with the rest of the register file, and the first transfer after the
        reset follows the PREADY rule above
    * - dac reset while locked
-     - LOCK stays set, and every channel is muted until a COMMIT completes, which loads the
-       locked configuration
+     - LOCK stays set. Unless the reset keeps a commit, every channel is muted until a COMMIT
+       completes, which loads the locked configuration.

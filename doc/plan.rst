@@ -351,21 +351,36 @@ dac domain, common:
      - ``!dac_rst_sync_n``
    * - ``dac_reset``
      - ``dac_reset_d``
+   * - ``apb_reset_sync``
+     - two-flop synchronizer of ``apb_reset``, no reset
    * - ``req_sync``
      - two-flop synchronizer of ``commit_req``, no reset
-   * - ``req_seen``
-     - ``dac_reset ? 0 : req_sync``
    * - ``commit_load``
-     - ``!dac_reset & req_sync & !req_seen``
+     - ``!dac_reset & !apb_reset_sync & req_sync & !done & !commit_load & !load_copy``
+   * - ``load_copy``
+     - ``!dac_reset & commit_load``, the slices' ``load``
+   * - ``done``
+     - 0 when ``apb_reset_sync``, else 0 when ``!req_sync & !commit_ack & cfg_loaded``, else 1
+       when ``complete``, else hold
    * - ``commit_ack``
-     - ``dac_reset ? 0 : req_seen``
+     - 0 when ``apb_reset_sync``, else ``req_sync ? (commit_ack | done) : (commit_ack &
+       !cfg_loaded)``
+   * - ``cfg_loaded``
+     - 0 when ``apb_reset_sync | clear``, else 1 when ``finish``, else hold
+   * - ``keep_count``
+     - 0 when ``apb_reset_sync``, else 31 when ``finish``, else count down to 0
+   * - ``cfg_keep``
+     - 0 when ``apb_reset_sync``, else ``retain`` when ``!dac_reset``, else hold
    * - ``load`` (one copy per slice)
      - ``dac_reset ? 0 : commit_load``
    * - shadow configuration
-     - defaults when ``dac_reset``, else the staged registers when ``load`` (channel c takes
+     - defaults when ``clear``, else the staged registers when ``load`` (channel c takes
        CHANc, WEIGHT(c) and the three coefficient sets), else hold
-   * - ``cfg_valid``
-     - ``dac_reset ? 0 : (load | cfg_valid)``
+   * - ``cfg_valid`` (one copy per slice)
+     - ``clear ? 0 : (load | cfg_valid)``
+
+with ``clear = dac_reset & !cfg_keep``, ``complete = load_copy & !clear``,
+``finish = done & !req_sync`` and ``retain = done | complete | (keep_count != 0)``.
 
 dac domain, per channel c:
 
@@ -383,7 +398,7 @@ dac domain, per channel c:
    * - ``ctl_mute`` (one copy per tile)
      - ``mute_next``
    * - ``ctl_mode`` (one copy per tile)
-     - 0 when ``dac_reset``, else the staged mode when ``load``, else hold (the shadow gate)
+     - 0 when ``clear``, else the staged mode when ``load``, else hold (the shadow gate)
    * - ``ctl_hold`` (one copy per tile)
      - ``dac_reset | mute_q | restart_q | !live`` of the word entering the window register
    * - ``input_valid`` (feeder)
@@ -461,7 +476,8 @@ Timing of the events
    * - first commit after a dac reset (``cfg_valid`` rises at L)
      - ``mute_q`` falls at L+1 if the channel's MUTE bit is 0, then as an unmute
    * - ``dac_reset`` sampled high at edge a+2
-     - mid-scale from edge a+3, every channel muted until a commit completes
+     - mid-scale from edge a+3, every channel muted while the reset lasts, and after it until
+       a commit completes unless the reset kept one
 
 The clock of a muted channel's feeder and tile datapath is stopped. The code registers have a
 gate of their own, open while unmuted, on the first muted edge, while in reset and when the
@@ -472,20 +488,41 @@ Commit
 
 COMMIT raises the level ``commit_req`` in the APB domain. Its synchronizer's rising edge
 becomes ``commit_load``, then ``load`` in every slice in the same cycle, so all channels
-load at one edge L. ``commit_ack`` returns through a synchronizer in the APB domain
-(``ack_sync``). ``commit_req`` falls when ``ack_sync`` is seen, and the commit is pending while
-``commit_req | ack_sync``. Staged registers and COMMIT cannot be written while pending, so the
-staged data is stable whenever ``load`` samples it (a qualified crossing).
+load at one edge L. Once the set has loaded (``done``), ``commit_ack`` rises and returns through
+a synchronizer in the APB domain (``ack_sync``). ``commit_req`` falls when ``ack_sync`` is seen.
+When ``req_sync`` falls, the dac domain ends the commit: ``cfg_loaded`` is set, and ``commit_ack``
+falls at the next edge with ``cfg_loaded`` high, so it never falls ahead of LOADED. The commit is pending while ``commit_req | ack_sync``. Staged registers and
+COMMIT cannot be written while pending, so the staged data is stable whenever ``load`` samples
+it (a qualified crossing).
 
 If the APB clock edge at which a COMMIT write completes lies between dac edges k-1 and k, then
 ``req_sync`` is high after edge k+1, ``commit_load`` after k+2, ``load`` after k+3, and the
-shadow registers load at L = k+4.
+shadow registers load at L = k+4. ``commit_ack`` rises at k+5.
 
-An accepted COMMIT always loads while the dac domain runs. One that meets a dac reset loads
-after it: ``req_seen`` is cleared in reset, so the pending request is seen as a new rising
-edge once the reset ends. An APB reset can't abandon an accepted commit, because the internal
-APB reset asserts at least two APB cycles after ``apb_rst_n`` falls, and the dac domain loads
-within five dac cycles.
+A dac reset never clears ``commit_ack`` or the handshake. ``commit_ack`` changes only as the
+handshake moves, and ``cfg_loaded`` is cleared only by a reset that keeps nothing, at least 32
+edges after it was set, so both signals that cross back to the APB domain stay at each level for
+longer than an APB period. What the reset does to the configuration depends on ``cfg_keep``, which holds
+through the reset the value of ``retain`` from the edge before:
+
+- A commit that has loaded, or whose ``commit_ack`` fell fewer than 32 ``dac_clk`` edges before
+  the reset is first sampled, is kept (``cfg_keep`` high). The reset leaves the shadow registers, ``cfg_valid`` and ``cfg_loaded``
+  as they are and mutes every channel while it lasts. The handshake goes on, and the channels
+  resume with the kept set after the reset. The 32 edges (25.6 ns) cover the two APB edges in
+  which PENDING falls after ``commit_ack``, so a commit that is still pending when
+  ``dac_rst_n`` falls is always kept.
+- Otherwise the reset returns the shadow set to its defaults and clears ``cfg_valid`` and
+  ``cfg_loaded``. A commit accepted before the reset that has not loaded, or one accepted
+  during the reset, loads once the reset ends, because ``commit_req`` stays high until the
+  acknowledge of a completed load.
+
+An APB reset, through ``apb_reset_sync``, ends the handshake and clears ``done``,
+``commit_ack``, ``cfg_loaded`` and ``cfg_keep``. At the functional clocks, with the dac domain
+running, an accepted commit has loaded by then, because the internal APB reset asserts at least one APB cycle after the
+COMMIT edge and the dac domain loads within five dac cycles. A commit that a dac reset keeps,
+or one still waiting for the end of a dac reset, is abandoned if an APB reset arrives before the
+dac reset ends. ``commit_ack`` and ``cfg_loaded`` are cleared within four dac cycles of
+``apb_reset``, so the APB synchronizers have settled before the first transfer after the reset.
 
 Mute
 ~~~~
@@ -497,16 +534,21 @@ Resets
 ~~~~~~
 
 Each reset is asserted asynchronously at its synchronizer, then registered twice, so every
-register of a domain sees its assertion and its release at the same edge.
+register of the APB domain and of the top's own dac domain sees its assertion and its release
+at the same edge, and the tiles one edge later.
 
-- A dac reset alone returns the shadow configuration to its defaults (NRZ, D = 0, c0 = 256 and
-  other taps 0 in all three sets, weights 0), clears ``cfg_valid`` and so mutes every channel
-  until the next commit completes. Samples are ignored while the internal dac reset is
+- A dac reset mutes every channel while it lasts. Unless it keeps a commit (Commit), it
+  returns the shadow configuration to its defaults (NRZ, D = 0, c0 = 256 and other taps 0 in
+  all three sets, weights 0) and clears ``cfg_valid`` and ``cfg_loaded``, so every channel stays
+  muted until the next commit completes. Samples are ignored while the internal dac reset is
   asserted, because the input valid registers load 0 and the captured words read as zeros.
 - An APB reset alone returns the register file to its defaults. The MUTE bits reset to 1,
   which mutes every channel within a few dac cycles. The dac domain keeps its loaded
-  configuration, and STATUS.STALE shows that the staged set may differ from it until the next
-  commit completes.
+  configuration, but ``cfg_loaded`` is cleared, so STATUS reads 0x2 after the reset, and
+  STATUS.STALE shows that the staged set may differ from the loaded one until the next commit
+  completes.
+- At power-up both resets must overlap by at least four APB cycles, because the dac domain's
+  handshake registers are cleared only through ``apb_reset_sync``.
 - PREADY is low while the internal APB reset is asserted, so a transfer started in the first
   cycle after ``apb_rst_n`` rises waits instead of being lost. If ``apb_rst_n`` rises between
   APB edges j-1 and j, the first transfer can complete at edge j+4.
@@ -584,6 +626,9 @@ Crossings
    * - ``commit_req`` (APB)
      - ``req_sync``
      - two-flop synchronizer
+   * - ``apb_reset`` (APB)
+     - ``apb_reset_sync``
+     - two-flop synchronizer
    * - staged configuration (APB): ``chan[*].mode``, ``chan[*].delay``,
        ``chan_weight[*].rise``, ``chan_weight[*].fall``, ``coef[*].value``
      - shadow registers, ``restart_q`` through ``change``
@@ -591,7 +636,7 @@ Crossings
    * - ``commit_ack`` (dac)
      - ``ack_sync``
      - two-flop synchronizer
-   * - ``cfg_valid`` (dac)
+   * - ``cfg_loaded`` (dac)
      - ``loaded_sync`` (STATUS.LOADED)
      - two-flop synchronizer
 
@@ -1147,10 +1192,11 @@ time, the APB file having one line for every ten dac lines.
        finding on restarts at D = 0 and 1
    * - ``test=dac_reset``
      - a dac reset alone in traffic, a sample word in the first cycle after it, a commit
-       pending across it
+       pending across it, and resets that keep a commit: after ``ack_sync`` is seen, one edge
+       after ``commit_ack`` rises, and after ``commit_ack`` falls while PENDING still reads 1
    * - ``test=apb_reset``
      - an APB reset alone in traffic, an APB access in the first cycle after it, an APB reset
-       just after a COMMIT
+       just after a COMMIT, and a COMMIT accepted during a dac reset that an APB reset abandons
    * - ``test=apb_errors``
      - unmapped and misaligned addresses, writes while a commit is pending, mode 3
    * - ``test=saturation``

@@ -142,6 +142,10 @@ class Bench:
         while self.line < line:
             self._line()
 
+    def wait_for(self, condition):
+        while not condition(self.model):
+            self._line()
+
     def settle(self):
         """Step until every queued transfer has completed and its APB edge has passed."""
         while self.queue or self.transfer:
@@ -424,6 +428,71 @@ def mute():
     return bench
 
 
+# A dac reset that meets a commit in progress, or one that ended within keep_count, leaves the
+# committed set loaded. Each of these segments stages a change, so that a reset which dropped the
+# set shows in STATUS.LOADED and in the codes.
+
+def stage_and_commit(bench, writes):
+    bench.wait_commit()
+    for address, value in writes:
+        bench.write(address, value)
+    bench.settle()
+    loads = len(bench.model.loads)
+    transfer = bench.write(COMMIT_ADDR, 1)
+    while transfer.edge is None:
+        bench.step()
+    return transfer.edge, loads
+
+
+def check_kept(bench, status, loads):
+    bench.settle()
+    assert status.rdata == 0x4, f"{bench.name}: STATUS {status.rdata:x} after a kept commit"
+    bench.step(100)
+    model = bench.model
+    assert len(model.loads) == loads + 1 and model.shadow == model.apb.staged()
+    assert all(bench.live(c) for c in range(CHANNELS))
+
+
+def kept_at_acknowledge(bench):
+    # dac reset while the APB side sees the acknowledge
+    j, loads = stage_and_commit(bench, [(chan_addr(0), chan_value(MIX, 2)), (coef_addr(MIX, 1), -14)])
+    bench.wait_for(lambda model: model.apb.ack_sync == 1)
+    assert bench.line == 10 * (j + 2) + 6 and bench.model.apb.pending() == 1
+    low = bench.line + 2
+    bench.at(low, dac=0)
+    bench.at(low + 20, dac=1)
+    status = bench.read(STATUS_ADDR, start=10 * (j + 10))
+    check_kept(bench, status, loads)
+    assert status.edge == j + 11
+
+
+def kept_after_load(bench):
+    # dac reset one cycle after commit_ack rises
+    _, loads = stage_and_commit(bench, [(chan_addr(3), chan_value(DOUBLED, 4)),
+                                        (weight_addr(3), weight_value(90, 12))])
+    bench.wait_for(lambda model: model.commit_ack == 1)
+    low = bench.line
+    bench.at(low, dac=0)
+    bench.at(low + 5, dac=1)
+    bench.wait_commit()
+    check_kept(bench, bench.read(STATUS_ADDR), loads)
+
+
+def kept_at_pending_end(bench):
+    # dac reset after commit_ack has fallen, PENDING still 1
+    _, loads = stage_and_commit(bench, [(chan_addr(1), chan_value(NRZ, 6)), (coef_addr(NRZ, 2), 9)])
+    bench.wait_for(lambda model: model.commit_ack == 1)
+    bench.wait_for(lambda model: model.commit_ack == 0)
+    bench.wait_for(lambda model: model.apb.ack_first == 0)
+    low = bench.line + 3
+    bench.until(low)
+    assert bench.model.apb.pending() == 1 and bench.model.keep_count > 0
+    bench.at(low, dac=0)
+    bench.at(low + 8, dac=1)
+    bench.wait_commit()
+    check_kept(bench, bench.read(STATUS_ADDR), loads)
+
+
 def dac_reset():
     bench = Bench("dac_reset", 107)
     bench.sources = [noise(bench.random, 0.9) for _ in range(CHANNELS)]
@@ -470,6 +539,10 @@ def dac_reset():
     bench.read(STATUS_ADDR)
     bench.settle()
     bench.step(100)
+
+    kept_at_acknowledge(bench)
+    kept_after_load(bench)
+    kept_at_pending_end(bench)
 
     # locked, a dac reset in traffic, and COMMIT loads the locked set again
     bench.commit(weight_writes(OWN_WEIGHTS) + [(coef_addr(DOUBLED, 1), -12), (coef_addr(NRZ, 4), 5)])
@@ -586,6 +659,31 @@ def apb_reset():
     bench.step(30)
     bench.commit()
     bench.step(60)
+
+    # a COMMIT waiting for the end of a dac reset, abandoned by an APB reset
+    bench.wait_for(lambda model: model.cfg_keep == 0)
+    low = bench.line - bench.line % 10 + 13
+    bench.at(low, dac=0)
+    transfer = bench.write(COMMIT_ADDR, 1, start=low)
+    while transfer.edge is None:
+        bench.step()
+    begin = 10 * transfer.edge + 7
+    bench.at(begin, apb=0)
+    bench.at(begin + 30, apb=1)
+    bench.wait_for(lambda model: model.apb_reset_sync == 1)
+
+    # The dac reset ends while req_sync is still high, so only apb_reset_sync keeps the request
+    # from loading.
+    bench.at(bench.line, dac=1)
+    bench.wait_for(lambda model: model.sync.reset == 0)
+    assert bench.model.req_sync == 1
+    bench.until(begin + 30)
+    bench.write(MUTE_ADDR, 0x0, start=begin + 30)
+    status = bench.read(STATUS_ADDR)
+    bench.settle()
+    bench.step(60)
+    assert status.rdata == 0x2 and bench.model.loads[-1] < low
+    assert all(bench.model.channels[c].mute_q == 1 for c in range(CHANNELS))
     return bench
 
 

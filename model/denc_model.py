@@ -11,6 +11,7 @@ CHANNEL_BITS = PHASES * CODE_BITS
 UNARY_MASK = (1 << 63) - 1
 MIDSCALE = ((1 << 32) - 1) << 8
 LATENCY = 19                           # block input to code_out at D = 0, in dac_clk cycles
+KEEP_CYCLES = 31                       # keep_count at the end of a commit
 Y_MIN, Y_MAX = -8192, 8191
 
 NRZ, MIX, DOUBLED = 0, 1, 2
@@ -324,7 +325,7 @@ class RegisterFile:
             self.rise[index[0]] = wdata & 0xFF
             self.fall[index[0]] = (wdata >> 8) & 0xFF
 
-    def clock(self, level, cleared, inputs, commit_ack, cfg_valid):
+    def clock(self, level, cleared, inputs, commit_ack, cfg_loaded):
         psel, penable, pwrite, paddr, pwdata = inputs
         reset = self.sync.reset
         pready = self.pready()
@@ -351,7 +352,7 @@ class RegisterFile:
         self.ack_sync = self.ack_first
         self.ack_first = commit_ack
         self.loaded_sync = self.loaded_first
-        self.loaded_first = cfg_valid
+        self.loaded_first = cfg_loaded
 
         self.sync.clock(level, cleared)
 
@@ -383,11 +384,17 @@ class DencModel:
         self.sync = ResetSync()
         self.seen_reset = False
         self.tile_reset = None
+        self.apb_reset_first = None
+        self.apb_reset_sync = None
         self.req_first = None
         self.req_sync = None
-        self.req_seen = None
         self.commit_load = None
+        self.load_copy = None
+        self.done = None
         self.commit_ack = None
+        self.cfg_loaded = None
+        self.keep_count = None
+        self.cfg_keep = None
         self.load = None
         self.shadow = None
         self.cfg_valid = None
@@ -406,7 +413,7 @@ class DencModel:
     def apb_clock(self, psel, penable, pwrite, paddr, pwdata):
         """APB edge. It lies after the dac edge most recently clocked."""
         self.apb.clock(self.apb_level, self.apb_cleared, (psel, penable, pwrite, paddr, pwdata),
-                       self.commit_ack, self.cfg_valid)
+                       self.commit_ack, self.cfg_loaded)
         self.apb_cleared = not self.apb_level
 
     def dac_clock(self, dac_rst_n, apb_rst_n, valid, data):
@@ -425,27 +432,47 @@ class DencModel:
         if reset == 1:
             self.seen_reset = True
 
-        # commit handshake
+        # synchronizers, no reset
+        apb_reset_sync = self.apb_reset_sync
         req_sync = self.req_sync
+        self.apb_reset_sync = self.apb_reset_first
+        self.apb_reset_first = self.apb.sync.reset
         self.req_sync = self.req_first
         self.req_first = self.apb.commit_req
-        req_seen = self.req_seen
-        self.req_seen = MUX(reset, 0, req_sync)
-        commit_load = self.commit_load
-        self.commit_load = AND(NOT(reset), req_sync, NOT(req_seen))
-        self.commit_ack = MUX(reset, 0, req_seen)
-        self.load = MUX(reset, 0, commit_load)
 
-        if reset == 1:
-            self.shadow = DEFAULT_CONFIG
-        elif reset is None:
-            self.shadow = None
-        elif load == 1:
-            self.shadow = staged
+        # commit handshake
+        commit_load = self.commit_load
+        load_copy = self.load_copy
+        done = self.done
+        commit_ack = self.commit_ack
+        cfg_loaded = self.cfg_loaded
+        keep_count = self.keep_count
+        cfg_keep = self.cfg_keep
+        counting = None if keep_count is None else int(keep_count != 0)
+
+        clear = AND(reset, NOT(cfg_keep))
+        complete = AND(load_copy, NOT(clear))
+        finish = AND(done, NOT(req_sync))
+        retain = OR(done, complete, counting)
+
+        self.commit_load = AND(NOT(reset), NOT(apb_reset_sync), req_sync, NOT(done), NOT(commit_load),
+                               NOT(load_copy))
+        self.load_copy = AND(NOT(reset), commit_load)
+        self.done = MUX(apb_reset_sync, 0,
+                        MUX(AND(NOT(req_sync), NOT(commit_ack), cfg_loaded), 0, MUX(complete, 1, done)))
+        self.commit_ack = MUX(apb_reset_sync, 0,
+                              MUX(req_sync, OR(commit_ack, done), AND(commit_ack, NOT(cfg_loaded))))
+        self.cfg_loaded = MUX(OR(apb_reset_sync, clear), 0, MUX(finish, 1, cfg_loaded))
+        count_down = None if keep_count is None else max(keep_count - 1, 0)
+        self.keep_count = MUX(apb_reset_sync, 0, MUX(finish, KEEP_CYCLES, count_down))
+        self.cfg_keep = MUX(apb_reset_sync, 0, MUX(reset, cfg_keep, retain))
+
+        # slices
+        self.load = MUX(reset, 0, commit_load)
+        self.shadow = MUX(clear, DEFAULT_CONFIG, MUX(load, staged, shadow))
+        if clear == 0 and load == 1:
             self.loads.append(k)
-        elif load is None and staged != shadow:
-            self.shadow = None
-        self.cfg_valid = MUX(reset, 0, OR(load, cfg_valid))
+        self.cfg_valid = MUX(clear, 0, OR(load, cfg_valid))
         self.tile_reset = reset
 
         for c, channel in enumerate(self.channels):

@@ -6,10 +6,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import cases
 from cases import Bench, chan_value, constant, noise, same_weights, weight_value, weight_writes
-from denc_model import (LATENCY, CHANNEL_BITS, CHANNELS, CODE_BITS, COMMIT_ADDR, DOUBLED, HALO, LANES, LOCK_ADDR,
-                        MIDSCALE, MIX, MUTE_ADDR, NRZ, STATUS_ADDR, RegisterFile, chan_addr, code_fields,
-                        code_word, coef_addr, decode, equalize, negate, phase_values, replay, unary_code,
-                        weight_addr)
+from denc_model import (LATENCY, CHANNEL_BITS, CHANNELS, CODE_BITS, COMMIT_ADDR, DEFAULT_CONFIG, DOUBLED, HALO, LANES,
+                        LOCK_ADDR, MIDSCALE, MIX, MUTE_ADDR, NRZ, STATUS_ADDR, DencModel, RegisterFile, chan_addr,
+                        code_fields, code_word, coef_addr, decode, equalize, negate, phase_values, replay,
+                        unary_code, weight_addr)
 
 MID_UNARY = MIDSCALE >> 8
 ALL_MIDSCALE = sum(MIDSCALE << (CODE_BITS * p) for p in range(32))
@@ -37,6 +37,15 @@ class Recorder:
             code = clock(*args)
             self.states.append({
                 "reset": model.sync.reset,
+                "apb_reset": model.apb.sync.reset,
+                "req_sync": model.req_sync,
+                "commit_load": model.commit_load,
+                "load_copy": model.load_copy,
+                "done": model.done,
+                "commit_ack": model.commit_ack,
+                "cfg_loaded": model.cfg_loaded,
+                "keep_count": model.keep_count,
+                "cfg_keep": model.cfg_keep,
                 "load": model.load,
                 "cfg_valid": model.cfg_valid,
                 "mute_q": [ch.mute_q for ch in model.channels],
@@ -57,6 +66,9 @@ class Recorder:
 
     def code(self, edge, channel):
         return self.states[edge]["code"][channel]
+
+    def values(self, key, first, last):
+        return [s[key] for s in self.states[first:last + 1]]
 
 
 def running_bench(delay=0, weights=(0, 0), source=None):
@@ -415,7 +427,7 @@ class Timing(unittest.TestCase):
 
     def test_dac_reset(self):
         bench, recorder = running_bench(0)
-        bench.step(30)
+        bench.wait_for(lambda model: model.cfg_keep == 0)
         a = bench.line + 2
         b = a + 6
         bench.at(a, dac=0)
@@ -442,6 +454,200 @@ class Timing(unittest.TestCase):
         self.assertEqual(transfer.edge, j + 4)
         ready = [int(line.split()[6]) for line in bench.apb_lines]
         self.assertEqual(ready[j + 1:j + 5], [0, 0, 0, 1])
+
+
+def status_bits(value):
+    return {"pending": value & 1, "stale": value >> 1 & 1, "loaded": value >> 2 & 1}
+
+
+def committed_bench(writes=((chan_addr(0), chan_value(NRZ, 1)),)):
+    """A running bench well past its first commit, then a COMMIT of writes. Returns the dac edge k
+    before which the COMMIT write completed."""
+    bench, recorder = running_bench(0)
+    bench.wait_for(lambda model: model.cfg_keep == 0)
+    transfer = bench.commit(writes)
+    return bench, recorder, 10 * transfer.edge + 5
+
+
+class Handshake(unittest.TestCase):
+    def test_commit_timing(self):
+        bench, recorder, k = committed_bench()
+        loads = len(bench.model.loads)
+        bench.wait_commit()
+        bench.step(50)
+        self.assertEqual(recorder.rises("req_sync", start=k)[0], k + 1)
+        self.assertEqual(recorder.rises("commit_load", start=k), [k + 2])
+        self.assertEqual(recorder.falls("commit_load", start=k), [k + 3])
+        self.assertEqual(recorder.rises("load_copy", start=k), [k + 3])
+        self.assertEqual(recorder.rises("load", start=k), [k + 3])
+        self.assertEqual(bench.model.loads[loads:], [k + 4])
+        self.assertEqual(recorder.rises("done", start=k), [k + 4])
+        self.assertEqual(recorder.rises("commit_ack", start=k), [k + 5])
+
+        # The first commit left cfg_loaded high, so commit_ack falls as soon as req_sync has
+        # fallen and done one edge later.
+        end = recorder.falls("req_sync", start=k)[0]
+        self.assertEqual(recorder.values("cfg_loaded", k, end + 40), [1] * (end - k + 41))
+        self.assertEqual(recorder.falls("commit_ack", start=k), [end + 1])
+        self.assertEqual(recorder.falls("done", start=k), [end + 2])
+        self.assertEqual(recorder.values("keep_count", end + 1, end + 34), [31, 31] + list(range(30, -1, -1)) + [0])
+        self.assertEqual(recorder.falls("cfg_keep", start=k), [end + 34])
+
+    def test_loaded_at_the_end(self):
+        bench, recorder = running_bench(0)
+        bench.wait_for(lambda model: model.cfg_keep == 0)
+        low = bench.line - bench.line % 10 + 13
+        bench.at(low, dac=0)
+        bench.at(low + 10, dac=1)
+        bench.until(low + 30)
+        self.assertEqual(bench.model.cfg_loaded, 0)
+        bench.write(COMMIT_ADDR, 1)
+        reads = [bench.read(STATUS_ADDR) for _ in range(12)]
+        bench.settle()
+        bits = [status_bits(read.rdata) for read in reads]
+        self.assertEqual(bits[0], {"pending": 1, "stale": 0, "loaded": 0})
+        self.assertEqual(bits[-1], {"pending": 0, "stale": 0, "loaded": 1})
+        self.assertTrue(all(b["loaded"] for b in bits if not b["pending"]))
+        load = bench.model.loads[-1]
+        loaded = recorder.rises("cfg_loaded", start=load)[0]
+        self.assertEqual(recorder.rises("cfg_valid", start=low), [load])
+        self.assertEqual(recorder.falls("commit_ack", start=load), [loaded + 1])
+
+    def test_reset_keeps_loaded_set(self):
+        bench, recorder, k = committed_bench()
+        loads = len(bench.model.loads)
+        bench.wait_for(lambda model: model.commit_ack == 1)
+        a = bench.line + 1
+        b = a + 5
+        bench.at(a, dac=0)
+        bench.at(b, dac=1)
+        bench.wait_commit()
+        status = bench.read(STATUS_ADDR)
+        bench.settle()
+        bench.step(40)
+        self.assertEqual(status.rdata, 0x4)
+        self.assertEqual(len(bench.model.loads), loads + 1)
+        self.assertEqual(recorder.values("cfg_keep", a + 1, b + 3), [1] * (b - a + 3))
+        self.assertEqual(recorder.values("cfg_valid", a, b + 10), [1] * (b - a + 11))
+        self.assertEqual(recorder.values("cfg_loaded", a, b + 10), [1] * (b - a + 11))
+        self.assertEqual(bench.model.shadow.delays[0], 1)
+        self.assertEqual(recorder.values("mute_q", a + 2, b + 3), [[1] * CHANNELS] * (b - a + 2))
+        for c in range(CHANNELS):
+            self.assertEqual(bench.model.channels[c].last_restart, b + 5)
+
+    def keep_window(self, offset):
+        bench, recorder, k = committed_bench()
+        bench.wait_for(lambda model: model.commit_ack == 1)
+        bench.wait_for(lambda model: model.commit_ack == 0)
+        a = bench.line - 1 + offset
+        bench.at(a, dac=0)
+        bench.at(a + 6, dac=1)
+        bench.step(offset + 20)
+        return bench, recorder, a
+
+    def test_keep_window(self):
+        bench, recorder, a = self.keep_window(31)
+        self.assertEqual(recorder.values("keep_count", a - 1, a), [2, 1])
+        self.assertEqual(recorder.values("cfg_keep", a + 1, a + 9), [1] * 9)
+        self.assertEqual(bench.model.cfg_valid, 1)
+        self.assertEqual(bench.model.cfg_loaded, 1)
+        self.assertEqual(bench.model.shadow.delays[0], 1)
+
+        bench, recorder, a = self.keep_window(32)
+        self.assertEqual(recorder.values("keep_count", a - 1, a), [1, 0])
+        self.assertEqual(recorder.values("cfg_keep", a + 1, a + 9), [0] * 9)
+        self.assertEqual(bench.model.cfg_valid, 0)
+        self.assertEqual(bench.model.cfg_loaded, 0)
+        self.assertEqual(bench.model.shadow, DEFAULT_CONFIG)
+
+    def test_reset_before_load(self):
+        bench, recorder = running_bench(0)
+        bench.wait_for(lambda model: model.cfg_keep == 0)
+        loads = len(bench.model.loads)
+        bench.write(chan_addr(0), chan_value(NRZ, 2))
+        bench.settle()
+        transfer = bench.write(COMMIT_ADDR, 1)
+        while transfer.edge is None:
+            bench.step()
+        a = 10 * transfer.edge + 6
+        b = a + 12
+        bench.at(a, dac=0)
+        bench.at(b, dac=1)
+        bench.wait_commit()
+        bench.step(30)
+        self.assertEqual(recorder.values("commit_load", a - 1, a + 2), [0, 0, 1, 0])
+        self.assertEqual(recorder.values("cfg_keep", a + 1, b + 3), [0] * (b - a + 3))
+        self.assertEqual(bench.model.loads[loads:], [b + 6])
+        self.assertEqual(recorder.rises("commit_ack", start=a), [b + 7])
+        self.assertEqual(bench.model.shadow.delays[0], 2)
+        self.assertEqual(bench.model.cfg_loaded, 1)
+
+    def test_apb_reset_ends_handshake(self):
+        bench, recorder, k = committed_bench()
+        bench.at(k + 1, apb=0)
+        bench.at(k + 31, apb=1)
+        bench.until(k + 31)
+        status = bench.read(STATUS_ADDR)
+        bench.settle()
+        self.assertEqual(bench.model.loads[-1], k + 4)
+        self.assertEqual(status.rdata, 0x2)
+        asserted = recorder.rises("apb_reset", start=k)[0]
+        for key in ("done", "commit_ack", "cfg_loaded", "cfg_keep"):
+            self.assertEqual(recorder.falls(key, start=k), [asserted + 2], key)
+        self.assertEqual(recorder.values("commit_load", k + 3, len(recorder.states) - 1),
+                         [0] * (len(recorder.states) - k - 3))
+        self.assertEqual(bench.model.cfg_valid, 1)
+        self.assertEqual(bench.model.shadow.delays[0], 1)
+
+    def abandoned(self, kept):
+        bench, recorder, k = committed_bench()
+        loads = len(bench.model.loads)
+        if kept:
+            bench.wait_for(lambda model: model.commit_ack == 1)
+        else:
+            bench.wait_commit()
+            bench.wait_for(lambda model: model.cfg_keep == 0)
+        a = bench.line + 1
+        bench.at(a, dac=0)
+        if not kept:
+            bench.write(COMMIT_ADDR, 1, start=a)
+            bench.settle()
+        low = bench.line - bench.line % 10 + 17
+        bench.at(low, apb=0)
+        bench.at(low + 30, apb=1)
+        bench.wait_for(lambda model: model.apb_reset_sync == 1)
+        bench.at(bench.line, dac=1)
+        bench.until(low + 30)
+        bench.write(MUTE_ADDR, 0x0, start=low + 30)
+        status = bench.read(STATUS_ADDR)
+        bench.settle()
+        bench.step(40)
+        self.assertEqual(recorder.values("cfg_keep", a + 1, a + 1), [int(kept)])
+        self.assertEqual(status.rdata, 0x2)
+        self.assertEqual(len(bench.model.loads), loads + 1)
+        self.assertEqual(bench.model.cfg_valid, 0)
+        self.assertEqual(bench.model.shadow, DEFAULT_CONFIG)
+        self.assertEqual([recorder.code(len(recorder.states) - 1, c) for c in range(CHANNELS)],
+                         ["MID"] * CHANNELS)
+
+    def test_apb_reset_drops_kept_set(self):
+        self.abandoned(True)
+
+    def test_apb_reset_abandons_waiting_commit(self):
+        self.abandoned(False)
+
+    def test_unknown_without_apb_reset(self):
+        model = DencModel()
+        for k in range(80):
+            if k % 10 == 5:
+                model.apb_clock(0, 0, 0, 0, 0)
+            model.dac_clock(int(k >= 40), 1, 0, 0)
+        self.assertEqual(model.sync.reset, 0)
+        self.assertEqual(model.apb_reset_sync, 0)
+        self.assertIsNone(model.cfg_keep)
+        self.assertIsNone(model.cfg_valid)
+        self.assertIsNone(model.shadow)
+        self.assertIsNone(model.code_out())
 
 
 class Cases(unittest.TestCase):

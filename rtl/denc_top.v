@@ -32,14 +32,15 @@ module denc_top #(
   wire [3:0]           mute;
   wire                 commit_req;
   wire                 commit_ack;
-  wire [3:0]           cfg_valid;
+  wire                 apb_reset;
+  wire                 cfg_keep;
+  wire                 cfg_loaded;
   wire [7:0]           staged_mode;
   wire [27:0]          staged_delay;
   wire [COEF_BITS-1:0] staged_coef;
   wire [31:0]          staged_weight_rise;
   wire [31:0]          staged_weight_fall;
 
-  // All slices hold the same cfg_valid. Channel 0 is the one nearest the register file.
   top_register_file #(
     .COEF_COUNT (HALO + 1)
   ) u_register_file (
@@ -54,10 +55,11 @@ module denc_top #(
     .apb_pready         (apb_pready),
     .apb_pslverr        (apb_pslverr),
     .scan_en            (scan_en),
+    .apb_reset          (apb_reset),
     .mute               (mute),
     .commit_req         (commit_req),
     .commit_ack         (commit_ack),
-    .cfg_valid          (cfg_valid[0]),
+    .cfg_loaded         (cfg_loaded),
     .staged_mode        (staged_mode),
     .staged_delay       (staged_delay),
     .staged_coef        (staged_coef),
@@ -72,10 +74,13 @@ module denc_top #(
   top_dac_control u_dac_control (
     .dac_clk     (dac_clk),
     .dac_rst_n   (dac_rst_n),
+    .apb_reset   (apb_reset),
     .commit_req  (commit_req),
     .dac_reset_d (dac_reset_d),
     .commit_load (commit_load),
-    .commit_ack  (commit_ack)
+    .commit_ack  (commit_ack),
+    .cfg_keep    (cfg_keep),
+    .cfg_loaded  (cfg_loaded)
   );
 
   // CHANNEL SLICES
@@ -99,6 +104,7 @@ module denc_top #(
         .scan_en            (scan_en),
         .dac_reset_d        (dac_reset_d),
         .commit_load        (commit_load),
+        .cfg_keep           (cfg_keep),
         .mute_async         (mute[channel]),
         .staged_mode        (staged_mode[2*channel +: 2]),
         .staged_delay       (staged_delay[7*channel +: 7]),
@@ -112,7 +118,6 @@ module denc_top #(
         .cfg_coef           (cfg_coef[COEF_BITS*channel +: COEF_BITS]),
         .cfg_weight_rise    (cfg_weight_rise[8*channel +: 8]),
         .cfg_weight_fall    (cfg_weight_fall[8*channel +: 8]),
-        .cfg_valid          (cfg_valid[channel]),
         .ctl_mute           (ctl_mute[2*channel +: 2]),
         .ctl_mode           (ctl_mode[4*channel +: 4]),
         .ctl_hold           (ctl_hold[2*channel +: 2]),

@@ -6,6 +6,7 @@ module top_channel #(
   input  wire                        scan_en,
   input  wire                        dac_reset_d,
   input  wire                        commit_load,
+  input  wire                        cfg_keep,
   input  wire                        mute_async,
 
   input  wire [1:0]                  staged_mode,
@@ -22,7 +23,6 @@ module top_channel #(
   output reg  [30*(HALO+1)-1:0]      cfg_coef,
   output reg  [7:0]                  cfg_weight_rise,
   output reg  [7:0]                  cfg_weight_fall,
-  output reg                         cfg_valid,
   output reg  [1:0]                  ctl_mute,         // even tile first
   output reg  [3:0]                  ctl_mode,
   output reg  [1:0]                  ctl_hold,
@@ -45,16 +45,24 @@ module top_channel #(
   end
 
   // LOAD
-  reg load;
+  // A reset that finds a commit in progress or just ended keeps the set (cfg_keep), so that the
+  // channel resumes with it after the reset.
+  reg  load;
+  reg  cfg_valid;
+  wire clear = dac_reset & !cfg_keep;
 
   always @(posedge dac_clk) begin
-    if (dac_reset) begin
+    if (dac_reset)
       load <= 1'b0;
-      cfg_valid <= 1'b0;
-    end else begin
+    else
       load <= commit_load;
+  end
+
+  always @(posedge dac_clk) begin
+    if (clear)
+      cfg_valid <= 1'b0;
+    else
       cfg_valid <= load | cfg_valid;
-    end
   end
 
   // SHADOW CONFIGURATION
@@ -64,7 +72,7 @@ module top_channel #(
 
   cg_cell u_shadow_gate (
     .clk     (dac_clk),
-    .en      (dac_reset | load),
+    .en      (clear | load),
     .test_en (scan_en),
     .gclk    (shadow_clk)
   );
@@ -79,7 +87,7 @@ module top_channel #(
   endgenerate
 
   always @(posedge shadow_clk) begin
-    if (dac_reset) begin
+    if (clear) begin
       mode <= 2'd0;
       delay <= 7'd0;
       cfg_coef <= default_coef;

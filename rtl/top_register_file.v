@@ -15,10 +15,11 @@ module top_register_file #(
   output wire                       apb_pslverr,
   input  wire                       scan_en,
 
+  output reg                        apb_reset,
   output wire [3:0]                 mute,
   output wire                       commit_req,
   input  wire                       commit_ack,
-  input  wire                       cfg_valid,
+  input  wire                       cfg_loaded,
 
   output wire [7:0]                 staged_mode,
   output wire [27:0]                staged_delay,
@@ -41,7 +42,6 @@ module top_register_file #(
   // RESET
   wire apb_rst_sync_n;
   reg  apb_reset_d;
-  reg  apb_reset;
 
   rst_sync u_apb_rst_sync (
     .clk        (apb_clk),
@@ -68,7 +68,7 @@ module top_register_file #(
 
   sync_2ff u_loaded_sync (
     .clk (apb_clk),
-    .d   (cfg_valid),
+    .d   (cfg_loaded),
     .q   (loaded_sync)
   );
 

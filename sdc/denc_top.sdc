@@ -94,14 +94,14 @@ set_false_path -hold -from [get_ports {dac_rst_n apb_rst_n}]
 
 # CLOCK DOMAIN CROSSINGS
 
-# apb_clk to dac_clk: the MUTE bits and commit_req into their two-flop synchronizers, and the
-# staged configuration into the shadow registers, which is held stable while the commit is
-# pending and sampled only by load. Bounded below one dac_clk period, under the two-cycle
+# apb_clk to dac_clk: the MUTE bits, commit_req and apb_reset into their two-flop
+# synchronizers, and the staged configuration into the shadow registers, which is held stable
+# while the commit is pending and sampled only by load. Bounded below one dac_clk period, under the two-cycle
 # latency of the synchronizers, and with no hold check between the unrelated clocks.
 set_max_delay 640 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks dac_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks dac_clk]
 
-# dac_clk to apb_clk: commit_ack into ack_sync and cfg_valid into loaded_sync, both two-flop
+# dac_clk to apb_clk: commit_ack into ack_sync and cfg_loaded into loaded_sync, both two-flop
 # synchronizers. Bounded likewise, with no hold check.
 set_max_delay 640 -ignore_clock_latency -from [get_clocks dac_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks dac_clk] -to [get_clocks apb_clk]

@@ -80,8 +80,8 @@ reason = "register bits above 15 are not defined, and unlisted bits are ignored 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_file.mute_bits", "u_register_file.request", "u_dac_control.commit_ack", "chan[0].u_channel.cfg_valid"]
-reason = "MUTE bits and the commit request into the dac domain, the commit acknowledge and cfg_valid back into the APB domain, each through its own two-flop synchronizer"
+from = ["u_register_file.mute_bits", "u_register_file.request", "u_register_file.apb_reset", "u_dac_control.commit_ack", "u_dac_control.cfg_loaded"]
+reason = "MUTE bits, the commit request and the APB reset into the dac domain, the commit acknowledge and cfg_loaded back into the APB domain, each through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
