@@ -526,7 +526,11 @@ table, and the fixes are in the design plan (Speed grade 1.25 GHz). The states b
        give: the APB path from ``apb_paddr`` to ``apb_prdata`` has at most 970 ps, and the
        crossings at most 640 ps.
      - medium
-     - to be found from the shift report of flat timing
+     - Each whole-design section of the flat report lists two paths of every path group, group
+       by group, and in shift the ``dac_clk`` group comes last with thousands of ps, because its
+       paths have the 10 ns period. The recorded figure matches that group's worst path, not the
+       worst over every group. The sections now list their paths by slack, and the verdict line
+       names the worst path of the session.
      - ``make top-flat``, shift at SS
      - open
 

@@ -97,8 +97,8 @@ section "SRAM write, setup" -path_delay max -to [get_pins -hierarchical */w*_in*
 section "SRAM write, hold" -path_delay min -to [get_pins -hierarchical */w*_in*]
 section "SRAM read, setup" -path_delay max -through [get_pins -hierarchical */rdata_out*]
 section "SRAM read, hold" -path_delay min -through [get_pins -hierarchical */rdata_out*]
-section "whole design, setup" -path_delay max
-section "whole design, hold" -path_delay min
+section "whole design, setup" -path_delay max -sort_by_slack
+section "whole design, hold" -path_delay min -sort_by_slack
 
 # HOLD INSIDE EACH TILE
 # The tile's own sign-off times these paths alone, so the difference shows what the top's clock
@@ -124,12 +124,21 @@ close $file
 
 # VERDICT
 
-set setup [worst_slack -max]
-set hold [worst_slack -min]
+# The sections list two paths of each path group, and the groups of the whole design differ by
+# thousands of ps in shift, so the verdict names the worst path over every group.
+proc worst_path {delay} {
+    set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
+    return [list [get_property $path slack] \
+        "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"]
+}
+lassign [worst_path max] setup setup_path
+lassign [worst_path min] hold hold_path
+set verdict [format "flat %s at %s: setup %.1f ps (%s), hold %.1f ps (%s)" $::env(FLAT_MODE) \
+    $::env(FLAT_CORNER) $setup $setup_path $hold $hold_path]
 set file [open $report a]
-puts $file [format "\nflat %s at %s: setup %.1f ps, hold %.1f ps" $::env(FLAT_MODE) $::env(FLAT_CORNER) $setup $hold]
+puts $file "\n$verdict"
 close $file
-puts [format "flat %s at %s: setup %.1f ps, hold %.1f ps" $::env(FLAT_MODE) $::env(FLAT_CORNER) $setup $hold]
+puts $verdict
 if {$setup < 0 || $hold < 0} {
     error "flat timing: negative slack in $::env(FLAT_MODE) at $::env(FLAT_CORNER)"
 }
