@@ -114,8 +114,41 @@ $(eval $(call top_stage,6_1_eco,$(TOP)/5_3_fill.odb,flow/denc_top/eco.tcl $(TOP_
 
 TOP_STAGE_CORNER := SS
 $(TOP)/6_1_eco.odb: private TOP_STAGE_CORNER := FF
-$(foreach stage,4_1_cts 5_1_global_route 5_2_detail_route 5_3_fill,\
-	$(eval $(TOP)/$(stage).odb: private TOP_FAST := TOP_LIBERTY_FAST='$(call top_liberty,FF)'))
+
+# The last setup ECO: delay cells on paths below the setup target at SS become faster cells,
+# planned at SS and checked for hold at FF, each in a session of its own on sign-off's
+# parasitics and reference registers of the hold-repaired layout, then swapped on the routed
+# database. That sign-off run times the layout that the ECO mends, so its slack may fail; only
+# its parasitics and timing records are read, and they must all be there.
+TOP_SETUP_ECO := $(TOP)/6_2_setup
+TOP_ECO_SIGNOFF := $(BUILD)/signoff-eco/denc_top
+TOP_ECO_RECORDS := $(foreach corner,SS FF,$(TOP_ECO_SIGNOFF)/parasitics/$(corner).spef \
+	$(TOP_ECO_SIGNOFF)/timing/func/$(corner)/sta.tsv)
+
+$(TOP_ECO_SIGNOFF)/records.sum: $(TOP)/6_1_eco.odb
+	signoff run signoff/denc_top.toml --only parasitics,slack -D stage=6_1_eco -j $(SIGNOFF_CORES) \
+	  --out $(TOP_ECO_SIGNOFF) > $(BUILD)/signoff-eco.log 2>&1 || tail -4 $(BUILD)/signoff-eco.log
+	sha256sum $(TOP_ECO_RECORDS) > $@
+
+eco_liberty = $(foreach library,$(LIB_FILES_$(1)),$(or $(wildcard $(TOP_ECO_SIGNOFF)/liberty$(library)),$(library))) \
+	$(TOP_SRAM_LIB) $(TOP)/tile/denc_tile_$(1).lib
+setup_eco = STAGE=6_2_setup PREVIOUS=$(TOP)/6_1_eco.odb SETUP_ECO_STEP=$(1) \
+	SETUP_ECO_SWAPS=$(TOP_SETUP_ECO)_$(2).txt SETUP_ECO_KEPT=$(TOP_SETUP_ECO)_kept.txt \
+	$(call top_environment,$(3)) CORNER=$(3) SIGNOFF_MODE=func \
+	SIGNOFF_TIMING=$(TOP_ECO_SIGNOFF)/timing/func/$(3)/sta.tsv SIGNOFF_SPEF=$(TOP_ECO_SIGNOFF)/parasitics/$(3).spef \
+	SIGNOFF_REFERENCE_SDC=$(TOP_SETUP_ECO)_$(1)_references.sdc \
+	$(if $(filter apply,$(1)),,TOP_LIBERTY='$(call eco_liberty,$(3))') \
+	$(LAYOUT) -log $(TOP_SETUP_ECO)_$(1).log flow/denc_top/setup_eco.tcl
+
+$(TOP_SETUP_ECO).sum: $(TOP)/6_1_eco.odb $(TOP_SETUP) $(TOP_ECO_SIGNOFF)/records.sum FORCE
+	$(call stamp,$(TOP)/6_1_eco.odb $(TOP_SETUP) $(TOP_ECO_SIGNOFF)/records.sum flow/denc_top/setup_eco.tcl \
+	  flow/denc_top/open_signoff.tcl flow/denc_top/signoff_references.tcl $(TOP_CORNERS),$(THREADS) \
+	  $(call top_liberty,SS) $(call top_liberty,FF))
+
+$(TOP_SETUP_ECO).odb: $(TOP_SETUP_ECO).sum
+	$(call setup_eco,plan,planned,SS)
+	$(call setup_eco,check,planned,FF)
+	$(call setup_eco,apply,kept,SS)
 
 # Timing at one corner a session, with the wires that the stage has: estimated from the
 # placement or the global routes, or extracted once routed.
@@ -131,8 +164,9 @@ $(TOP)/%_FF.rpt: $(TOP)/%.odb flow/denc_top/report.tcl
 # The kit's cells and the tile's own GDS are merged with the final DEF. The SRAM has no layout
 # and stays a black box.
 
-# The ECO stage mends what sign-off found on the filled layout, and its database is the final one.
-TOP_FINAL := $(TOP)/6_1_eco
+# The ECO stages mend what sign-off found on the filled layout, and the setup ECO's database is
+# the final one.
+TOP_FINAL := $(TOP_SETUP_ECO)
 
 # Views, timing reports, checks and hand-off follow the released layout, the top above. ECO names
 # a metal-only ECO on it, whose make include gives the cl-* stages; this grade has none.
@@ -271,7 +305,7 @@ top-stitch: $(TOP)/3_3_scan_stitch.odb
 top-cts: $(TOP)/4_1_cts_SS.rpt $(TOP)/4_1_cts_FF.rpt
 top-grt: $(TOP)/5_1_global_route_SS.rpt $(TOP)/5_1_global_route_FF.rpt
 top-route: $(TOP)/5_2_detail_route.odb
-top-final: $(TOP)/6_1_eco_SS.rpt $(TOP)/6_1_eco_FF.rpt
+top-final: $(TOP_SETUP_ECO)_SS.rpt $(TOP_SETUP_ECO)_FF.rpt
 top-fill: $(TOP)/5_3_fill_SS.rpt $(TOP)/5_3_fill_FF.rpt
 top-gds: $(TOP)/denc_top.gds
 top-views: $(TOP_VIEWS)/denc_top.lef $(TOP_VIEWS)/denc_top.v \

@@ -11,7 +11,7 @@ name = "shift"
 sdc = ["sdc/denc_top_shift.sdc"]
 
 [vars]
-stage = "6_1_eco"
+stage = "6_2_setup"
 
 [files]
 synth = "build/denc_top/synth/denc_top.v"

@@ -39,6 +39,14 @@ set hold_repair_max_slew 140      ;# ps at FF
 # since setup repair would take them for small buffers.
 set hold_cells {*/HB*xp67_ASAP7_75t_*}
 
+# The final setup ECO makes delay cells faster on paths below the setup target at SS, as long as
+# hold at FF keeps its target, both on sign-off's parasitics. Each target leaves a picosecond for
+# the few wires that the swaps route again. A swapped cell whose net spans more than the given
+# length gets a BUFx4 in place of a BUFx2.
+set setup_eco_target 1            ;# ps at SS
+set setup_eco_hold_target 6       ;# ps at FF
+set setup_eco_long_net 20         ;# um, half perimeter
+
 # ROUTING SETTINGS
 
 set global_route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
