@@ -124,10 +124,16 @@ tile-place-0p8,981727d,denc_tile,place,0.0026,0.000,0.0030,,,3773,"first 0.8 ns 
 top-place-0p8,7d28886,denc_top,place,0.0740,0.000,0.0173,,,,"core 863.298 x 130.140 um, 51.98% with spare cells at the floorplan"
 tile-first-pass-0p8,7d28886,denc_tile,signoff,0.029,0.000,0.004,0,0,3810.8,"SIGNOFF OPEN: coverage and mutants (locked denc_tile_tb); IR 0.82%; 15.13 mW"
 top-first-pass-0p8,7d28886,denc_top,signoff,0.002,0.000,0.007,148,0,3462.2,"26 passed; power and ir not judged (bench's apb_clk at 8 ns); 148 tracks of global route overflow left, none at detailed route"
-top-flat-0p8,7d28886,denc_top,flat,0.0021,,0.0070,,,,"func SS setup, FF hold; shift SS setup +4.636 ns"
+top-flat-0p8,7d28886,denc_top,flat,0.0021,,0.0070,,,,"func SS setup, FF hold; shift SS not known: the +4.636 ns first noted is the dac_clk group alone (run record Commit across a dac reset)"
 power-0p8,7d28886,all,power,,,,,,,"full-load window 187.79 mW of cells (tiles 165.86, top 21.94) + 30 mW SRAMs; idle 2.1%, two of four 52.3%"
 ci-0p8-first,7d28886,all,ci,,,,,,,"CI from a clean clone with an empty HOME: exit 0 in 498 s"
 freeze-rebuild-0p8,cf54d2f,all,signoff,0.002,0.000,0.004,148,0,,"make signoff from the frozen floorplans: every sign-off figure of the first pass again, both levels"
 top-sram-north-trial,9a846c3,denc_top,signoff,-0.055,,0.005,55,0,3455.8,"SRAM pairs against the north edge: overflow 148 to 55 tracks, smp_data setup -54.9 ps (68 endpoints); reverted at 28e1477"
 release-1.5-rebuild-flat,a015d56,denc_top,flat,0.104,,0.0063,,,,"rebuild of 1.5 for the ECO's flat shift path: tile, 1.4 top and ECO SIGNOFF PASS again; flat shift SS +188.0 (1.4, restart_q crossing) and +104.0 (ECO, apb_paddr[4] to apb_prdata[0])"
 ci-0p8-freeze,8b6cc1b,all,ci,,,,,,,"CI from a clean clone with an empty HOME after the RTL freeze and the records: exit 0 in 464 s"
+tile-signoff-commit-repair,dc1f6a4,denc_tile,signoff,0.030,0.000,0.007,,0,3828.2,"tile laid out again for the new workload activity: SIGNOFF OPEN (coverage, mutants: locked denc_tile_tb), IR 0.87%, 15.15 mW"
+top-signoff-6_1-first,eda8644,denc_top,signoff,-0.028,-0.406,0.007,125,0,,"hold-repaired layout of the commit repair: setup fails at -27.7 ps (chan[1] cfg_coef into tile 2 behind three delay cells used as slew buffers) and 105 smp_data inputs of channel 0"
+top-signoff-6_1-rebuild,dc1f6a4,denc_top,slack,-0.084,-0.562,0.006,83,,,"rebuild from the same inputs diverged at the clock tree: -84.1 ps (chan[0] cfg_coef[138] into tile 0), 75 endpoints; the setup ECO's input"
+top-setup-eco,dc1f6a4,denc_top,eco,0.0016,,0.0118,,,,"planned on sign-off's SPEF: 83 cells changed (70 smp port buffers to SLVT, delay cells and weak drivers), every endpoint >= +1.6 ps at SS, hold through them >= +11.8 ps at FF"
+top-signoff-commit-repair,dc1f6a4,denc_top,signoff,0.0018,0.000,0.0062,83,0,3591.2,"SIGNOFF OPEN (power, ir: locked bench's apb_clk; levels); worst smp_data[117] into chan[0] input_word; mutants 30/30, 18/20"
+top-flat-commit-repair,dc1f6a4,denc_top,flat,0.0018,,0.0062,,,,"func SS +1.8 (smp_data[117]), FF hold +6.2; shift SS +83.7 (coef[7] into chan[3] restart_q under 640 ps), the dac_clk group alone +4,455.1"

@@ -1,32 +1,32 @@
 name,figure,value
 denc_tile,bench_codes_per_cycle,32
 denc_tile,bench_latency_cycles,19
-denc_tile,cell_area_um2,3810.79
+denc_tile,cell_area_um2,3828.15
 denc_tile,core_area_um2,6378.75
 denc_tile,die_area_um2,6733.34
 denc_tile,excepted_endpoints,0
 denc_tile,exceptions,2
-denc_tile,hold_slack_ns,0.003811
+denc_tile,hold_slack_ns,0.006865
 denc_tile,period_ns,0.8
-denc_tile,power_mw,15.1341
-denc_tile,setup_slack_ns,0.029126
+denc_tile,power_mw,15.1502
+denc_tile,setup_slack_ns,0.030192
 denc_tile,synth_cells,21144
 denc_tile,timed_endpoints,19794
-denc_tile,wire_length_um,106334
+denc_tile,wire_length_um,105645
 denc_top,bench_codes_per_cycle,32
 denc_top,bench_latency_cycles,19
-denc_top,cell_area_um2,3462.23
+denc_top,cell_area_um2,3591.24
 denc_top,core_area_um2,112350
 denc_top,die_area_um2,112816
-denc_top,excepted_endpoints,3006
+denc_top,excepted_endpoints,3010
 denc_top,exceptions,9
-denc_top,hold_slack_ns,0.007116
+denc_top,hold_slack_ns,0.0062
 denc_top,max_delays_ns,0.64
 denc_top,period_ns,0.8
-denc_top,setup_slack_ns,0.002157
-denc_top,synth_cells,14885
-denc_top,timed_endpoints,33226
-denc_top,wire_length_um,493871
+denc_top,setup_slack_ns,0.001796
+denc_top,synth_cells,14927
+denc_top,timed_endpoints,33266
+denc_top,wire_length_um,532238
 denc_top-channel_weights,bench_codes_per_cycle,32
 denc_top-channel_weights,bench_latency_cycles,16
 denc_top-channel_weights,cell_area_um2,3365.92

@@ -82,7 +82,8 @@ Results
      - +26.8, +6.3 ps
    * - flat timing, shift SS setup, FF hold
      -
-     - +4,636 ps, +7.0 ps
+     - not known (the +4,636 ps first given here is the ``dac_clk`` group alone, run record
+       "Commit across a dac reset"), +7.0 ps
      - +104.0 ps, +6.3 ps
    * - SRAM paths, estimates on the typical view
      -

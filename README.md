@@ -16,23 +16,25 @@ configuration lock (LOCK at 0x00C) as a metal-only ECO on the routed, signed-off
 from a clean clone of 2175ffe, whose every input equals the release's). Main no longer builds
 1.5, which is rebuilt from its own commit, as every release is.
 
-**Speed grade 1.25 GHz (release 2.0), first full pass.** Main holds the 0.8 ns grade. The lock is
-folded into the RTL, and the RTL is re-pipelined to 19 cycles. Both levels have been through
-their first full pass at 0.8 ns, at commit 7d28886 (run record "First full pass at 0.8 ns"):
+**Speed grade 1.25 GHz (release 2.0).** Main holds the 0.8 ns grade. The lock is folded into
+the RTL, and the RTL is re-pipelined to 19 cycles. After the freeze the commit handshake was
+repaired, so that a commit pending at a dac reset is no longer lost (design review G5), and
+both levels were laid out and signed off again from the changed sources. The figures of the
+second table come from that run, on commit dc1f6a4 (run record "Commit across a dac reset"):
 
 - The tile is SIGNOFF OPEN. Its only open checks are the locked tile testbench `denc_tile_tb`,
   which models the 1.5 tile's 16 stages, and the tile's mutants, which that bench stops.
-- The top passes every check but power and IR. The locked bench clocks `apb_clk` at ten
-  `dac_clk` periods, which is 8 ns at 0.8 ns, so sign-off cannot judge the top's power and drop.
-- Both levels route without violations, but the top's global route still leaves 148 tracks of
-  overflow north of the tile row.
-- The RTL is frozen, with the outlines and pins of the first pass (commit cf54d2f): tile
-  96.66 x 69.66 um (6,733.3 um2), top 863.298 x 130.680 um (112,815.8 um2). `make signoff`
-  from the frozen floorplans gave every sign-off figure of the first pass again, and the
-  hand-off set in `build/handoff/` passes its checks.
-- The flow reads register paths within 7 ps of sign-off. Every gap over 10 ps leaves the flow
-  pessimistic: one wire at the top, and the output ports, where the budget is anchored
-  differently.
+- The top is SIGNOFF OPEN with power, IR and levels open. The locked bench clocks `apb_clk` at
+  ten `dac_clk` periods, which is 8 ns at 0.8 ns, so sign-off cannot judge the top's power and
+  drop.
+- The top's last stage is now a scripted setup ECO on the routed database, planned at SS and
+  checked for hold at FF on sign-off's own parasitics, because the hold repair before it runs at
+  FF alone.
+- Flat timing in shift had been recorded from the `dac_clk` group alone. Its report now names
+  the worst path of every session (design review G6).
+- Both levels route without violations. The top's global route leaves 83 tracks of overflow.
+- The outlines and pins are those of the freeze (commit cf54d2f): tile 96.66 x 69.66 um
+  (6,733.3 um2), top 863.298 x 130.680 um (112,815.8 um2).
 
 `signoff/pending` lists every open item. Closure and release 2.0 come next.
 
@@ -71,22 +73,29 @@ The make targets in the last column are those of release 1.5's commit.
 | hand-off reference registers | within 5 ps of sign-off's mean | `dac_clk` -0.1 ps at SS (1.4 release: +23.3 ps) | +23.3 ps | `make check-handoff-references` |
 | hand-off views against the layout | LEF equal to the DEF, Liberty within 5% or 0.5% of the period of flat timing | both pass at SS and FF | both pass | `make check-handoff-lef`, `make check-handoff-timing` |
 
-### Speed grade 1.25 GHz, first full pass (commit 7d28886, again at the freeze, cf54d2f)
+### Speed grade 1.25 GHz, after the commit repair (commit dc1f6a4)
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | OPEN: coverage, mutants (locked `denc_tile_tb`) | FAIL: power, ir not judged (locked bench's `apb_clk`) | `make signoff` |
-| setup at SS, 0.8 ns, 5% OCV, 30 ps uncertainty | >= 0 | +29.1 ps | +2.2 ps (`smp_data` into its register) | sign-off `slack` |
-| hold at FF, func and shift | >= 0, aim +5 ps | +3.8 ps | +7.1 ps | sign-off `slack` |
-| flat timing, func and shift | >= 0 | | setup +2.1 ps (func SS), +4,636 ps (shift SS); hold +7.0 ps | `make top-flat` |
-| static IR drop | 1% and 2% | 0.82% | not judged | sign-off `ir` |
-| full-load power of the cells, steady window | | 20.73 mW a tile | 187.79 mW (tiles 165.86, top's own 21.94) and 30 mW of SRAMs | `make check-power-ratios` |
-| idle and two of four channels | at most 15% and 60% | | 2.1%, 52.3% | `make check-power-ratios` |
-| flops behind clock gates | at least 90% | 99.7% | 98.6% | `make check-gated` |
-| SLVT share of cells | at most 35% | 16.6% | 7.2% | `make check-vt` |
-| utilization, channels | 57%, 52%; at most 10 um | 57.00% at the floorplan | 53.03%; 9.996 um | floorplan; `make check-floorplan-top` |
+| sign-off | SIGNOFF PASS | OPEN: coverage, mutants (locked `denc_tile_tb`) | OPEN: power, ir (locked bench's `apb_clk`), levels | `make signoff` |
+| setup at SS, 0.8 ns, 5% OCV, 30 ps uncertainty | >= 0 | +30.2 ps | +1.8 ps (`smp_data[117]` into channel 0's input register) | sign-off `slack` |
+| hold at FF, func and shift | >= 0, aim +5 ps | +6.9 ps | +6.2 ps | sign-off `slack` |
+| flat timing, func | >= 0 | | setup +1.8 ps (SS), hold +6.2 ps (FF) | `make top-flat` |
+| flat timing, shift | >= 0 | | setup +83.7 ps (SS, `coef[7]` into `chan[3]`'s `restart_q` under the 640 ps bound), hold +6.2 ps (FF) | `make top-flat` |
+| SRAM paths, estimates on the typical view | >= 0 | | setup +142.2 ps (write data, SS), hold +9.7 ps (read address, FF) | `make top-sram-timing` |
+| static IR drop | 1% and 2% | 0.87% | not judged | sign-off `ir` |
+| full-load power of the cells, steady window | | 20.74 mW a tile | 188.15 mW (tiles 165.92, top's own 22.23) and 30 mW of SRAMs | `make check-power-ratios` |
+| idle and two of four channels | at most 15% and 60% | | 2.2%, 52.3% | `make check-power-ratios` |
+| flops behind clock gates | at least 90% | 99.7% | 98.4% | `make check-gated` |
+| SLVT share of cells | at most 35% | 12.9% | 9.9% | `make check-vt` |
+| utilization, channels | 57%, 52%; at most 10 um | 57.00% at the floorplan | 53.14%; 9.996 um | floorplan; `make check-floorplan-top` |
 | latency at D = 0, codes a cycle | at most 22, 32 | | 19, 32 | bench; `make check-latency` |
-| hold cells and cells sized for hold | | 224 and 110 | 1,037 and 44 | `make tile-hold-cells`, `make top-hold-cells` |
+| RTL lines and branches covered | 90% | | 100%, 100% | sign-off `coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | not judged (locked `denc_tile_tb`) | 100%, 90% | sign-off `mutants` |
+| hold cells and cells sized for hold | | 246 and 99 | 1,045 and 133 (1,029 on `smp_*`) | `make tile-hold-cells`, `make top-hold-cells` |
+
+The first full pass at 0.8 ns (commit 7d28886) read tile +29.1 / +3.8 ps and top +2.2 / +7.1
+ps, with 148 tracks of global-route overflow (run record "First full pass at 0.8 ns").
 
 Power is standard-cell power at TT over each run's steady window, on the routed netlists and
 sign-off's parasitics of both levels (power report). Figures resting on the SRAM's typical-only
@@ -100,16 +109,23 @@ view are estimates.
 - The top's power and IR drop are not judged by sign-off (the locked bench's `apb_clk` at
   8 ns), so the top's drop at 1.25 GHz is unknown and the IR-sum check fails for want of it.
   The denser M8 and M9 straps are not yet judged against their aim of 15% less drop.
-- The top's global route leaves 148 tracks of overflow just above the tile row. Moving the SRAM
-  pairs against the north edge cut it to 55 but failed `smp_*` setup, and was reverted.
-- Tile hold is +3.8 ps against the flow's aim of +5 ps: the flow reads the input hold at
-  `partner_q` 3.4 ps better than sign-off, over its 2 ps margin for extraction. Top setup is +2.2 ps, on the `smp_*`
-  input registers, which need 1,023 hold cells (1.5: 973). The spare cluster in the `code_out`
-  strip was not examined again.
-- Full-load power of the cells rose 62% over 1.5, against the plan's 40 to 45%.
+- The top's global route leaves 83 tracks of overflow, though the router ends clean.
+- Top setup is +1.8 ps, on channel 0's `smp_*` input registers. Their paths lie in a narrow
+  window between setup at SS and hold at FF (1,029 hold cells on `smp_*`), and the setup ECO
+  closes them with a picosecond to spare. The hold repair before it still runs at FF alone.
+- The top's layout did not repeat. A rebuild from the same inputs diverged at the clock tree
+  and read -84.1 ps before the setup ECO, against -27.7 ps in the run before it. Both shared
+  the machine with sign-off runs, and the cause is not found.
+- Full-load power of the cells rose 63% over 1.5 (188.15 against 115.67 mW), against the plan's
+  40 to 45%.
+- A control mutant of the tile (its reset inverted in the datapath gate's enable) survives in
+  the top's mutants run. It only clocks the datapath while muted and stops it in reset, where
+  every word is held, so we know of no output that it changes. One whole sign-off set it aside
+  by rule, the final one counted it (90% of control mutants against 70%).
 - The frozen outlines are not yet goals of the specification's limits.
 - `make signoff` stops at the IR-sum check (above), after which `make handoff` builds the
-  hand-off set.
+  hand-off set. It signs off the top twice: once on the hold-repaired layout for the setup ECO
+  (parasitics and slack alone, `build/signoff-eco/`), then on the final layout.
 
 ## What stays open in release 1.5
 
