@@ -418,8 +418,8 @@ Release 2.0 speed grade
 Release 2.0 runs ``dac_clk`` at 1.25 GHz as a new build of both levels from re-pipelined
 sources. The review of its plan, which recomputed the budgets at 0.8 ns, found the fault S1
 below. Rows G1 to G6 are the grade's own findings from its runs. The ids belong to this
-table, and the fixes are in the design plan (Speed grade 1.25 GHz). The states below come from the first full pass at 0.8 ns (run record "First full pass at
-0.8 ns").
+table, and the fixes are in the design plan (Speed grade 1.25 GHz). The states of S1 to G4 come from the first full pass at 0.8 ns (run record "First full pass
+at 0.8 ns"), and those of G5 and G6 from the run record "Commit across a dac reset".
 
 .. list-table::
    :header-rows: 1
@@ -520,7 +520,9 @@ table, and the fixes are in the design plan (Speed grade 1.25 GHz). The states b
        synchronizer and ends the handshake there.
      - segments of ``test=dac_reset`` and ``test=apb_reset`` that fail on the old RTL; the
        four-state reset check
-     - open
+     - closed: the four segments fail on the RTL of 2da2e1c and pass on the new RTL, with all
+       twelve runs, coverage at 100% of lines and branches, the four-state check and sign-off's
+       crossings (run record "Commit across a dac reset")
    * - G6
      - Flat timing in shift was recorded at +4,636 ps at SS, which the shift constraints cannot
        give: the APB path from ``apb_paddr`` to ``apb_prdata`` has at most 970 ps, and the
@@ -532,7 +534,9 @@ table, and the fixes are in the design plan (Speed grade 1.25 GHz). The states b
        worst over every group. The sections now list their paths by slack, and the verdict line
        names the worst path of the session.
      - ``make top-flat``, shift at SS
-     - open
+     - closed: on the layout of the commit repair the verdict reads +83.7 ps at SS, the crossing
+       from ``coef[7]`` into ``chan[3]``'s ``restart_q`` under the 640 ps bound, with the APB read
+       at +133.2 ps (run record "Commit across a dac reset")
 
 Computing rise and fall from the 6-bit levels was considered and not taken. It is exact for
 thermometer codes and would save a stage, but the specification names the 63-bit transition
