@@ -366,8 +366,8 @@ STATUS fields:
 - STALE is set by an APB reset and cleared when a commit completes, that is at the APB edge at
   which ``commit_req`` falls. While set, the staged registers may differ from the configuration
   in use.
-- LOADED is ``cfg_loaded`` through a synchronizer. It rises when a commit ends in the dac
-  domain, one dac edge before ``commit_ack`` falls, so a read that shows PENDING 0 after a
+- LOADED is ``cfg_loaded`` through a synchronizer. It is set when a commit ends in the dac
+  domain, and ``commit_ack`` falls only once it is set, so a read that shows PENDING 0 after a
   commit shows LOADED 1. It is cleared by an APB reset and by a dac reset that keeps no commit.
 
 COEF registers read back sign-extended to 32 bits. A write takes bits [9:0].
