@@ -137,3 +137,4 @@ top-signoff-6_1-rebuild,dc1f6a4,denc_top,slack,-0.084,-0.562,0.006,83,,,"rebuild
 top-setup-eco,dc1f6a4,denc_top,eco,0.0016,,0.0118,,,,"planned on sign-off's SPEF: 83 cells changed (70 smp port buffers to SLVT, delay cells and weak drivers), every endpoint >= +1.6 ps at SS, hold through them >= +11.8 ps at FF"
 top-signoff-commit-repair,dc1f6a4,denc_top,signoff,0.0018,0.000,0.0062,83,0,3591.2,"SIGNOFF OPEN (power, ir: locked bench's apb_clk; levels); worst smp_data[117] into chan[0] input_word; mutants 30/30, 18/20"
 top-flat-commit-repair,dc1f6a4,denc_top,flat,0.0018,,0.0062,,,,"func SS +1.8 (smp_data[117]), FF hold +6.2; shift SS +83.7 (coef[7] into chan[3] restart_q under 640 ps), the dac_clk group alone +4,455.1"
+ci-commit-repair,c273ca7,all,ci,,,,,,,"CI from a clean clone with an empty HOME after the commit repair and its records: exit 0 in 669 s; top control mutants 19/20 there (98 set aside by rule)"
