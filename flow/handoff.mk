@@ -43,16 +43,18 @@ endef
 # $(call handoff_resolved_sdc,LEVEL,DATABASE,TARGET,MODE,SDC,LEF,LIBERTY,SPEF,SPEF TARGET) writes the
 # constraints of one mode with the mode set and each port budget's reference register named, as
 # picked on the Liberty and sign-off's parasitics of one corner.
+handoff_records = $(foreach corner,$(HANDOFF_CORNERS),$(patsubst %/parasitics/$(HANDOFF_REFERENCE_CORNER).spef,%,$(1))/timing/$(2)/$(corner)/sta.tsv)
+
 define handoff_resolved_sdc
 $(HANDOFF_STAMPS)/$(1)/$(4)_resolved.sum: FORCE
 	@test -f $(2) || { echo "handoff: $(2) is missing, make $(3) writes it"; exit 1; }
 	@test -f $(8) || { echo "handoff: $(8) is missing, make $(9) writes it"; exit 1; }
-	$$(call stamp,$(2) $(5) $(8) flow/handoff/sdc.tcl,$(6) $(7))
+	$$(call stamp,$(2) $(5) $(8) $$(call handoff_records,$(8),$(4)) flow/handoff/sdc.tcl,$(6) $(7))
 
 $(HANDOFF)/$(1)/$(1)_$(4)_resolved.sdc: $(HANDOFF_STAMPS)/$(1)/$(4)_resolved.sum
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_LOGS)
 	HANDOFF_DB=$(2) HANDOFF_MODE=$(4) HANDOFF_SDC=$(5) HANDOFF_RESOLVED_SDC=$$@ \
-	  HANDOFF_LEF='$(6)' HANDOFF_LIBERTY='$(7)' HANDOFF_SPEF=$(8) \
+	  HANDOFF_LEF='$(6)' HANDOFF_LIBERTY='$(7)' HANDOFF_SPEF=$(8) HANDOFF_RECORDS='$$(call handoff_records,$(8),$(4))' \
 	  $$(LAYOUT) -log $(HANDOFF_LOGS)/$(1)_$(4)_sdc.log flow/handoff/sdc.tcl
 
 $(1)_HANDOFF_FILES += $(HANDOFF)/$(1)/$(1)_$(4)_resolved.sdc
@@ -66,7 +68,7 @@ $(HANDOFF)/$(1)/MANIFEST.txt: $$($(1)_HANDOFF_FILES) flow/handoff/manifest.py FO
 	  --same $(HANDOFF_CORNERS:%=$(1)_%.spef) \
 	  --note "$(1).v leaves out the physical-only cells (fill, tap, decap), which $(1)_physical.v holds with their supply pins." \
 	  --note "The Liberty models the func mode, from $(1).sdc without its set_driving_cell lines, one corner a session." \
-	  --note "$(1).sdc and $(1)_shift.sdc source the sign-off command's sdc.tcl for at_mean_arrival; $(1)_func_resolved.sdc and $(1)_shift_resolved.sdc hold the same constraints with each reference register named, as picked at $(HANDOFF_REFERENCE_CORNER) on $(1)_$(HANDOFF_REFERENCE_CORNER).spef, and need no helper."
+	  --note "$(1).sdc and $(1)_shift.sdc source the sign-off command's sdc.tcl for at_mean_arrival; $(1)_func_resolved.sdc and $(1)_shift_resolved.sdc hold the same constraints with each reference register named, the one whose largest distance from the mean clock arrival of every corner in sign-off's records is least, and need no helper."
 	@cat $$@
 endef
 

@@ -73,15 +73,60 @@ set file [open $::env(HANDOFF_SDC)]
 set text [read $file]
 close $file
 
+# Picked at one corner, a register near the mean there was 5.3 ps from sign-off's mean at FF on
+# the 0.8 ns top. The register is taken instead from sign-off's own records of every corner, as
+# the one whose largest distance from each corner's mean clock arrival is least.
+proc reference_register {clock} {
+    set means {}
+    set arrivals {}
+    foreach record $::env(HANDOFF_RECORDS) {
+        set sinks {}
+        set file [open $record]
+        foreach line [split [read $file] "\n"] {
+            set fields [split $line "\t"]
+            if {[lindex $fields 0] eq "sink" && [llength $fields] == 4 && [lindex $fields 1] eq $clock} {
+                dict set sinks [lindex $fields 2] [lindex $fields 3]
+            }
+        }
+        close $file
+        if {![dict size $sinks]} {
+            error "handoff: no clock arrivals of $clock in $record"
+        }
+        set total 0.0
+        dict for {pin arrival} $sinks {
+            set total [expr {$total + $arrival}]
+        }
+        lappend means [expr {$total / [dict size $sinks]}]
+        lappend arrivals $sinks
+    }
+    set best ""
+    set best_distance 1e9
+    dict for {pin arrival} [lindex $arrivals 0] {
+        set distance 0.0
+        foreach mean $means sinks $arrivals {
+            if {![dict exists $sinks $pin]} {
+                set distance 1e9
+                break
+            }
+            set distance [expr {max($distance, abs([dict get $sinks $pin] - $mean))}]
+        }
+        if {$distance < $best_distance} {
+            set best $pin
+            set best_distance $distance
+        }
+    }
+    if {$best eq "" || [get_pins -quiet $best] eq ""} {
+        error "handoff: no reference register for $clock"
+    }
+    puts [format "%s: %s lies within %.1f ps of the mean at every corner" $clock $best [expr {$best_distance * 1000}]]
+    return $best
+}
+
 set resolved "set ::SIGNOFF_MODE $mode\n"
 foreach line [split [string trimright $text] "\n"] {
     if {[regexp {^\s*source\s+\S*sdc\.tcl\s*$} $line]} continue
     while {[regexp {\[at_mean_arrival (\w+)\]} $line -> clock]} {
-        set arrival [at_mean_arrival $clock]
-        if {[llength $arrival] != 4} {
-            error "handoff: no reference register for $clock"
-        }
-        set pin [get_full_name [lindex $arrival 3]]
+        set pin [reference_register $clock]
         set value "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
         set line [string map [list "\[at_mean_arrival $clock\]" $value] $line]
         puts "$clock counts from $pin"
