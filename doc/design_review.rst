@@ -534,9 +534,10 @@ at 0.8 ns"), and those of G5 and G6 from the run record "Commit across a dac res
        worst over every group. The sections now list their paths by slack, and the verdict line
        names the worst path of the session.
      - ``make top-flat``, shift at SS
-     - closed: on the layout of the commit repair the verdict reads +83.7 ps at SS, the crossing
-       from ``coef[7]`` into ``chan[3]``'s ``restart_q`` under the 640 ps bound, with the APB read
-       at +133.2 ps (run record "Commit across a dac reset")
+     - closed: on the layout of the commit repair the verdict reads +109.2 ps at SS, the
+       crossing from ``coef[6]`` into ``chan[2]``'s ``restart_q`` under the 640 ps bound, with the
+       APB read at +193.5 ps and the ``dac_clk`` group at +4,623.7 ps (run record "Commit across
+       a dac reset")
 
 Computing rise and fall from the 6-bit levels was considered and not taken. It is exact for
 thermometer codes and would save a stage, but the specification names the 63-bit transition

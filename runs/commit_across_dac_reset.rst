@@ -51,12 +51,13 @@ Each segment was also run alone in a variant of ``test=dac_reset`` and fails alo
 RTL. On the new RTL all twelve runs pass, coverage is 100% of lines and branches, and the
 four-state reset check passes with both seeds. An earlier reset of ``test=weights`` now falls in
 the keep window of the commit before it, so that commit is kept and the run's expected codes
-changed with the model. The top's mutants check in the whole sign-off caught 30 of 30 and 19
-of 20 in control logic, the survivor being ``fetch_live`` as before. A separate ``--only
-mutants`` run at four jobs counted a second control survivor, the tile's reset inverted in the
-datapath gate's enable, which the whole run set aside by rule (it changes only scan mode or
-idle pins). That mutant runs the tile's datapath clock while muted and stops it in reset, and
-every word is then held, so we know of no output that it changes.
+changed with the model. The top's mutants check caught 30 of 30 and 19 of 20 in control logic in the final whole
+sign-off, the survivor being ``fetch_live`` as before. In the sign-off of the rebuilt layout, and
+in a separate ``--only mutants`` run, the same draw counted a second control survivor (18 of
+20): the tile's reset inverted in the datapath gate's enable, which the other runs set aside by
+rule as a change of scan mode or idle pins alone. That mutant runs the tile's datapath clock
+while muted and stops it in reset, and every word is then held, so we know of no output that it
+changes.
 
 Flat timing in shift
 --------------------
@@ -64,17 +65,17 @@ Flat timing in shift
 The whole-design sections of the flat report list two paths of each path group, group by group.
 In shift the ``dac_clk`` paths have the 10 ns period and come last. The +4,636 ps recorded for
 the first pass is of the size of that group alone. On the final layout of this run its worst
-path reads +4,455.1 ps (``tiles[7]`` ``pair_q[27]`` to ``scan_out[29]``), while the session's
-worst paths are the crossing into ``restart_q`` (+83.7 ps under the 640 ps bound), the APB read
-(+133.2 ps, ``apb_paddr[6]`` to ``apb_prdata[5]``) and the reset into its synchronizer (+203.8
+path reads +4,623.7 ps (``tiles[7]`` ``partner_q[31]`` to ``scan_out[30]``), while the session's
+worst paths are the crossing into ``restart_q`` (+109.2 ps under the 640 ps bound), the APB read
+(+193.5 ps, ``apb_paddr[3]`` to ``apb_prdata[3]``) and the reset into its synchronizer (+204.0
 ps). The first pass's report was not kept, so the group is inferred from the size of the
 figure. The sections now list their paths by slack, and the verdict line names the worst path
 of the session:
 
 ::
 
-    flat shift at SS: setup 83.7 ps (u_register_file.coef[7].value[2]$_SDFF_PP0_/QN to
-      chan[3].u_channel.restart_q$_SDFF_PP0_/D), hold 22.0 ps (...)
+    flat shift at SS: setup 109.2 ps (u_register_file.coef[6].value[7]$_SDFF_PP0_/QN to
+      chan[2].u_channel.restart_q$_SDFF_PP0_/D), hold 22.0 ps (...)
 
 Layout
 ------
@@ -99,25 +100,47 @@ plain buffers, other logic its SLVT flavour, then SLVT buffers and inverters a s
 session at FF takes a move back while a hold path through its cell is below +6 ps. Only the
 changed cells are then legalised and only their nets routed again.
 
-The top's layout did not repeat. A rebuild from the same inputs, made because a settings file
-changed, diverged at the clock tree (its repair table differs from the first row on), and its
-sign-off read -84.1 ps on a ``chan[0]`` ``cfg_coef`` net. Both runs shared the machine with
-sign-off runs. We have not found the cause.
+The top's layout did not repeat from one run to the next:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run of the top from the same placement
+     - machine
+     - sign-off before the setup ECO
+   * - first, with the tile's views (commit eda8644)
+     - beside the end of the tile's sign-off
+     - -27.7 ps (``chan[1]`` ``cfg_coef[53]`` into tile 2), 106 endpoints
+   * - rebuild, because a settings file changed
+     - beside the top's 8-core sign-off
+     - -84.1 ps (``chan[0]`` ``cfg_coef[138]`` into tile 0), 75 endpoints
+   * - final, tree stage alone, then the flow alone
+     - quiet
+     - -11.2 ps (``smp_data[505]``), 106 endpoints
+
+The rebuild diverged at the clock tree: its repair table differs from the first row on. Two
+runs of the tree stage alone on the quiet machine, from the same database, wrote the same DEF,
+and their repair tables equal the first run's. We took that tree for the final run and let the
+flow go on alone from it, which again gave a layout of its own after the tree. The setup ECO
+closed the rebuild's layout too (+1.8 ps at sign-off); that layout was dropped for the one from
+the quiet tree. We have not found what varies.
 
 Results
 -------
 
 Every figure below comes from the final run on the inputs of commit dc1f6a4, at four threads,
 with the sign-off run of the hold-repaired layout that the setup ECO read
-(``build/signoff-eco/denc_top``).
+(``build/signoff-eco/denc_top``). The setup ECO changed 120 cells, 117 of them ``smp_*`` port
+buffers taken to SLVT, and routed 241 nets again. In its plan every endpoint reached +1.1 ps or
+more at SS, and every hold path through a changed cell +9.9 ps or more at FF.
 
 ::
 
     SIGNOFF OPEN denc_tile (not signed off): 24 passed; open: coverage, mutants
     SIGNOFF OPEN denc_top (not signed off): 26 passed; open: power, ir, levels
-    flat func at SS: setup 1.8 ps (smp_data[117] to chan[0].u_channel.u_feeder.input_word[117]$_DFF_P_/D)
-    flat shift at SS: setup 83.7 ps (u_register_file.coef[7].value[2]$_SDFF_PP0_/QN to
-      chan[3].u_channel.restart_q$_SDFF_PP0_/D)
+    flat func at SS: setup 0.8 ps (smp_data[124] to chan[0].u_channel.u_feeder.input_word[124]$_DFF_P_/D)
+    flat shift at SS: setup 109.2 ps (u_register_file.coef[6].value[7]$_SDFF_PP0_/QN to
+      chan[2].u_channel.restart_q$_SDFF_PP0_/D)
 
 .. list-table::
    :header-rows: 1
@@ -128,27 +151,27 @@ with the sign-off run of the hold-repaired layout that the setup ECO read
      - first pass at 0.8 ns (tile, top)
    * - setup at SS, sign-off
      - +30.2 ps
-     - +1.8 ps (``smp_data[117]`` into ``chan[0]``'s ``input_word[117]``)
+     - +0.9 ps (``smp_data[124]`` into ``chan[0]``'s ``input_word[124]``)
      - +29.1, +2.2 ps
    * - setup at SS before the setup ECO, sign-off
      -
-     - -84.0 ps (``chan[0]`` ``cfg_coef[138]`` into tile 0), 75 endpoints
+     - -11.2 ps (``smp_data[505]`` into ``chan[3]``), 106 endpoints
      -
    * - hold at FF, sign-off
      - +6.9 ps
-     - +6.2 ps
+     - +5.7 ps
      - +3.8, +7.1 ps
    * - flat timing, func SS setup, FF hold
      -
-     - +1.8 ps, +6.2 ps
+     - +0.8 ps, +5.7 ps
      - +2.1, +7.0 ps
    * - flat timing, shift SS setup, FF hold
      -
-     - +83.7 ps (crossing into ``chan[3]``'s ``restart_q``), +6.2 ps
+     - +109.2 ps (crossing into ``chan[2]``'s ``restart_q``), +5.7 ps
      - not known, +7.0 ps
    * - SRAM paths, estimates on the typical view
      -
-     - setup +142.2 ps (write data, SS), hold +9.7 ps (read address, FF)
+     - setup +186.5 ps (write data, SS), hold +10.4 ps (read address, FF)
      - +181.0, +13.2 ps
    * - static IR drop
      - 0.87%
@@ -156,11 +179,11 @@ with the sign-off run of the hold-repaired layout that the setup ECO read
      - 0.82%, not judged
    * - global-route overflow
      -
-     - 83 tracks
+     - 125 tracks
      - 148 tracks
    * - hold cells, and cells sized for hold
      - 246 and 99
-     - 1,045 and 133 (1,029 on ``smp_*``)
+     - 1,051 and 76 (1,029 on ``smp_*``)
      - 224 and 110; 1,037 and 44
    * - flops behind clock gates
      - 99.7%
@@ -168,21 +191,31 @@ with the sign-off run of the hold-repaired layout that the setup ECO read
      - 99.7%, 98.6%
    * - SLVT share of cells
      - 12.9%
-     - 9.9%
+     - 10.0%
      - 16.6%, 7.2%
    * - utilization
      - 57.00% at the floorplan
-     - 53.14%
+     - 53.04%
      - 57.00%, 53.03%
+   * - mutants caught, all and control
+     - not judged (locked ``denc_tile_tb``)
+     - 100%, 95% (survivor ``fetch_live``)
+     -
    * - latency, codes a cycle
      - 19, 32
      - 19, 32
      - 19, 32
 
 Power at TT over the full-load window, on the routed netlists of both levels with sign-off's
-parasitics (``make check-power-ratios``, at ``+period_ns=0.8``): standard cells 188.15 mW
-(eight tiles 165.92 mW, top's own 22.23 mW; first pass 187.79 mW) and 30 mW of SRAMs. Idle
+parasitics (``make check-power-ratios``, at ``+period_ns=0.8``): standard cells 187.81 mW
+(eight tiles 165.92 mW, top's own 21.90 mW; first pass 187.79 mW) and 30 mW of SRAMs. Idle
 reads 2.2% and two of four channels 52.3% of full load.
+
+The hand-off check of reference registers failed at first: the resolved constraints named the
+``dac_clk`` register nearest the mean at SS, ``chan[0].u_channel.u_feeder.read_word[95]``,
+which lay +5.3 ps from sign-off's mean at FF against 5 ps allowed. The register is now the one
+whose largest distance from the mean of every corner in sign-off's records is least
+(``chan[2].u_channel.u_feeder.window_even[161]``, within 1.9 ps), and ``make handoff`` passes.
 
 Not checked
 -----------

@@ -134,7 +134,10 @@ ci-0p8-freeze,8b6cc1b,all,ci,,,,,,,"CI from a clean clone with an empty HOME aft
 tile-signoff-commit-repair,dc1f6a4,denc_tile,signoff,0.030,0.000,0.007,,0,3828.2,"tile laid out again for the new workload activity: SIGNOFF OPEN (coverage, mutants: locked denc_tile_tb), IR 0.87%, 15.15 mW"
 top-signoff-6_1-first,eda8644,denc_top,signoff,-0.028,-0.406,0.007,125,0,,"hold-repaired layout of the commit repair: setup fails at -27.7 ps (chan[1] cfg_coef into tile 2 behind three delay cells used as slew buffers) and 105 smp_data inputs of channel 0"
 top-signoff-6_1-rebuild,dc1f6a4,denc_top,slack,-0.084,-0.562,0.006,83,,,"rebuild from the same inputs diverged at the clock tree: -84.1 ps (chan[0] cfg_coef[138] into tile 0), 75 endpoints; the setup ECO's input"
-top-setup-eco,dc1f6a4,denc_top,eco,0.0016,,0.0118,,,,"planned on sign-off's SPEF: 83 cells changed (70 smp port buffers to SLVT, delay cells and weak drivers), every endpoint >= +1.6 ps at SS, hold through them >= +11.8 ps at FF"
-top-signoff-commit-repair,dc1f6a4,denc_top,signoff,0.0018,0.000,0.0062,83,0,3591.2,"SIGNOFF OPEN (power, ir: locked bench's apb_clk; levels); worst smp_data[117] into chan[0] input_word; mutants 30/30, 18/20"
-top-flat-commit-repair,dc1f6a4,denc_top,flat,0.0018,,0.0062,,,,"func SS +1.8 (smp_data[117]), FF hold +6.2; shift SS +83.7 (coef[7] into chan[3] restart_q under 640 ps), the dac_clk group alone +4,455.1"
+top-setup-eco-rebuild,dc1f6a4,denc_top,eco,0.0016,,0.0118,,,,"on the rebuild's layout, planned on sign-off's SPEF: 83 cells changed, every endpoint >= +1.6 ps at SS, hold through them >= +11.8 ps at FF; signed off at +1.8 / +6.2 ps, then dropped for the layout from the quiet tree"
+top-cts-quiet,dc1f6a4,denc_top,cts,,,,,,,"tree stage alone on a quiet machine, twice from the same database: equal DEFs, repair tables equal to the first run's"
+top-signoff-6_1-quiet,dc1f6a4,denc_top,slack,-0.011,-0.377,0.006,125,,,"flow alone from the quiet tree: -11.2 ps (smp_data[505] into chan[3]), 106 endpoints; the setup ECO's input"
+top-setup-eco,dc1f6a4,denc_top,eco,0.0011,,0.0099,,,,"120 cells changed (117 smp port buffers to SLVT), 241 nets routed again; plan: every endpoint >= +1.1 ps at SS, hold through them >= +9.9 ps at FF"
+top-signoff-commit-repair,dc1f6a4,denc_top,signoff,0.0009,0.000,0.0057,125,0,3471.7,"SIGNOFF OPEN (power, ir: locked bench's apb_clk; levels); worst smp_data[124] into chan[0] input_word; mutants 30/30, 19/20"
+top-flat-commit-repair,dc1f6a4,denc_top,flat,0.0008,,0.0057,,,,"func SS +0.8 (smp_data[124]), FF hold +5.7; shift SS +109.2 (coef[6] into chan[2] restart_q under 640 ps), APB read +193.5, the dac_clk group alone +4,623.7"
 ci-commit-repair,c273ca7,all,ci,,,,,,,"CI from a clean clone with an empty HOME after the commit repair and its records: exit 0 in 669 s; top control mutants 19/20 there (98 set aside by rule)"

@@ -15,18 +15,18 @@ denc_tile,timed_endpoints,19794
 denc_tile,wire_length_um,105645
 denc_top,bench_codes_per_cycle,32
 denc_top,bench_latency_cycles,19
-denc_top,cell_area_um2,3591.24
+denc_top,cell_area_um2,3471.66
 denc_top,core_area_um2,112350
 denc_top,die_area_um2,112816
 denc_top,excepted_endpoints,3010
 denc_top,exceptions,9
-denc_top,hold_slack_ns,0.0062
+denc_top,hold_slack_ns,0.005718
 denc_top,max_delays_ns,0.64
 denc_top,period_ns,0.8
-denc_top,setup_slack_ns,0.001796
+denc_top,setup_slack_ns,0.00088
 denc_top,synth_cells,14927
 denc_top,timed_endpoints,33266
-denc_top,wire_length_um,532238
+denc_top,wire_length_um,508414
 denc_top-channel_weights,bench_codes_per_cycle,32
 denc_top-channel_weights,bench_latency_cycles,16
 denc_top-channel_weights,cell_area_um2,3365.92

@@ -32,7 +32,9 @@ second table come from that run, on commit dc1f6a4 (run record "Commit across a 
   FF alone.
 - Flat timing in shift had been recorded from the `dac_clk` group alone. Its report now names
   the worst path of every session (design review G6).
-- Both levels route without violations. The top's global route leaves 83 tracks of overflow.
+- The hand-off set passes its checks. Its reference registers are now picked from sign-off's
+  records of every corner, since the one picked at SS lay 5.3 ps from the mean at FF.
+- Both levels route without violations. The top's global route leaves 125 tracks of overflow.
 - The outlines and pins are those of the freeze (commit cf54d2f): tile 96.66 x 69.66 um
   (6,733.3 um2), top 863.298 x 130.680 um (112,815.8 um2).
 
@@ -78,21 +80,21 @@ The make targets in the last column are those of release 1.5's commit.
 | target | limit | tile | top | run |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | OPEN: coverage, mutants (locked `denc_tile_tb`) | OPEN: power, ir (locked bench's `apb_clk`), levels | `make signoff` |
-| setup at SS, 0.8 ns, 5% OCV, 30 ps uncertainty | >= 0 | +30.2 ps | +1.8 ps (`smp_data[117]` into channel 0's input register) | sign-off `slack` |
-| hold at FF, func and shift | >= 0, aim +5 ps | +6.9 ps | +6.2 ps | sign-off `slack` |
-| flat timing, func | >= 0 | | setup +1.8 ps (SS), hold +6.2 ps (FF) | `make top-flat` |
-| flat timing, shift | >= 0 | | setup +83.7 ps (SS, `coef[7]` into `chan[3]`'s `restart_q` under the 640 ps bound), hold +6.2 ps (FF) | `make top-flat` |
-| SRAM paths, estimates on the typical view | >= 0 | | setup +142.2 ps (write data, SS), hold +9.7 ps (read address, FF) | `make top-sram-timing` |
+| setup at SS, 0.8 ns, 5% OCV, 30 ps uncertainty | >= 0 | +30.2 ps | +0.9 ps (`smp_data[124]` into channel 0's input register) | sign-off `slack` |
+| hold at FF, func and shift | >= 0, aim +5 ps | +6.9 ps | +5.7 ps | sign-off `slack` |
+| flat timing, func | >= 0 | | setup +0.8 ps (SS), hold +5.7 ps (FF) | `make top-flat` |
+| flat timing, shift | >= 0 | | setup +109.2 ps (SS, `coef[6]` into `chan[2]`'s `restart_q` under the 640 ps bound), hold +5.7 ps (FF) | `make top-flat` |
+| SRAM paths, estimates on the typical view | >= 0 | | setup +186.5 ps (write data, SS), hold +10.4 ps (read address, FF) | `make top-sram-timing` |
 | static IR drop | 1% and 2% | 0.87% | not judged | sign-off `ir` |
-| full-load power of the cells, steady window | | 20.74 mW a tile | 188.15 mW (tiles 165.92, top's own 22.23) and 30 mW of SRAMs | `make check-power-ratios` |
+| full-load power of the cells, steady window | | 20.74 mW a tile | 187.81 mW (tiles 165.92, top's own 21.90) and 30 mW of SRAMs | `make check-power-ratios` |
 | idle and two of four channels | at most 15% and 60% | | 2.2%, 52.3% | `make check-power-ratios` |
 | flops behind clock gates | at least 90% | 99.7% | 98.4% | `make check-gated` |
-| SLVT share of cells | at most 35% | 12.9% | 9.9% | `make check-vt` |
-| utilization, channels | 57%, 52%; at most 10 um | 57.00% at the floorplan | 53.14%; 9.996 um | floorplan; `make check-floorplan-top` |
+| SLVT share of cells | at most 35% | 12.9% | 10.0% | `make check-vt` |
+| utilization, channels | 57%, 52%; at most 10 um | 57.00% at the floorplan | 53.04%; 9.996 um | floorplan; `make check-floorplan-top` |
 | latency at D = 0, codes a cycle | at most 22, 32 | | 19, 32 | bench; `make check-latency` |
 | RTL lines and branches covered | 90% | | 100%, 100% | sign-off `coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | not judged (locked `denc_tile_tb`) | 100%, 90% | sign-off `mutants` |
-| hold cells and cells sized for hold | | 246 and 99 | 1,045 and 133 (1,029 on `smp_*`) | `make tile-hold-cells`, `make top-hold-cells` |
+| mutants caught | 85% of 30, 70% of 20 in control | not judged (locked `denc_tile_tb`) | 100%, 95% | sign-off `mutants` |
+| hold cells and cells sized for hold | | 246 and 99 | 1,051 and 76 (1,029 on `smp_*`) | `make tile-hold-cells`, `make top-hold-cells` |
 
 The first full pass at 0.8 ns (commit 7d28886) read tile +29.1 / +3.8 ps and top +2.2 / +7.1
 ps, with 148 tracks of global-route overflow (run record "First full pass at 0.8 ns").
@@ -109,19 +111,20 @@ view are estimates.
 - The top's power and IR drop are not judged by sign-off (the locked bench's `apb_clk` at
   8 ns), so the top's drop at 1.25 GHz is unknown and the IR-sum check fails for want of it.
   The denser M8 and M9 straps are not yet judged against their aim of 15% less drop.
-- The top's global route leaves 83 tracks of overflow, though the router ends clean.
-- Top setup is +1.8 ps, on channel 0's `smp_*` input registers. Their paths lie in a narrow
+- The top's global route leaves 125 tracks of overflow, though the router ends clean.
+- Top setup is +0.9 ps, on channel 0's `smp_*` input registers. Their paths lie in a narrow
   window between setup at SS and hold at FF (1,029 hold cells on `smp_*`), and the setup ECO
   closes them with a picosecond to spare. The hold repair before it still runs at FF alone.
-- The top's layout did not repeat. A rebuild from the same inputs diverged at the clock tree
-  and read -84.1 ps before the setup ECO, against -27.7 ps in the run before it. Both shared
-  the machine with sign-off runs, and the cause is not found.
-- Full-load power of the cells rose 63% over 1.5 (188.15 against 115.67 mW), against the plan's
+- The top's layout does not repeat exactly. Three runs from the same placement gave three
+  layouts after the clock tree (sign-off before the setup ECO -27.7, -84.1 and -11.2 ps). Two
+  runs of the tree stage alone on a quiet machine wrote the same database, and the figures
+  above come from the third run, made alone from that tree. What varies is not found.
+- Full-load power of the cells rose 62% over 1.5 (187.81 against 115.67 mW), against the plan's
   40 to 45%.
-- A control mutant of the tile (its reset inverted in the datapath gate's enable) survives in
-  the top's mutants run. It only clocks the datapath while muted and stops it in reset, where
-  every word is held, so we know of no output that it changes. One whole sign-off set it aside
-  by rule, the final one counted it (90% of control mutants against 70%).
+- A control mutant of the tile (its reset inverted in the datapath gate's enable) is set aside
+  by sign-off's rule in some runs and counted as a survivor in others (the final run: set
+  aside, 95% of control mutants against 70%). It only clocks the datapath while muted and
+  stops it in reset, where every word is held, so we know of no output that it changes.
 - The frozen outlines are not yet goals of the specification's limits.
 - `make signoff` stops at the IR-sum check (above), after which `make handoff` builds the
   hand-off set. It signs off the top twice: once on the hold-repaired layout for the setup ECO
