@@ -186,7 +186,8 @@ Clocks and resets
 
 - ``dac_clk`` is the 1.25 GHz sample clock. It clocks the feeders, channel control, SRAMs and
   tiles.
-- ``apb_clk`` is the 100 MHz register clock, asynchronous to ``dac_clk``.
+- ``apb_clk`` is the register clock, asynchronous to ``dac_clk``, within the range that the
+  interface description gives (Top ports).
 - In scan shift both clocks run at 100 MHz with ``scan_en`` high.
 
 Each clock has one tree from its pin. The tree reaches the tiles' clock pins earlier than the

@@ -56,7 +56,8 @@ Top ports
      - 1
      -
      - west
-     - register clock, 100 MHz, asynchronous to ``dac_clk``
+     - register clock, 100 MHz and at least 84 MHz (period at most 15 ``dac_clk`` periods),
+       asynchronous to ``dac_clk``
    * - ``apb_rst_n``
      - in
      - 1
@@ -202,8 +203,8 @@ Speed grade 1.25 GHz
 --------------------
 
 Release 2.0 runs ``dac_clk`` at 0.800 ns (1.25 GHz), so each channel takes 10 GS/s and the macro
-drives 32 code words a cycle as before, 40 GS/s in all. ``apb_clk`` stays at 100 MHz and scan
-shift at 100 MHz on both clock ports.
+drives 32 code words a cycle as before, 40 GS/s in all. ``apb_clk`` keeps to its range (Top
+ports), and scan shift stays at 100 MHz on both clock ports.
 
 .. list-table::
    :header-rows: 1
@@ -446,10 +447,10 @@ Where requests meet
    * - COMMIT that changes only WEIGHT(c)
      - loads in every channel, restarts channel c alone
    * - COMMIT against a dac reset
-     - a commit pending when ``dac_rst_n`` falls, or accepted during the reset, completes. If
-       it had loaded, the reset keeps it and the channels resume with it after the reset, and
-       if not, it loads once the reset ends. PENDING stays 1 until it has loaded, and LOADED
-       then reads 1.
+     - with ``apb_clk`` within its range (Top ports), a commit pending when ``dac_rst_n``
+       falls, or accepted during the reset, completes. If it had loaded, the reset keeps it and
+       the channels resume with it after the reset, and if not, it loads once the reset ends.
+       PENDING stays 1 until it has loaded, and LOADED then reads 1.
    * - dac reset with no commit pending, and none ended in the 32 ``dac_clk`` edges before
      - the loaded set returns to its defaults and LOADED reads 0. Every channel is muted until
        a commit completes.

@@ -508,13 +508,29 @@ through the reset the value of ``retain`` from the edge before:
 - A commit that has loaded, or whose ``commit_ack`` fell fewer than 32 ``dac_clk`` edges before
   the reset is first sampled, is kept (``cfg_keep`` high). The reset leaves the shadow registers, ``cfg_valid`` and ``cfg_loaded``
   as they are and mutes every channel while it lasts. The handshake goes on, and the channels
-  resume with the kept set after the reset. The 32 edges (25.6 ns) cover the two APB edges in
-  which PENDING falls after ``commit_ack``, so a commit that is still pending when
-  ``dac_rst_n`` falls is always kept.
+  resume with the kept set after the reset. A commit that is still pending when ``dac_rst_n``
+  falls is kept while the ``apb_clk`` period T is at most 15 ``dac_clk`` periods P (Top ports
+  in the interface description), which is derived below.
 - Otherwise the reset returns the shadow set to its defaults and clears ``cfg_valid`` and
   ``cfg_loaded``. A commit accepted before the reset that has not loaded, or one accepted
   during the reset, loads once the reset ends, because ``commit_req`` stays high until the
   acknowledge of a completed load.
+
+Let the APB edge at which ``commit_req`` falls lie between dac edges n-1 and n. ``req_sync``
+falls at n+1, and ``finish`` holds at the edges up to the one after ``commit_ack`` falls, so
+``keep_count`` is loaded for the last time at n+3 (n+4 on the first commit after a clear) and
+is not 0 after edges up to n+33. A reset keeps the commit if ``dac_rst_n`` falls no later than
+edge n+33, which is at least 33·P after that APB edge. ``commit_ack`` falls at n+2 or n+3, less than 5·P
+after the APB edge even when the request's synchronizer takes an edge more. While T exceeds 5·P,
+the acknowledge's synchronizer therefore samples it low at the next APB edge, and PENDING falls
+two APB edges, 2·T, after ``commit_req``. A pending commit is kept while 2·T ≤ 33·P. One dac
+edge of that goes to the reset's synchronizer, whose capture of a falling ``dac_rst_n`` may
+resolve an edge late, and two more to the flops' delays and the skew between the two clocks'
+edges. That leaves 2·T ≤ 30·P, so T ≤ 15·P: 12 ns at 0.8 ns, which ``apb_clk`` meets at 84 MHz
+and above. Where T is at most 5·P, PENDING falls within 20·P. With a slower ``apb_clk``, a
+reset whose ``dac_rst_n`` falls after edge n+33 while PENDING still reads 1 keeps nothing: it
+clears the shadow set, ``cfg_valid`` and ``cfg_loaded``, PENDING then falls and LOADED reads 0,
+and the channels stay muted until software commits again.
 
 An APB reset, through ``apb_reset_sync``, ends the handshake and clears ``done``,
 ``commit_ack``, ``cfg_loaded`` and ``cfg_keep``. At the functional clocks, with the dac domain

@@ -32,6 +32,8 @@ second table come from that run, on commit dc1f6a4 (run record "Commit across a 
   FF alone.
 - Flat timing in shift had been recorded from the `dac_clk` group alone. Its report now names
   the worst path of every session (design review G6).
+- The interface description gives `apb_clk` a range (Top ports). Within it a dac reset keeps
+  every commit that is still pending when `dac_rst_n` falls; the design plan (Commit) derives it.
 - The hand-off set passes its checks. Its reference registers are now picked from sign-off's
   records of every corner, since the one picked at SS lay 5.3 ps from the mean at FF.
 - Both levels route without violations. The top's global route leaves 125 tracks of overflow.
