@@ -142,3 +142,4 @@ top-signoff-commit-repair,dc1f6a4,denc_top,signoff,0.0009,0.000,0.0057,125,0,347
 top-flat-commit-repair,dc1f6a4,denc_top,flat,0.0008,,0.0057,,,,"func SS +0.8 (smp_data[124]), FF hold +5.7; shift SS +109.2 (coef[6] into chan[2] restart_q under 640 ps), APB read +193.5, the dac_clk group alone +4,623.7"
 ci-commit-repair,c273ca7,all,ci,,,,,,,"CI from a clean clone with an empty HOME after the commit repair and its records: exit 0 in 669 s; top control mutants 19/20 there (98 set aside by rule)"
 ci-commit-repair-final,b82028c,all,ci,,,,,,,"CI from a clean clone with an empty HOME after the final run of the commit repair and the hand-off fix: exit 0 in 671 s"
+ci-apb-clock-range,c127860,all,ci,,,,,,,"CI from a clean clone with an empty HOME after the documents give apb_clk's range: exit 0 in 712 s"
