@@ -324,7 +324,7 @@ mutants: bench
 # OTHER LEVELS
 # Each level's make include adds its own targets, and those that CI runs to CI_TARGETS.
 
-CI_TARGETS := model-check cases-check bench check-latency check-reset4 mutants tile-gpl tile-early tile-equivalence tile-equivalence-placed tile-check
+CI_TARGETS := model-check cases-check bench check-latency check-reset4 check-scan-tied mutants tile-gpl tile-early tile-equivalence tile-equivalence-placed tile-check
 
 include $(wildcard flow/*.mk checks/*.mk)
 

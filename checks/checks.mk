@@ -6,9 +6,9 @@ CHECKS_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
 CHECK_LEF := $(TECH_LEF) $(SC_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 .PHONY: checks check-reset4 check-gated check-vt check-floorplan-top check-latency check-scan \
-	check-scan-top check-ir-sum check-power-ratios power-classes check-spare-distance
+	check-scan-top check-ir-sum check-power-ratios power-classes check-spare-distance check-scan-tied
 
-checks: check-reset4 check-gated check-vt check-floorplan-top check-latency check-scan check-scan-top \
+checks: check-reset4 check-scan-tied check-gated check-vt check-floorplan-top check-latency check-scan check-scan-top \
 	check-ir-sum check-power-ratios power-classes check-spare-distance check-handoff-lef check-handoff-timing
 
 # CELL MODELS
@@ -47,6 +47,29 @@ check-reset4: $(CHECKS)/cells/lvt_slvt_cells.v
 	  grep -E '^(inputs|dac cycles|APB samples|RESET4)' $$log || true; \
 	  if [ $$status -ne 0 ] || ! grep -q '^RESET4 PASS' $$log; then \
 	    echo "run $$run failed (exit $$status), see $$log"; tail -5 $$log; failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo FAIL; exit 1; fi; echo PASS
+
+# SCAN TIE-OFFS
+# RTL by default, or the synthesized netlists, whose chains are not yet stitched, for example
+#   make check-scan-tied SCAN_TIED_DESIGN='build/denc_top/synth/denc_top.v build/denc_tile/synth/denc_tile.v'
+
+SCAN_TIED_DESIGN ?= $(sort $(wildcard rtl/*.v))
+SCAN_TIED_SEEDS ?= 1 2
+SCAN_TIED_DIR ?= $(CHECKS)/scan-tied
+SCAN_TIED_FILES := $(SCAN_TIED_DESIGN) $(CELL_MODELS) sim/fakeregfile_128x64.v checks/scan_tied_tb.sv
+
+check-scan-tied: $(CHECKS)/cells/lvt_slvt_cells.v
+	@mkdir -p $(SCAN_TIED_DIR)
+	@printf '%s\n' $(abspath $(SCAN_TIED_FILES)) > $(SCAN_TIED_DIR)/files.f
+	@failed=0; \
+	for seed in $(SCAN_TIED_SEEDS); do \
+	  log=$(SCAN_TIED_DIR)/seed_$$seed.log; \
+	  $(call simulation,scan_tied_tb,$(SCAN_TIED_DIR)/files.f,$(SIMULATION_NETLIST) +seed=$$seed) \
+	    > $$log 2>&1 && status=0 || status=$$?; \
+	  grep -E '^(seed|samples|scan_out|SCAN TIED)' $$log || true; \
+	  if [ $$status -ne 0 ] || ! grep -q '^SCAN TIED PASS' $$log; then \
+	    echo "seed $$seed failed (exit $$status), see $$log"; tail -5 $$log; failed=1; fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo FAIL; exit 1; fi; echo PASS
 

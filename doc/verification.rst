@@ -87,6 +87,33 @@ The project's four-state reset run (``make check-reset4``) found no unknown cont
 both resets, on the RTL and on the routed netlists. The scan shift run (``make check-scan``)
 flushed all 41 chains of the routed top, 31,217 flops, with no fault.
 
+Scan tie-offs
+-------------
+
+The RTL ties every ``scan_out`` bit low (plan, Clocks, gating and test). After placement the
+chain stitch connects each output's port buffer to the last flop of its chain instead, and
+removes the tie cell once it drives nothing else. The tie-off check (``make check-scan-tied``, in CI) simulates the top's RTL from two
+seeds, first for 50 dac cycles with unknown inputs and then for 2,000 with random ones, both
+resets and ``scan_en`` included. All 41 bits must read 0 just before every dac edge and at every
+change, so the check reads the tiles' tie-offs through top chains 0 to 31 and the top's own
+through chains 32 to 40. The sign-off testbench can't hold this, because it also runs on the
+final netlists, where ``scan_out`` follows the chains.
+
+.. list-table:: Runs of the tie-off check
+   :header-rows: 1
+
+   * - design
+     - result
+   * - RTL
+     - both seeds pass, 4,099 samples each
+   * - synthesized netlists of both levels, before stitching
+     - both seeds pass (``SCAN_TIED_DESIGN`` names the netlists)
+   * - RTL with the tile's tie-off edited to ``4'b0001``
+     - both seeds fail, with ``scan_out`` bits 0, 4, 8 and so on to 28 at 1 in every sample
+
+That edit changes no port of the laid-out block, because the stitch disconnects the tie cell
+from the port buffer whatever its value. We read this in the stitch script but did not lay out the edited RTL.
+
 Configuration lock in release 1.5
 ---------------------------------
 
@@ -361,7 +388,8 @@ after every edge wherever the reference defines them, so from the first reset ed
 The bench changes the configuration only while ``ctl_hold`` or ``ctl_mute`` is high, and the
 reference checks that every word reaching ``code_out`` saw one configuration. In the half-rate
 modes it drives random data on window positions 10 and 11, which the feeder holds at 0, and
-expects it to be ignored. ``scan_out`` is not checked, and mode 3 is never driven.
+expects it to be ignored. ``scan_out`` is not checked here, since the tie-off check reads it
+at the top (Scan tie-offs), and mode 3 is never driven.
 
 The random bench (``denc_tile_tb``) carries its reference in SystemVerilog and draws its
 stimulus from a seeded generator of its own, so every simulator sees the same cycles. It

@@ -94,6 +94,7 @@ The make targets in the last column are those of release 1.5's commit.
 | SLVT share of cells | at most 35% | 12.9% | 10.0% | `make check-vt` |
 | utilization, channels | 57%, 52%; at most 10 um | 57.00% at the floorplan | 53.04%; 9.996 um | floorplan; `make check-floorplan-top` |
 | latency at D = 0, codes a cycle | at most 22, 32 | | 19, 32 | bench; `make check-latency` |
+| scan outputs of the RTL, before stitching | tied low | | 0 in every sample; fails with a tile's tie-off at `4'b0001` | `make check-scan-tied` |
 | RTL lines and branches covered | 90% | | 100%, 100% | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | not judged (locked `denc_tile_tb`) | 100%, 95% | sign-off `mutants` |
 | hold cells and cells sized for hold | | 246 and 99 | 1,051 and 76 (1,029 on `smp_*`) | `make tile-hold-cells`, `make top-hold-cells` |
@@ -162,8 +163,9 @@ The test command, which CI runs from a clean clone, is:
 
 It runs the model's checks, compares the committed cases with their generators, runs the
 testbenches, coverage and mutants at both levels through the sign-off command, checks the
-latency and four-state reset, takes the tile through placement (spare cells included) with its
-equivalence proofs, floorplan and scan checks, and runs early sign-off at both levels.
+latency, the four-state reset and the RTL's scan tie-offs, takes the tile through placement
+(spare cells included) with its equivalence proofs, floorplan and scan checks, and runs early
+sign-off at both levels.
 
 `make signoff` builds both levels of the 0.8 ns grade from a clean checkout to GDS and signs
 them off, the tile first, then runs flat timing, the hold-cell and SRAM reports, the project's
