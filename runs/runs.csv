@@ -143,3 +143,4 @@ top-flat-commit-repair,dc1f6a4,denc_top,flat,0.0008,,0.0057,,,,"func SS +0.8 (sm
 ci-commit-repair,c273ca7,all,ci,,,,,,,"CI from a clean clone with an empty HOME after the commit repair and its records: exit 0 in 669 s; top control mutants 19/20 there (98 set aside by rule)"
 ci-commit-repair-final,b82028c,all,ci,,,,,,,"CI from a clean clone with an empty HOME after the final run of the commit repair and the hand-off fix: exit 0 in 671 s"
 ci-apb-clock-range,c127860,all,ci,,,,,,,"CI from a clean clone with an empty HOME after the documents give apb_clk's range: exit 0 in 712 s"
+ci-scan-tie-offs,ea1720d,all,ci,,,,,,,"CI from a clean clone with an empty HOME after the scan tie-off check joined it: exit 0 in 532 s"
